@@ -1,0 +1,110 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reading alone, in three passes that each hunted one kind of failure:
+ordinary operation, limits with errors and mode changes, and budgets. Each pass worked concrete cases by hand. The
+plan and this specification carry every fix below. Each row names the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - 20 vertical traces at a 100-pixel pitch cross a band. All 40 edges sit in the 90 degree list at once and 8 are
+       dropped in every band.
+     - high
+     - The sweep covers a band in eight 512-pixel strips widened by 16 pixels, the largest rule value. Lists restart
+       for each strip, and only the strip that holds a pair's lower key reports it.
+     - bench ``geometry`` (20 traces, no flags, every width) and ``dense`` (list overflow flagged)
+   * - R2
+     - Conductor P spans x 0 to 1,000 at lines 100 to 110 and Q spans x 2,000 to 3,000 at lines 105 to 112. A list
+       sorted by line alone pairs P's bottom with Q's top as a 5-pixel width and never measures Q.
+     - high
+     - The 0 degree list is kept in order of x with each entry's range, and a new edge pairs only with the entries it
+       overlaps.
+     - bench ``geometry``, against the model
+   * - R3
+     - A round pad of radius 20 pixels with a trace edge 27 pixels from its centre. One chord at 18.73 pixels reads the
+       7-pixel gap as 8.27, which passes an 8-pixel rule.
+     - high
+     - A segment also closes when its key drifts more than a quarter pixel from its first key.
+     - bench ``geometry`` (pad beside trace, two converging edges), against the model
+   * - R4
+     - A 45 degree trace of 5 pixels reads 7.07 from ``x - y``. ``x + y`` wraps 16 bits near the east edge, ``x - y``
+       goes negative near the west edge, and a key in frame lines wraps after 4,096 lines.
+     - high
+     - Diagonal keys are ``(x - y + 16) * 181/256`` and ``(x + y) * 181/256`` with ``y`` counted from the band's first
+       line, and the 0 degree list is keyed by x.
+     - bench ``geometry`` (diagonals at both swath edges); model check of the key range
+   * - R5
+     - A frame of ``16 b + 1`` lines ends one line into band ``b``. The band closes at once while band ``b - 1`` is
+       still swept, and after the last frame band ``b`` is never swept.
+     - high
+     - Bands count processed lines on the stream and do not restart at a frame. A frame change is recorded in the
+       band's descriptor, and a band idle for eight line periods is closed.
+     - bench ``frames`` (back-to-back frames of 49 lines, then the stream stops)
+   * - R6
+     - ``pix_rst_n`` falls just before a ``clk_rpt`` edge that loads the next record. An asynchronous pointer clear
+       moves the read mux inside the output register's setup window.
+     - high
+     - The FIFO pointers are cleared only while both domains are in reset. A reset of one domain reaches the other
+       through a synchronizer, and the read side then discards by taking the synchronized write pointer.
+     - bench ``resets`` (each reset alone in mid-traffic, a transfer in the first cycle after each)
+   * - R7
+     - ``rpt_tready`` is low for 40 cycles at a frame end. The FIFO fills, records are lost, and so is the summary that
+       counts them. A burst overruns even with ``rpt_tready`` high, because records are written at 120 MHz and read
+       at 100 MHz.
+     - high
+     - A full FIFO stalls the rule check and then the lists. Records are dropped and counted only in drop mode. One
+       FIFO entry is kept for flag records and summaries, which are held and folded, never dropped.
+     - bench ``backpressure`` (frame end, whole frame, burst of 100 failing measurements)
+   * - R8
+     - A packet loads during frame ``f`` and another early in frame ``f + 1``. Frame ``f + 1`` is checked with one
+       packet's threshold and the other's rules.
+     - medium
+     - Each start of frame copies the shadow set into the frame set of that frame's parity, and every stage uses the set
+       of its data's frame.
+     - bench ``config``
+   * - R9
+     - FIFO words and reset hand-offs are timed as ordinary paths between 8.333 and 10 ns clocks, which leaves a 2 ps
+       window and about -1.6 ns of slack.
+     - high
+     - Every path between the clocks is bounded by ``set_max_delay -ignore_clock_latency`` of one ``clk_pix`` period
+       with ``set_false_path -hold``, and each is a listed crossing.
+     - sign-off timing and crossings in ``func``
+   * - R10
+     - A pattern at a 4-pixel pitch gives two crossings a clock against one served, and the queue fills after 128
+       pixels with no rule for what follows.
+     - high
+     - A full queue drops the event and flags the line. ``pix_tready`` never falls in a line. The supported density is
+       1,090 events a line.
+     - bench ``dense`` (lines flagged, ``pix_tready`` high throughout)
+   * - R11
+     - 4 x 32 entries at 140 cells exceed the sweep engine's estimate. Every list bit needs a four-way select, and the
+       FIFO adds 27,000 um2, so the sketched core started at 57%.
+     - medium
+     - A bottom-up size table, the core derived from it, a 546 um list band and an 8-entry FIFO.
+     - first synthesis's cell count and area; the floorplan script derives the core
+   * - R12
+     - Sign-off's ``utilisation_pct`` counts the final cells with tree, repair and hold cells, and reads 55 to 64%
+       where the starting figure is 52%.
+     - medium
+     - The project's own script measures starting utilization on the floorplan database before buffering, and the
+       README gives both figures.
+     - floorplan check in CI
+   * - R13
+     - Hold into the SRAMs is about 1.05 ns on data and up to 1.38 ns on addresses at the slow corner.
+     - medium
+     - About 550 inputs are budgeted at two delay cells each, 2.3% of cell area.
+     - hold-buffer share script after routing, in both revisions
+   * - R14
+     - The segment banks' read path leaves about 0.4 ns after the scan flop's setup, clock OCV and 0.3 ns of skew from
+       the gated branch.
+     - medium
+     - A bank's read-data capture flops sit on that bank's gated clock.
+     - slow-corner timing of the bank read paths after the clock tree and after routing

@@ -1,0 +1,483 @@
+Width-and-gap checker specification
+===================================
+
+The block checks conductor widths and gaps in one 4,096-pixel swath of a line-scan image of a bare printed circuit board.
+Four pixels arrive on every clock of ``clk_pix`` (120 MHz). We threshold them, find the copper edges with sub-pixel
+precision, link the edges from line to line into straight segments of four orientation classes, and sweep each class with
+a sorted active list. Two facing edges of opposite polarity give a conductor width or a gap. Every value below its rule
+becomes a 64-bit defect record on the report stream, which runs on ``clk_rpt`` (100 MHz, asynchronous to ``clk_pix``).
+A 129-bit pass-through bus crosses the block from west to east with exactly two register stages.
+
+The ports, the configuration words and the record formats are in the interface description (*Width-and-gap checker
+interface*). This document gives the function, the pipeline, the memories, the clocks and the floorplan, and derives
+the main sizes and margins. The reference model in ``model/`` implements this document and is the arbiter where the RTL
+and the text could be read two ways.
+
+Units and coordinates
+---------------------
+
+* A pixel is 8 bits. A pixel is copper when its value is at least the threshold ``T``.
+* ``x`` is the pixel column in the swath (0 to 4,095). Sub-pixel positions are in sixteenths of a pixel, so ``x16``
+  runs from 0 to 65,535 and the centre of pixel ``x`` lies at ``x16 = 16x``.
+* Lines are counted from the start of each frame (``frame line``, 16 bits, wrapping). Line numbers grow down the image.
+* A band is 16 consecutive processed lines. ``band line`` (0 to 15) is the line's place in its band.
+* Orientation classes are coded 0 to 3 for 0, 45, 90 and 135 degrees. The angle of an edge is measured from the x axis
+  towards growing line numbers, so a 45 degree edge runs from upper left to lower right and keeps ``x - y`` constant.
+* Polarity 1 (rising) means that copper lies on the side of the growing key: right of a vertical or diagonal edge, below
+  a horizontal one. Polarity 0 (falling) is the opposite.
+
+Function
+--------
+
+Configuration
+~~~~~~~~~~~~~
+
+Configuration words ride the pixel stream, flagged in ``pix_tuser[2]``, and are written into the shadow set as they
+arrive. At every start of frame the shadow set is copied into the frame set of that frame's parity (frame number bit 0).
+Every later stage uses the frame set that belongs to the frame of the data it handles. A packet that arrives before the
+start of frame ``f`` therefore applies to frame ``f``, and a packet inside frame ``f`` applies to frame ``f + 1``.
+
+Two frame sets are enough while frame ``f - 1`` has left the block before frame ``f + 1`` starts. The last records of a
+frame leave at most two bands and two lines after its last line (derived under *Latency*), so every frame must have at
+least 48 lines. Shorter frames are not supported, and their records may use the next set's rules.
+
+Edge extraction
+~~~~~~~~~~~~~~~
+
+The extractor holds the two lines before the current one. When line ``y`` arrives, line ``c = y - 1`` is the centre of
+a 3x3 window with rows ``top = c - 1``, ``centre = c`` and ``bottom = c + 1 = y``. Centre lines 1 to ``N - 2`` of a frame
+of ``N`` lines are processed. At the swath edges the missing column repeats the edge pixel.
+
+At every centre pixel ``x`` the Sobel gradient is
+
+* ``gx = (top[x+1] + 2 centre[x+1] + bottom[x+1]) - (top[x-1] + 2 centre[x-1] + bottom[x-1])``
+* ``gy = (bottom[x-1] + 2 bottom[x] + bottom[x+1]) - (top[x-1] + 2 top[x] + top[x+1])``
+
+and, with ``ax = |gx|`` and ``ay = |gy|``, its class is
+
+* 2 (90 degrees) if ``5 ay <= 2 ax``,
+* else 0 (0 degrees) if ``5 ax <= 2 ay``,
+* else 3 (135 degrees) if ``gx`` and ``gy`` are both non-negative or both negative,
+* else 1 (45 degrees).
+
+The limits 2/5 stand for tan 22.5 degrees (0.414) and keep the classifier free of multipliers.
+
+A horizontal crossing ``H(x)`` lies between ``centre[x]`` and ``centre[x+1]`` (``x`` from 0 to 4,094) when exactly one of
+them is copper. A vertical crossing ``V(x)`` lies between ``centre[x]`` and ``bottom[x]`` on the same condition. The
+fraction of a crossing from value ``a`` to value ``b`` is ``floor(16 |T - a| / |b - a|)``, limited to 15, and is computed
+by a pipelined four-bit restoring divider. The polarity is 1 when ``b`` is copper.
+
+* ``H(x)`` with class 1, 2 or 3 at ``x`` becomes a crossing event at ``x16 = 16x + fraction``.
+* ``H(x)`` with class 0 is dropped, since that edge is found by the vertical crossings.
+* ``V(x)`` with class 0 joins a run. A run is a maximal set of consecutive pixels with such a crossing and the same
+  polarity. It becomes one run event with its first and last pixel, its polarity and the fraction of its first pixel.
+  A long horizontal edge therefore costs one event.
+* ``V(x)`` with another class is dropped, since that edge is found by the horizontal crossings.
+
+Events leave in order of ``x``, with a run counted at its last pixel. The extractor takes pixels ``4g`` to ``4g + 3`` in
+one clock (group ``g``). The extractor handles four pixels a clock and
+passes at most two events a clock. Further events in the same clock are dropped and flag the line (cause ``events``).
+A pattern of one conductor every four pixels is the densest that loses nothing here.
+
+Contour chaining
+~~~~~~~~~~~~~~~~
+
+Run events become 0 degree segments at once, with no chaining. Crossing events are linked to open contours held in the
+contour table, 256 entries addressed by ``{x[11:5], polarity}``, so each entry serves one polarity in a 32-pixel bin.
+An entry holds the class, the first point (``x16`` and band line) and the low five bits of the last pixel column of one
+open contour. Two 256-bit registers mark each entry open, and touched in the current line.
+
+For a crossing at pixel ``x = x16 >> 4`` with class ``k`` and polarity ``p``, the chainer reads the entry and decides:
+
+* Open and not yet touched in this line: the crossing continues the contour if the classes agree, the last column is
+  within one pixel of ``x``, and the crossing's key (below) is within 4 sixteenths of the contour's first key. The entry
+  then takes ``x`` as its last column. Otherwise the contour is closed (last line is the previous line) and a new one
+  starts at the crossing.
+* Open and already touched in this line: the crossing becomes a segment of one line, and the entry is kept.
+* Not open: a new contour starts at the crossing.
+
+At the end of every line, each open contour that was not touched is closed, in order of table address. At the end of a band, at a change of frame
+and at an idle close (see *Bands*), every open contour is closed, also in order of address. The segments of one line are
+therefore written in a fixed order: one segment for each event in turn (a run's segment, a closed contour, or a segment of
+one line), then the closing scan. The key drift limit of a quarter pixel closes a segment
+when an edge bends, so each segment's key holds within a quarter pixel along its whole length. A contour that moves into
+the next bin also starts a new segment.
+
+The key of a point in class ``k`` at ``x16`` and band line ``b`` is
+
+* class 2: ``x16``
+* class 1: ``((x16 - 16 b + 256) * 181) >> 8``
+* class 3: ``((x16 + 16 b) * 181) >> 8``
+* class 0: ``16 b + fraction`` (the run's line)
+
+The diagonal keys are the perpendicular offset, since ``181/256`` is ``1/sqrt(2)`` within 0.02%. They fit 16 bits
+(at most 46,505), and ``y`` counts from the band's first line, so they never wrap. A segment's key is its first point's key.
+
+The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. An event that finds the
+queue full is dropped and flags the line (cause ``events``). The queue never stalls the input. The supported density is
+1,090 events a line on average over a band, which is one conductor every 7.5 pixels.
+
+Bands
+~~~~~
+
+Bands count processed lines on the line stream and are not restarted at a start of frame. A band holds up to 960
+segments. A further segment is dropped and flags the band (cause ``band``). When no pixel beat arrives for 8,720 cycles
+(eight line periods) the open band is closed early (idle close). The next processed line then starts a new band. A
+frame may start inside a band, and the band's descriptor records the band line where the new frame's first line lies.
+
+Segments are written in the order in which their contours close. This is the order of their last line except for
+segments of one line, which can come ahead of the segments that close at the end of the previous line. The sweep
+allows for this (below).
+
+Sweep
+~~~~~
+
+The sweep covers a band in eight strips of 512 pixels. Strip ``s`` takes every segment whose reference pixel lies in
+``[512 s - 16, 512 s + 528)``. The 16-pixel margin is the largest rule value, so every pair whose lower-key edge lies in
+the strip's core ``[512 s, 512 s + 512)`` is found. A pair is reported only when its lower-key entry lies in the core,
+so each pair is reported by one strip. The reference pixel is the first point's column for diagonal and vertical
+segments, and for a horizontal pair the start of the two edges' overlap. The lists restart for every strip.
+
+For each strip the band is read twice, two words a clock.
+
+* The backward pass reads the segments from the last to the first and feeds the 45, 90 and 135 degree lists.
+* The forward pass first loads the strip's carried horizontal entries, then reads the segments from the first to the last
+  and feeds the 0 degree list.
+
+A list for class 1, 2 or 3 keeps its entries sorted by key. Each entry holds the key, the polarity, the first band line,
+the frame parity, whether it lies in the core, and the reference pixel. The list keeps a sweep line, which starts at 15.
+For each segment, in the order read:
+
+1. The target line is the lower of the sweep line and the segment's last band line.
+2. While an entry's first band line is above the target (a larger number), the entry with the lowest key among those is
+   retired. Its two neighbours become adjacent and are paired.
+3. The sweep line becomes the target.
+4. The segment is inserted after every entry with an equal or lower key. It is paired with its left neighbour and then
+   with its right neighbour. A list that already holds ``LIST_ENTRIES`` entries drops the segment instead and flags the
+   line and the strip (cause ``list``).
+
+At the end of the pass the list is cleared without pairing.
+
+Two entries ``lo`` and ``hi`` (``lo`` with the lower key) form a pair when their polarities differ and their frame
+parities are equal. The pair is a width when ``lo`` is rising and a gap when it is falling. Its value is
+``hi.key - lo.key`` in sixteenths of a pixel, its position is ``lo``'s reference pixel and the sweep line, and it is
+reported when ``lo`` lies in the core.
+
+The 0 degree list keeps entries in order of ``x``, with disjoint ranges. Each entry holds a range of pixels, the line and
+fraction as ``y16 = 16 b + fraction`` (signed, so that carried entries lie at -256 to -1), the polarity and the frame
+parity. It holds, for each stretch of ``x``, the last horizontal edge above the sweep. A new edge ``E`` is handled so:
+
+1. If the list holds ``LIST_ENTRIES - 1`` entries or more, ``E`` is dropped and flags the line and strip (cause
+   ``list``), since ``E`` can add two entries.
+2. Each entry ``P`` whose range overlaps ``E``'s, in order of ``x``, is paired with ``E``: a width when ``P`` is rising
+   and ``E`` falling, a gap when ``P`` is falling and ``E`` rising, and no pair when they agree or their frame parities
+   differ. The value is ``E.y16 - P.y16`` and the position is the start of the overlap on ``P``'s line. It is reported
+   when the overlap starts in the core. The part of ``P`` that ``E`` covers is then removed, which leaves up to two
+   remnants.
+3. ``E`` is inserted.
+
+At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), up to eight in order of ``x``, are
+written into the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. A further entry is
+dropped and flags the strip (cause ``carry``). A horizontal conductor whose two edges lie in two bands is therefore
+still measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
+entries is not reported again. A band closed by an idle close carries nothing.
+
+Rule check and report
+~~~~~~~~~~~~~~~~~~~~~
+
+Measurements from the four lists pass through short queues to a round-robin arbiter, one a clock. A measurement breaks
+rule ``i`` when the rule is enabled, its kind matches, its class mask has the measurement's class, and the value is below
+its minimum. The lowest such ``i`` is reported in a defect record, with the swath origin of the measurement's frame
+added to ``x``. A measurement that breaks no rule is not reported.
+
+The defect FIFO holds eight records. A defect record needs two free entries, so one entry stays free for band flags and
+summaries. When the FIFO has no room the rule check, and then the lists, stall. While a sweep is still running after the
+band being filled has passed its band line 8, the rule check stops stalling: a defect record that finds no room is then
+dropped and counted. If the band being filled closes while the sweep still runs, the sweep of the older band stops
+where it is (cause ``overrun``) so that the pair can be filled again.
+
+After the last measurement of a band, the rule check sends the band's flag record if any cause was raised, then a summary
+for each frame that ended in the band. A control record that finds no room is held. A later one of the same type is
+folded into the held one: flag masks are ORed and counts are added, and the held record takes the newer band or frame.
+
+Latency
+~~~~~~~
+
+A line enters the extractor one line after it arrives. A band closes about one line after its last line arrives, and it
+is swept while the next band is filled, so its last record leaves at most one band later. The last record of a frame
+therefore leaves within two bands and two lines of its last line, which is 34 lines. The next frame's start of frame
+overwrites the frame set of the frame before, so 48 lines leave 14 lines of margin.
+
+Pipeline and memories
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - function
+     - memory
+   * - ``pixel_input``
+     - accepts beats, decodes configuration words, counts lines and frames, keeps the shadow set and two frame sets
+     -
+   * - ``edge_extractor``
+     - line buffers, 3x3 window, Sobel class, crossings, dividers, runs
+     - two ``sram_sp_512x64`` line buffers
+   * - ``contour_chainer``
+     - event queue, contour table, closing scan
+     - ``sram_2p_256x32`` contour table
+   * - ``segment_store``
+     - band descriptors, two pairs of banks, write and read ports, carry writes
+     - four ``sram_sp_512x64`` banks
+   * - ``sweep_engine``
+     - strips, passes, carry, drop and overrun control
+     -
+   * - ``sweep_list``
+     - one sorted active list (four instances)
+     -
+   * - ``rule_check``
+     - arbiter, rule compare, record formats, counts, held control records
+     -
+   * - ``defect_fifo``
+     - eight-entry asynchronous FIFO with Gray pointers
+     -
+   * - ``report_output``
+     - presents records on ``rpt_*``
+     -
+   * - ``passthrough_pipe``
+     - two register stages for ``pt_in_*``
+     -
+
+Line buffers
+~~~~~~~~~~~~
+
+Each line buffer holds one line of 4,096 pixels as 512 words of eight pixels. A word needs two beats. On the first beat of
+a pair both buffers are read at word ``w``. On the second, buffer 0 is written with the current line's word ``w`` and
+buffer 1 with the word just read from buffer 0. Buffer 0 therefore always holds the previous line and buffer 1 the line
+before it, and each buffer is read and written on alternate cycles with no conflict.
+
+Segment store
+~~~~~~~~~~~~~
+
+The four 512x64 banks form two pairs (banks 0 and 1, banks 2 and 3). Segment address ``a`` of a pair lies in bank
+``a[0]`` of the pair at word ``a >> 1``. Addresses 960 to 1,023 (words 480 to 511 of each bank) are the carry region,
+eight slots for each strip. The chainer fills one pair while the sweep reads the other, two words a clock. Carry writes
+go to the pair being filled. The chainer's writes come first, and a carry write waits for a cycle in which its bank is
+free, which comes at least every other cycle.
+
+Segment word
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - class 1, 2 or 3
+     - class 0
+   * - 63
+     - 0
+     - 0
+   * - 62:61
+     - class
+     - class (0)
+   * - 60
+     - polarity
+     - polarity
+   * - 59
+     - frame parity
+     - frame parity
+   * - 58:55
+     - first band line
+     - band line
+   * - 54:51
+     - last band line
+     - band line
+   * - 50:35
+     - first ``x16``
+     - bits 50:47 fraction, 46:35 first pixel
+   * - 34:23
+     - last pixel
+     - last pixel
+   * - 22:7
+     - key
+     - 0
+   * - 6:0
+     - 0
+     - 0
+
+Sizes
+-----
+
+The kit has no enable flop, so every list bit pays a four-way select (hold, shift up, shift down, load) beside its scan
+flop. A list entry holds 35 bits, so a list of ``LIST_ENTRIES`` = 32 is about 1,100 flops and 4,800 cells with its compare,
+insert-position and neighbour selects.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+   * - sweep lists, 4 x 32 entries
+     - 19,200
+     - 4,600
+   * - sweep control, strips and carry
+     - 1,000
+     - 200
+   * - edge extractor
+     - 5,500
+     - 900
+   * - contour chainer (queue and 512 flag bits)
+     - 3,000
+     - 1,700
+   * - segment store
+     - 1,000
+     - 200
+   * - rule check and three configuration sets
+     - 2,800
+     - 900
+   * - FIFO (8 x 64) and report port
+     - 900
+     - 600
+   * - pass-through and test
+     - 400
+     - 280
+   * - total
+     - about 33,800
+     - about 9,400
+
+Each list entry is about 150 cells, so ``LIST_ENTRIES`` moves the count by about 600 cells a step. The first synthesis
+counts the cells, and ``LIST_ENTRIES`` is set within 24 to 40 to come nearest 31,000 logic cells.
+
+Throughput
+----------
+
+A line is 1,024 beats of four pixels, and 66 cycles of blanking give 1,090 cycles, which is 110.1 kHz at 8.333 ns.
+``pix_tready`` is high except in reset, so the block takes four pixels every clock.
+
+A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two words a clock, which is at most
+2 x 480 cycles, so the eight strips need 7,680 read cycles. A list does one insert or one retire a clock, so a segment
+costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
+half the band's time for back-pressure.
+
+Clocks and resets
+-----------------
+
+``clk_pix`` drives everything but the FIFO's read side and ``report_output``, which run on ``clk_rpt``. Eight clock gates
+save power: one per list, enabled while the list has work, and one per segment bank, enabled for the bank's accesses and
+for the cycle that captures its read data. Gate enables come straight from flops. A bank's read-data capture flops sit
+on that bank's gated clock, so the macro and its capture flops share a branch of the tree.
+
+Each reset is asserted asynchronously and released through ``reset_sync`` on its own clock. ``test_mode`` selects the
+raw reset ports in place of the synchronized ones. The effects of a reset of one domain alone are in the interface
+description.
+
+Every path between the clocks is one of these crossings, each bounded by ``set_max_delay -ignore_clock_latency`` of one
+``clk_pix`` period with ``set_false_path -hold``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - crossing
+     - from
+     - to
+     - scheme
+   * - write pointer
+     - ``clk_pix`` Gray register
+     - ``sync_2ff`` on ``clk_rpt``
+     - synchronizer
+   * - read pointer
+     - ``clk_rpt`` Gray register
+     - ``sync_2ff`` on ``clk_pix``
+     - synchronizer
+   * - FIFO words
+     - storage on ``clk_pix``
+     - read register on ``clk_rpt``
+     - qualified by the synchronized write pointer
+   * - reset state of each domain
+     - ``clk_pix`` or ``clk_rpt`` register
+     - ``sync_2ff`` in the other domain
+     - synchronizer
+
+Full scan replaces every flop by a scan flop. Eight chains run on ``clk_pix`` and one on ``clk_rpt``, stitched by
+placement after the first global placement. Scan chains never mix the two clocks, so no lockup latch is needed, and no
+chain ends on a synchronizer's first stage.
+
+Timing budget
+-------------
+
+The slow corner is 1.08 V and 125 C, with 5% OCV and 250 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - estimate (ns)
+     - slack (ns)
+   * - sorted insert: clock to Q 0.45, key broadcast 0.7, 16-bit compare 1.6, position edge 0.2, select fan-out 0.5,
+       shift select 0.4, setup 0.33
+     - 4.2 + 0.2 OCV + 0.25
+     - 3.7
+   * - segment bank read to capture flop
+     - 6.48 + 0.1 wire + 0.33 + 0.33 + 0.25 + clock OCV
+     - 0.4
+   * - ``pt_in`` to first stage, near the west pins
+     - 4.2 + 0.6 + 0.25
+     - 3.3
+   * - first to second stage, 2.2 mm of repeated wire
+     - 1.5 + 0.7
+     - 5.8
+   * - second stage, near the east pins, to ``pt_out``
+     - 0.8 + 4.2 + 0.25
+     - 3.0
+   * - ``rpt_*`` at 10.0 ns
+     - 1.0 + 4.0 + 0.25
+     - 4.7
+
+The bank read leaves 0.4 ns only if the tree adds no skew between a bank and its capture flops, which is why they share
+the gated branch. SRAM input hold is up to 0.64 ns at the fast corner and about 1.05 ns (1.38 ns on addresses) at the
+slow corner. We budget two delay cells on each of about 550 macro inputs, 2.3% of cell area, against the 8% limit on
+hold buffers.
+
+Floorplan
+---------
+
+Starting utilization is the standard-cell area of the scan netlist on the floorplan database, before any buffering,
+plus the macros, over the core. At 52% and 1.6:1 with 0.95 mm2 of cells and 0.997 mm2 of macros the core is about
+3.74 mm2, 2,448 x 1,530 um, and the die is 10 um larger on each side. The floorplan script derives the core from the
+synthesized netlist.
+
+::
+
+    north: rpt_* (east third)
+    +-----------------+-----------------+----------------------+
+    | SB2  R0         | SB3  R0         |  report port, FIFO   |
+    | pins down       | pins down       |  (clk_rpt)           |
+    +-----------------+-----------------+                      |
+    |  list 0      |  list 1      |  list 2      |  list 3   rule check  |
+    +-----------------+-----------------+                      |
+    | SB0  MX pins up | SB1  MX pins up |  segment writer      |
+    +-----------------+    chainer      |                      |
+    | LB1  R0 pins dn |                 |                      |
+    +-----------------+- - - - - - - - -+- - - - - - - - - - - +
+    | extractor band  == pass-through corridor ==============> |
+    +-----------------+-----------------+                      |
+    | LB0  MX pins up | CT  MX pins up  |  second pt stage     |
+    +-----------------+-----------------+----------------------+
+    south: clocks, resets, scan (east of CT)
+
+* Each memory faces the unit that reads it. Back-to-back macros touch only on edges without pins.
+* West pins (pixel input and pass-through in) enter between LB0 and LB1 on Metal3 and Metal5. East pins leave the
+  corridor, which holds no macro, so the pass-through bus never crosses an SRAM.
+* Chainer writes reach the banks through the open east end of the SB0 and SB1 row.
+* Macros get a 10 um halo, 20 um on pin edges. Placement keeps density below 60% near the banks' pins and along the
+  corridor, for hold buffers and later changes.
+* Signals use Metal1 to Metal5. Over the SRAMs only Metal5 is free, shared with the macro straps.
+
+Power
+-----
+
+Metal1 rails on every row, TopMetal1 straps (vertical) and TopMetal2 straps (horizontal, also the block's supply pins),
+with via stacks from Metal1 to TopMetal1. Each SRAM gets Metal5 straps across its Metal4 supply pins, tied up to
+TopMetal1. There are no Metal5 straps over the standard cells. Power is estimated at 70 mW (line buffers 18 mW, other
+memories 12 mW, logic and clock 40 mW), about 60 mA, so the 3% limit is 36 mV of static drop on each rail.
