@@ -111,18 +111,25 @@ The key of a point in class ``k`` at ``x16`` and band line ``b`` is
 * class 0: ``16 b + fraction`` (the run's line)
 
 The diagonal keys are the perpendicular offset, since ``181/256`` is ``1/sqrt(2)`` within 0.02%. They fit 16 bits
-(at most 46,505), and ``y`` counts from the band's first line, so they never wrap. A segment's key is its first point's key.
+(at most 46,504), and ``y`` counts from the band's first line, so they never wrap. A segment's key is its first point's key.
 
 The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. An event that finds the
-queue full is dropped and flags the line (cause ``events``). The queue never stalls the input. The supported density is
-1,090 events a line on average over a band, which is one conductor every 7.5 pixels.
+queue full (an event must leave one entry free, which keeps room for the line token) is dropped and flags the line
+(cause ``events``). The queue never stalls the input. Its closing scan and flushes take one clock for each contour they
+close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels.
+
+Chaining has a tighter limit than the queue. Each table entry holds one contour, so two edges of the same polarity in one
+32-pixel bin leave the second as segments of one line, one on every line. A band holds 960 segments, which is 60 such
+edges on each of its 16 lines. Conductors at a pitch of 32 pixels or more chain fully, and finer pitches are measured
+correctly only while the band's segment count stays within 960. Above that, the band is flagged (cause ``band``).
 
 Bands
 ~~~~~
 
 Bands count processed lines on the line stream and are not restarted at a start of frame. A band holds up to 960
 segments. A further segment is dropped and flags the band (cause ``band``). When no pixel beat arrives for 8,720 cycles
-(eight line periods) the open band is closed early (idle close). The next processed line then starts a new band. A
+(eight line periods) the open band is closed early (idle close). Every cycle without a pixel beat counts, blanking and
+configuration beats included, and a band is open once a line token has been sent since the last idle close. The next processed line then starts a new band. A
 frame may start inside a band, and the band's descriptor records the band line where the new frame's first line lies.
 
 Segments are written in the order in which their contours close. This is the order of their last line except for
@@ -161,13 +168,16 @@ At the end of the pass the list is cleared without pairing.
 Two entries ``lo`` and ``hi`` (``lo`` with the lower key) form a pair when their polarities differ and their frame
 parities are equal. The pair is a width when ``lo`` is rising and a gap when it is falling. Its value is
 ``hi.key - lo.key`` in sixteenths of a pixel, its position is ``lo``'s reference pixel and the sweep line, and it is
-reported when ``lo`` lies in the core.
+reported when ``lo`` lies in the core. A pair made by a retirement takes the sweep line from before step 3, and among
+entries with equal keys the one nearer the start of the list retires first. A dropped segment flags the target line.
 
-The 0 degree list keeps entries in order of ``x``, with disjoint ranges. Each entry holds a range of pixels, the line and
+The 0 degree list keeps entries in order of ``x``, with disjoint ranges. A strip takes a horizontal segment that
+overlaps ``[512 s - 16, 512 s + 527]`` and clips its range to that window, so remnants and carried entries never lie
+outside it. Each entry holds a range of pixels, the line and
 fraction as ``y16 = 16 b + fraction`` (signed, so that carried entries lie at -256 to -1), the polarity and the frame
 parity. It holds, for each stretch of ``x``, the last horizontal edge above the sweep. A new edge ``E`` is handled so:
 
-1. If the list holds ``LIST_ENTRIES - 1`` entries or more, ``E`` is dropped and flags the line and strip (cause
+1. If the list holds ``LIST_ENTRIES - 1`` entries or more, ``E`` is dropped and flags its line and the strip (cause
    ``list``), since ``E`` can add two entries.
 2. Each entry ``P`` whose range overlaps ``E``'s, in order of ``x``, is paired with ``E``: a width when ``P`` is rising
    and ``E`` falling, a gap when ``P`` is falling and ``E`` rising, and no pair when they agree or their frame parities
@@ -177,7 +187,8 @@ parity. It holds, for each stretch of ``x``, the last horizontal edge above the 
 3. ``E`` is inserted.
 
 At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), up to eight in order of ``x``, are
-written into the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. A further entry is
+written into the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the
+remnants of this band's edges. A further entry is
 dropped and flags the strip (cause ``carry``). A horizontal conductor whose two edges lie in two bands is therefore
 still measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
 entries is not reported again. A band closed by an idle close carries nothing.
@@ -196,8 +207,13 @@ band being filled has passed its band line 8, the rule check stops stalling: a d
 dropped and counted. If the band being filled closes while the sweep still runs, the sweep of the older band stops
 where it is (cause ``overrun``) so that the pair can be filled again.
 
+The frame line and frame number of a measurement come from its band line through the band's descriptor: lines from
+the change onwards belong to the new frame, the others to the band's first frame. A carried edge (band line -16 to -1)
+takes the band's first frame and its base line plus the band line.
+
 After the last measurement of a band, the rule check sends the band's flag record if any cause was raised, then a summary
-for each frame that ended in the band. A control record that finds no room is held. A later one of the same type is
+for each frame that ended in the band, the earlier frame first. A frame's summary counts its defect records by their
+frame number, and the flag records of every band that holds lines of the frame. A control record that finds no room is held. A later one of the same type is
 folded into the held one: flag masks are ORed and counts are added, and the held record takes the newer band or frame.
 
 Latency
