@@ -1,0 +1,628 @@
+// Contour chainer: links crossings to open contours and writes segment words.
+module contour_chainer (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // EVENTS AND TOKENS
+  input  logic [1:0]       event_valid,
+  input  logic [1:0][31:0] event_data,
+  input  logic             event_overflow,
+  input  logic             token_valid,
+  input  logic             token_idle_close,
+  input  logic [7:0]       token_frame_number,
+  input  logic [15:0]      token_frame_line,
+  input  logic [3:0]       token_band_line,
+
+  // SEGMENTS
+  output logic             segment_valid,
+  output logic [63:0]      segment_word,
+
+  // LINES AND BANDS
+  output logic             line_done_valid,
+  output logic [3:0]       line_done_band_line,
+  output logic [7:0]       line_done_frame_number,
+  output logic [15:0]      line_done_frame_line,
+  output logic             line_done_events,
+  output logic             band_close_valid,
+  output logic             band_close_idle,
+  output logic             band_close_frame_end
+);
+
+  import wgc_pkg::segment_key;
+
+  // Queue entry: [30] token. Event: [29] run, [28] polarity, then the run's fraction, first and
+  // last pixel in [27:0], or the crossing's class in [27:26] and x16 in [15:0]. Token: [29] idle
+  // close, [28] events of the line before were lost, [27:24] band line, [23:16] frame, [15:0] line.
+  localparam int ENTRY_BITS = 31;
+
+  // Pipeline operations
+  localparam logic [2:0] OPERATION_CROSSING = 3'd1;
+  localparam logic [2:0] OPERATION_RUN = 3'd2;
+  localparam logic [2:0] OPERATION_CLOSE = 3'd3;
+  localparam logic [2:0] OPERATION_LINE_DONE = 3'd4;
+  localparam logic [2:0] OPERATION_BAND_CLOSE = 3'd5;
+
+  // Contour table entry: [26:25] class, [24:9] first x16, [8:5] first band line, [4:0] last column
+  localparam int CONTOUR_BITS = 27;
+
+  // QUEUE INPUT
+  logic [5:0]                       queue_count;
+  logic [1:0]                       event_taken;
+  logic                             event_lost;
+  logic                             line_lost;
+  logic [1:0]                       queue_write;
+  logic [1:0][ENTRY_BITS-1:0]       queue_data;
+  logic [1:0][ENTRY_BITS-1:0]       event_entry;
+  logic                             queue_pop;
+  logic                             head_valid;
+  logic [ENTRY_BITS-1:0]            head_data;
+
+  // An event must leave one entry free, which keeps room for the next token. A token finds the
+  // queue full only if two tokens came with no event served between them, which the line rate
+  // rules out. Such a token is dropped rather than overwrite the oldest entry.
+  assign event_taken[0] = event_valid[0] & (queue_count <= 6'd30);
+  assign event_taken[1] = event_valid[1] & event_valid[0] & (queue_count <= 6'd29);
+  assign event_lost = (event_valid[0] & ~event_taken[0]) | (event_valid[1] & ~event_taken[1]);
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      if (event_data[l][31]) begin
+        event_entry[l] = {2'b01, event_data[l][28:0]};
+      end else begin
+        event_entry[l] = {2'b00, event_data[l][28], event_data[l][30:29], 10'd0, event_data[l][15:0]};
+      end
+    end
+    if (token_valid) begin
+      queue_write = {1'b0, queue_count != 6'd32};
+      queue_data[0] = {1'b1, token_idle_close, line_lost | event_overflow, token_band_line, token_frame_number,
+                       token_frame_line};
+    end else begin
+      queue_write = event_taken;
+      queue_data[0] = event_entry[0];
+    end
+    queue_data[1] = event_entry[1];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_lost <= 1'b0;
+    end else if (token_valid) begin
+      line_lost <= 1'b0;
+    end else if (event_lost || event_overflow) begin
+      line_lost <= 1'b1;
+    end
+  end
+
+  event_queue #(
+    .WIDTH (ENTRY_BITS)
+  ) u_event_queue (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .write_valid (queue_write),
+    .write_data  (queue_data),
+    .pop         (queue_pop),
+    .head_valid  (head_valid),
+    .head_data   (head_data),
+    .count       (queue_count)
+  );
+
+  // HEAD DECODE
+  logic                             head_token;
+  logic                             head_idle;
+  logic                             head_lost;
+  logic [3:0]                       head_band_line;
+  logic [7:0]                       head_frame_number;
+  logic [15:0]                      head_frame_line;
+
+  assign head_token = head_data[30];
+  assign head_idle = head_data[29];
+  assign head_lost = head_data[28];
+  assign head_band_line = head_data[27:24];
+  assign head_frame_number = head_data[23:16];
+  assign head_frame_line = head_data[15:0];
+
+  // CURRENT LINE
+  logic                             current_valid;
+  logic [3:0]                       current_band_line;
+  logic [7:0]                       current_frame_number;
+  logic [15:0]                      current_frame_line;
+
+  // OPEN AND TOUCHED
+  logic [255:0]                     contour_open;
+  logic [255:0]                     contour_touched;
+  logic [255:0]                     scan_candidates;
+  logic [3:0]                       group_first [16];
+  logic [15:0]                      group_any;
+  logic [3:0]                       group_chosen;
+  logic                             scan_found;
+  logic [7:0]                       scan_address;
+
+  // TOKEN SEQUENCE
+  typedef enum logic [2:0] {
+    STEP_EVENTS,
+    STEP_DRAIN,
+    STEP_SCAN,
+    STEP_FLUSH,
+    STEP_LINE_DONE,
+    STEP_BAND_CLOSE
+  } step_t;
+
+  step_t                            step;
+  logic                             pipeline_busy;
+  logic                             band_end;
+  logic                             frame_end;
+  logic                             flush_needed;
+  logic                             token_finish;
+
+  assign band_end = (current_band_line == 4'd15) | head_idle;
+  assign frame_end = head_idle | (head_frame_number != current_frame_number);
+  assign flush_needed = band_end | frame_end;
+
+  // Closing scan: the lowest open entry that is still to be closed, sixteen entries a group
+  assign scan_candidates = (step == STEP_SCAN) ? contour_open & ~contour_touched : contour_open;
+
+  always_comb begin
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = |scan_candidates[16 * g +: 16];
+      group_first[g] = 4'd0;
+      for (int b = 15; b >= 0; b--) begin
+        if (scan_candidates[16 * g + b]) begin
+          group_first[g] = 4'(b);
+        end
+      end
+    end
+    group_chosen = 4'd0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_chosen = 4'(g);
+      end
+    end
+    scan_found = |group_any;
+    scan_address = {group_chosen, group_first[group_chosen]};
+  end
+
+  // ISSUE
+  logic                             issue_valid;
+  logic [2:0]                       issue_kind;
+  logic [7:0]                       issue_address;
+  logic [3:0]                       issue_band_line;
+  logic                             issue_parity;
+  logic                             issue_clear;
+
+  always_comb begin
+    issue_valid = 1'b0;
+    issue_kind = OPERATION_CROSSING;
+    issue_address = {head_data[15:9], head_data[28]};
+    issue_band_line = current_band_line;
+    issue_parity = current_frame_number[0];
+    issue_clear = 1'b0;
+    queue_pop = 1'b0;
+    token_finish = 1'b0;
+    case (step)
+      STEP_EVENTS: begin
+        if (head_valid && !head_token) begin
+          issue_valid = 1'b1;
+          issue_kind = head_data[29] ? OPERATION_RUN : OPERATION_CROSSING;
+          queue_pop = 1'b1;
+        end else if (head_valid && !current_valid) begin
+          token_finish = 1'b1;
+        end
+      end
+      STEP_SCAN: begin
+        issue_kind = OPERATION_CLOSE;
+        issue_address = scan_address;
+        issue_band_line = current_band_line - 4'd1;
+        issue_valid = scan_found;
+        issue_clear = scan_found;
+      end
+      STEP_FLUSH: begin
+        issue_kind = OPERATION_CLOSE;
+        issue_address = scan_address;
+        issue_valid = scan_found;
+        issue_clear = scan_found;
+      end
+      STEP_LINE_DONE: begin
+        issue_kind = OPERATION_LINE_DONE;
+        issue_valid = 1'b1;
+        token_finish = !band_end;
+      end
+      STEP_BAND_CLOSE: begin
+        issue_kind = OPERATION_BAND_CLOSE;
+        issue_valid = 1'b1;
+        token_finish = 1'b1;
+      end
+      default: begin
+      end
+    endcase
+    if (token_finish) begin
+      queue_pop = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step <= STEP_EVENTS;
+    end else begin
+      case (step)
+        STEP_EVENTS: begin
+          if (head_valid && head_token && current_valid) begin
+            step <= STEP_DRAIN;
+          end
+        end
+        STEP_DRAIN: begin
+          if (!pipeline_busy) begin
+            step <= STEP_SCAN;
+          end
+        end
+        STEP_SCAN: begin
+          if (!scan_found) begin
+            step <= flush_needed ? STEP_FLUSH : STEP_LINE_DONE;
+          end
+        end
+        STEP_FLUSH: begin
+          if (!scan_found) begin
+            step <= STEP_LINE_DONE;
+          end
+        end
+        STEP_LINE_DONE: begin
+          step <= band_end ? STEP_BAND_CLOSE : STEP_EVENTS;
+        end
+        default: begin
+          step <= STEP_EVENTS;
+        end
+      endcase
+    end
+  end
+
+  // LINE AND BAND RESULTS
+  logic [3:0]                       done_band_line;
+  logic [7:0]                       done_frame_number;
+  logic [15:0]                      done_frame_line;
+  logic                             done_events;
+  logic                             closing_idle;
+  logic                             closing_frame_end;
+
+  always_ff @(posedge clk) begin
+    if (step == STEP_LINE_DONE) begin
+      done_band_line <= current_band_line;
+      done_frame_number <= current_frame_number;
+      done_frame_line <= current_frame_line;
+      done_events <= head_lost;
+      closing_idle <= head_idle;
+      closing_frame_end <= frame_end;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      current_valid <= 1'b0;
+      current_band_line <= 4'd0;
+      current_frame_number <= 8'd0;
+      current_frame_line <= 16'd0;
+    end else if (token_finish) begin
+      current_valid <= !head_idle;
+      current_band_line <= head_band_line;
+      current_frame_number <= head_frame_number;
+      current_frame_line <= head_frame_line;
+    end
+  end
+
+  // READ STAGE
+  logic                             read_valid;
+  logic [2:0]                       read_kind;
+  logic [7:0]                       read_address;
+  logic [28:0]                      read_payload;
+  logic [3:0]                       read_band_line;
+  logic                             read_parity;
+  logic [15:0]                      read_key;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_kind <= issue_kind;
+    read_address <= issue_address;
+    read_payload <= head_data[28:0];
+    read_band_line <= issue_band_line;
+    read_parity <= issue_parity;
+  end
+
+  assign read_key = segment_key(read_payload[27:26], read_payload[15:0], read_band_line);
+
+  // CONTOUR TABLE
+  logic                             table_read;
+  logic [31:0]                      table_read_data;
+  logic [CONTOUR_BITS-1:0]          table_capture;
+  logic [4:0]                       table_spare_unused;   // low bits are written as 0
+  logic                             write_back_valid;
+  logic [7:0]                       write_back_address;
+  logic [CONTOUR_BITS-1:0]          write_back_contour;
+  logic [15:0]                      write_back_key;
+
+  assign table_read = read_valid & ((read_kind == OPERATION_CROSSING) | (read_kind == OPERATION_CLOSE));
+
+  sram_2p_256x32 u_contour_table (
+    .clk           (clk),
+    .read_enable   (table_read),
+    .read_address  (read_address),
+    .read_data     (table_read_data),
+    .write_enable  (write_back_valid),
+    .write_address (write_back_address),
+    .write_data    ({write_back_contour, 5'd0})
+  );
+
+  assign table_spare_unused = table_read_data[4:0];
+
+  always_ff @(posedge clk) begin
+    table_capture <= table_read_data[31:5];
+  end
+
+  // DATA STAGE
+  logic                             data_valid;
+  logic [2:0]                       data_kind;
+  logic [7:0]                       data_address;
+  logic [28:0]                      data_payload;
+  logic [3:0]                       data_band_line;
+  logic                             data_parity;
+  logic [15:0]                      data_key;
+
+  // younger write-backs that the table does not yet return for this read
+  logic                             older_valid [2];
+  logic [7:0]                       older_address [2];
+  logic [CONTOUR_BITS-1:0]          older_contour [2];
+
+  // later stages, declared ahead of the forwarding compare
+  logic                             combine_valid;
+  logic [2:0]                       combine_kind;
+  logic [7:0]                       combine_address;
+  logic                             decide_valid;
+  logic [2:0]                       decide_kind;
+  logic [7:0]                       decide_address;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data_valid <= 1'b0;
+    end else begin
+      data_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    data_kind <= read_kind;
+    data_address <= read_address;
+    data_payload <= read_payload;
+    data_band_line <= read_band_line;
+    data_parity <= read_parity;
+    data_key <= read_key;
+  end
+
+  // COMBINE STAGE
+  // The write-backs of the three decisions before the last one had not reached the table when
+  // this entry was read, so a matching one replaces the read data.
+  logic [2:0]                       combine_match;
+  logic [28:0]                      combine_payload;
+  logic [3:0]                       combine_band_line;
+  logic                             combine_parity;
+  logic [15:0]                      combine_key;
+  logic [CONTOUR_BITS-1:0]          combine_contour;
+  logic [15:0]                      combine_first_key;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      combine_valid <= 1'b0;
+    end else begin
+      combine_valid <= data_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    combine_kind <= data_kind;
+    combine_address <= data_address;
+    combine_payload <= data_payload;
+    combine_band_line <= data_band_line;
+    combine_parity <= data_parity;
+    combine_key <= data_key;
+    combine_match[0] <= data_address == decide_address;
+    combine_match[1] <= data_address == write_back_address;
+    combine_match[2] <= data_address == older_address[0];
+  end
+
+  always_comb begin
+    if (combine_match[0] && write_back_valid) begin
+      combine_contour = write_back_contour;
+    end else if (combine_match[1] && older_valid[0]) begin
+      combine_contour = older_contour[0];
+    end else if (combine_match[2] && older_valid[1]) begin
+      combine_contour = older_contour[1];
+    end else begin
+      combine_contour = table_capture;
+    end
+  end
+
+  assign combine_first_key = segment_key(combine_contour[26:25], combine_contour[24:9], combine_contour[8:5]);
+
+  // DECIDE STAGE
+  logic [28:0]                      decide_payload;
+  logic [3:0]                       decide_band_line;
+  logic                             decide_parity;
+  logic [15:0]                      decide_key;
+  logic [CONTOUR_BITS-1:0]          decide_read_contour;
+  logic [15:0]                      decide_read_first_key;
+  logic                             decide_open_before;
+  logic                             decide_touched_before;
+  logic                             decide_after_same;
+  logic                             crossing;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decide_valid <= 1'b0;
+    end else begin
+      decide_valid <= combine_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    decide_kind <= combine_kind;
+    decide_address <= combine_address;
+    decide_payload <= combine_payload;
+    decide_band_line <= combine_band_line;
+    decide_parity <= combine_parity;
+    decide_key <= combine_key;
+    decide_read_contour <= combine_contour;
+    decide_read_first_key <= combine_first_key;
+    decide_open_before <= contour_open[combine_address];
+    decide_touched_before <= contour_touched[combine_address];
+    decide_after_same <= crossing & (decide_address == combine_address);
+  end
+
+  // The decision just before this one is in neither the open and touched bits as read nor the
+  // table. A crossing always leaves its entry open and touched, and the write-back register
+  // holds the entry that it wrote.
+  logic                             entry_open;
+  logic                             entry_touched;
+  logic [CONTOUR_BITS-1:0]          entry_contour;
+  logic [15:0]                      entry_first_key;
+  logic [1:0]                       crossing_class;
+  logic                             crossing_polarity;
+  logic [15:0]                      crossing_x16;
+  logic [5:0]                       column_step;
+  logic [16:0]                      key_step;
+  logic                             continues;
+  logic                             one_line;
+  logic                             start_new;
+  logic                             close_old;
+
+  assign crossing = decide_valid & (decide_kind == OPERATION_CROSSING);
+  assign entry_open = decide_open_before | decide_after_same;
+  assign entry_touched = decide_touched_before | decide_after_same;
+  assign entry_contour = (decide_after_same & write_back_valid) ? write_back_contour : decide_read_contour;
+  assign entry_first_key = (decide_after_same & write_back_valid) ? write_back_key : decide_read_first_key;
+  assign crossing_class = decide_payload[27:26];
+  assign crossing_polarity = decide_payload[28];
+  assign crossing_x16 = decide_payload[15:0];
+  assign column_step = {1'b0, entry_contour[4:0]} - {1'b0, crossing_x16[8:4]};
+  assign key_step = {1'b0, decide_key} - {1'b0, entry_first_key};
+
+  always_comb begin
+    continues = (entry_contour[26:25] == crossing_class)
+              & ((column_step == 6'd0) | (column_step == 6'd1) | (column_step == 6'h3F))
+              & ((signed'(key_step) <= 17'sd4) & (signed'(key_step) >= -17'sd4));
+    one_line = crossing & entry_open & entry_touched;
+    start_new = crossing & ~(entry_open & entry_touched) & ~(entry_open & continues);
+    close_old = crossing & entry_open & ~entry_touched & ~continues;
+  end
+
+  // OPEN AND TOUCHED UPDATE
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      contour_open <= '0;
+      contour_touched <= '0;
+    end else begin
+      for (int i = 0; i < 256; i++) begin
+        if (crossing && decide_address == 8'(i)) begin
+          contour_open[i] <= 1'b1;
+        end else if (issue_clear && issue_address == 8'(i)) begin
+          contour_open[i] <= 1'b0;
+        end
+        if (token_finish) begin
+          contour_touched[i] <= 1'b0;
+        end else if (crossing && decide_address == 8'(i)) begin
+          contour_touched[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // WRITE-BACK
+  logic                             write_back_next;
+  logic [CONTOUR_BITS-1:0]          write_back_next_contour;
+
+  assign write_back_next = crossing & ~one_line;
+
+  always_comb begin
+    if (start_new) begin
+      write_back_next_contour = {crossing_class, crossing_x16, decide_band_line, crossing_x16[8:4]};
+    end else begin
+      write_back_next_contour = {entry_contour[26:5], crossing_x16[8:4]};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_back_valid <= 1'b0;
+      older_valid[0] <= 1'b0;
+      older_valid[1] <= 1'b0;
+    end else begin
+      write_back_valid <= write_back_next;
+      older_valid[0] <= write_back_valid;
+      older_valid[1] <= older_valid[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_back_address <= decide_address;
+    write_back_contour <= write_back_next_contour;
+    write_back_key <= start_new ? decide_key : entry_first_key;
+    older_address[0] <= write_back_address;
+    older_contour[0] <= write_back_contour;
+    older_address[1] <= older_address[0];
+    older_contour[1] <= older_contour[0];
+  end
+
+  assign pipeline_busy = read_valid | data_valid | combine_valid | decide_valid;
+
+  // SEGMENT WORD
+  logic                             segment_next;
+  logic [63:0]                      segment_next_word;
+  logic [3:0]                       close_last_line;
+
+  assign close_last_line = (decide_kind == OPERATION_CLOSE) ? decide_band_line : decide_band_line - 4'd1;
+
+  always_comb begin
+    segment_next = 1'b0;
+    segment_next_word = 64'd0;
+    if (decide_valid && decide_kind == OPERATION_RUN) begin
+      segment_next = 1'b1;
+      segment_next_word = {3'b000, decide_payload[28], decide_parity, decide_band_line, decide_band_line,
+                           decide_payload[27:0], 23'd0};
+    end else if (one_line) begin
+      segment_next = 1'b1;
+      segment_next_word = {1'b0, crossing_class, crossing_polarity, decide_parity, decide_band_line,
+                           decide_band_line, crossing_x16, crossing_x16[15:4], decide_key, 7'd0};
+    end else if (close_old || (decide_valid && decide_kind == OPERATION_CLOSE)) begin
+      segment_next = 1'b1;
+      segment_next_word = {1'b0, entry_contour[26:25], decide_address[0], decide_parity, entry_contour[8:5],
+                           close_last_line, entry_contour[24:9], decide_address[7:1], entry_contour[4:0],
+                           entry_first_key, 7'd0};
+    end
+  end
+
+  // OUTPUTS
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      segment_valid <= 1'b0;
+      line_done_valid <= 1'b0;
+      band_close_valid <= 1'b0;
+    end else begin
+      segment_valid <= segment_next;
+      line_done_valid <= decide_valid & (decide_kind == OPERATION_LINE_DONE);
+      band_close_valid <= decide_valid & (decide_kind == OPERATION_BAND_CLOSE);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    segment_word <= segment_next_word;
+    line_done_band_line <= done_band_line;
+    line_done_frame_number <= done_frame_number;
+    line_done_frame_line <= done_frame_line;
+    line_done_events <= done_events;
+    band_close_idle <= closing_idle;
+    band_close_frame_end <= closing_frame_end;
+  end
+
+endmodule
