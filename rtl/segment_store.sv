@@ -102,11 +102,12 @@ module segment_store (
   logic [63:0] write_data_even;           // banks 0 and 2
   logic [63:0] write_data_odd;            // banks 1 and 3
 
+  // The gates stay open in reset, so that the capture registers see clock edges while reset is low.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bank_enable <= 4'd0;
       bank_write <= 4'd0;
-      bank_gate_enable <= 4'd0;
+      bank_gate_enable <= 4'b1111;
     end else begin
       bank_enable <= request_enable;
       bank_write <= request_write;

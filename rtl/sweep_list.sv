@@ -1,0 +1,734 @@
+// Active list of one orientation class for the band sweep.
+module sweep_list
+  import wgc_pkg::*;
+#(
+  parameter int ENTRIES = 32,
+  parameter int HORIZONTAL = 0
+) (
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,          // abandon the band
+
+  // ITEMS
+  input  logic [1:0]                push_valid,     // lane 1 only with lane 0
+  input  logic [1:0][ITEM_BITS-1:0] push_item,
+  output logic [1:0]                queue_count,
+
+  // MEASUREMENTS
+  output logic                      pair_valid,
+  output logic [PAIR_BITS-1:0]      pair_data,
+  input  logic                      pair_pop,
+
+  // DROPPED SEGMENTS
+  output logic                      drop_valid,
+  output logic [3:0]                drop_line,
+  output logic [2:0]                drop_strip,
+
+  // CARRIED EDGES
+  output logic                      carry_valid,
+  output logic [2:0]                carry_strip,
+  output logic [3:0]                carry_index,
+  output logic [CARRY_BITS-1:0]     carry_entry,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic                      carry_pop,      // used by the horizontal list only
+  // verilator lint_on UNUSEDSIGNAL
+
+  output logic                      busy
+);
+
+  localparam int PAIR_DEPTH = 4;
+
+  logic [ITEM_BITS-1:0] head;
+  logic [ITEM_BITS-1:0] second;
+  logic                 head_valid;
+  logic                 head_end;
+  logic                 head_pop;
+  logic [1:0]           remaining;
+  logic [2:0]           strip;
+  logic                 pass_done;
+  logic [1:0]           pair_push;
+  logic [1:0][PAIR_BITS-1:0] pair_lane;
+  logic [2:0]           pair_count;
+  logic                 core_busy;
+
+  // INPUT QUEUE
+  // The head always sits in its own register, so the key broadcast starts at a flop.
+  assign head_valid = queue_count != 2'd0;
+  assign head_end = head[ITEM_END];
+  assign remaining = queue_count - {1'b0, head_pop};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= 2'd0;
+    end else if (clear) begin
+      queue_count <= 2'd0;
+    end else begin
+      queue_count <= remaining + {1'b0, push_valid[0]} + {1'b0, push_valid[1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (remaining == 2'd0) begin
+      head <= push_item[0];
+    end else if (queue_count == 2'd2 && head_pop) begin
+      head <= second;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (remaining == 2'd0) begin
+      second <= push_item[1];
+    end else if (remaining == 2'd1) begin
+      second <= push_item[0];
+    end
+  end
+
+  // STRIP
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strip <= 3'd0;
+    end else if (clear) begin
+      strip <= 3'd0;
+    end else if (pass_done) begin
+      strip <= strip + 3'd1;
+    end
+  end
+
+  // MEASUREMENT QUEUE
+  logic [PAIR_DEPTH-1:0][PAIR_BITS-1:0] pair_store;
+  logic [1:0]                           pair_write_pointer;
+  logic [1:0]                           pair_read_pointer;
+  logic [1:0]                           pair_second_pointer;
+  logic                                 pair_take;
+
+  assign pair_valid = pair_count != 3'd0;
+  assign pair_data = pair_store[pair_read_pointer];
+  assign pair_take = pair_pop & pair_valid;
+  assign pair_second_pointer = pair_write_pointer + 2'd1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_count <= 3'd0;
+      pair_write_pointer <= 2'd0;
+      pair_read_pointer <= 2'd0;
+    end else if (clear) begin
+      pair_count <= 3'd0;
+      pair_write_pointer <= 2'd0;
+      pair_read_pointer <= 2'd0;
+    end else begin
+      pair_count <= pair_count + {2'd0, pair_push[0]} + {2'd0, pair_push[1]} - {2'd0, pair_take};
+      pair_write_pointer <= pair_write_pointer + {1'b0, pair_push[0]} + {1'b0, pair_push[1]};
+      pair_read_pointer <= pair_read_pointer + {1'b0, pair_take};
+    end
+  end
+
+  for (genvar slot = 0; slot < PAIR_DEPTH; slot++) begin : pair_slot
+    always_ff @(posedge clk) begin
+      if (pair_push[0] && pair_write_pointer == 2'(slot)) begin
+        pair_store[slot] <= pair_lane[0];
+      end else if (pair_push[1] && pair_second_pointer == 2'(slot)) begin
+        pair_store[slot] <= pair_lane[1];
+      end
+    end
+  end
+
+  assign busy = head_valid | pair_valid | drop_valid | core_busy;
+
+  if (HORIZONTAL == 0) begin : keyed
+
+    // KEYED ENTRIES
+    // entry word: reference, core, first line, parity, polarity, key
+    localparam int DATA_BITS = 32;
+
+    typedef enum logic [1:0] {
+      HOLD = 2'd0,
+      SHIFT_UP = 2'd1,
+      SHIFT_DOWN = 2'd2,
+      LOAD = 2'd3
+    } select_t;
+
+    logic [ENTRIES-1:0]                entry_valid;
+    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;
+    logic [DATA_BITS-1:0]              head_data;
+    logic [3:0]                        sweep;
+    logic [3:0]                        head_last;
+    logic [3:0]                        target;
+    logic [ENTRIES-1:0]                lower;          // key at or below the head's
+    logic [ENTRIES-1:0]                due;            // first line below the target
+    logic [ENTRIES-1:0]                due_prefix;     // a due entry at or below
+    logic [ENTRIES-1:0]                load_edge;
+    logic [ENTRIES-1:0]                first_due;
+    logic                              any_due;
+    logic                              room;
+    logic                              retire;
+    logic                              insert;
+    logic                              drop;
+    logic                              operation;
+
+    assign head_data = {head[KEYED_REFERENCE_MSB:KEYED_CORE], head[KEYED_FIRST_MSB:KEYED_KEY_LSB]};
+    assign head_last = head[KEYED_LAST_MSB:KEYED_LAST_LSB];
+    assign target = (head_last < sweep) ? head_last : sweep;
+
+    // COMPARE
+    for (genvar index = 0; index < ENTRIES; index++) begin : compare
+      assign lower[index] = entry_valid[index] & (entry_data[index][15:0] <= head[KEYED_KEY_MSB:KEYED_KEY_LSB]);
+      assign due[index] = entry_valid[index] & (entry_data[index][21:18] > target);
+    end
+
+    always_comb begin
+      due_prefix = due;
+      for (int span = 1; span < ENTRIES; span = span * 2) begin
+        due_prefix = due_prefix | (due_prefix << span);
+      end
+    end
+
+    assign any_due = due_prefix[ENTRIES-1];
+    assign load_edge = ~lower & {lower[ENTRIES-2:0], 1'b1};
+    assign first_due = due & ~{due_prefix[ENTRIES-2:0], 1'b0};
+
+    // OPERATION
+    // Room for two measurements is reserved before each operation. Retirements pair on the old
+    // sweep line, which moves to the target only when the segment is inserted or dropped.
+    logic       read_valid;
+    logic [2:0] reserved;
+
+    assign reserved = pair_count + (read_valid ? 3'd2 : 3'd0);
+    assign room = reserved <= 3'(PAIR_DEPTH - 2);
+    assign operation = head_valid & ~head_end & room;
+    assign retire = operation & any_due;
+    assign insert = operation & ~any_due & ~entry_valid[ENTRIES-1];
+    assign drop = operation & ~any_due & entry_valid[ENTRIES-1];
+    assign pass_done = head_valid & head_end;
+    assign head_pop = pass_done | insert | drop;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sweep <= 4'd15;
+      end else if (clear || pass_done) begin
+        sweep <= 4'd15;
+      end else if (insert || drop) begin
+        sweep <= target;
+      end
+    end
+
+    // SHIFT
+    for (genvar index = 0; index < ENTRIES; index++) begin : entry
+      select_t              select;
+      logic [DATA_BITS-1:0] below;
+      logic [DATA_BITS-1:0] above;
+      logic                 valid_below;
+      logic                 valid_above;
+      logic [DATA_BITS-1:0] data_next;
+      logic                 valid_next;
+
+      if (index == 0) begin : bottom
+        assign below = head_data;
+        assign valid_below = 1'b1;
+      end else begin : inner_below
+        assign below = entry_data[index-1];
+        assign valid_below = entry_valid[index-1];
+      end
+
+      if (index == ENTRIES - 1) begin : top
+        assign above = entry_data[index];
+        assign valid_above = 1'b0;
+      end else begin : inner_above
+        assign above = entry_data[index+1];
+        assign valid_above = entry_valid[index+1];
+      end
+
+      always_comb begin
+        if (insert) begin
+          if (lower[index]) begin
+            select = HOLD;
+          end else if (load_edge[index]) begin
+            select = LOAD;
+          end else begin
+            select = SHIFT_UP;
+          end
+        end else if (retire && due_prefix[index]) begin
+          select = SHIFT_DOWN;
+        end else begin
+          select = HOLD;
+        end
+      end
+
+      always_comb begin
+        case (select)
+          SHIFT_UP: valid_next = valid_below;
+          SHIFT_DOWN: valid_next = valid_above;
+          LOAD: valid_next = 1'b1;
+          default: valid_next = entry_valid[index];
+        endcase
+      end
+
+      list_select #(
+        .WIDTH (DATA_BITS)
+      ) u_select (
+        .select (select),
+        .hold   (entry_data[index]),
+        .up     (below),
+        .down   (above),
+        .load   (head_data),
+        .data   (data_next)
+      );
+
+      always_ff @(posedge clk) begin
+        entry_data[index] <= data_next;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_valid[index] <= 1'b0;
+        end else if (clear || pass_done) begin
+          entry_valid[index] <= 1'b0;
+        end else begin
+          entry_valid[index] <= valid_next;
+        end
+      end
+    end
+
+    // NEIGHBOUR READ
+    // Neighbours are read from the shifted list in the cycle after the operation.
+    localparam int INDEX_BITS = $clog2(ENTRIES);
+
+    function automatic logic [INDEX_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
+      logic [INDEX_BITS-1:0] position;
+
+      position = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        if (onehot[index]) begin
+          position = position | INDEX_BITS'(index);
+        end
+      end
+      return position;
+    endfunction
+
+    logic                  read_retire;
+    logic [INDEX_BITS-1:0] read_left;
+    logic [INDEX_BITS-1:0] read_right;
+    logic                  read_left_exists;
+    logic                  read_right_inside;
+    logic [3:0]            read_line;
+    logic [27:0]           read_new;
+    logic [ENTRIES-1:0]    operation_onehot;
+    logic [ENTRIES-1:0]    right_onehot;
+
+    assign operation_onehot = retire ? first_due : load_edge;
+    assign right_onehot = retire ? operation_onehot : {operation_onehot[ENTRIES-2:0], 1'b0};
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_valid <= 1'b0;
+      end else if (clear) begin
+        read_valid <= 1'b0;
+      end else begin
+        read_valid <= retire | insert;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (retire || insert) begin
+        read_retire <= retire;
+        read_left <= encode({1'b0, operation_onehot[ENTRIES-1:1]});
+        read_right <= encode(right_onehot);
+        read_left_exists <= ~operation_onehot[0];
+        read_right_inside <= right_onehot != '0;
+        read_line <= retire ? sweep : target;
+        read_new <= {head_data[31:22], head_data[17:0]};
+      end
+    end
+
+    logic [ENTRIES-1:0][27:0] entry_pair;
+    logic                     right_exists;
+    logic [27:0]              left_pair;
+    logic [17:0]              right_pair;
+
+    for (genvar index = 0; index < ENTRIES; index++) begin : pair_word
+      assign entry_pair[index] = {entry_data[index][31:22], entry_data[index][17:0]};
+    end
+
+    assign right_exists = read_right_inside & entry_valid[read_right];
+    assign left_pair = entry_pair[read_left];
+    assign right_pair = entry_pair[read_right][17:0];
+
+    // PAIRS
+    // pair word: reference, core, parity, polarity, key
+    function automatic logic [PAIR_BITS:0] form_pair(
+      input logic [27:0] low,
+      input logic [17:0] high,
+      input logic [2:0]  strip_number,
+      input logic [3:0]  line
+    );
+      logic [15:0] value;
+      logic        reported;
+
+      value = high[15:0] - low[15:0];
+      reported = (low[16] != high[16]) && (low[17] == high[17]) && low[18];
+      return {reported, 1'b0, line, strip_number, low[27:19], value, ~low[16]};
+    endfunction
+
+    logic [PAIR_BITS:0] first_pair;
+    logic [PAIR_BITS:0] second_pair;
+    logic               first_reported;
+    logic               second_reported;
+
+    assign first_pair = form_pair(left_pair, read_retire ? right_pair : read_new[17:0], strip, read_line);
+    assign second_pair = form_pair(read_new, right_pair, strip, read_line);
+    assign first_reported = read_valid & read_left_exists & (right_exists | ~read_retire) & first_pair[PAIR_BITS];
+    assign second_reported = read_valid & ~read_retire & right_exists & second_pair[PAIR_BITS];
+    assign pair_push[0] = first_reported | second_reported;
+    assign pair_push[1] = first_reported & second_reported;
+    assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
+    assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
+
+    // DROPS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_valid <= 1'b0;
+      end else if (clear) begin
+        drop_valid <= 1'b0;
+      end else begin
+        drop_valid <= drop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drop) begin
+        drop_line <= target;
+        drop_strip <= strip;
+      end
+    end
+
+    assign core_busy = read_valid;
+    assign carry_valid = 1'b0;
+    assign carry_strip = 3'd0;
+    assign carry_index = 4'd0;
+    assign carry_entry = '0;
+
+  end else begin : ranged
+
+    // RANGE ENTRIES
+    // entry word: parity, polarity, y16, stop pixel, start pixel
+    localparam int DATA_BITS = 35;
+
+    typedef enum logic [1:0] {
+      SCAN = 2'd0,
+      MODIFY = 2'd1,
+      DRAIN = 2'd2
+    } state_t;
+
+    typedef enum logic [1:0] {
+      HOLD = 2'd0,
+      SHIFT_UP = 2'd1,
+      SHIFT_DOWN = 2'd2,
+      LOAD = 2'd3
+    } select_t;
+
+    state_t                            state;
+    logic [ENTRIES-1:0]                entry_valid;
+    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;
+    logic [DATA_BITS-1:0]              head_data;
+    logic [11:0]                       edge_start;
+    logic [11:0]                       edge_stop;
+    logic [11:0]                       edge_after;     // first pixel right of the new edge
+    logic [11:0]                       edge_before;    // last pixel left of the new edge
+    logic [11:0]                       start_load;
+    logic [11:0]                       stop_load;
+    logic                              head_carried;
+    logic                              started;        // the head edge has paired already
+    logic [ENTRIES-1:0]                left;           // entirely left of the head edge
+    logic [ENTRIES-1:0]                right;          // entirely right of the head edge
+    logic [ENTRIES-1:0]                position_edge;  // first entry not left of it
+    logic                              overlap;
+    logic [DATA_BITS-1:0]              partner_read;
+    logic [DATA_BITS-1:0]              partner;
+    logic                              drop;
+    logic                              lookup;
+    logic                              insert;
+    logic                              modify;
+    logic                              drain_shift;
+    logic                              drain_emit;
+    logic                              cut_left;
+    logic                              cut_right;
+
+    assign head_data = head[DATA_BITS-1:0];
+    assign head_carried = head[RANGE_CARRIED];
+    assign edge_start = head[RANGE_START_MSB:RANGE_START_LSB];
+    assign edge_stop = head[RANGE_STOP_MSB:RANGE_STOP_LSB];
+    assign edge_after = edge_stop + 12'd1;
+    assign edge_before = edge_start - 12'd1;
+    assign start_load = modify ? edge_after : edge_start;
+    assign stop_load = modify ? edge_before : edge_stop;
+
+    // COMPARE
+    // Ranges are disjoint and in order of x, so the overlapped entries are contiguous from the edge.
+    for (genvar index = 0; index < ENTRIES; index++) begin : compare
+      assign left[index] = entry_valid[index] & (entry_data[index][23:12] < edge_start);
+      assign right[index] = entry_data[index][11:0] > edge_stop;
+    end
+
+    assign position_edge = ~left & {left[ENTRIES-2:0], 1'b1};
+    assign overlap = |(position_edge & entry_valid & ~right);
+
+    always_comb begin
+      partner_read = '0;
+      for (int index = 0; index < ENTRIES; index++) begin
+        partner_read = partner_read | (entry_data[index] & {DATA_BITS{position_edge[index]}});
+      end
+    end
+
+    // OPERATION
+    logic scan_item;
+
+    assign scan_item = (state == SCAN) & head_valid & ~head_end;
+    assign drop = scan_item & ~started & entry_valid[ENTRIES-2];
+    assign lookup = scan_item & ~drop & ~head_carried & overlap;
+    assign insert = scan_item & ~drop & (head_carried | ~overlap);
+    assign modify = (state == MODIFY) & (pair_count != 3'(PAIR_DEPTH));
+    assign cut_left = partner[11:0] < edge_start;
+    assign cut_right = partner[23:12] > edge_stop;
+    assign drain_emit = (state == DRAIN) & entry_valid[0] & ~entry_data[0][32] & ~carry_valid;
+    assign drain_shift = (state == DRAIN) & entry_valid[0] & (entry_data[0][32] | ~carry_valid);
+    assign pass_done = (state == DRAIN) & ~entry_valid[0];
+    assign head_pop = insert | drop | pass_done;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        state <= SCAN;
+        started <= 1'b0;
+      end else if (clear) begin
+        state <= SCAN;
+        started <= 1'b0;
+      end else begin
+        case (state)
+          SCAN: begin
+            if (head_valid && head_end) begin
+              state <= DRAIN;
+            end else if (lookup) begin
+              state <= MODIFY;
+            end
+            if (lookup) begin
+              started <= 1'b1;
+            end else if (insert || drop) begin
+              started <= 1'b0;
+            end
+          end
+          MODIFY: begin
+            if (modify) begin
+              state <= SCAN;
+            end
+          end
+          default: begin
+            if (pass_done) begin
+              state <= SCAN;
+            end
+          end
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (lookup) begin
+        partner <= partner_read;
+      end
+    end
+
+    // SHIFT
+    for (genvar index = 0; index < ENTRIES; index++) begin : entry
+      select_t              select;
+      select_t              start_select;
+      select_t              stop_select;
+      logic                 start_cut;
+      logic                 stop_cut;
+      logic                 edge_below;
+      logic [DATA_BITS-1:0] below;
+      logic [DATA_BITS-1:0] above;
+      logic                 valid_below;
+      logic                 valid_above;
+      logic [DATA_BITS-1:0] data_next;
+      logic                 valid_next;
+
+      if (index == 0) begin : bottom
+        assign below = head_data;
+        assign valid_below = 1'b1;
+        assign edge_below = 1'b0;
+      end else begin : inner_below
+        assign below = entry_data[index-1];
+        assign valid_below = entry_valid[index-1];
+        assign edge_below = position_edge[index-1];
+      end
+
+      if (index == ENTRIES - 1) begin : top
+        assign above = entry_data[index];
+        assign valid_above = 1'b0;
+      end else begin : inner_above
+        assign above = entry_data[index+1];
+        assign valid_above = entry_valid[index+1];
+      end
+
+      always_comb begin
+        select = HOLD;
+        start_cut = 1'b0;
+        stop_cut = 1'b0;
+        if (insert) begin
+          if (left[index]) begin
+            select = HOLD;
+          end else if (position_edge[index]) begin
+            select = LOAD;
+          end else begin
+            select = SHIFT_UP;
+          end
+        end else if (modify) begin
+          if (!cut_left && !cut_right) begin
+            if (!left[index]) begin
+              select = SHIFT_DOWN;
+            end
+          end else if (position_edge[index]) begin
+            stop_cut = cut_left;
+            start_cut = ~cut_left;
+          end else if (cut_left && cut_right && !left[index]) begin
+            select = SHIFT_UP;
+            start_cut = edge_below;
+          end
+        end else if (drain_shift) begin
+          select = SHIFT_DOWN;
+        end
+      end
+
+      always_comb begin
+        case (select)
+          SHIFT_UP: valid_next = valid_below;
+          SHIFT_DOWN: valid_next = valid_above;
+          LOAD: valid_next = 1'b1;
+          default: valid_next = entry_valid[index];
+        endcase
+      end
+
+      // A cut loads the new end into one field while the others hold or shift.
+      assign start_select = start_cut ? LOAD : select;
+      assign stop_select = stop_cut ? LOAD : select;
+
+      list_select #(
+        .WIDTH (12)
+      ) u_start_select (
+        .select (start_select),
+        .hold   (entry_data[index][11:0]),
+        .up     (below[11:0]),
+        .down   (above[11:0]),
+        .load   (start_load),
+        .data   (data_next[11:0])
+      );
+
+      list_select #(
+        .WIDTH (12)
+      ) u_stop_select (
+        .select (stop_select),
+        .hold   (entry_data[index][23:12]),
+        .up     (below[23:12]),
+        .down   (above[23:12]),
+        .load   (stop_load),
+        .data   (data_next[23:12])
+      );
+
+      list_select #(
+        .WIDTH (DATA_BITS - 24)
+      ) u_select (
+        .select (select),
+        .hold   (entry_data[index][DATA_BITS-1:24]),
+        .up     (below[DATA_BITS-1:24]),
+        .down   (above[DATA_BITS-1:24]),
+        .load   (head_data[DATA_BITS-1:24]),
+        .data   (data_next[DATA_BITS-1:24])
+      );
+
+      always_ff @(posedge clk) begin
+        entry_data[index] <= data_next;
+      end
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          entry_valid[index] <= 1'b0;
+        end else if (clear) begin
+          entry_valid[index] <= 1'b0;
+        end else begin
+          entry_valid[index] <= valid_next;
+        end
+      end
+    end
+
+    // PAIRS
+    logic [15:0] edge_y16;
+    logic [15:0] partner_y16;
+    logic [15:0] pair_value;
+    logic [11:0] pair_x;
+    logic        pair_opposed;
+    logic        pair_reported;
+
+    assign edge_y16 = {{7{head[RANGE_Y16_MSB]}}, head[RANGE_Y16_MSB:RANGE_Y16_LSB]};
+    assign partner_y16 = {{7{partner[32]}}, partner[32:24]};
+    assign pair_value = edge_y16 - partner_y16;
+    assign pair_x = cut_left ? edge_start : partner[11:0];
+    assign pair_opposed = (partner[33] != head[RANGE_POLARITY]) && (partner[34] == head[RANGE_PARITY]);
+    assign pair_reported = pair_opposed && (pair_x[11:9] == strip);
+    assign pair_push[0] = modify & pair_reported;
+    assign pair_push[1] = 1'b0;
+    assign pair_lane[0] = {partner[32:28], pair_x, pair_value, ~partner[33]};
+    assign pair_lane[1] = '0;
+
+    // CARRY OUT
+    // Every edge of this band is offered, in order of x; the engine keeps the first eight.
+    logic [3:0] drain_count;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        carry_valid <= 1'b0;
+        drain_count <= 4'd0;
+      end else if (clear) begin
+        carry_valid <= 1'b0;
+        drain_count <= 4'd0;
+      end else begin
+        if (drain_emit) begin
+          carry_valid <= 1'b1;
+        end else if (carry_pop) begin
+          carry_valid <= 1'b0;
+        end
+        if (pass_done) begin
+          drain_count <= 4'd0;
+        end else if (drain_emit && drain_count != 4'd15) begin
+          drain_count <= drain_count + 4'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drain_emit) begin
+        carry_entry <= {entry_data[0][34:33], entry_data[0][31:0]};
+        carry_index <= drain_count;
+        carry_strip <= strip;
+      end
+    end
+
+    // DROPS
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        drop_valid <= 1'b0;
+      end else if (clear) begin
+        drop_valid <= 1'b0;
+      end else begin
+        drop_valid <= drop;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (drop) begin
+        drop_line <= head[RANGE_Y16_LSB+7:RANGE_Y16_LSB+4];
+        drop_strip <= strip;
+      end
+    end
+
+    assign core_busy = (state != SCAN) | carry_valid;
+
+  end
+
+endmodule
