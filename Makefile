@@ -1,0 +1,85 @@
+TOP = width_gap_checker
+BUILD_DIR ?= build/$(TOP)
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC = constraints/flow.sdc
+CONSTRAINTS = $(wildcard constraints/*.sdc)
+
+# LIST_ENTRIES overrides the RTL's default when it is given, as in make synth LIST_ENTRIES=28.
+LIST_ENTRIES ?=
+PARAMETERS = $(if $(LIST_ENTRIES),LIST_ENTRIES=$(LIST_ENTRIES))
+
+# KIT VIEWS
+# Layouts use the LEF views of the IHP platform where it has them, since sign-off reads the DEF
+# with those and their via rules differ from the kit's. Timing uses the kit's Liberty, because the
+# platform's copy of the single-port SRAM limits A_DOUT to 6.4e-14 pF, which no load meets.
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
+platform_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(notdir $(1))) $(1))
+TECH_LEF = $(call platform_lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef)
+CELL_LEF = $(call platform_lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef)
+MACRO_LEF = $(foreach macro,$(MACROS),$(call platform_lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
+CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+export TOP BUILD_DIR SDC PARAMETERS RTL_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_LIBERTY MACRO_LIBERTY PLATFORM_DIR
+
+include tools/tools.mk
+
+LAYOUT_STAGES = floorplan scan pdn place stitch dplace
+
+.PHONY: all synth $(LAYOUT_STAGES) picture clean FORCE
+.DELETE_ON_ERROR:
+
+all: picture
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/floorplan.odb
+scan: $(BUILD_DIR)/scan.odb
+pdn: $(BUILD_DIR)/pdn.odb
+place: $(BUILD_DIR)/place.odb
+stitch: $(BUILD_DIR)/stitch.odb
+dplace: $(BUILD_DIR)/dplace.odb
+picture: $(BUILD_DIR)/dplace.png
+
+# STAGE INPUTS
+# A stage reruns when the content of its inputs changes, not their dates. Its .sum file holds
+# their hashes and the settings, and is rewritten only when these differ from the last run.
+INPUTS_synth = $(RTL_FILES) $(CONSTRAINTS) tools/synth.tcl
+SETTINGS_synth = $(PARAMETERS) $(SYNTHESIZE) $(CELL_LIBERTY) $(MACRO_LIBERTY) $(TECH_LEF)
+INPUTS_floorplan = $(BUILD_DIR)/synth.v flow/floorplan.tcl
+INPUTS_scan = $(BUILD_DIR)/floorplan.odb flow/scan.tcl
+INPUTS_pdn = $(BUILD_DIR)/scan.odb flow/pdn.tcl
+INPUTS_place = $(BUILD_DIR)/pdn.odb flow/place.tcl
+INPUTS_stitch = $(BUILD_DIR)/place.odb flow/stitch.tcl
+INPUTS_dplace = $(BUILD_DIR)/stitch.odb flow/dplace.tcl
+INPUTS_picture = $(BUILD_DIR)/dplace.def flow/picture.tcl
+SETTINGS_picture = $(PICTURE) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+$(foreach stage,$(LAYOUT_STAGES),$(eval SETTINGS_$(stage) = $(LAYOUT) $$(TECH_LEF) $$(CELL_LEF) $$(MACRO_LEF) $$(CELL_LIBERTY) $$(MACRO_LIBERTY)))
+$(foreach stage,$(LAYOUT_STAGES),$(eval INPUTS_$(stage) += flow/common.tcl $$(CONSTRAINTS)))
+
+$(foreach stage,synth $(LAYOUT_STAGES) picture,$(eval $(BUILD_DIR)/$(stage).sum: $$(INPUTS_$(stage))))
+
+$(BUILD_DIR)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# SYNTHESIS
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum
+	NETLIST=$@ AREA_REPORT=$(BUILD_DIR)/synth_area.txt $(SYNTHESIZE) > $(BUILD_DIR)/synth.log 2>&1 || { tail -20 $(BUILD_DIR)/synth.log; false; }
+	@$(SYNTHESIS_SUMMARY) $(BUILD_DIR)/synth.log
+
+# LAYOUT
+# Each stage runs flow/STAGE.tcl on the checkpoint of the stage before it.
+$(BUILD_DIR)/%.odb $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.sum
+	$(LAYOUT) -log $(BUILD_DIR)/$*.log flow/$*.tcl
+
+# The viewer only warns when it cannot write the picture.
+$(BUILD_DIR)/dplace.png: $(BUILD_DIR)/picture.sum
+	rm -f $@
+	$(PICTURE) -log $(BUILD_DIR)/picture.log flow/picture.tcl
+	test -s $@
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,328 @@
+set failures 0
+
+proc check {name ok detail} {
+    global failures
+    if {$ok} {
+        puts "PASS $name: $detail"
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
+proc microns {value} {
+    return [ord::dbu_to_microns $value]
+}
+
+proc master_area {master} {
+    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc load {def} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(CELL_LEF)
+    foreach lef $::env(MACRO_LEF) {
+        read_lef $lef
+    }
+    read_def $def
+    return [ord::get_db_block]
+}
+
+# INPUTS
+# CHECK_DEF is the scan netlist on the floorplan (CHECK_STAGE start) or the stitched and
+# detail-placed design (CHECK_STAGE placed).
+foreach variable {CHECK_STAGE CHECK_DEF FLOW_SETTINGS} {
+    if {![info exists ::env($variable)] || ![file exists $::env($variable)] && $variable ne "CHECK_STAGE"} {
+        puts "FAIL inputs: $variable is not set or its file is missing"
+        exit 1
+    }
+}
+set block [load $::env(CHECK_DEF)]
+
+if {$::env(CHECK_STAGE) eq "start"} {
+
+# STARTING UTILIZATION
+set core [$block getCoreArea]
+set core_width [microns [$core dx]]
+set core_height [microns [$core dy]]
+set cell_area 0.0
+set macro_area 0.0
+set buffers 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + [master_area $master]}]
+    } elseif {[$master getType] eq "CORE"} {
+        set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+check utilization [expr {abs($utilization - 52.0) <= 0.5}] \
+    [format "%.2f%% (cells %.0f um2, macros %.0f um2, core %.1f x %.1f um), target 52%%" \
+        $utilization $cell_area $macro_area $core_width $core_height]
+set aspect [expr {$core_width / $core_height}]
+check aspect [expr {abs($aspect - 1.6) <= 0.02}] [format "%.3f, target 1.6" $aspect]
+set die [$block getDieArea]
+set margins [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
+    [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
+set margin_ok 1
+foreach margin $margins {
+    if {$margin < 10.0 || $margin > 14.0} {
+        set margin_ok 0
+    }
+}
+check die_margin $margin_ok "core to die $margins um, target 10 um rounded to the grid"
+
+} elseif {$::env(CHECK_STAGE) eq "placed"} {
+
+lassign [list [microns [[$block getDieArea] xMin]] [microns [[$block getDieArea] yMin]] \
+    [microns [[$block getDieArea] xMax]] [microns [[$block getDieArea] yMax]]] die_left die_bottom die_right die_top
+
+# MACRO ORIENTATION
+# The SRAMs have their pins on the bottom edge: MX faces them up, R0 down.
+set planned {
+    u_edge_extractor.u_line_buffer0 MX
+    u_edge_extractor.u_line_buffer1 R0
+    u_contour_chainer.u_contour_table MX
+    u_segment_store.u_bank0 MX
+    u_segment_store.u_bank1 MX
+    u_segment_store.u_bank2 R0
+    u_segment_store.u_bank3 R0
+}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+check macro_count [expr {[llength $macros] == 7}] "[llength $macros] macros, planned 7"
+foreach {prefix orientation} $planned {
+    set found {}
+    foreach inst $macros {
+        if {[string first $prefix [$inst getName]] == 0} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        check orientation/$prefix 0 "[llength $found] macros match"
+        continue
+    }
+    set inst [lindex $found 0]
+    check orientation/$prefix [expr {[$inst getOrient] eq $orientation}] \
+        "[$inst getOrient], planned $orientation, status [$inst getPlacementStatus]"
+}
+
+# KEEP-OUTS
+# No standard cell within 10 um of a macro, 20 um on its pin edge.
+set intruders 0
+set example ""
+foreach macro $macros {
+    set box [$macro getBBox]
+    set left [expr {[microns [$box xMin]] - 10.0}]
+    set right [expr {[microns [$box xMax]] + 10.0}]
+    set bottom [expr {[microns [$box yMin]] - 10.0}]
+    set top [expr {[microns [$box yMax]] + 10.0}]
+    if {[$macro getOrient] eq "MX"} {
+        set top [expr {$top + 10.0}]
+    } else {
+        set bottom [expr {$bottom - 10.0}]
+    }
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] ne "CORE"} {
+            continue
+        }
+        set cell [$inst getBBox]
+        if {[microns [$cell xMax]] > $left && [microns [$cell xMin]] < $right &&
+            [microns [$cell yMax]] > $bottom && [microns [$cell yMin]] < $top} {
+            incr intruders
+            set example "[$inst getName] near [$macro getName]"
+        }
+    }
+}
+check keepout [expr {$intruders == 0}] "$intruders cells inside a macro's halo $example"
+
+# PIN SIDES
+set sides {
+    west  {pix_t* pt_in_*}
+    east  {pt_out_*}
+    north {rpt_t*}
+    south {clk_pix clk_rpt pix_rst_n rpt_rst_n scan_en test_mode scan_in* scan_out*}
+}
+set misplaced {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set side ""
+    foreach {edge patterns} $sides {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                set side $edge
+            }
+        }
+    }
+    set box [$bterm getBBox]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+    set actual ""
+    if {abs($x - $die_left) < 1.0} {
+        set actual west
+    } elseif {abs($x - $die_right) < 1.0} {
+        set actual east
+    } elseif {abs($y - $die_top) < 1.0} {
+        set actual north
+    } elseif {abs($y - $die_bottom) < 1.0} {
+        set actual south
+    }
+    incr counted
+    if {$side eq "" || $side ne $actual} {
+        lappend misplaced "$name ($actual, planned $side)"
+    }
+}
+check pin_sides [expr {[llength $misplaced] == 0 && $counted == 387}] \
+    "$counted signal pins, [llength $misplaced] on the wrong edge [lrange $misplaced 0 4]"
+
+# SCAN CHAINS
+# Follow each chain from scan_in[i] through the scan data pins to scan_out[i], across buffers.
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc next_flop {net} {
+    # Returns the scan data pin fed by this net, through buffers, or the output port.
+    set frontier [list $net]
+    set seen {}
+    while {[llength $frontier] > 0} {
+        set net [lindex $frontier 0]
+        set frontier [lrange $frontier 1 end]
+        if {[lsearch -exact $seen [$net getName]] >= 0} {
+            continue
+        }
+        lappend seen [$net getName]
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+                return [list port [$bterm getName]]
+            }
+        }
+        foreach iterm [net_sinks $net] {
+            set master [[$iterm getInst] getMaster]
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SCD"} {
+                return [list flop [$iterm getInst]]
+            }
+            if {[string match "sg13g2_buf*" [$master getName]] || [string match "sg13g2_dlygate*" [$master getName]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                        lappend frontier [$out getNet]
+                    }
+                }
+            }
+        }
+    }
+    return [list none ""]
+}
+
+proc clock_of {flop} {
+    # The clock port behind a flop, through buffers and clock gates.
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return "undriven"
+        }
+        set input [$driver findITerm CLK]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm A]
+        }
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return "unknown"
+        }
+        set net [$input getNet]
+    }
+    return "unknown"
+}
+
+set scan_flops 0
+set plain_flops 0
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[string match "sg13g2_sdf*" $name]} {
+        incr scan_flops
+    } elseif {[string match "sg13g2_df*" $name]} {
+        incr plain_flops
+    }
+}
+check scan_swap [expr {$plain_flops == 0}] "$scan_flops scan flops, $plain_flops plain flops left"
+
+set chained 0
+set chain_ok 1
+set chain_lines {}
+for {set chain 0} {$chain < 9} {incr chain} {
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+        check chain$chain 0 "no port scan_in\[$chain\]"
+        continue
+    }
+    set net [$port getNet]
+    set length 0
+    set last ""
+    set domains {}
+    while 1 {
+        lassign [next_flop $net] kind target
+        if {$kind ne "flop"} {
+            break
+        }
+        incr length
+        set last $target
+        set tree [clock_of $target]
+        if {[lsearch -exact $domains $tree] < 0} {
+            lappend domains $tree
+        }
+        set net [[$target findITerm Q] getNet]
+        if {$net eq "NULL" || $length > 100000} {
+            set kind none
+            break
+        }
+    }
+    set ends_right [expr {$kind eq "port" && $target eq "scan_out\[$chain\]"}]
+    set last_name [expr {$last eq "" ? "" : [$last getName]}]
+    set on_sync [string match "*first_stage*" $last_name]
+    set clock [expr {$chain == 8 ? "clk_rpt" : "clk_pix"}]
+    set ok [expr {$ends_right && $length > 0 && !$on_sync && $domains eq [list $clock]}]
+    check chain$chain $ok "$length flops on $domains, ends at [expr {$ends_right ? $target : {no scan_out}}], last $last_name"
+    incr chained $length
+}
+check chains_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the nine chains"
+
+} else {
+    check stage 0 "CHECK_STAGE must be start or placed"
+}
+
+# ROUTING LAYERS
+set settings [read [open $::env(FLOW_SETTINGS)]]
+check routing_layers [regexp {set_routing_layers\s+-signal\s+Metal1-Metal5} $settings] \
+    "signal routing limited to Metal1 to Metal5 in $::env(FLOW_SETTINGS)"
+
+if {$failures > 0} {
+    puts "FLOORPLAN CHECK FAILED: $failures"
+    exit 1
+}
+puts "FLOORPLAN CHECK PASSED"
+exit 0

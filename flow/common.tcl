@@ -1,0 +1,105 @@
+# Plain flops of the kit and the scan flops that replace them
+set scan_twins {
+    sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+    sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+    sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+    sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+proc read_libraries {} {
+    read_liberty $::env(CELL_LIBERTY)
+    foreach liberty $::env(MACRO_LIBERTY) {
+        read_liberty $liberty
+    }
+}
+
+# The constraints must read without a warning, so a name that matches nothing stops the flow.
+proc read_constraints {} {
+    sta::with_output_to_variable messages {
+        read_sdc $::env(SDC)
+    }
+    if {[regexp -nocase -line {^.*warning.*$} $messages found]} {
+        error "constraints: $found"
+    }
+    source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
+# No unconstrained endpoint, unclocked register or input without a delay.
+proc check_constraints {} {
+    sta::with_output_to_variable report {
+        check_setup -verbose
+    }
+    if {[string trim $report] ne ""} {
+        puts $report
+        error "check_setup found gaps in the constraints"
+    }
+}
+
+proc set_layers {} {
+    # Signals stay on Metal1 to Metal5, below the grid's TopMetal1 and TopMetal2.
+    set_routing_layers -signal Metal1-Metal5
+}
+
+proc open_stage {stage} {
+    read_libraries
+    read_db $::env(BUILD_DIR)/$stage.odb
+    read_constraints
+    set_layers
+}
+
+proc save_stage {stage} {
+    write_db $::env(BUILD_DIR)/$stage.odb
+    write_def $::env(BUILD_DIR)/$stage.def
+}
+
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        error "[llength $found] macros match $pattern, expected one"
+    }
+    return [lindex $found 0]
+}
+
+proc report_density {region} {
+    lassign [lmap value $region {ord::microns_to_dbu $value}] left bottom right top
+    set cell_area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        set width [expr {min([$cell xMax], $right) - max([$cell xMin], $left)}]
+        set height [expr {min([$cell yMax], $top) - max([$cell yMin], $bottom)}]
+        if {$width > 0 && $height > 0} {
+            set cell_area [expr {$cell_area + double($width) * $height}]
+        }
+    }
+    puts [format "density %.1f%% in {%s}" [expr {100.0 * $cell_area / (double($right - $left) * ($top - $bottom))}] $region]
+}
+
+# The segment banks' pin edges, 20 to 80 um out, and the pass-through corridor between the
+# pin halos of the bottom macros and of line buffer 1.
+proc density_regions {} {
+    set pin_halo 20.0
+    set depth 60.0
+    set regions {}
+    foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+        set macro [find_macro u_segment_store.$bank.*]
+        lassign [lmap value [list [[$macro getBBox] xMin] [[$macro getBBox] yMin] [[$macro getBBox] xMax] [[$macro getBBox] yMax]] {ord::dbu_to_microns $value}] left bottom right top
+        if {[$macro getOrient] eq "MX"} {
+            lappend regions [list $left [expr {$top + $pin_halo}] $right [expr {$top + $pin_halo + $depth}]]
+        } else {
+            lappend regions [list $left [expr {$bottom - $pin_halo - $depth}] $right [expr {$bottom - $pin_halo}]]
+        }
+    }
+    lassign [ord::get_core_area] core_left core_bottom core_right core_top
+    set corridor_bottom [expr {[ord::dbu_to_microns [[[find_macro u_edge_extractor.u_line_buffer0.*] getBBox] yMax]] + $pin_halo}]
+    set corridor_top [expr {[ord::dbu_to_microns [[[find_macro u_edge_extractor.u_line_buffer1.*] getBBox] yMin]] - $pin_halo}]
+    lappend regions [list $core_left $corridor_bottom $core_right $corridor_top]
+    return $regions
+}
