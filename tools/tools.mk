@@ -11,3 +11,39 @@ LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 # PICTURES
 # The layout tool draws nothing and its .odb is unreadable to OpenROAD, so the viewer reads the DEF.
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# EQUIVALENCE
+# The placed netlist against the RTL, in functional mode. Scan outputs are taken off both sides,
+# since the RTL ties them low and the chains drive them. The prover refuses paths through a link
+# and inputs in its own folder, so it runs in the real build folder with its inputs one below.
+EQUIVALENCE_NETLIST ?= $(BUILD_DIR)/dplace.v
+EQUIVALENCE_DIR = $(realpath $(BUILD_DIR))/equivalence
+EQUIVALENCE_THREADS ?= 4
+
+equivalence: $(EQUIVALENCE_NETLIST)
+	rm -rf $(EQUIVALENCE_DIR)
+	mkdir -p $(EQUIVALENCE_DIR)/in
+	gatesyn ref --top $(TOP) $(foreach lib,$(CELL_LIBERTY) $(MACRO_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    --findings $(EQUIVALENCE_DIR)/in/findings.txt -o $(EQUIVALENCE_DIR)/in/ref.v $(RTL_FILES) > $(EQUIVALENCE_DIR)/ref.log 2>&1
+	python3 -c "import sys; text = open(sys.argv[1]).read(); \
+	    text = text.replace(',\n    scan_out);', ');', 1).replace(' output [8:0] scan_out;', ' wire [8:0] scan_out;', 1); \
+	    open(sys.argv[2], 'w').write(text)" $(EQUIVALENCE_NETLIST) $(EQUIVALENCE_DIR)/in/net.v
+	printf '%s\n' \
+	    "input_paths:" \
+	    "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	    "  - ['in/net.v', 'in/ref.v.boxes']" \
+	    "verilog_design1_top: '$(TOP)'" \
+	    "verilog_design2_top: '$(TOP)'" \
+	    "liberty_files: [$(subst $() ,$(comma) ,$(foreach lib,$(CELL_LIBERTY) $(MACRO_LIBERTY),'$(lib)'))]" \
+	    "mode: replace" \
+	    "golden_x: free" \
+	    "coarse_cells: true" \
+	    "clock: ['clk_pix', 'clk_rpt']" \
+	    "control_rule: off" \
+	    "constants: {scan_en: 0, test_mode: 0}" \
+	    "report_json: report.json" \
+	    "log_file: eqcheck.log" \
+	    "threads: $(EQUIVALENCE_THREADS)" \
+	    "budget_wall_s: 1200" > $(EQUIVALENCE_DIR)/job.yaml
+	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; false; }
+	grep -h "Verdict: EQUIVALENT" $(EQUIVALENCE_DIR)/run.log
