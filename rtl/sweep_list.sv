@@ -348,9 +348,23 @@ module sweep_list
       assign entry_pair[index] = {entry_data[index][31:22], entry_data[index][17:0]};
     end
 
-    assign right_exists = read_right_inside & entry_valid[read_right];
-    assign left_pair = entry_pair[read_left];
-    assign right_pair = entry_pair[read_right][17:0];
+    // The reads are padded to a power of two, so that an index past the last entry reads zero
+    // when ENTRIES is not a power of two.
+    localparam int PADDED = 2 ** INDEX_BITS;
+
+    logic [PADDED-1:0]       valid_padded;
+    logic [PADDED-1:0][27:0] pair_padded;
+
+    always_comb begin
+      valid_padded = '0;
+      valid_padded[ENTRIES-1:0] = entry_valid;
+      pair_padded = '0;
+      pair_padded[ENTRIES-1:0] = entry_pair;
+    end
+
+    assign right_exists = read_right_inside & valid_padded[read_right];
+    assign left_pair = pair_padded[read_left];
+    assign right_pair = pair_padded[read_right][17:0];
 
     // PAIRS
     // pair word: reference, core, parity, polarity, key

@@ -1,6 +1,6 @@
 // Conductor width-and-gap checker for one 4,096-pixel swath.
 module width_gap_checker #(
-  parameter int LIST_ENTRIES = 32
+  parameter int LIST_ENTRIES = 24
 ) (
   // CLOCKS, RESETS AND TEST
   input  logic         clk_pix,
