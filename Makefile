@@ -24,11 +24,12 @@ MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1
 
 export TOP BUILD_DIR SDC PARAMETERS RTL_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_LIBERTY MACRO_LIBERTY PLATFORM_DIR
 
+comma = ,
 include tools/tools.mk
 
 LAYOUT_STAGES = floorplan scan pdn place stitch dplace
 
-.PHONY: all synth $(LAYOUT_STAGES) picture clean FORCE
+.PHONY: all synth $(LAYOUT_STAGES) picture clean FORCE equivalence check-floorplan early function ci
 .DELETE_ON_ERROR:
 
 all: picture
@@ -83,3 +84,24 @@ $(BUILD_DIR)/dplace.png: $(BUILD_DIR)/picture.sum
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# CHECKS
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_OUT = build/signoff
+FLOORPLAN_CHECK = openroad -no_splash -exit
+
+check-floorplan: $(BUILD_DIR)/scan.def $(BUILD_DIR)/dplace.def
+	CHECK_STAGE=start CHECK_DEF=$(BUILD_DIR)/scan.def FLOW_SETTINGS=flow/common.tcl $(FLOORPLAN_CHECK) checks/floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/dplace.def FLOW_SETTINGS=flow/common.tcl $(FLOORPLAN_CHECK) checks/floorplan.tcl
+
+# Constraints and taps on the placed design in every mode and corner.
+early: $(BUILD_DIR)/dplace.def
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/dplace.def --out $(SIGNOFF_OUT)/early
+
+# Lock, design description, testbench, coverage and mutants, from the sources alone.
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# What every landing runs: the RTL checks, the flow through detailed placement, equivalence of
+# the placed netlist, the early sign-off run and the floorplan check.
+ci: function dplace equivalence early check-floorplan

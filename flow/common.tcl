@@ -50,6 +50,7 @@ proc open_stage {stage} {
 proc save_stage {stage} {
     write_db $::env(BUILD_DIR)/$stage.odb
     write_def $::env(BUILD_DIR)/$stage.def
+    write_verilog $::env(BUILD_DIR)/$stage.v
 }
 
 proc find_macro {pattern} {
