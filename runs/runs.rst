@@ -1,0 +1,79 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (setup) and the fast or slow corner as stated
+(hold), in ns. Area is standard-cell area in um2 without the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-32
+     - 9aba7ba
+     - synthesis
+     - 0.004 (estimate)
+     -
+     -
+     -
+     -
+     - 1,174,656
+     - first_synthesis
+   * - place-32
+     - 9aba7ba
+     - detailed placement
+     - 0.66
+     - 0
+     - -0.60 (ideal clocks)
+     -
+     -
+     -
+     - first_synthesis
+   * - synth-24
+     - dbc2a20
+     - synthesis
+     - 0.13 (estimate)
+     -
+     -
+     -
+     -
+     - 1,048,230
+     - first_synthesis
+   * - place-24
+     - dbc2a20
+     - detailed placement
+     - 0.52
+     - 0
+     - -0.59 (ideal clocks)
+     -
+     -
+     - 1,343,139
+     - placement_24
+   * - bench-1
+     - 13cd8c4
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - gated_reset
+   * - mutants-1
+     - 9aba7ba
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_first
