@@ -1,0 +1,38 @@
+# GATE-LEVEL SIMULATION
+# A layout netlist with the kit's cell and SRAM models, in four states from an unknown start.
+# Specify blocks are off, since every path in the cell models is zero anyway.
+NETLIST ?= $(BUILD_DIR)/$(lastword $(LAYOUT_STAGES)).v
+SIMULATION_DIR ?= $(BUILD_DIR)/simulation
+SIMULATION_THREADS ?= 3
+SIMULATION_SECONDS ?= 300
+CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MACRO_MODELS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v) \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIMULATE_NETLIST = timeout $(SIMULATION_SECONDS) poppy sim --threads $(SIMULATION_THREADS) \
+    --build-threads $(SIMULATION_THREADS) -nospecify -DFUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(NETLIST)
+
+.PHONY: scan-shift four-state
+
+# SCAN SHIFT
+# The chain lengths that the testbench must measure are traced in the netlist first.
+SCAN_SHIFT_DIR = $(SIMULATION_DIR)/scan_shift
+
+scan-shift: $(NETLIST) tests/scan_shift_tb.sv tests/scan_chains.py
+	rm -rf $(SCAN_SHIFT_DIR)
+	mkdir -p $(SCAN_SHIFT_DIR)
+	python3 tests/scan_chains.py $(NETLIST) --cells $(CELL_MODELS) -o $(SCAN_SHIFT_DIR)/chains.f > $(SCAN_SHIFT_DIR)/chains.log
+	$(SIMULATE_NETLIST) -f $(SCAN_SHIFT_DIR)/chains.f tests/scan_shift_tb.sv --top scan_shift_tb \
+	    > $(SCAN_SHIFT_DIR)/run.log 2>&1 || { cat $(SCAN_SHIFT_DIR)/chains.log; tail -20 $(SCAN_SHIFT_DIR)/run.log; false; }
+	grep -h "^chain" $(SCAN_SHIFT_DIR)/run.log
+	grep -h "SCAN SHIFT PASSED" $(SCAN_SHIFT_DIR)/run.log
+
+# FOUR-STATE RESET
+FOUR_STATE_DIR = $(SIMULATION_DIR)/four_state
+
+four-state: $(NETLIST) tests/four_state_tb.sv
+	rm -rf $(FOUR_STATE_DIR)
+	mkdir -p $(FOUR_STATE_DIR)
+	$(SIMULATE_NETLIST) tests/four_state_tb.sv --top four_state_tb \
+	    > $(FOUR_STATE_DIR)/run.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/run.log; false; }
+	grep -h "FOUR-STATE RESET PASSED" -B1 $(FOUR_STATE_DIR)/run.log
