@@ -94,6 +94,9 @@ check-floorplan: $(BUILD_DIR)/scan.def $(BUILD_DIR)/dplace.def
 	CHECK_STAGE=start CHECK_DEF=$(BUILD_DIR)/scan.def FLOW_SETTINGS=flow/common.tcl $(FLOORPLAN_CHECK) checks/floorplan.tcl
 	CHECK_STAGE=placed CHECK_DEF=$(BUILD_DIR)/dplace.def FLOW_SETTINGS=flow/common.tcl $(FLOORPLAN_CHECK) checks/floorplan.tcl
 
+# Gate-level scan shift and four-state reset runs of the latest netlist, or of NETLIST.
+include tools/simulation.mk
+
 # Constraints and taps on the placed design in every mode and corner.
 early: $(BUILD_DIR)/dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/dplace.def --out $(SIGNOFF_OUT)/early
@@ -103,5 +106,6 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # What every landing runs: the RTL checks, the flow through detailed placement, equivalence of
-# the placed netlist, the early sign-off run and the floorplan check.
-ci: function dplace equivalence early check-floorplan
+# the placed netlist, the early sign-off run, the floorplan check and the gate-level scan shift
+# and four-state reset runs.
+ci: function dplace equivalence early check-floorplan scan-shift four-state
