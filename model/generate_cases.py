@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import sys
 
@@ -23,6 +24,15 @@ EXACT_LIST_PEAK = 20
 EXACT_QUEUE_PEAK = 16
 EXACT_SWEEP_CYCLES = 7000
 EXACT_LATE_DEFECTS = 6
+
+STRIPS = 8
+STRIP_PIXELS = 512
+STRIP_MARGIN = 16
+
+# dense: the 4-pixel pattern, where the event queue drops events
+PATTERN_FIRST_X = 1000.3
+PATTERN_PITCH = 4.0
+PATTERN_COUNT = 150
 
 
 # PROGRAM HELPERS
@@ -62,6 +72,30 @@ def vertical_traces(first_x, count, pitch, width, top=-8.0, bottom=200.0, width_
             for index in range(count)]
 
 
+def strips_clear_of(first_x, last_x):
+    """Mask of the strips whose window, margins included, lies clear of pixels first_x to last_x."""
+    mask = 0
+    for strip in range(STRIPS):
+        window_first = STRIP_PIXELS * strip - STRIP_MARGIN
+        window_last = STRIP_PIXELS * (strip + 1) + STRIP_MARGIN - 1
+        if window_last < math.floor(first_x) or window_first > math.ceil(last_x):
+            mask |= 1 << strip
+    return mask
+
+
+def diagonal_bus(first_x, direction, count, top=-10.0, bottom=70.0, width=5.0, gap=5.0, widening=0.0):
+    """Parallel traces at 45 degrees (direction 1) or 135 degrees (direction -1) from line top to line bottom,
+    placed to the right of first_x, with widths and gaps measured across the traces."""
+    traces = []
+    offset = 0.0
+    for index in range(count):
+        trace_width = width + widening * index
+        start_x = first_x + (offset + trace_width / 2.0) * math.sqrt(2.0)
+        traces.append(trace(start_x, top, start_x + direction * (bottom - top), bottom, trace_width))
+        offset += trace_width + gap + widening * index
+    return traces
+
+
 # CASES
 
 CASES = {}
@@ -77,7 +111,7 @@ def case(exact):
 @case(exact=True)
 def geometry():
     """Vertical traces across the band, pad beside a trace, converging edges, diagonals at both swath edges,
-    and two offset horizontal conductors."""
+    fine-pitch diagonal buses, two offset horizontal conductors and small pads at the left swath edge."""
     lines = 64
 
     first = []
@@ -90,6 +124,8 @@ def geometry():
     first.append(Rectangle(3327.0, -8.0, 3335.0, 80.0))
     first.append(Rectangle(3500.0, -8.0, 3510.0, 80.0))
     first.append(trace(3528.0, -5.0, 3518.0, 70.0, 10.0))
+    first += diagonal_bus(560.0, 1, 5, widening=0.25)
+    first += diagonal_bus(830.0, -1, 5, widening=0.25)
 
     second = []
     second.append(Rectangle(0.0, 20.0, 1000.0, 30.0))
@@ -97,6 +133,8 @@ def geometry():
     second.append(Rectangle(1200.0, 31.5, 1800.0, 37.5))
     second.append(Rectangle(3200.0, 10.0, 3600.0, 16.0))
     second.append(Rectangle(3300.0, 21.0, 3500.0, 40.0))
+    pads = [(17.0, 11.0, 4.25), (32.0, 9.0, 4.5), (9.0, 47.0, 5.25), (25.0, 56.5, 3.25), (35.0, 58.0, 4.0)]
+    second += [Disc(centre_x, centre_y, radius) for centre_x, centre_y, radius in pads]
 
     items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
     items += frame_items(first, lines)
@@ -159,7 +197,9 @@ def workload():
 
 @case(exact=True)
 def frames():
-    """Back-to-back frames of 49 lines, each ending one line into a band; the stream then stops."""
+    """Back-to-back frames of 49 lines, each ending one line into a band; the stream then stops. The first frame
+    ends its second band with ten short bars in strip 5 and its third with ten in strip 6, more than the carry
+    slots hold, so both bands are flagged and the third band's flag and summary follow each other."""
     lines = 49
     items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
     for frame in range(3):
@@ -171,6 +211,10 @@ def frames():
         shapes.append(Rectangle(2100.0, -8.0, 2500.0, 4.5 + frame))
         shapes.append(trace(3000.0 + offset, -10.0, 3070.0 + offset, 60.0, 6.0 + frame))
         shapes.append(trace(3600.0 - offset, -10.0, 3530.0 - offset, 60.0, 7.5))
+        if frame == 0:
+            for first_left, top, bottom in ((2600.5, 24.5, 30.5), (3110.5, 38.5, 43.5)):
+                shapes += [Polygon([(left + 2.0, top), (left + 18.0, top), (left + 20.0, bottom), (left, bottom)])
+                           for left in (first_left + 40.0 * index for index in range(10))]
         items += frame_items(shapes, lines)
     return items
 
@@ -213,13 +257,15 @@ def config():
 
 @case(exact=False)
 def dense():
-    """A pattern at a 4-pixel pitch over part of the lines, and more vertical edges in one strip than a list
-    holds."""
+    """A pattern at a 4-pixel pitch over part of the lines, more vertical edges in one strip than a list holds,
+    and more 135 degree edges than a list holds in the next strip."""
     lines = 48
-    shapes = [Rectangle(1000.0 + 4.0 * index + 0.3, 10.0, 1002.0 + 4.0 * index + 0.3, 40.0) for index in range(150)]
+    pattern = [PATTERN_FIRST_X + PATTERN_PITCH * index for index in range(PATTERN_COUNT)]
+    shapes = [Rectangle(left, 10.0, left + 2.0, 40.0) for left in pattern]
     shapes += vertical_traces(2600.0, 30, 12.0, 6.0)
     shapes += vertical_traces(300.0, 5, 50.0, 7.0)
     shapes.append(Rectangle(3500.0, 20.0, 3900.0, 27.0))
+    shapes += diagonal_bus(3160.0, -1, 17, top=-10.0, bottom=9.0)
     items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
     items += frame_items(shapes, lines)
     return items
@@ -228,7 +274,8 @@ def dense():
 @case(exact=True)
 def overflow():
     """More than 960 segments in the first band, and ten horizontal edges at the end of the second band in
-    strip 7, where eight carry slots find their partners in the third."""
+    strip 7, where eight carry slots find their partners in the third. Short bars hang from the partner
+    conductor on the line that is chained while those slots are written, so the chainer writes the same banks."""
     lines = 48
     shapes = []
     for index in range(58):
@@ -238,7 +285,8 @@ def overflow():
     for index in range(10):
         left = 3600.5 + 48.0 * index
         shapes.append(Polygon([(left + 2.0, 18.5), (left + 18.0, 18.5), (left + 20.0, 29.5), (left, 29.5)]))
-    shapes.append(Rectangle(3590.0, 34.5, 4090.0, 44.5))
+    shapes.append(Rectangle(3590.0, 34.5, 4090.0, 38.5))
+    shapes += [Rectangle(3852.0 + 8.0 * index, 38.0, 3856.0 + 8.0 * index, 41.5) for index in range(4)]
     items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
     items += frame_items(shapes, lines)
     return items
@@ -259,6 +307,12 @@ def burst():
     items.append(Mark(2))
     return items
 
+
+# Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
+PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
+CASE_FACTS = {
+    "dense": [("stable_strips", strips_clear_of(PATTERN_FIRST_X, PATTERN_LAST_X))],
+}
 
 CASE_ORDER = ["workload", "geometry", "frames", "config", "dense", "overflow", "burst"]
 
@@ -313,7 +367,7 @@ def write_case(name, items, exact, description, directory):
         ("queue_peak", run.queue_peak()),
         ("list_peak", max(max(result.list_peak) for result in run.sweeps)),
         ("sweep_cycles", max(run.sweep_cycles(), default=0)),
-    ]
+    ] + CASE_FACTS.get(name, [])
     with open(stem + ".info", "w") as handle:
         handle.write("// generated by model/generate_cases.py\n")
         for key, value in facts:

@@ -13,6 +13,10 @@ module width_gap_checker_tb;
   localparam int DRAIN_LIMIT_CYCLES = 40000;
   localparam int QUIET_CYCLES = 3000;
   localparam int FRAME_END_STALL = 40;
+  localparam int FIFO_DEPTH = 8;
+  localparam int PILE_UP_STALL = 3000;    // report cycles, longer than a band's sweep
+  localparam int REPORT_RESETS = 3;
+  localparam int LONG_RESET_LINES = 22;    // a band and a few lines
   localparam int MESSAGE_LIMIT = 8;        // printed errors of one kind
   localparam logic [63:0] END_MARKER = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -166,6 +170,7 @@ module width_gap_checker_tb;
   logic [31:0] stim_words [STIM_WORDS];
   logic [63:0] expect_words [EXPECT_WORDS];
   bit case_exact = 1'b1;
+  logic [7:0] stable_strips = '0;  // strips whose flags timing cannot change in an inexact case
   longint program_cycles = 0;
   int program_lines = 0;
   int program_frames = 0;
@@ -188,6 +193,7 @@ module width_gap_checker_tb;
     string key;
     int value;
     case_exact = 1'b1;
+    stable_strips = '0;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       return;
@@ -197,8 +203,12 @@ module width_gap_checker_tb;
       if ($fgets(line, handle) == 0) begin
         break;
       end
-      if ($sscanf(line, "%s %d", key, value) == 2 && key == "exact") begin
-        case_exact = (value != 0);
+      if ($sscanf(line, "%s %d", key, value) == 2) begin
+        if (key == "exact") begin
+          case_exact = (value != 0);
+        end else if (key == "stable_strips") begin
+          stable_strips = 8'(value);
+        end
       end
     end
     $fclose(handle);
@@ -317,6 +327,10 @@ module width_gap_checker_tb;
   int unsigned expected_written [int];             // defect records per frame, from the summaries
   int expected_defect_total = 0;
   logic [5:0] expected_causes = '0;
+  int group_size [$];                              // defects expected before each control record
+  int group_matched [$];
+  logic [7:0] expected_strips [bit [23:0]];        // flag strips by band (base line and frame)
+  bit stable_seen [bit [23:0]];
 
   function automatic void load_expected(int count);
     logic [63:0] word;
@@ -327,6 +341,12 @@ module width_gap_checker_tb;
     expected_written.delete();
     expected_defect_total = 0;
     expected_causes = '0;
+    group_size.delete();
+    group_matched.delete();
+    expected_strips.delete();
+    stable_seen.delete();
+    group_size.push_back(0);
+    group_matched.push_back(0);
     for (int i = 0; i < count; i++) begin
       word = expect_words[i];
       case (word[63:62])
@@ -337,15 +357,21 @@ module width_gap_checker_tb;
           expected_defects[word]++;
           expected_defect_group[word] = expected_controls.size();
           expected_defect_total++;
+          group_size[expected_controls.size()]++;
         end
         FLAG: begin
           expected_controls.push_back(word);
           expected_flags[word] = 1'b1;
           expected_causes |= word[61:56];
+          expected_strips[word[31:8]] = word[55:48];
+          group_size.push_back(0);
+          group_matched.push_back(0);
         end
         SUMMARY: begin
           expected_controls.push_back(word);
           expected_written[int'(word[55:48])] = int'(word[47:32]);
+          group_size.push_back(0);
+          group_matched.push_back(0);
         end
         default: fail("case", $sformatf("%s.expect.hex word %0d has type 3: %h", case_name, i, word));
       endcase
@@ -379,6 +405,7 @@ module width_gap_checker_tb;
   logic [63:0] lost_record = '0;
   bit phase_switch_pending = 1'b0;
   real report_release_ns = -1.0;   // a report reset ended and no record has come since
+  int piled_group = -1;            // control record last held back by a pile-up stall
 
   function automatic void reset_scoreboard();
     records_received = 0;
@@ -398,6 +425,7 @@ module width_gap_checker_tb;
     dropped_total = 0;
     summary_skipped = 1'b0;
     lost_record_valid = 1'b0;
+    piled_group = -1;
   endfunction
 
   function automatic void set_modes_from_case();
@@ -484,6 +512,7 @@ module width_gap_checker_tb;
       end else begin
         expected_defects[record]--;
         matched_defects++;
+        group_matched[expected_defect_group[record]]++;
         if (compare_exact && control_position > expected_defect_group[record]) begin
           fail("order", $sformatf("defect record after the control record that follows it: %s",
                                   describe(record)));
@@ -610,7 +639,22 @@ module width_gap_checker_tb;
     control_position = found + 1;
   endfunction
 
+  // Losses that depend on timing stay out of the stable strips, so there a
+  // flag record must name exactly the strips of the model's flag for its band.
+  function automatic void check_stable_strips(logic [63:0] record);
+    logic [7:0] strips;
+    strips = expected_strips.exists(record[31:8]) ? expected_strips[record[31:8]] : 8'd0;
+    stable_seen[record[31:8]] = 1'b1;
+    if (!record[61] && ((record[55:48] ^ strips) & stable_strips) != 0) begin
+      fail("records", $sformatf("flag record strips %h, the model flags %h (strips %h compared): %s",
+                                record[55:48], strips, stable_strips, describe(record)));
+    end
+  endfunction
+
   function automatic void receive_control(logic [63:0] record);
+    if (stable_strips != 0 && record[63:62] == FLAG) begin
+      check_stable_strips(record);
+    end
     if (compare_exact) begin
       compare_control(record);
     end else if (compare_subset && record[63:62] == FLAG) begin
@@ -706,6 +750,12 @@ module width_gap_checker_tb;
       fail("summary", $sformatf("last summary is for frame %0d (seen %0d), the stream sent %0d frames",
                                 last_summary_frame, summary_seen, frames_sent));
     end
+    foreach (expected_strips[band]) begin
+      if ((expected_strips[band] & stable_strips) != 0 && !stable_seen.exists(band)) begin
+        fail("records", $sformatf("no flag record for the band at line %0d of frame %0d, the model flags strips %h",
+                                  band[23:8], band[7:0], expected_strips[band]));
+      end
+    end
     if ((required_causes & ~causes_seen[4:0]) != 0) begin
       fail("records", $sformatf("flag causes %b raised, the test needs %b", causes_seen[4:0], required_causes));
     end
@@ -772,6 +822,7 @@ module width_gap_checker_tb;
   // REPORT PORT
   bit report_stall = 1'b0;          // a test holds rpt_tready low
   bit frame_end_stalls = 1'b0;      // hold rpt_tready low before each summary
+  bit pile_up_stalls = 1'b0;        // hold rpt_tready low before two control records in a row
   int stall_countdown = 0;
   int stalled_summary_index = -1;
   bit report_held = 1'b0;           // a record was presented and not taken
@@ -799,6 +850,19 @@ module width_gap_checker_tb;
       end
     end
 
+    // When the last FIFO_DEPTH defect records of a band are still to come and two
+    // control records follow them, the port is held so that the defects and the
+    // first control record fill the FIFO and the second must wait for room.
+    if (pile_up_stalls && compare_exact && rpt_tvalid === 1'b1 && stall_countdown == 0 &&
+        control_position + 1 < expected_controls.size() && group_size[control_position + 1] == 0 &&
+        piled_group != control_position &&
+        group_size[control_position] - group_matched[control_position] inside {[1:FIFO_DEPTH]}) begin
+      piled_group = control_position;
+      stall_countdown = PILE_UP_STALL;
+      note($sformatf("rpt_tready low for %0d cycles with %0d defect records left before control records %0d and %0d",
+                     PILE_UP_STALL, group_size[control_position] - group_matched[control_position],
+                     control_position, control_position + 1));
+    end
     if (frame_end_stalls && compare_exact && rpt_tvalid === 1'b1 && stall_countdown == 0 &&
         control_position < expected_controls.size() &&
         expected_controls[control_position][63:62] == SUMMARY &&
@@ -839,6 +903,8 @@ module width_gap_checker_tb;
   longint first_beat_cycle = -1;
   longint ready_rise_cycle = -1;
   bit last_ready = 1'b0;
+  bit line_gaps = 1'b0;            // pauses and ignored configuration words inside lines
+  bit stray_beats_after = 1'b0;    // pixel beats beyond the 1,024th of some lines
 
   function automatic void restart_stream_counts();
     frames_sent = 0;
@@ -906,16 +972,39 @@ module width_gap_checker_tb;
     line_timing_valid = 1'b1;
   endfunction
 
+  // A pause of one to three cycles, or a configuration word to an address that
+  // holds nothing, between two beats of a line.
+  task automatic send_line_gap();
+    int cycles;
+    bit accepted;
+    logic [7:0] address;
+    if ($urandom_range(0, 3) == 0) begin
+      address = ($urandom_range(0, 1) == 0) ? 8'($urandom_range(2, 15)) : 8'($urandom_range(32, 255));
+      drive_beat({address, 24'($urandom)}, 3'b100, 1'b1, accepted);
+      planned_gap += 1;
+    end else begin
+      cycles = $urandom_range(1, 3);
+      for (int i = 0; i < cycles && !driver_abort; i++) begin
+        drive_idle_cycle();
+      end
+      planned_gap += longint'(cycles);
+    end
+  endtask
+
   task automatic send_line(input bit start_of_frame, input int blank);
     int run_left;
     logic [7:0] run_value;
     logic [31:0] data;
     logic [31:0] word;
     bit accepted;
+    int strays;
     run_left = 0;
     run_value = '0;
     in_line = 1'b1;
     for (int beat = 0; beat < BEATS_PER_LINE; beat++) begin
+      if (line_gaps && beat > 0 && $urandom_range(0, 63) == 0) begin
+        send_line_gap();
+      end
       for (int pixel = 0; pixel < 4; pixel++) begin
         if (run_left == 0) begin
           word = stim_words[program_counter];
@@ -937,7 +1026,17 @@ module width_gap_checker_tb;
     end
     in_line = 1'b0;
     planned_gap += longint'(BEATS_PER_LINE + blank);
-    for (int i = 0; i < blank && !driver_abort; i++) begin
+
+    // Beats after the 1,024th are discarded. None follow the last line, so
+    // that they cannot move the idle close.
+    strays = 0;
+    if (stray_beats_after && lines_sent % 3 == 0 && stim_words[program_counter][31:28] != 4'h0) begin
+      strays = $urandom_range(1, 6);
+    end
+    for (int i = 0; i < strays && i < blank && !driver_abort; i++) begin
+      drive_beat($urandom, 3'b000, 1'($urandom_range(0, 1)), accepted);
+    end
+    for (int i = strays; i < blank && !driver_abort; i++) begin
       drive_idle_cycle();
     end
   endtask
@@ -1160,6 +1259,7 @@ module width_gap_checker_tb;
 
   task automatic report_reset_test(input string name);
     int records_before;
+    int lines_before;
     if (!load_case(name)) begin
       return;
     end
@@ -1209,6 +1309,20 @@ module width_gap_checker_tb;
     set_rpt_reset(1'b1);
     report_release_ns = $realtime;
 
+    // Third reset: from the start of the second frame for more than a band, so
+    // that the control records of the band where the frame starts are held
+    // while the next band's sweep begins.
+    wait (frames_sent >= 2 || !driver_busy);
+    if (!driver_busy) begin
+      fail("reset", "the stream ended before the second frame");
+    end
+    set_rpt_reset(1'b0);
+    lines_before = lines_sent;
+    note("rpt_rst_n asserted at the start of the second frame");
+    wait (lines_sent >= lines_before + LONG_RESET_LINES || !driver_busy);
+    set_rpt_reset(1'b1);
+    report_release_ns = $realtime;
+
     wait (!driver_busy);
     drain();
     finish_case();
@@ -1216,11 +1330,13 @@ module width_gap_checker_tb;
       note("a summary was lost with the FIFO contents, so the totals are not compared");
     end else begin
       if (written_total + dropped_total < longint'(expected_defect_total) ||
-          written_total + dropped_total > longint'(expected_defect_total + 2 * 8)) begin
-        fail("counts", $sformatf("written %0d + dropped %0d, the model writes %0d and two resets can add 16",
-                                 written_total, dropped_total, expected_defect_total));
+          written_total + dropped_total > longint'(expected_defect_total + REPORT_RESETS * FIFO_DEPTH)) begin
+        fail("counts", $sformatf("written %0d + dropped %0d, the model writes %0d and %0d resets can add %0d",
+                                 written_total, dropped_total, expected_defect_total, REPORT_RESETS,
+                                 REPORT_RESETS * FIFO_DEPTH));
       end
-      if (longint'(defects_received) > written_total || longint'(defects_received + 2 * 9) < written_total) begin
+      if (longint'(defects_received) > written_total ||
+          longint'(defects_received + REPORT_RESETS * (FIFO_DEPTH + 1)) < written_total) begin
         fail("counts", $sformatf("%0d defect records arrived and %0d were written", defects_received,
                                  written_total));
       end
@@ -1262,8 +1378,20 @@ module width_gap_checker_tb;
 
     case (test)
       "workload": workload_test();
-      "geometry", "frames", "config", "overflow", "burst":
-        standard_case(test, (test == "frames") ? 6 : 0);
+      "geometry", "config": begin
+        line_gaps = 1'b1;
+        standard_case(test, 0);
+      end
+      "frames": begin
+        stray_beats_after = 1'b1;
+        pile_up_stalls = 1'b1;
+        standard_case("frames", 6);
+      end
+      "overflow": begin
+        pile_up_stalls = 1'b1;
+        standard_case("overflow", 0);
+      end
+      "burst": standard_case("burst", 0);
       "dense": begin
         // Two crossings a clock against one served fill the event queue.
         required_causes[CAUSE_EVENTS] = 1'b1;
@@ -1278,7 +1406,7 @@ module width_gap_checker_tb;
       end
       "stall_frame": stall_frame_test("burst");
       "resets_pixel": pixel_reset_test("workload");
-      "resets_report": report_reset_test("workload");
+      "resets_report": report_reset_test("frames");
       "test_mode": begin
         standard_case("overflow", 0);
       end
