@@ -1,4 +1,4 @@
-// Contour chainer: links crossings to open contours and writes segment words.
+// Contour chainer that links crossings to open contours and writes segment words.
 module contour_chainer (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,4 +1,4 @@
-// Edge extractor: line buffers, 3x3 window, Sobel class, crossings, runs and line tokens.
+// Edge extractor that finds threshold crossings in a 3x3 window and sends them after their line token.
 module edge_extractor (
   input  logic             clk,
   input  logic             rst_n,

@@ -1,4 +1,4 @@
-// Segment store: two pairs of segment banks, band descriptors and the sweep's read port.
+// Segment store with two pairs of banks, the band descriptors and the sweep's read port.
 module segment_store (
   input  logic        clk,
   input  logic        rst_n,
