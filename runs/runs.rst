@@ -77,3 +77,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - mutants_first
+   * - mutants-2
+     - 20faeb9
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_second

@@ -29,8 +29,8 @@ Figures are from commit dbc2a20 unless a row names another run. The runs are des
 | signal layers | Metal1 to Metal5 | set in the flow; not routed yet | | open |
 | cell count | about 31,000 | 52,033 logic cells at `LIST_ENTRIES` = 24 | synth-24 | over the estimate |
 | equivalence of the placed netlist to the RTL | proved | proved, 38 s | place-24 | met |
-| RTL line and branch coverage | 90% | 97.5% and 95.7% | mutants-1 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 60% and 70% | mutants-1 | open |
+| RTL line and branch coverage | 90% | 97.5% and 95.4% | mutants-2 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% | mutants-2 | met |
 
 The design is not signed off. It has not been routed yet, and sign-off has run only on the sources and the placed
 design. Open items stand in `signoff/pending`.
