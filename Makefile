@@ -21,15 +21,26 @@ CELL_LEF = $(call platform_lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef)
 MACRO_LEF = $(foreach macro,$(MACROS),$(call platform_lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
 CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+FAST_CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+FAST_MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
+
+# The GDS takes the kit's own cell and SRAM layouts, which sign-off holds the cells to.
+CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+MACRO_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 export TOP BUILD_DIR SDC PARAMETERS RTL_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_LIBERTY MACRO_LIBERTY PLATFORM_DIR
+export FAST_CELL_LIBERTY FAST_MACRO_LIBERTY CELL_GDS MACRO_GDS
 
 comma = ,
 include tools/tools.mk
+include tools/clock_tree.mk
 
-LAYOUT_STAGES = floorplan scan pdn place stitch dplace
+PLACEMENT_STAGES = floorplan scan pdn place stitch dplace
+ROUTING_STAGES = cts grt drt final
+LAYOUT_STAGES = $(PLACEMENT_STAGES) $(ROUTING_STAGES)
 
-.PHONY: all synth $(LAYOUT_STAGES) picture clean FORCE equivalence check-floorplan early function ci
+.PHONY: all synth $(LAYOUT_STAGES) gds picture final-picture clean FORCE equivalence check-floorplan early function ci
+.PHONY: check-hold-buffers check-clocks check-routed signoff-timing signoff-layout signoff-decks
 .DELETE_ON_ERROR:
 
 all: picture
@@ -41,7 +52,13 @@ pdn: $(BUILD_DIR)/pdn.odb
 place: $(BUILD_DIR)/place.odb
 stitch: $(BUILD_DIR)/stitch.odb
 dplace: $(BUILD_DIR)/dplace.odb
+cts: $(BUILD_DIR)/cts.odb
+grt: $(BUILD_DIR)/grt.odb
+drt: $(BUILD_DIR)/drt.odb
+final: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/dplace.png
+final-picture: $(BUILD_DIR)/final.png
 
 # STAGE INPUTS
 # A stage reruns when the content of its inputs changes, not their dates. Its .sum file holds
@@ -54,12 +71,22 @@ INPUTS_pdn = $(BUILD_DIR)/scan.odb flow/pdn.tcl
 INPUTS_place = $(BUILD_DIR)/pdn.odb flow/place.tcl
 INPUTS_stitch = $(BUILD_DIR)/place.odb flow/stitch.tcl
 INPUTS_dplace = $(BUILD_DIR)/stitch.odb flow/dplace.tcl
+INPUTS_cts = $(BUILD_DIR)/dplace.odb flow/cts.tcl
+INPUTS_grt = $(BUILD_DIR)/cts.odb flow/grt.tcl
+INPUTS_drt = $(BUILD_DIR)/grt.odb flow/drt.tcl
+INPUTS_final = $(BUILD_DIR)/drt.odb flow/final.tcl
+INPUTS_gds = $(BUILD_DIR)/final.def flow/stream.py
 INPUTS_picture = $(BUILD_DIR)/dplace.def flow/picture.tcl
+INPUTS_final_picture = $(BUILD_DIR)/final.def flow/picture.tcl
+SETTINGS_gds = $(STREAM) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF) $(CELL_GDS) $(MACRO_GDS)
 SETTINGS_picture = $(PICTURE) $(TECH_LEF) $(CELL_LEF) $(MACRO_LEF)
+SETTINGS_final_picture = $(SETTINGS_picture)
 $(foreach stage,$(LAYOUT_STAGES),$(eval SETTINGS_$(stage) = $(LAYOUT) $$(TECH_LEF) $$(CELL_LEF) $$(MACRO_LEF) $$(CELL_LIBERTY) $$(MACRO_LIBERTY)))
+$(foreach stage,$(ROUTING_STAGES),$(eval SETTINGS_$(stage) += $$(FAST_CELL_LIBERTY) $$(FAST_MACRO_LIBERTY)))
+SETTINGS_cts += $(CLOCK_TREE_OPTIONS)
 $(foreach stage,$(LAYOUT_STAGES),$(eval INPUTS_$(stage) += flow/common.tcl $$(CONSTRAINTS)))
 
-$(foreach stage,synth $(LAYOUT_STAGES) picture,$(eval $(BUILD_DIR)/$(stage).sum: $$(INPUTS_$(stage))))
+$(foreach stage,synth $(LAYOUT_STAGES) gds picture final_picture,$(eval $(BUILD_DIR)/$(stage).sum: $$(INPUTS_$(stage))))
 
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -76,11 +103,28 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum
 $(BUILD_DIR)/%.odb $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.sum
 	$(LAYOUT) -log $(BUILD_DIR)/$*.log flow/$*.tcl
 
-# The viewer only warns when it cannot write the picture.
+# GDS
+# KLayout streams the final DEF and puts the kit's cell and SRAM layouts under it.
+STREAM = klayout -zz -r flow/stream.py
+
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/gds.sum
+	$(STREAM) > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; false; }
+
+# PICTURES
+# The viewer only warns when it cannot write the picture. The routed picture is drawn at 3.3 um
+# a pixel, and doc/layout.png takes it down to 64 colours to stay small.
 $(BUILD_DIR)/dplace.png: $(BUILD_DIR)/picture.sum
 	rm -f $@
-	$(PICTURE) -log $(BUILD_DIR)/picture.log flow/picture.tcl
+	PICTURE_STAGE=dplace $(PICTURE) -log $(BUILD_DIR)/picture.log flow/picture.tcl
 	test -s $@
+
+$(BUILD_DIR)/final.png: $(BUILD_DIR)/final_picture.sum
+	rm -f $@
+	PICTURE_STAGE=final PICTURE_RESOLUTION=3.3 $(PICTURE) -log $(BUILD_DIR)/final_picture.log flow/picture.tcl
+	test -s $@
+
+doc/layout.png: $(BUILD_DIR)/final.png
+	magick $< -colors 64 PNG8:$@
 
 clean:
 	rm -rf $(BUILD_DIR)
@@ -97,6 +141,25 @@ check-floorplan: $(BUILD_DIR)/scan.def $(BUILD_DIR)/dplace.def
 # Gate-level scan shift and four-state reset runs of the latest netlist, or of NETLIST.
 include tools/simulation.mk
 
+# Own checks of the routed layout: the hold buffers' share of the cell area, and the skew and
+# insertion delay of each clock at each corner.
+ROUTED_CHECK = openroad -no_splash -exit
+
+check-hold-buffers: $(BUILD_DIR)/final.def
+	CHECK_DEF=$< $(ROUTED_CHECK) checks/hold_buffers.tcl
+
+check-clocks: $(BUILD_DIR)/final.def
+	for corner in slow fast; do \
+	    CHECK_DEF=$< CHECK_SPEF=$(BUILD_DIR)/final.spef CHECK_CORNER=$$corner $(ROUTED_CHECK) checks/clock_tree.tcl || exit 1; \
+	done
+
+check-routed: check-hold-buffers check-clocks
+
+# Sign-off of the routed layout, one group of checks at a time, each into its own folder. The
+# configuration reads the layout from the default BUILD_DIR.
+signoff-timing signoff-layout signoff-decks: signoff-%: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds
+	signoff run $(SIGNOFF_CONFIG) --only $* --out $(SIGNOFF_OUT)/$*
+
 # Constraints and taps on the placed design in every mode and corner.
 early: $(BUILD_DIR)/dplace.def
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/dplace.def --out $(SIGNOFF_OUT)/early
@@ -109,3 +172,17 @@ function:
 # the placed netlist, the early sign-off run, the floorplan check and the gate-level scan shift
 # and four-state reset runs.
 ci: function dplace equivalence early check-floorplan scan-shift four-state
+ci: NETLIST = $(BUILD_DIR)/dplace.v
+
+# SIGN-OFF
+# Every level from this checkout to GDS, the base and the ECO revision, with the sign-off command
+# and the project's own scripts on each. Run it as make -k -j2 signoff, so that both levels run
+# side by side and every check reports.
+.PHONY: signoff signoff-base
+signoff: signoff-base eco-signoff
+
+signoff-base: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds check-floorplan check-routed
+	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/final.v
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+
+include eco/eco.mk

@@ -13,6 +13,19 @@ proc read_libraries {} {
     }
 }
 
+# From the clock tree on, setup and hold are repaired at both corners in one session.
+proc read_corner_libraries {} {
+    define_corners slow fast
+    read_liberty -corner slow $::env(CELL_LIBERTY)
+    foreach liberty $::env(MACRO_LIBERTY) {
+        read_liberty -corner slow $liberty
+    }
+    read_liberty -corner fast $::env(FAST_CELL_LIBERTY)
+    foreach liberty $::env(FAST_MACRO_LIBERTY) {
+        read_liberty -corner fast $liberty
+    }
+}
+
 # The constraints must read without a warning, so a name that matches nothing stops the flow.
 proc read_constraints {} {
     sta::with_output_to_variable messages {
@@ -45,6 +58,26 @@ proc open_stage {stage} {
     read_db $::env(BUILD_DIR)/$stage.odb
     read_constraints
     set_layers
+}
+
+# Port budgets count from the tree's mean arrival once ::clock_tree_built is set.
+proc open_clocked_stage {stage} {
+    read_corner_libraries
+    read_db $::env(BUILD_DIR)/$stage.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_layers
+}
+
+proc report_corners {} {
+    foreach scene [sta::scenes] {
+        set figures {}
+        foreach side {max min} {
+            lappend figures [sta::time_sta_ui [sta::worst_slack_scene $scene $side]] \
+                [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene $side]]
+        }
+        puts [format "corner %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" [$scene name] {*}$figures]
+    }
 }
 
 proc save_stage {stage} {

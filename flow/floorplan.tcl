@@ -90,7 +90,12 @@ set west_column $core_left
 set east_column [expr {$core_left + $macro_width + 2 * $halo}]
 set bottom_row $core_bottom
 set line_buffer_row [expr {$core_bottom + round(($macro_height + $extractor_band) / $row_height) * $row_height}]
-set bank_row [expr {$line_buffer_row + $macro_height}]
+
+# Back to back, line buffer 1 and bank 0 must stand apart. Abutted, their Metal2 shapes came
+# 0.05 um apart along the common edge (rule M2.b asks 0.21 um) and their n-wells closer than the
+# 1.8 um of rule NW.b1, so the bank row starts at least that much higher, on a cell row.
+set macro_gap 1.8
+set bank_row [expr {$line_buffer_row + ceil(($macro_height + $macro_gap) / $row_height) * $row_height}]
 set top_row [expr {$core_bottom + floor(($core_height - $macro_height) / $row_height) * $row_height}]
 
 foreach {inst x y orientation} [list \

@@ -1,0 +1,85 @@
+source flow/common.tcl
+read_corner_libraries
+read_db $::env(BUILD_DIR)/dplace.odb
+read_constraints
+set_layers
+estimate_parasitics -placement
+
+# CLOCK TREES
+# Leaves drive 8 pins at most, the kit's fanout limit, which binds clock nets too. Buffers may
+# stand up to 1 mm apart: at the tool's shortest spacing of 150 um the trunks to the far
+# corners took 37 levels and 4.5 ns of insertion delay, against 11 levels and 1.9 ns here.
+# The gated branches of the lists and banks are balanced against the free ones. The layout
+# tool's own bound on skew comes in CLOCK_TREE_OPTIONS (tools/), which keeps the port registers
+# near the mean arrival and each bank's capture flops with their macro.
+set tool_options {}
+if {[info exists ::env(CLOCK_TREE_OPTIONS)]} {
+    set tool_options $::env(CLOCK_TREE_OPTIONS)
+}
+clock_tree_synthesis \
+    -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 60 \
+    -distance_between_buffers 1000 \
+    {*}$tool_options
+report_cts
+
+# CONSTRAINTS AFTER THE TREE
+# The port budgets now count from the mean arrival of each tree at its registers.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_clock_latency
+report_corners
+
+# ELECTRICAL REPAIR
+repair_design
+
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate through the buffer tree of the electrical
+# repairs. The stage stops if any net of that tree drives more than the kit's 8 pins.
+proc largest_fanout {net} {
+    set largest 0
+    set loads 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        incr loads
+        set inst [$pin getInst]
+        if {[[$inst getMaster] getType] ne "CORE" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                set largest [expr {max($largest, [largest_fanout [$output getNet]])}]
+            }
+        }
+    }
+    return [expr {max($largest, $loads)}]
+}
+set scan_enable_fanout [largest_fanout [[ord::get_db_block] findNet scan_en]]
+puts "scan_en tree: largest fanout $scan_enable_fanout"
+if {$scan_enable_fanout > 8} {
+    error "scan_en drives $scan_enable_fanout pins from one net"
+}
+
+# TIMING REPAIR AT BOTH CORNERS
+# Setup keeps 0.1 ns in hand for global routing. Hold aims at 0.1 ns, which the SRAM inputs
+# need, since routing and extraction take about 0.06 ns of it there. Buffers stay, so that the
+# repair does not take out the buffer of an input port.
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1
+
+# LEGALIZATION
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_corners
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+check_constraints
+save_stage cts

@@ -1,0 +1,42 @@
+source flow/common.tcl
+open_clocked_stage cts
+
+# GLOBAL ROUTING
+# Metal1 holds the cells' pins and rails, so global routes keep off it. Metal2 keeps room for
+# pin access and Metal3 for the short turns between the cells. Metal4 keeps all its tracks,
+# because the nets that pass segment bank 1 on its west side run up the 20 um channel between
+# banks 0 and 1 on Metal2 and Metal4 alone. With 0.15 on Metal4 and 0.65 on Metal2, two to
+# four gcell edges there ended one track over.
+set_global_routing_layer_adjustment Metal1 1.0
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
+
+# TIMING ON THE GLOBAL ROUTES
+# The global routes take up to 0.2 ns of hold at the SRAM inputs, so hold is repaired to 0.1 ns
+# again, and the cells are routed anew.
+estimate_parasitics -global_routing
+report_corners
+repair_design
+repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+check_placement
+global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
+
+# ANTENNAS
+repair_antennas sg13g2_antennanp -ratio_margin 20
+check_placement
+
+# REPORTS
+estimate_parasitics -global_routing
+report_corners
+report_clock_skew
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_wire_length -summary -global_route
+report_design_area
+
+check_constraints
+save_stage grt
