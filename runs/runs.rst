@@ -87,3 +87,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - mutants_second
+   * - eco-1
+     -
+     - ECO, detailed routing
+     - 0.833
+     - 0
+     - 0.058 (fast, 60 ps)
+     -
+     - 0
+     - 1,391,719
+     - eco_extended_temperature
