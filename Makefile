@@ -21,6 +21,8 @@ CELL_LEF = $(call platform_lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef)
 MACRO_LEF = $(foreach macro,$(MACROS),$(call platform_lef,$(KIT)/sg13g2_sram/lef/$(macro).lef))
 CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+TYPICAL_CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+TYPICAL_MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_typ_1p20V_25C.lib)
 FAST_CELL_LIBERTY = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 FAST_MACRO_LIBERTY = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_fast_1p32V_m55C.lib)
 
@@ -29,7 +31,7 @@ CELL_GDS = $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 MACRO_GDS = $(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
 export TOP BUILD_DIR SDC PARAMETERS RTL_FILES TECH_LEF CELL_LEF MACRO_LEF CELL_LIBERTY MACRO_LIBERTY PLATFORM_DIR
-export FAST_CELL_LIBERTY FAST_MACRO_LIBERTY CELL_GDS MACRO_GDS
+export FAST_CELL_LIBERTY FAST_MACRO_LIBERTY TYPICAL_CELL_LIBERTY TYPICAL_MACRO_LIBERTY CELL_GDS MACRO_GDS
 
 comma = ,
 include tools/tools.mk
@@ -173,6 +175,19 @@ function:
 # and four-state reset runs.
 ci: function dplace equivalence early check-floorplan scan-shift four-state
 ci: NETLIST = $(BUILD_DIR)/dplace.v
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of the routed base.
+VIEW_DIR = $(BUILD_DIR)/views
+.PHONY: views
+
+views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
+	mkdir -p $(VIEW_DIR)
+	for corner in slow typical fast; do \
+	    VIEW_CORNER=$$corner $(LAYOUT) -log $(VIEW_DIR)/$$corner.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(VIEW_DIR)/
+	ls $(VIEW_DIR)
 
 # SIGN-OFF
 # Every level from this checkout to GDS, the base and the ECO revision, with the sign-off command
