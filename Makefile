@@ -105,6 +105,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum
 $(BUILD_DIR)/%.odb $(BUILD_DIR)/%.def: $(BUILD_DIR)/%.sum
 	$(LAYOUT) -log $(BUILD_DIR)/$*.log flow/$*.tcl
 
+# The final stage also writes the netlist and the extracted parasitics.
+$(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef: $(BUILD_DIR)/final.odb ;
+
 # GDS
 # KLayout streams the final DEF and puts the kit's cell and SRAM layouts under it.
 STREAM = klayout -zz -r flow/stream.py
