@@ -88,7 +88,7 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      - mutants_second
    * - eco-1
-     -
+     - b49b27b
      - ECO, detailed routing
      - 0.833
      - 0
@@ -97,3 +97,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,391,719
      - eco_extended_temperature
+   * - release-1
+     - b49b27b
+     - GDS, whole sign-off
+     - 0.824
+     - 0
+     - 0.068 (fast)
+     - 0
+     - 0
+     - 1,405,267
+     - routed_base

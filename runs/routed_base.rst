@@ -1,0 +1,61 @@
+Routed base revision
+====================
+
+The release run (run release-1, commit b49b27b, then 1e16b8a for the sign-off settings) rebuilt the base from a clean
+checkout through synthesis, placement, clock trees, routing and the GDS merge, then ran the sign-off command whole.
+
+Flow figures
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS slow
+     - hold WNS slow
+     - hold WNS fast
+     - other
+   * - clock tree, before repair
+     - 0.406
+     - -0.704 (TNS -142.1)
+     - -0.327 (TNS -56.6)
+     - scan_en tree fanout 8
+   * - clock tree, after repair
+     - 0.802
+     - 0.125
+     - 0.100
+     - area 2,396,290 um2, 56%
+   * - global route
+     - 0.797
+     - 0.165
+     - 0.091
+     - overflow 0; tightest gcell at 81%
+   * - detailed route and fill
+     - 0.813
+     - 0.024
+     - 0.039
+     - 0 markers, 0 antenna violations
+
+Slack is the flow's own estimate in ns, with its extraction. The clock check of the routed layout gives:
+
+.. code-block:: text
+
+    PASS clk_pix/slow: 11041 registers, insertion delay 1.559 to 1.741 ns (mean 1.650), skew 0.182 ns
+    PASS clk_rpt/slow: 153 registers, insertion delay 0.954 to 0.978 ns (mean 0.972), skew 0.025 ns
+    PASS clk_pix/fast: 11041 registers, insertion delay 0.709 to 0.778 ns (mean 0.748), skew 0.069 ns
+    PASS clk_rpt/fast: 153 registers, insertion delay 0.416 to 0.429 ns (mean 0.426), skew 0.013 ns
+    PASS hold_buffers: 1245 hold cells, 15348 of 1405267 um2 of cell area, 1.09% (limit 8%)
+
+Global routing first overflowed 2,851 tracks on 2,358 gcell edges and cleared them in its own iterations, so no
+layer adjustment was needed. Metal3 carries the most (31% of its tracks).
+
+Decisions on the way
+--------------------
+
+* Wires on Metal1 between the dense pins of the scan flops and 4:1 muxes left about 1,000 spacing markers that no
+  round of the router could move, so signal routing starts on Metal2 and Metal1 only reaches the pins.
+* Line buffer 1 and bank 0 first abutted on their pinless edges. The DRC deck found their Metal2 shapes 0.05 um apart
+  (M2.b asks 0.21 um) and their n-wells closer than NW.b1's 1.8 um, so the bank row now starts 1.8 um higher, on a
+  cell row.
+* At the tool's shortest buffer spacing of 150 um the trunks to the far corners took 37 levels and 4.5 ns of insertion
+  delay. With buffers up to 1 mm apart they took 11 levels and 1.9 ns.
