@@ -176,8 +176,9 @@ function:
 # What every landing runs: the RTL checks, the flow through detailed placement, equivalence of
 # the placed netlist, the early sign-off run, the floorplan check and the gate-level scan shift
 # and four-state reset runs.
-ci: function dplace equivalence early check-floorplan scan-shift four-state
-ci: NETLIST = $(BUILD_DIR)/dplace.v
+# The gate-level runs take the placed netlist, so CI stops short of routing.
+ci: function dplace equivalence early check-floorplan
+	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/dplace.v
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of the routed base.
