@@ -49,6 +49,62 @@ Slack is the flow's own estimate in ns, with its extraction. The clock check of 
 Global routing first overflowed 2,851 tracks on 2,358 gcell edges and cleared them in its own iterations, so no
 layer adjustment was needed. Metal3 carries the most (31% of its tracks).
 
+Sign-off
+--------
+
+The whole run passed every check that had finished when this record was written. The crossings and structure
+checks failed first on five unlisted crossings and the unread ``pix_tlast``; with those listed in the configuration
+(commit 1e16b8a) both passed on the same layout (7 of 7 and 5 of 5). DRC, with the kit's extra rule sets, was still
+running after 65 minutes: its well and latch-up sets (NW, PWB, LU) are the slow ones, and on an earlier layout they had
+not ended after two hours. DRC is therefore open, not passed.
+
+.. code-block:: text
+
+    PASS  design       14 of 14      PASS  slack        42 of 42
+    PASS  size         2 of 2        PASS  clocks       16 of 16
+    PASS  bench        16 of 16      PASS  constrained  19 of 19
+    PASS  placement    3 of 3        PASS  exceptions   3 of 3
+    PASS  grid         7 of 7        PASS  sdc          23 of 23
+    PASS  antenna      1 of 1        PASS  mutants      2 of 2
+    PASS  parasitics   3 of 3        PASS  power        4 of 4
+    PASS  electrical   19 of 19      PASS  ir           2 of 2
+    PASS  equiv        6 of 6        PASS  routing      6 of 6
+    PASS  corners      12 of 12      PASS  rtl          7 of 7
+    PASS  macros       11 of 11      PASS  lvs          11 of 11
+    PASS  coverage     3 of 3        PASS  gatesim      24 of 24
+
+Sign-off's timing at each mode and corner, worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - func
+     - slow
+     - 0.824
+     - 0.115
+   * - func
+     - typical
+     - 2.384
+     - 0.094
+   * - func
+     - fast
+     - 2.960
+     - 0.068
+   * - shift
+     - slow
+     - 6.568
+     - 0.115
+   * - shift
+     - fast
+     - 7.671
+     - 0.068
+
+Power on the workload is 61.8 mW, and the worst static drop 1.08 mV (0.09%) with the TopMetal2 pins as ideal sources.
+
 Decisions on the way
 --------------------
 
