@@ -55,8 +55,10 @@ Sign-off
 The whole run passed every check that had finished when this record was written. The crossings and structure
 checks failed first on five unlisted crossings and the unread ``pix_tlast``; with those listed in the configuration
 (commit 1e16b8a) both passed on the same layout (7 of 7 and 5 of 5). DRC, with the kit's extra rule sets, was still
-running after 65 minutes: its well and latch-up sets (NW, PWB, LU) are the slow ones, and on an earlier layout they had
-not ended after two hours. DRC is therefore open, not passed.
+running after 70 minutes: its well and latch-up sets (NW, PWB, LU) are the slow ones, and on an earlier layout they had
+not ended after two hours. The parts that had finished (extra rule sets 1, 2, 3 and 5, and the well table) reported no
+violation, while the main deck's front and back ends and extra sets 0 and 4 were still running. DRC is therefore open,
+not passed.
 
 .. code-block:: text
 
