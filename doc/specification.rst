@@ -487,7 +487,8 @@ synthesized netlist.
     +-----------------+-----------------+----------------------+
     south: clocks, resets, scan (east of CT)
 
-* Each memory faces the unit that reads it. Back-to-back macros touch only on edges without pins.
+* Each memory faces the unit that reads it. Line buffer 1 and bank 0 stand back to back on their edges without pins,
+  a cell row apart (about 5.2 um), because abutted their Metal2 shapes and n-wells broke rules M2.b and NW.b1.
 * West pins (pixel input and pass-through in) enter between LB0 and LB1 on Metal3 and Metal5. East pins leave the
   corridor, which holds no macro, so the pass-through bus never crosses an SRAM.
 * Chainer writes reach the banks through the open east end of the SB0 and SB1 row.

@@ -57,7 +57,7 @@ checks failed first on five unlisted crossings and the unread ``pix_tlast``; wit
 (commit 1e16b8a) both passed on the same layout (7 of 7 and 5 of 5). DRC, with the kit's extra rule sets, was still
 running after 70 minutes: its well and latch-up sets (NW, PWB, LU) are the slow ones, and on an earlier layout they had
 not ended after two hours. The parts that had finished (extra rule sets 1, 2, 3 and 5, and the well table) reported no
-violation, while the main deck's front and back ends and extra sets 0 and 4 were still running. DRC is therefore open,
+violation, while the main deck's back end and extra sets 0 and 4 were still running. DRC is therefore open,
 not passed.
 
 .. code-block:: text
@@ -113,7 +113,7 @@ Decisions on the way
 * Wires on Metal1 between the dense pins of the scan flops and 4:1 muxes left about 1,000 spacing markers that no
   round of the router could move, so signal routing starts on Metal2 and Metal1 only reaches the pins.
 * Line buffer 1 and bank 0 first abutted on their pinless edges. The DRC deck found their Metal2 shapes 0.05 um apart
-  (M2.b asks 0.21 um) and their n-wells closer than NW.b1's 1.8 um, so the bank row now starts 1.8 um higher, on a
-  cell row.
+  (M2.b asks 0.21 um) and their n-wells closer than NW.b1's 1.8 um (1,292 and 258 markers), so the bank row now
+  starts on the first cell row at least 1.8 um higher, a gap of about 5.2 um.
 * At the tool's shortest buffer spacing of 150 um the trunks to the far corners took 37 levels and 4.5 ns of insertion
   delay. With buffers up to 1 mm apart they took 11 levels and 1.9 ns.
