@@ -185,10 +185,10 @@ Every record is 64 bits. Bits 63:62 give its type. Unused bits are 0.
    * - bits
      - field
    * - 61:56
-     - causes: bit 56 ``events``, 57 ``band``, 58 ``list``, 59 ``carry``, 60 ``overrun``, 61 folded (an older held flag
-       record was merged into this one)
+     - causes: bit 56 ``events``, 57 ``band``, 58 ``list``, 60 ``overrun``, 61 folded (an older held flag record was
+       merged into this one); bit 59 is reserved and reads 0
    * - 55:48
-     - strips flagged by ``list`` or ``carry``
+     - strips flagged by ``list``
    * - 47:32
      - band lines flagged by ``events``, ``band`` or ``list``
    * - 31:16
@@ -267,7 +267,7 @@ Where requests meet
      - more events than free entries
      - the events that do not fit are dropped, in order of ``x``, and flag the line
    * - band
-     - a segment beyond 960
+     - a segment beyond the band's limit (832 at 24 list entries)
      - dropped, flags the line and the band
    * - defect FIFO
      - write when full, read when empty

@@ -119,18 +119,22 @@ queue full (an event must leave one entry free, which keeps room for the line to
 close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels.
 
 Chaining has a tighter limit than the queue. Each table entry holds one contour, so two edges of the same polarity in one
-32-pixel bin leave the second as segments of one line, one on every line. A band holds 960 segments, which is 60 such
-edges on each of its 16 lines. Conductors at a pitch of 32 pixels or more chain fully, and finer pitches are measured
-correctly only while the band's segment count stays within 960. Above that, the band is flagged (cause ``band``).
+32-pixel bin leave the second as segments of one line, one on every line. The table therefore chains at most 256 open
+edges a line, and a crossing that finds its entry taken is never lost. A band of 832 segments holds 52 such edges on each
+of its 16 lines. Conductors at a pitch of 32 pixels or more chain fully, and finer pitches are measured correctly only
+while the band's segment count stays within its limit. Above that, the band is flagged (cause ``band``).
 
 Bands
 ~~~~~
 
-Bands count processed lines on the line stream and are not restarted at a start of frame. A band holds up to 960
-segments. A further segment is dropped and flags the band (cause ``band``). When no pixel beat arrives for 8,720 cycles
-(eight line periods) the open band is closed early (idle close). Every cycle without a pixel beat counts, blanking and
-configuration beats included, and a band is open once a line token has been sent since the last idle close. The next processed line then starts a new band. A
-frame may start inside a band, and the band's descriptor records the band line where the new frame's first line lies.
+Bands count processed lines on the line stream and are not restarted at a start of frame. A band holds up to
+``1024 - 8 LIST_ENTRIES`` segments (832 at 24 entries). A further segment is dropped and flags the band (cause ``band``). When no pixel beat has arrived for 8,720
+cycles (eight line periods) and the sweep of the other pair has finished, the open band is closed early (idle close).
+Every cycle without a pixel beat counts, blanking and configuration beats included, and a band is open once a line token
+has been sent since the last idle close. The next processed line then starts a new band. While the other pair is still
+being swept the idle close waits, and a beat that arrives first restarts the count, so the band goes on filling. An idle
+close therefore never cuts a sweep short. A frame may start inside a band, and the band's descriptor records the band line
+where the new frame's first line lies.
 
 Segments are written in the order in which their contours close. This is the order of their last line except for
 segments of one line, which can come ahead of the segments that close at the end of the previous line. The sweep
@@ -171,6 +175,12 @@ parities are equal. The pair is a width when ``lo`` is rising and a gap when it 
 reported when ``lo`` lies in the core. A pair made by a retirement takes the sweep line from before step 3, and among
 entries with equal keys the one nearer the start of the list retires first. A dropped segment flags the target line.
 
+A diagonal pair is measured only while both segments are in the list, which means on lines that both of them cover.
+Facing points of two 45 or 135 degree edges a distance ``d`` apart lie ``d / sqrt(2)`` lines apart, up to 11 lines at
+the 16-pixel rule limit. Two short diagonal edges that face each other on no common line, such as the chamfers of two
+pad corners, are therefore neither measured nor flagged. The same holds for such edges in two bands, since the diagonal
+lists carry nothing. This is a known gap of the design.
+
 The 0 degree list keeps entries in order of ``x``, with disjoint ranges. A strip takes a horizontal segment that
 overlaps ``[512 s - 16, 512 s + 527]`` and clips its range to that window, so remnants and carried entries never lie
 outside it. Each entry holds a range of pixels, the line and
@@ -186,11 +196,10 @@ parity. It holds, for each stretch of ``x``, the last horizontal edge above the 
    remnants.
 3. ``E`` is inserted.
 
-At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), up to eight in order of ``x``, are
-written into the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the
-remnants of this band's edges. A further entry is
-dropped and flags the strip (cause ``carry``). A horizontal conductor whose two edges lie in two bands is therefore
-still measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
+At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), in order of ``x``, are written into
+the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the remnants of this
+band's edges. A strip has ``LIST_ENTRIES`` carry slots, as many as its list can hold, so the carry never overflows. A
+horizontal conductor whose two edges lie in two bands is therefore always measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
 entries is not reported again. A band closed by an idle close carries nothing.
 
 Rule check and report
@@ -276,8 +285,9 @@ Segment store
 ~~~~~~~~~~~~~
 
 The four 512x64 banks form two pairs (banks 0 and 1, banks 2 and 3). Segment address ``a`` of a pair lies in bank
-``a[0]`` of the pair at word ``a >> 1``. Addresses 960 to 1,023 (words 480 to 511 of each bank) are the carry region,
-eight slots for each strip. The chainer fills one pair while the sweep reads the other, two words a clock. Carry writes
+``a[0]`` of the pair at word ``a >> 1``. The top ``8 LIST_ENTRIES`` addresses are the carry region, ``LIST_ENTRIES``
+slots for each strip, so at 24 entries the band holds addresses 0 to 831 and slot ``i`` of strip ``s`` lies at
+``832 + 24 s + i``. The chainer fills one pair while the sweep reads the other, two words a clock. Carry writes
 go to the pair being filled. The chainer's writes come first, and a carry write waits for a cycle in which its bank is
 free, which comes at least every other cycle.
 
@@ -377,7 +387,7 @@ A line is 1,024 beats of four pixels, and 66 cycles of blanking give 1,090 cycle
 ``pix_tready`` is high except in reset, so the block takes four pixels every clock.
 
 A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two words a clock, which is at most
-2 x 480 cycles, so the eight strips need 7,680 read cycles. A list does one insert or one retire a clock, so a segment
+2 x 416 cycles and 12 for the carry slots, so the eight strips need at most 6,752 read cycles. A list does one insert or one retire a clock, so a segment
 costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
 half the band's time for back-pressure.
 

@@ -151,10 +151,17 @@ def extract(stream):
     previous = None
     before = None
 
+    # A report stall holds the other pair's sweep, and the idle close waits for it to end.
+    stalls = getattr(stream, "stalls", [])
+
     def idle_check(gap_start, gap_end):
         nonlocal band_line, band_open
-        if band_open and gap_end - gap_start >= IDLE_CLOSE_CYCLES:
-            output.append(ProcessedLine(Token(True, None, None, None, gap_start + IDLE_CLOSE_CYCLES)))
+        close = gap_start + IDLE_CLOSE_CYCLES
+        for stall_start, stall_cycles in stalls:
+            if stall_start <= close < stall_start + stall_cycles:
+                close = stall_start + stall_cycles
+        if band_open and close <= gap_end:
+            output.append(ProcessedLine(Token(True, None, None, None, close)))
             band_open = False
             band_line = 0
 

@@ -273,8 +273,8 @@ def dense():
 
 @case(exact=True)
 def overflow():
-    """More than 960 segments in the first band, and ten horizontal edges at the end of the second band in
-    strip 7, where eight carry slots find their partners in the third. Short bars hang from the partner
+    """More than 832 segments in the first band, and ten horizontal edges at the end of the second band in
+    strip 7, which are carried and find their partners in the third. Short bars hang from the partner
     conductor on the line that is chained while those slots are written, so the chainer writes the same banks."""
     lines = 48
     shapes = []
@@ -336,7 +336,8 @@ def exactness_problems(run, exact):
 def write_case(name, items, exact, description, directory):
     run = ModelRun(items)
     records = run.records()
-    if exact:
+    # The band's segment limit follows LIST_ENTRIES, so a case that fills a band is exact at 24 entries only.
+    if exact and not any(band.flag_band for band in run.bands):
         for entries in (24, 40):
             if ModelRun(items, entries).records() != records:
                 raise SystemExit("%s: records depend on LIST_ENTRIES (%d)" % (name, entries))

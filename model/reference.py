@@ -23,7 +23,7 @@ class ModelRun:
             for word in processed.events:
                 chainer.event(word)
         self.chainer_output = chainer.output
-        self.bands = store(self.chainer_output)
+        self.bands = store(self.chainer_output, list_entries)
         self.sweeps = sweep_bands(self.bands, list_entries)
         rule_check = RuleCheck(self.stream.frame_sets)
         self.band_records = [rule_check.band(band, result) for band, result in zip(self.bands, self.sweeps)]
@@ -72,7 +72,7 @@ class ModelRun:
                          for measurement in result.measurements)
             for strip in range(STRIPS):
                 lines.extend("a%016x" % edge.word(strip, slot) for slot, edge in enumerate(result.carry_out[strip]))
-            flags = ((int(result.flag_carry) << 3) | (int(result.flag_list) << 2) | (int(band.flag_band) << 1)
+            flags = ((int(result.flag_list) << 2) | (int(band.flag_band) << 1)
                      | int(band.flag_events))
             lines.append("8%016x" % ((result.flag_strips << 48) | ((band.flag_lines | result.flag_lines) << 32)
                                      | (band.base_line << 16) | ((band.base_frame & 0xFF) << 8) | flags))

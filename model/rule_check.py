@@ -6,7 +6,6 @@ RECORD_END = 0xFFFFFFFFFFFFFFFF
 CAUSE_EVENTS = 0
 CAUSE_BAND = 1
 CAUSE_LIST = 2
-CAUSE_CARRY = 3
 CAUSE_OVERRUN = 4
 CAUSE_FOLDED = 5
 
@@ -67,7 +66,7 @@ class RuleCheck:
             self.written[measurement.frame_number] = self.written.get(measurement.frame_number, 0) + 1
 
         causes = ((int(band.flag_events) << CAUSE_EVENTS) | (int(band.flag_band) << CAUSE_BAND)
-                  | (int(result.flag_list) << CAUSE_LIST) | (int(result.flag_carry) << CAUSE_CARRY))
+                  | (int(result.flag_list) << CAUSE_LIST))
         if causes:
             lines = band.flag_lines | result.flag_lines
             records.flag = flag_record(causes, result.flag_strips, lines, band.base_line, band.base_frame)

@@ -1,6 +1,6 @@
 from contour_chainer import BandClose, LineDone, SegmentWrite
 
-BAND_SEGMENTS = 960
+ADDRESSES = 1024
 
 
 class Band:
@@ -40,15 +40,21 @@ class Band:
         return first, second
 
 
-def store(chainer_output):
+def band_segments(list_entries):
+    """Addresses below the carry region, which holds one slot per list entry in each of the eight strips."""
+    return ADDRESSES - 8 * list_entries
+
+
+def store(chainer_output, list_entries):
     """Split the chainer's output into closed bands."""
+    limit = band_segments(list_entries)
     bands = []
     band = Band(0)
     line_overflow = False
 
     for item in chainer_output:
         if isinstance(item, SegmentWrite):
-            if len(band.segments) < BAND_SEGMENTS:
+            if len(band.segments) < limit:
                 band.segments.append(item.word)
             else:
                 band.dropped_segments += 1

@@ -5,8 +5,7 @@ from contour_chainer import decode_segment
 STRIPS = 8
 STRIP_PIXELS = 512
 STRIP_MARGIN = 16
-CARRY_SLOTS = 8
-DEFAULT_LIST_ENTRIES = 32
+DEFAULT_LIST_ENTRIES = 24
 
 KIND_WIDTH = 0
 KIND_GAP = 1
@@ -36,7 +35,7 @@ class CarriedEdge:
         self.parity = parity
 
     def word(self, strip, slot):
-        return ((strip << 38) | (slot << 35) | (self.polarity << 34) | (self.parity << 33)
+        return ((strip << 41) | (slot << 35) | (self.polarity << 34) | (self.parity << 33)
                 | ((self.y16 & 0x1FF) << 24) | (self.first_pixel << 12) | self.last_pixel)
 
 
@@ -47,7 +46,6 @@ class SweepResult:
         self.flag_lines = 0
         self.flag_strips = 0
         self.flag_list = False
-        self.flag_carry = False
         self.list_peak = [0, 0, 0, 0]
         self.strip_load = []        # per strip: segments taken by each list
 
@@ -207,15 +205,13 @@ def sweep_band(band, carried_in, list_entries=DEFAULT_LIST_ENTRIES):
                                         segment["polarity"], segment["parity"]))
         result.strip_load.append(load)
 
-        # carry slots
+        # carry slots, one for each list entry
         if not band.idle_closed:
             remaining = [entry for entry in horizontal.entries if entry.y16 >= 0]
-            for entry in remaining[:CARRY_SLOTS]:
+            assert len(remaining) <= list_entries
+            for entry in remaining:
                 result.carry_out[strip].append(CarriedEdge(entry.first_pixel, entry.last_pixel, entry.y16 - 256,
                                                            entry.polarity, entry.parity))
-            if len(remaining) > CARRY_SLOTS:
-                result.flag_carry = True
-                result.flag_strips |= 1 << strip
     return result
 
 

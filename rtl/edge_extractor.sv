@@ -10,6 +10,7 @@ module edge_extractor (
   input  logic             beat_start_of_frame,
   input  logic [7:0]       frame_number,
   input  logic [1:0][7:0]  set_threshold,
+  input  logic             sweep_busy,
 
   // EVENTS
   output logic [1:0]       event_valid,
@@ -744,7 +745,8 @@ module edge_extractor (
         event_overflow <= word_overflow;
       end
 
-      if (!beat_valid && idle_count == IDLE_LIMIT && band_open) begin
+      // The close waits for the other pair's sweep, so that it never cuts a stalled sweep short.
+      if (!beat_valid && idle_count >= IDLE_LIMIT && band_open && !sweep_busy && !idle_due) begin
         idle_due <= 1'b1;
       end else if (emit_idle) begin
         idle_due <= 1'b0;

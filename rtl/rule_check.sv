@@ -16,7 +16,6 @@ module rule_check (
   input  logic                   done_flag_events,
   input  logic                   done_flag_band,
   input  logic                   done_flag_list,
-  input  logic                   done_flag_carry,
   input  logic                   done_flag_overrun,
   input  logic [15:0]            done_base_line,
   input  logic [7:0]             done_base_frame,
@@ -319,7 +318,8 @@ module rule_check (
   // sequence starts once the queues and the record register are empty.
   assign pipeline_empty = (slot_valid == 4'd0) && (push == 4'd0) && !record_pending && !count_written
                           && !count_dropped;
-  assign done_causes = {done_flag_overrun, done_flag_carry, done_flag_list, done_flag_band, done_flag_events};
+  // The carry cause is reserved, since every strip has a carry slot for each list entry.
+  assign done_causes = {done_flag_overrun, 1'b0, done_flag_list, done_flag_band, done_flag_events};
   assign flag_raise = (done_causes != 5'd0);
   assign flag_deposit = (step == STEP_FLAG) && flag_raise && !drain_flag;
   assign summary_wanted = ((step == STEP_FIRST) && done_summary_first) || ((step == STEP_SECOND) && done_summary_second);

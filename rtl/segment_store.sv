@@ -1,5 +1,7 @@
 // Segment store with two pairs of banks, the band descriptors and the sweep's read port.
-module segment_store (
+module segment_store #(
+  parameter int LIST_ENTRIES = 32
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        scan_en,
@@ -43,12 +45,12 @@ module segment_store (
 
   // CARRY WRITES
   input  logic        carry_valid,
-  input  logic [5:0]  carry_slot,
+  input  logic [9:0]  carry_address,
   input  logic [63:0] carry_data,
   output logic        carry_ready
 );
 
-  localparam logic [9:0] BAND_SEGMENTS = 10'd960;
+  localparam logic [9:0] BAND_SEGMENTS = 10'(1024 - 8 * LIST_ENTRIES);    // below the carry region
 
   // WRITE ADDRESS
   logic       fill_pair;                  // pair taking the chainer's segments
@@ -59,9 +61,8 @@ module segment_store (
   assign segment_write = segment_valid & (write_count != BAND_SEGMENTS);
   assign segment_dropped = segment_valid & (write_count == BAND_SEGMENTS);
 
-  // Carry slot s lies at address 960 + s, in the bank of parity s[0] at word 480 + s / 2. A
-  // carry write waits while the chainer writes the same bank.
-  assign carry_ready = carry_valid & ~(segment_write & (write_count[0] == carry_slot[0]));
+  // A carry write waits while the chainer writes the same bank.
+  assign carry_ready = carry_valid & ~(segment_write & (write_count[0] == carry_address[0]));
 
   // BANK REQUESTS
   logic [3:0] request_enable;
@@ -81,9 +82,9 @@ module segment_store (
           request_write[b] = 1'b1;
           request_address[b] = write_count[9:1];
         end else begin
-          request_enable[b] = carry_ready && carry_slot[0] == 1'(b % 2);
+          request_enable[b] = carry_ready && carry_address[0] == 1'(b % 2);
           request_write[b] = 1'b1;
-          request_address[b] = {4'b1111, carry_slot[5:1]};
+          request_address[b] = carry_address[9:1];
         end
       end else begin
         request_enable[b] = read_enable;

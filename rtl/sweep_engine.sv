@@ -34,7 +34,7 @@ module sweep_engine
 
   // CARRY WRITES
   output logic                        carry_valid,
-  output logic [5:0]                  carry_slot,
+  output logic [9:0]                  carry_address,
   output logic [63:0]                 carry_data,
   input  logic                        carry_ready,
 
@@ -51,7 +51,6 @@ module sweep_engine
   output logic                        done_flag_events,
   output logic                        done_flag_band,
   output logic                        done_flag_list,
-  output logic                        done_flag_carry,
   output logic                        done_flag_overrun,
   output logic [15:0]                 done_base_line,
   output logic [7:0]                  done_base_frame,
@@ -71,6 +70,10 @@ module sweep_engine
     FINISH = 3'd6,
     DONE = 3'd7
   } state_t;
+
+  localparam int SLOT_BITS = $clog2(LIST_ENTRIES);
+  localparam logic [9:0] CARRY_BASE = 10'(1024 - 8 * LIST_ENTRIES);
+  localparam logic [9:0] STRIP_SLOTS = 10'(LIST_ENTRIES);
 
   state_t                         state;
   logic [2:0]                     strip;
@@ -99,7 +102,7 @@ module sweep_engine
   // verilator lint_off UNUSEDSIGNAL
   logic [3:0]                     offer_valid;    // only the horizontal list carries
   logic [3:0][2:0]                offer_strip;
-  logic [3:0][3:0]                offer_index;
+  logic [3:0][SLOT_BITS-1:0]      offer_index;
   logic [3:0][CARRY_BITS-1:0]     offer_entry;
   // verilator lint_on UNUSEDSIGNAL
   logic                           offer_pop;
@@ -123,8 +126,11 @@ module sweep_engine
 
   // BAND REGISTERS
   // Carry slots written while this band is swept belong to the band being filled.
-  logic [7:0][3:0] carried_now;
-  logic [7:0][3:0] carried_next;
+  logic [7:0][SLOT_BITS:0] carried_now;
+  logic [7:0][SLOT_BITS:0] carried_next;
+  logic [9:0]      strip_carry_base;
+
+  assign strip_carry_base = CARRY_BASE + 10'(strip) * STRIP_SLOTS;
   logic [9:0]      band_last;       // address of the band's last segment
   logic            band_empty;
   logic            idle_closed;
@@ -221,9 +227,9 @@ module sweep_engine
             carry_phase <= 1'b0;
             address <= band_last;
             state <= band_empty ? SETTLE : READ;
-          end else if (carried_now[strip] != 4'd0) begin
+          end else if (carried_now[strip] != '0) begin
             carry_phase <= 1'b1;
-            address <= {4'b1111, strip, 3'd0};
+            address <= strip_carry_base;
             state <= READ;
           end else begin
             carry_phase <= 1'b0;
@@ -305,7 +311,7 @@ module sweep_engine
   logic       request_odd;
 
   assign request_word = address[9:1];
-  assign range_last = carry_phase ? {4'b1111, strip, 3'(carried_now[strip] - 4'd1)} : band_last;
+  assign range_last = carry_phase ? strip_carry_base + 10'(carried_now[strip]) - 10'd1 : band_last;
   assign request_even = forward ? ~address[0] : 1'b1;
   assign request_odd = forward ? ({request_word, 1'b1} <= range_last) : address[0];
   assign range_end = forward ? ({request_word, 1'b1} >= range_last) : (request_word == 9'd0);
@@ -658,10 +664,12 @@ module sweep_engine
   end
 
   // CARRY OUT
-  // A band closed by an idle close carries nothing, and a ninth edge of a strip flags the strip.
-  logic offer_kept;
+  // A band closed by an idle close carries nothing.
+  logic                 offer_kept;
+  logic [2:0]           carry_strip;
+  logic [SLOT_BITS-1:0] carry_index;
 
-  assign offer_kept = ~idle_closed & ~offer_index[0][3];
+  assign offer_kept = ~idle_closed;
   assign offer_pop = offer_valid[0] & (~carry_valid | ~offer_kept) & (state != ABORT);
   assign carry_busy = carry_valid;
 
@@ -679,8 +687,10 @@ module sweep_engine
 
   always_ff @(posedge clk) begin
     if (offer_pop && offer_kept) begin
-      carry_slot <= {offer_strip[0], offer_index[0][2:0]};
-      carry_data <= {23'd0, offer_strip[0], offer_index[0][2:0], offer_entry[0][CARRY_POLARITY],
+      carry_strip <= offer_strip[0];
+      carry_index <= offer_index[0];
+      carry_address <= CARRY_BASE + 10'(offer_strip[0]) * STRIP_SLOTS + 10'(offer_index[0]);
+      carry_data <= {20'd0, offer_strip[0], 6'(offer_index[0]), offer_entry[0][CARRY_POLARITY],
                      offer_entry[0][CARRY_PARITY], 1'b1, offer_entry[0][CARRY_Y16_MSB:CARRY_Y16_LSB],
                      offer_entry[0][CARRY_START_MSB:CARRY_START_LSB], offer_entry[0][CARRY_STOP_MSB:CARRY_STOP_LSB]};
     end
@@ -694,7 +704,7 @@ module sweep_engine
       carried_now <= carried_next;
       carried_next <= '0;
     end else if (carry_valid && carry_ready) begin
-      carried_next[carry_slot[5:3]] <= {1'b0, carry_slot[2:0]} + 4'd1;
+      carried_next[carry_strip] <= {1'b0, carry_index} + 1'b1;
     end
   end
 
@@ -706,7 +716,6 @@ module sweep_engine
       done_flag_events <= 1'b0;
       done_flag_band <= 1'b0;
       done_flag_list <= 1'b0;
-      done_flag_carry <= 1'b0;
       done_flag_overrun <= 1'b0;
     end else if (begin_sweep) begin
       done_flag_lines <= band_flag_lines;
@@ -714,7 +723,6 @@ module sweep_engine
       done_flag_events <= band_flag_events;
       done_flag_band <= band_flag_band;
       done_flag_list <= 1'b0;
-      done_flag_carry <= 1'b0;
       done_flag_overrun <= 1'b0;
     end else if (state != DONE) begin
       for (int list = 0; list < 4; list++) begin
@@ -723,10 +731,6 @@ module sweep_engine
           done_flag_lines[drop_line[list]] <= 1'b1;
           done_flag_strips[drop_strip[list]] <= 1'b1;
         end
-      end
-      if (offer_pop && offer_index[0][3] && !idle_closed) begin
-        done_flag_carry <= 1'b1;
-        done_flag_strips[offer_strip[0]] <= 1'b1;
       end
       if (abort) begin
         done_flag_overrun <= 1'b1;

@@ -27,7 +27,7 @@ module sweep_list
   // CARRIED EDGES
   output logic                      carry_valid,
   output logic [2:0]                carry_strip,
-  output logic [3:0]                carry_index,
+  output logic [$clog2(ENTRIES)-1:0] carry_index,
   output logic [CARRY_BITS-1:0]     carry_entry,
   // verilator lint_off UNUSEDSIGNAL
   input  logic                      carry_pop,      // used by the horizontal list only
@@ -417,7 +417,7 @@ module sweep_list
     assign core_busy = read_valid;
     assign carry_valid = 1'b0;
     assign carry_strip = 3'd0;
-    assign carry_index = 4'd0;
+    assign carry_index = '0;
     assign carry_entry = '0;
 
   end else begin : ranged
@@ -691,16 +691,16 @@ module sweep_list
     assign pair_lane[1] = '0;
 
     // CARRY OUT
-    // Every edge of this band is offered, in order of x; the engine keeps the first eight.
-    logic [3:0] drain_count;
+    // Every edge of this band is offered in order of x, one carry slot each.
+    logic [$clog2(ENTRIES)-1:0] drain_count;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         carry_valid <= 1'b0;
-        drain_count <= 4'd0;
+        drain_count <= '0;
       end else if (clear) begin
         carry_valid <= 1'b0;
-        drain_count <= 4'd0;
+        drain_count <= '0;
       end else begin
         if (drain_emit) begin
           carry_valid <= 1'b1;
@@ -708,9 +708,9 @@ module sweep_list
           carry_valid <= 1'b0;
         end
         if (pass_done) begin
-          drain_count <= 4'd0;
-        end else if (drain_emit && drain_count != 4'd15) begin
-          drain_count <= drain_count + 4'd1;
+          drain_count <= '0;
+        end else if (drain_emit) begin
+          drain_count <= drain_count + 1'b1;
         end
       end
     end

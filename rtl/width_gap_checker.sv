@@ -82,6 +82,7 @@ module width_gap_checker #(
   );
 
   // EDGE EXTRACTOR
+  logic             sweep_busy;
   logic [1:0]       event_valid;
   logic [1:0][31:0] event_data;
   logic             event_overflow;
@@ -100,6 +101,7 @@ module width_gap_checker #(
     .beat_start_of_frame (beat_start_of_frame),
     .frame_number        (frame_number),
     .set_threshold       (set_threshold),
+    .sweep_busy          (sweep_busy),
     .event_valid         (event_valid),
     .event_data          (event_data),
     .event_overflow      (event_overflow),
@@ -159,7 +161,6 @@ module width_gap_checker #(
   logic [15:0] band_flag_lines;
   logic        band_flag_events;
   logic        band_flag_band;
-  logic        sweep_busy;
   logic        drop_mode;
   logic        overrun;
   logic        read_enable;
@@ -168,11 +169,13 @@ module width_gap_checker #(
   logic [63:0] read_data_odd;
   logic        read_data_valid;
   logic        carry_valid;
-  logic [5:0]  carry_slot;
+  logic [9:0]  carry_address;
   logic [63:0] carry_data;
   logic        carry_ready;
 
-  segment_store u_segment_store (
+  segment_store #(
+    .LIST_ENTRIES (LIST_ENTRIES)
+  ) u_segment_store (
     .clk                    (clk_pix),
     .rst_n                  (pixel_reset_n),
     .scan_en                (scan_en),
@@ -208,7 +211,7 @@ module width_gap_checker #(
     .read_data_odd          (read_data_odd),
     .read_data_valid        (read_data_valid),
     .carry_valid            (carry_valid),
-    .carry_slot             (carry_slot),
+    .carry_address          (carry_address),
     .carry_data             (carry_data),
     .carry_ready            (carry_ready)
   );
@@ -224,7 +227,6 @@ module width_gap_checker #(
   logic             done_flag_events;
   logic             done_flag_band;
   logic             done_flag_list;
-  logic             done_flag_carry;
   logic             done_flag_overrun;
   logic [15:0]      done_base_line;
   logic [7:0]       done_base_frame;
@@ -260,7 +262,7 @@ module width_gap_checker #(
     .read_data_odd             (read_data_odd),
     .read_data_valid           (read_data_valid),
     .carry_valid               (carry_valid),
-    .carry_slot                (carry_slot),
+    .carry_address             (carry_address),
     .carry_data                (carry_data),
     .carry_ready               (carry_ready),
     .measure_valid             (measure_valid),
@@ -273,7 +275,6 @@ module width_gap_checker #(
     .done_flag_events          (done_flag_events),
     .done_flag_band            (done_flag_band),
     .done_flag_list            (done_flag_list),
-    .done_flag_carry           (done_flag_carry),
     .done_flag_overrun         (done_flag_overrun),
     .done_base_line            (done_base_line),
     .done_base_frame           (done_base_frame),
@@ -304,7 +305,6 @@ module width_gap_checker #(
     .done_flag_events          (done_flag_events),
     .done_flag_band            (done_flag_band),
     .done_flag_list            (done_flag_list),
-    .done_flag_carry           (done_flag_carry),
     .done_flag_overrun         (done_flag_overrun),
     .done_base_line            (done_base_line),
     .done_base_frame           (done_base_frame),
