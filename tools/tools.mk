@@ -5,7 +5,7 @@ SYNTHESIZE = THREADS=$(SYNTHESIS_THREADS) gatesyn tools/synth.tcl
 SYNTHESIS_SUMMARY = grep -h FLOW-040
 
 # LAYOUT
-LAYOUT_THREADS ?= 4
+LAYOUT_THREADS ?= 8
 LAYOUT = laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 
 # PICTURES
