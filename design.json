@@ -61,14 +61,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=geometry",
+      "+test=geometry,review_edges,review_frames",
       "+test=frames",
       "+test=config",
-      "+test=dense",
+      "+test=dense,review_pads,review_conductors",
       "+test=overflow",
       "+test=burst",
       "+test=backpressure",
-      "+test=stall_frame",
+      "+test=stall_frame,review_stall",
       "+test=resets_pixel",
       "+test=resets_report",
       "+test=test_mode"

@@ -9,7 +9,7 @@ import numpy as np
 from pixel_input import origin_word, rule_word, threshold_word
 from reference import ModelRun
 from shapes import Disc, Polygon, Rectangle, render, trace
-from stimulus import Blank, Config, Idle, Line, Mark, write_program
+from stimulus import Blank, Config, Idle, Line, Mark, Stall, write_program
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -308,13 +308,361 @@ def burst():
     return items
 
 
+# REVIEW CASES
+# Each review case also states what the geometry demands, as windows of defect records. The windows are
+# checked here against the model's records and written into NAME.info for the bench.
+
+FLAG_EVENTS = 0x1
+FLAG_BAND = 0x2
+FLAG_LIST = 0x4
+ANY_LOSS = FLAG_EVENTS | FLAG_BAND | FLAG_LIST
+
+# Halfway between background and copper, so that rising and falling crossings of whole-pixel edges get
+# the same fraction and a distance of n pixels reads exactly 16 n.
+MIDDLE_THRESHOLD = 125
+
+
+class Window:
+    """Defect records of one kind in a box of frame lines, x and value, expected between least and most.
+    A flag record of the band with one of the excusing causes stands in for missing records."""
+
+    def __init__(self, label, kind, frame, lines, xs, values, least, most, excuses=0):
+        self.label = label
+        self.kind = kind
+        self.frame = frame
+        self.first_line, self.last_line = lines
+        self.first_x, self.last_x = xs
+        self.low, self.high = values
+        self.least = least
+        self.most = most
+        self.excuses = excuses
+
+    def holds(self, record):
+        return (record >> 62 == 0 and (record >> 59 & 1) == self.kind and (record >> 5 & 0xFF) == self.frame
+                and self.first_line <= (record >> 13 & 0xFFFF) <= self.last_line
+                and self.first_x <= (record >> 29 & 0xFFFF) <= self.last_x
+                and self.low <= (record >> 45 & 0x3FF) <= self.high)
+
+    def excused(self, records):
+        for record in records:
+            if (record >> 62 == 1 and (record >> 8 & 0xFF) == self.frame
+                    and (record >> 16 & 0xFFFF) <= self.last_line and (record >> 16 & 0xFFFF) + 15 >= self.first_line
+                    and (record >> 56) & self.excuses):
+                return True
+        return False
+
+    def problem(self, records):
+        count = sum(1 for record in records if self.holds(record))
+        if count > self.most:
+            return "%s: %d records, at most %d" % (self.label, count, self.most)
+        if count < self.least and not self.excused(records):
+            return "%s: %d records, at least %d" % (self.label, count, self.least)
+        return None
+
+    def info_line(self):
+        return "window %s %d %d %d %d %d %d %d %d %d %d %d" % (
+            self.label, self.kind, self.frame, self.first_line, self.last_line, self.first_x, self.last_x,
+            self.low, self.high, self.least, self.most, self.excuses)
+
+
+WINDOWS = {}
+KNOWN_MISSES = set()
+
+
+def expectation(name, known_miss=False):
+    def register(function):
+        WINDOWS[name] = function
+        if known_miss:
+            KNOWN_MISSES.add(name)
+        return function
+    return register
+
+
+def band_of(run, frame, line):
+    """Index of the band that holds a frame line."""
+    for index, band in enumerate(run.bands):
+        for band_line in range(band.lines):
+            if band.position(band_line) == (frame, line):
+                return index
+    raise AssertionError("frame %d line %d lies in no band" % (frame, line))
+
+
+def band_line_of(run, frame, line):
+    band = run.bands[band_of(run, frame, line)]
+    return next(band_line for band_line in range(band.lines) if band.position(band_line) == (frame, line))
+
+
+def measurements_at(run, kind, x, frame, line):
+    return [measurement for result in run.sweeps for measurement in result.measurements
+            if (measurement.kind, measurement.x, measurement.frame_number, measurement.frame_line)
+            == (kind, x, frame, line)]
+
+
+# short edge facing a long one
+EDGE_ORIGIN = 0x0100
+EDGE_BARS = ((2000, 2040), (2540, 2580))     # within strip 3, and across the boundary of strips 4 and 5
+EDGE_LONG_LINES = (19, 16)                   # the long edge in one band, then one band above the short edges
+EDGE_GAP = 5
+
+
+@case(exact=True)
+def review_edges():
+    """A copper plane across the swath whose lower edge faces two short bars 5 pixels below, one within strip 3
+    and one across the boundary of strips 4 and 5. In the second frame the plane's edge lies in the band
+    above the bars' edges."""
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=EDGE_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+        (1, True, GAP, ALL_CLASSES, 128),
+    ])
+    for long_line in EDGE_LONG_LINES:
+        short_line = long_line + EDGE_GAP
+        shapes = [Rectangle(-8.0, -8.0, 4104.0, long_line + 0.5)]
+        shapes += [Rectangle(first - 0.5, short_line + 0.5, last + 0.5, short_line + 20.5)
+                   for first, last in EDGE_BARS]
+        items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_edges")
+def review_edges_windows(run):
+    assert not any(word >> 62 == 1 for word in run.records()), "a flag record"
+    windows = []
+    for frame, long_line in enumerate(EDGE_LONG_LINES):
+        short_line = long_line + EDGE_GAP
+        same_band = band_of(run, frame, long_line) == band_of(run, frame, short_line)
+        assert same_band == (frame == 0), "frame %d: the edges lie in the wrong bands" % frame
+        for first, last in EDGE_BARS:
+            strips = {measurement.strip for measurement in measurements_at(run, GAP, first, frame, long_line)}
+            assert strips == {first // STRIP_PIXELS}, "gap at x %d measured by strips %s" % (first, strips)
+            windows.append(Window("edge_%d_%d" % (frame, first), GAP, frame, (long_line, long_line),
+                                  (first + EDGE_ORIGIN, first + EDGE_ORIGIN), (16 * EDGE_GAP, 16 * EDGE_GAP), 1, 1))
+        windows.append(Window("edge_%d_gaps" % frame, GAP, frame, (0, 0xFFFF), (0, 0xFFFF), (0, 1023),
+                              len(EDGE_BARS), len(EDGE_BARS)))
+    return windows
+
+
+# chamfers facing each other on no common line
+CHAMFER_SHIFTS = ((0, 8), (1000, 17))       # in band 1, then across bands 1 and 2
+CHAMFER_DISTANCE = 14 / math.sqrt(2.0)
+
+
+@case(exact=True)
+def review_chamfer():
+    """Two pads whose 45 degree chamfers, from (100, 10) to (105, 15) and from (93, 17) to (98, 22), face each
+    other 9.9 pixels apart on no common line, once within a band and once across two bands, against a 12-pixel
+    gap rule. The specification leaves this gap unmeasured."""
+    shapes = []
+    for shift_x, shift_y in CHAMFER_SHIFTS:
+        upper = [(100, -2), (130, -2), (130, 15), (105, 15), (100, 10)]
+        lower = [(70, 17), (93, 17), (98, 22), (98, 34), (70, 34)]
+        shapes += [Polygon([(x + shift_x, y + shift_y) for x, y in outline]) for outline in (upper, lower)]
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+        (1, True, GAP, ALL_CLASSES, 192),
+    ])
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_chamfer", known_miss=True)
+def review_chamfer_windows(run):
+    (_, within), (_, across) = CHAMFER_SHIFTS
+    assert band_of(run, 0, 10 + within) == band_of(run, 0, 22 + within), "the first pair crosses bands"
+    assert band_of(run, 0, 15 + across) != band_of(run, 0, 17 + across), "the second pair lies in one band"
+    value = round(16 * CHAMFER_DISTANCE)
+    return [Window("chamfer_%d" % shift_x, GAP, 0, (10 + shift_y, 22 + shift_y), (89 + shift_x, 109 + shift_x),
+                   (value - 16, value + 16), 1, 99)
+            for shift_x, shift_y in CHAMFER_SHIFTS]
+
+
+# a row of pads across a band boundary
+# The band-end flush closes the 204 open pad edges one a clock while the next line's events queue up, and
+# the design drops some of them, which the model leaves out, so the case is inexact. At 24 list entries a
+# strip also holds 26 to 28 vertical pad edges, and every measured pad leaves two one-pixel remnants of its
+# top edge (the bottom corners classify as diagonal), so both lists overflow and most widths go missing
+# under a list flag.
+PAD_COUNT = 102
+PAD_PITCH = 40
+PAD_WIDTH = 20
+PAD_FIRST = 10
+PAD_TOP_LINE = 27                           # band line 10
+PAD_BOTTOM_LINE = 37                        # band line 4 of the next band
+PAD_ORIGIN = 0x0040
+
+
+@case(exact=False)
+def review_pads():
+    """A row of 102 pads 20 pixels wide at a 40-pixel pitch, whose top edges lie on band line 10 of one band and
+    bottom edges on band line 4 of the next, so each is 10 pixels high against a 12-pixel width rule."""
+    shapes = [Rectangle(PAD_FIRST + PAD_PITCH * index - 0.5, PAD_TOP_LINE + 0.5,
+                        PAD_FIRST + PAD_PITCH * index + PAD_WIDTH - 0.5, PAD_BOTTOM_LINE + 0.5)
+              for index in range(PAD_COUNT)]
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=PAD_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 192),
+        (1, True, GAP, ALL_CLASSES, 128),
+    ])
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_pads")
+def review_pads_windows(run):
+    assert band_line_of(run, 0, PAD_TOP_LINE) == 10
+    assert band_line_of(run, 0, PAD_BOTTOM_LINE) == 4
+    assert band_of(run, 0, PAD_BOTTOM_LINE) == band_of(run, 0, PAD_TOP_LINE) + 1
+    height = 16 * (PAD_BOTTOM_LINE - PAD_TOP_LINE)
+    windows = []
+    for index in range(PAD_COUNT):
+        first = PAD_FIRST + PAD_PITCH * index + PAD_ORIGIN
+        windows.append(Window("pad_%d" % index, WIDTH, 0, (PAD_TOP_LINE, PAD_TOP_LINE),
+                              (first, first + PAD_WIDTH - 1), (height, height), 1, 1, ANY_LOSS))
+    return windows
+
+
+# more open edges a line than the contour table holds
+# Inexact for the same band-end flush as the pads. Bands 0 and 1 overflow the segment limit.
+CONDUCTOR_VERTICAL_PITCH = 32               # one bin each, so the vertical edges alone chain fully
+CONDUCTOR_DIAGONAL_PITCH = 18
+CONDUCTOR_WIDTH = 9.0
+CONDUCTOR_NARROW = 6.0
+CONDUCTOR_DIAGONAL_END = 33.0               # diagonals stop at the end of band 1
+CONDUCTOR_ORIGIN = 0x0200
+
+
+def conductors():
+    """(kind, x at line 0, width) of 75 vertical and 75 diagonal conductors, nine or ten of each in a strip."""
+    layout = []
+    for strip in range(STRIPS):
+        verticals = 10 if strip % 2 == 0 else 9
+        diagonals = 19 - verticals - (1 if strip == STRIPS - 1 else 0)
+        base = STRIP_PIXELS * strip + 8
+        for index in range(verticals - (1 if strip == STRIPS - 1 else 0)):
+            layout.append(("vertical", base + CONDUCTOR_VERTICAL_PITCH * index, index % 4 == 1))
+        base += CONDUCTOR_VERTICAL_PITCH * verticals + 14
+        for index in range(diagonals):
+            layout.append(("diagonal", base + CONDUCTOR_DIAGONAL_PITCH * index, index % 4 == 2))
+    return [(kind, x, CONDUCTOR_NARROW if narrow else CONDUCTOR_WIDTH) for kind, x, narrow in layout]
+
+
+@case(exact=False)
+def review_conductors():
+    """150 conductors across the swath, nine or ten vertical and nine or ten at 45 degrees in every strip, 300
+    edges a line, with every fourth conductor of each kind 6 pixels wide against an 8-pixel rule. The
+    diagonals end with band 1, so the last two bands hold the vertical conductors alone, one in each bin."""
+    shapes = []
+    for kind, x, width in conductors():
+        if kind == "vertical":
+            shapes.append(Rectangle(x - 0.5, -8.0, x + width - 0.5, 200.0))
+        else:
+            # cut square to the lines, so that the ends are short horizontal edges
+            span = width * math.sqrt(2.0)
+            top, bottom = -10.0, CONDUCTOR_DIAGONAL_END
+            shapes.append(Polygon([(x + top, top), (x + span + top, top), (x + span + bottom, bottom),
+                                   (x + bottom, bottom)]))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=CONDUCTOR_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+    ])
+    items += frame_items(shapes, 64)
+    return items
+
+
+@expectation("review_conductors")
+def review_conductors_windows(run):
+    edges = max(processed.raw_count for processed in run.processed)
+    assert edges > 256, "only %d crossings on the busiest line" % edges
+    windows = []
+    for band in run.bands:
+        lines = [band.position(band_line)[1] for band_line in range(band.lines)]
+        for number, (kind, x, width) in enumerate(conductors()):
+            if width == CONDUCTOR_WIDTH:
+                continue
+            if kind == "vertical":
+                xs = (x - 1, x + 1)
+            elif lines[0] < CONDUCTOR_DIAGONAL_END - 8:
+                xs = (x + lines[0] - 12, x + min(lines[-1], int(CONDUCTOR_DIAGONAL_END)) + 12)
+            else:
+                continue
+            value = 16 * width
+            windows.append(Window("narrow_%d_band_%d" % (number, band.index), WIDTH, 0, (lines[0], lines[-1]),
+                                  (xs[0] + CONDUCTOR_ORIGIN, xs[1] + CONDUCTOR_ORIGIN),
+                                  (value - 16, value + 16), 1, 99, ANY_LOSS))
+    return windows
+
+
+# a frame change inside a band
+FRAME_CHANGE_LINES = 58                     # the second frame starts on band line 8
+FRAME_CHANGE_CONDUCTOR = 2000
+FRAME_CHANGE_ORIGIN = 0x0010
+
+
+@case(exact=True)
+def review_frames():
+    """A frame of 58 lines with a 6-pixel width rule, then a frame of 48 lines with a 4-pixel rule, sent inside
+    the first, so that the second frame starts on band line 8. A vertical conductor 5 pixels wide runs through
+    both."""
+    shapes = [Rectangle(FRAME_CHANGE_CONDUCTOR - 0.5, -8.0, FRAME_CHANGE_CONDUCTOR + 4.5, 200.0)]
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=FRAME_CHANGE_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 96),
+    ])
+    second = configure(rules=[(0, True, WIDTH, ALL_CLASSES, 64)])
+    items += frame_items(shapes, FRAME_CHANGE_LINES, inserts={30: second})
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_frames")
+def review_frames_windows(run):
+    change = run.bands[band_of(run, 1, 1)]
+    assert change.change_valid and change.change_line == 8, "the second frame starts on band line %d" % (
+        change.change_line)
+    x = FRAME_CHANGE_CONDUCTOR - 1 + FRAME_CHANGE_ORIGIN
+    windows = []
+    for band in run.bands:
+        lines = [band.position(band_line)[1] for band_line in range(band.lines) if band.position(band_line)[0] == 0]
+        if lines:
+            windows.append(Window("frame_0_band_%d" % band.index, WIDTH, 0, (lines[0], lines[-1]), (x, x + 2),
+                                  (80, 80), 1, 99))
+    windows.append(Window("frame_1", WIDTH, 1, (0, 0xFFFF), (0, 0xFFFF), (0, 1023), 0, 0))
+    return windows
+
+
+# an idle pause while back-pressure holds a sweep
+STALL_TRACES = 64
+STALL_LINE = 34                             # carries band 2's first line
+STALL_PAUSE = 9900
+STALL_CYCLES = 1090 + STALL_PAUSE + 1500
+
+
+@case(exact=True)
+def review_stall():
+    """Narrow traces failing in every band. rpt_tready is held low from the line that closes band 1, band 2 gets
+    that one line, and the stream pauses for 9,900 cycles, longer than the idle limit, and resumes before
+    rpt_tready rises again."""
+    shapes = [Rectangle(20.0 + 64.0 * index, -8.0, 24.0 + 64.0 * index, 80.0) for index in range(STALL_TRACES)]
+    items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
+    items += frame_items(shapes, 48, inserts={STALL_LINE: [Stall(STALL_CYCLES)],
+                                              STALL_LINE + 1: [Idle(STALL_PAUSE)]})
+    return items
+
+
+@expectation("review_stall")
+def review_stall_windows(run):
+    assert band_line_of(run, 0, STALL_LINE - 1) == 0, "the stall does not start with band 2"
+    assert not any(band.idle_closed for band in run.bands[:-1]), "the pause closed a band"
+    first = run.bands[band_of(run, 0, STALL_LINE - 2)]
+    lines = (first.base_line, first.base_line + 15)
+    return [Window("trace_%d" % index, WIDTH, 0, lines, (19 + 64 * index, 21 + 64 * index), (0, 127), 1, 99)
+            for index in range(STALL_TRACES)]
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
     "dense": [("stable_strips", strips_clear_of(PATTERN_FIRST_X, PATTERN_LAST_X))],
 }
 
-CASE_ORDER = ["workload", "geometry", "frames", "config", "dense", "overflow", "burst"]
+CASE_ORDER = ["workload", "geometry", "frames", "config", "dense", "overflow", "burst", "review_edges",
+              "review_chamfer", "review_pads", "review_conductors", "review_frames", "review_stall"]
 
 
 # WRITING
@@ -345,6 +693,14 @@ def write_case(name, items, exact, description, directory):
     if problems:
         raise SystemExit("%s: %s" % (name, "; ".join(problems)))
 
+    # A known miss keeps its windows for the bench, where they fail as they do here.
+    windows = WINDOWS[name](run) if name in WINDOWS else []
+    misses = [problem for problem in (window.problem(records) for window in windows) if problem]
+    if misses and name not in KNOWN_MISSES:
+        raise SystemExit("%s: the model misses the geometry: %s" % (name, "; ".join(misses)))
+    for miss in misses:
+        print("%s: known miss, %s" % (name, miss))
+
     stem = os.path.join(directory, name)
     write_program(stem + ".stim.hex", items, " ".join(description.split()).split(". "))
     with open(stem + ".expect.hex", "w") as handle:
@@ -373,6 +729,14 @@ def write_case(name, items, exact, description, directory):
         handle.write("// generated by model/generate_cases.py\n")
         for key, value in facts:
             handle.write("%s %s\n" % (key, value))
+        for window in windows:
+            handle.write(window.info_line() + "\n")
+        # an inexact review case names its bands, so that the bench compares those that nothing flags
+        if not exact and name in WINDOWS:
+            for band in run.bands:
+                if band.lines and not band.change_valid:
+                    frame, first = band.position(0)
+                    handle.write("band %d %d %d\n" % (frame, first, band.position(band.lines - 1)[1]))
     return dict(facts)
 
 
@@ -384,11 +748,11 @@ def main():
 
     os.makedirs(arguments.directory, exist_ok=True)
     names = arguments.names or CASE_ORDER
-    print("%-10s %5s %6s %6s %6s %8s %6s" % ("case", "exact", "defect", "flags", "summ", "cycles", "queue"))
+    print("%-17s %5s %6s %6s %6s %8s %6s" % ("case", "exact", "defect", "flags", "summ", "cycles", "queue"))
     for name in names:
         function, exact = CASES[name]
         facts = write_case(name, function(), exact, function.__doc__, arguments.directory)
-        print("%-10s %5d %6d %6d %6d %8d %6d" % (name, facts["exact"], facts["defects"], facts["flags"],
+        print("%-17s %5d %6d %6d %6d %8d %6d" % (name, facts["exact"], facts["defects"], facts["flags"],
                                                facts["summaries"], facts["cycles"], facts["queue_peak"]))
     return 0
 

@@ -1,6 +1,6 @@
 import copy
 
-from stimulus import Blank, Config, DEFAULT_BLANK, Idle, Line, LINE_BEATS, Mark
+from stimulus import Blank, Config, DEFAULT_BLANK, Idle, Line, LINE_BEATS, Mark, Stall
 
 ADDRESS_THRESHOLD = 0x00
 ADDRESS_ORIGIN = 0x01
@@ -70,6 +70,7 @@ class AcceptedStream:
         self.frame_sets = {}        # frame number (unwrapped) -> ConfigurationSet
         self.end_cycle = 0
         self.marks = []             # (marker number, cycle)
+        self.stalls = []            # (cycle, cycles) of rpt_tready held low
 
 
 def accept_stream(items):
@@ -91,6 +92,8 @@ def accept_stream(items):
             blank = item.cycles
         elif isinstance(item, Mark):
             stream.marks.append((item.number, cycle))
+        elif isinstance(item, Stall):
+            stream.stalls.append((cycle, item.cycles))
         elif isinstance(item, Line):
             if item.start_of_frame:
                 frame_number += 1

@@ -11,6 +11,7 @@ WORD_CONFIG = 0x3
 WORD_IDLE = 0x4
 WORD_BLANK = 0x5
 WORD_MARK = 0x6
+WORD_STALL = 0x7
 
 
 # PROGRAM ITEMS
@@ -42,6 +43,13 @@ class Mark:
         self.number = number
 
 
+class Stall:
+    """rpt_tready held low for a number of clk_pix cycles, beside the pixel stream."""
+
+    def __init__(self, cycles):
+        self.cycles = cycles
+
+
 # WRITING
 
 def line_runs(pixels):
@@ -70,6 +78,9 @@ def program_words(items):
             words.append((WORD_BLANK << 28) | item.cycles)
         elif isinstance(item, Mark):
             words.append((WORD_MARK << 28) | item.number)
+        elif isinstance(item, Stall):
+            assert 0 < item.cycles < (1 << 24)
+            words.append((WORD_STALL << 28) | item.cycles)
         else:
             raise TypeError(item)
     words.append(WORD_END << 28)
@@ -130,6 +141,8 @@ def read_program(path):
             items.append(Blank(word & 0xFFFF))
         elif kind == WORD_MARK:
             items.append(Mark(word & 0xFFFF))
+        elif kind == WORD_STALL:
+            items.append(Stall(word & 0xFFFFFF))
         else:
             raise ValueError("unknown program word %08x" % word)
     return items

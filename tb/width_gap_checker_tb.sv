@@ -27,7 +27,7 @@ module width_gap_checker_tb;
   localparam int CAUSE_EVENTS = 0;
   localparam int CAUSE_BAND = 1;
   localparam int CAUSE_LIST = 2;
-  localparam int CAUSE_CARRY = 3;
+  localparam int CAUSE_RESERVED = 3;
   localparam int CAUSE_OVERRUN = 4;
 
   // CLOCKS
@@ -177,6 +177,38 @@ module width_gap_checker_tb;
   int frames_sent = 0;             // frames started since the last pixel reset
   int lines_sent = 0;
 
+  // Geometric expectations of a case: defect records of one kind inside a
+  // box of lines, x and value, counted against their bounds. A flag record of
+  // the band with one of the excusing causes stands in for missing records.
+  typedef struct {
+    string label;
+    int kind;
+    int frame;
+    int first_line;
+    int last_line;
+    int first_x;
+    int last_x;
+    int low;
+    int high;
+    int least;
+    int most;
+    int excuses;
+    int count;
+  } window_t;
+
+  window_t windows [$];
+  bit strict_windows = 1'b0;       // no flag excuses a missing record
+
+  // Bands of an inexact case, by the frame lines they hold. A band that
+  // neither the model nor the design flags must carry the model's records.
+  typedef struct {
+    int frame;
+    int first_line;
+    int last_line;
+  } band_t;
+
+  band_t bands [$];
+
   function automatic bit file_exists(string path);
     int handle;
     handle = $fopen(path, "r");
@@ -192,8 +224,12 @@ module width_gap_checker_tb;
     string line;
     string key;
     int value;
+    window_t window;
+    band_t band;
     case_exact = 1'b1;
     stable_strips = '0;
+    windows.delete();
+    bands.delete();
     handle = $fopen(path, "r");
     if (handle == 0) begin
       return;
@@ -203,7 +239,15 @@ module width_gap_checker_tb;
       if ($fgets(line, handle) == 0) begin
         break;
       end
-      if ($sscanf(line, "%s %d", key, value) == 2) begin
+      if ($sscanf(line, "%s %s %d %d %d %d %d %d %d %d %d %d %d", key, window.label, window.kind, window.frame,
+                  window.first_line, window.last_line, window.first_x, window.last_x, window.low, window.high,
+                  window.least, window.most, window.excuses) == 13 && key == "window") begin
+        window.count = 0;
+        windows.push_back(window);
+      end else if ($sscanf(line, "%s %d %d %d", key, band.frame, band.first_line, band.last_line) == 4 &&
+                   key == "band") begin
+        bands.push_back(band);
+      end else if ($sscanf(line, "%s %d", key, value) == 2) begin
         if (key == "exact") begin
           case_exact = (value != 0);
         end else if (key == "stable_strips") begin
@@ -264,6 +308,7 @@ module width_gap_checker_tb;
         4'h4: program_cycles += longint'(word[23:0]);
         4'h5: blank = int'(word[15:0]);
         4'h6: ;
+        4'h7: ;
         default: begin
           fail("case", $sformatf("%s.stim.hex word %0d: unknown code %h", case_name, pc - 1, word));
           return 1'b0;
@@ -406,6 +451,8 @@ module width_gap_checker_tb;
   bit phase_switch_pending = 1'b0;
   real report_release_ns = -1.0;   // a report reset ended and no record has come since
   int piled_group = -1;            // control record last held back by a pile-up stall
+  logic [63:0] flags_received [$];
+  logic [63:0] defects_kept [$];
 
   function automatic void reset_scoreboard();
     records_received = 0;
@@ -426,6 +473,11 @@ module width_gap_checker_tb;
     summary_skipped = 1'b0;
     lost_record_valid = 1'b0;
     piled_group = -1;
+    flags_received.delete();
+    defects_kept.delete();
+    foreach (windows[i]) begin
+      windows[i].count = 0;
+    end
   endfunction
 
   function automatic void set_modes_from_case();
@@ -478,10 +530,13 @@ module width_gap_checker_tb;
         if (causes == 0) begin
           fail("format", $sformatf("flag record without a cause: %s", describe(record)));
         end
+        if (record[56 + CAUSE_RESERVED]) begin
+          fail("format", $sformatf("reserved cause bit 59 set in %s", describe(record)));
+        end
         if ((record[47:32] != 0) != (causes[CAUSE_EVENTS] || causes[CAUSE_BAND] || causes[CAUSE_LIST])) begin
           fail("format", $sformatf("flagged lines disagree with the causes in %s", describe(record)));
         end
-        if ((record[55:48] != 0) != (causes[CAUSE_LIST] || causes[CAUSE_CARRY])) begin
+        if ((record[55:48] != 0) != causes[CAUSE_LIST]) begin
           fail("format", $sformatf("flagged strips disagree with the causes in %s", describe(record)));
         end
       end
@@ -494,11 +549,24 @@ module width_gap_checker_tb;
     endcase
   endfunction
 
+  function automatic void count_in_windows(logic [63:0] record);
+    foreach (windows[i]) begin
+      if (int'(record[59]) == windows[i].kind && int'(record[12:5]) == windows[i].frame &&
+          int'(record[28:13]) inside {[windows[i].first_line:windows[i].last_line]} &&
+          int'(record[44:29]) inside {[windows[i].first_x:windows[i].last_x]} &&
+          int'(record[54:45]) inside {[windows[i].low:windows[i].high]}) begin
+        windows[i].count++;
+      end
+    end
+  endfunction
+
   function automatic void receive_defect(logic [63:0] record);
     int frame;
     frame = int'(record[12:5]);
     defects_received++;
     received_per_frame[frame]++;
+    defects_kept.push_back(record);
+    count_in_windows(record);
     if (summary_seen && frame_step(last_summary_frame, frame) <= 0) begin
       fail("order", $sformatf("defect record after the summary of frame %0d: %s",
                               last_summary_frame, describe(record)));
@@ -667,6 +735,7 @@ module width_gap_checker_tb;
     end
     controls_received++;
     if (record[63:62] == FLAG) begin
+      flags_received.push_back(record);
       causes_seen |= record[61:56];
       if (record[56 + CAUSE_OVERRUN]) begin
         overrun_seen = 1'b1;
@@ -724,9 +793,112 @@ module width_gap_checker_tb;
     return frames_sent > 0 && summary_seen && last_summary_frame == ((frames_sent - 1) & 255);
   endfunction
 
+  // A flag record excuses a window when its band holds one of the window's
+  // lines and it raises one of the window's excusing causes.
+  function automatic bit window_excused(window_t window);
+    foreach (flags_received[i]) begin
+      if (int'(flags_received[i][15:8]) == window.frame &&
+          int'(flags_received[i][31:16]) <= window.last_line &&
+          int'(flags_received[i][31:16]) + 15 >= window.first_line &&
+          (int'(flags_received[i][61:56]) & window.excuses) != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic string describe_window(window_t window);
+    return $sformatf("%s: %0d %s records in frame %0d lines %0d-%0d x %0d-%0d value %0d-%0d", window.label,
+                     window.count, window.kind ? "gap" : "width", window.frame, window.first_line, window.last_line,
+                     window.first_x, window.last_x, window.low, window.high);
+  endfunction
+
+  function automatic void check_windows();
+    int excused;
+    excused = 0;
+    foreach (windows[i]) begin
+      if (windows[i].count > windows[i].most) begin
+        fail("geometry", $sformatf("%s, at most %0d", describe_window(windows[i]), windows[i].most));
+      end else if (windows[i].count < windows[i].least) begin
+        if (!strict_windows && window_excused(windows[i])) begin
+          excused++;
+        end else begin
+          fail("geometry", $sformatf("%s, at least %0d%s", describe_window(windows[i]), windows[i].least,
+                                     strict_windows ? "" : ", and no flag of its band"));
+        end
+      end
+    end
+    if (windows.size() > 0) begin
+      note($sformatf("%0d geometric windows, %0d short of records under a flag of their band", windows.size(),
+                     excused));
+    end
+  endfunction
+
+  function automatic bit band_flagged(band_t band);
+    foreach (flags_received[i]) begin
+      if (int'(flags_received[i][15:8]) == band.frame && int'(flags_received[i][31:16]) == band.first_line &&
+          flags_received[i][58:56] != 0) begin
+        return 1'b1;
+      end
+    end
+    foreach (expected_controls[i]) begin
+      if (expected_controls[i][63:62] == FLAG && int'(expected_controls[i][15:8]) == band.frame &&
+          int'(expected_controls[i][31:16]) == band.first_line && expected_controls[i][58:56] != 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit in_band(logic [63:0] record, band_t band);
+    return int'(record[12:5]) == band.frame && int'(record[28:13]) inside {[band.first_line:band.last_line]};
+  endfunction
+
+  function automatic void check_clean_bands();
+    int unsigned remaining [bit [63:0]];
+    int compared;
+    compared = 0;
+    foreach (bands[b]) begin
+      if (band_flagged(bands[b])) begin
+        continue;
+      end
+      compared++;
+      remaining.delete();
+      for (int i = 0; expect_words[i] !== END_MARKER; i++) begin
+        if (expect_words[i][63:62] == DEFECT && in_band(expect_words[i], bands[b])) begin
+          remaining[expect_words[i]] = remaining.exists(expect_words[i]) ? remaining[expect_words[i]] + 1 : 1;
+        end
+      end
+      foreach (defects_kept[i]) begin
+        if (!in_band(defects_kept[i], bands[b])) begin
+          continue;
+        end
+        if (!remaining.exists(defects_kept[i]) || remaining[defects_kept[i]] == 0) begin
+          fail("records", $sformatf("unflagged band at line %0d: defect record not expected (or repeated): %s",
+                                    bands[b].first_line, describe(defects_kept[i])));
+        end else begin
+          remaining[defects_kept[i]]--;
+        end
+      end
+      foreach (remaining[record]) begin
+        if (remaining[record] != 0) begin
+          fail("records", $sformatf("unflagged band at line %0d: missing defect record %s", bands[b].first_line,
+                                    describe(record)));
+        end
+      end
+    end
+    if (bands.size() > 0) begin
+      note($sformatf("%0d of %0d bands unflagged and compared with the model", compared, bands.size()));
+    end
+  endfunction
+
   function automatic void finish_case();
     int missing;
     int shown;
+    check_windows();
+    if (!compare_exact) begin
+      check_clean_bands();
+    end
     if (compare_exact) begin
       for (int i = control_position; i < expected_controls.size(); i++) begin
         fail("records", $sformatf("control record %0d missing: %s", i, describe(expected_controls[i])));
@@ -821,6 +993,7 @@ module width_gap_checker_tb;
 
   // REPORT PORT
   bit report_stall = 1'b0;          // a test holds rpt_tready low
+  longint report_hold_until = 0;    // a STALL word holds rpt_tready low until this pixel cycle
   bit frame_end_stalls = 1'b0;      // hold rpt_tready low before each summary
   bit pile_up_stalls = 1'b0;        // hold rpt_tready low before two control records in a row
   int stall_countdown = 0;
@@ -876,7 +1049,7 @@ module width_gap_checker_tb;
       stall_countdown--;
       rpt_tready = 1'b0;
     end else begin
-      rpt_tready = !report_stall;
+      rpt_tready = !report_stall && pix_cycle >= report_hold_until;
     end
 
     if (checks_armed && rpt_rst_n && rpt_tvalid === 1'b1 && rpt_tready) begin
@@ -1072,6 +1245,10 @@ module width_gap_checker_tb;
         end
         4'h5: blank = int'(word[15:0]);
         4'h6: ;                     // markers: the tests act on frame starts
+        4'h7: begin
+          report_hold_until = pix_cycle + longint'(word[23:0]);
+          note($sformatf("rpt_tready low for %0d pixel cycles", word[23:0]));
+        end
         default: begin
           fail("case", $sformatf("program word %0d cannot be sent: %h", program_counter - 1, word));
           done = 1'b1;
@@ -1109,17 +1286,21 @@ module width_gap_checker_tb;
   endtask
 
   // WATCHDOG
+  // Each case moves the deadline on, so that a run of several cases is
+  // limited case by case.
   real watchdog_ns = 0.0;
 
   initial begin
     wait (watchdog_ns > 0.0);
-    #(watchdog_ns);
-    fail("watchdog", $sformatf("run did not finish within %0.0f ns", watchdog_ns));
+    while ($realtime < watchdog_ns) begin
+      #(watchdog_ns - $realtime);
+    end
+    fail("watchdog", $sformatf("run did not finish by %0.0f ns", watchdog_ns));
     end_run();
   end
 
   function automatic void arm_watchdog(int passes);
-    watchdog_ns = (real'(program_cycles) * passes + 3.0 * DRAIN_LIMIT_CYCLES) * pix_period_ns;
+    watchdog_ns = $realtime + (real'(program_cycles) * passes + 3.0 * DRAIN_LIMIT_CYCLES) * pix_period_ns;
   endfunction
 
   // TESTS
@@ -1344,26 +1525,27 @@ module width_gap_checker_tb;
   endtask
 
   // RUN SELECTION
-  initial begin
-    string test;
-    void'($value$plusargs("period_ns=%f", pix_period_ns));
-    if ($test$plusargs("verbose")) begin
-      verbose = 1'b1;
-    end
-    void'($value$plusargs("cases=%s", case_dir));
-    if (!$value$plusargs("test=%s", test)) begin
-      test = "workload";
-    end
-    if (test == "test_mode") begin
-      raw_resets = 1'b1;
-      test_mode = 1'b1;
-    end
-    note($sformatf("test %s, clk_pix %0.3f ns, clk_rpt %0.1f ns", test, pix_period_ns, REPORT_PERIOD_NS));
+  function automatic void default_modes();
+    line_gaps = 1'b0;
+    stray_beats_after = 1'b0;
+    pile_up_stalls = 1'b0;
+    frame_end_stalls = 1'b0;
+    mirror_passthrough = 1'b0;
+    junk_when_idle = 1'b1;
+    required_causes = '0;
+    report_stall = 1'b0;
+    report_hold_until = 0;
+    stall_countdown = 0;
+    stalled_summary_index = -1;
+  endfunction
 
-    // Both resets are held with the clocks running, and the ports are judged
-    // once every reset flop has seen a clock edge.
-    repeat (4) @(posedge clk_pix);
-    checks_armed = 1'b1;
+  // Both domains are reset together between the cases of one run, so that the
+  // FIFO's pointers clear and every case starts as from power-up.
+  task automatic restart_design();
+    fork
+      set_pix_reset(1'b0);
+      set_rpt_reset(1'b0);
+    join
     fork
       begin
         repeat (RESET_HOLD_CYCLES) @(posedge clk_pix);
@@ -1375,7 +1557,14 @@ module width_gap_checker_tb;
       end
     join
     repeat (4) @(posedge clk_pix);
+    restart_stream_counts();
+    last_ready = 1'b0;
+    ready_rise_cycle = -1;
+    note("both domains reset for the next case");
+  endtask
 
+  task automatic run_test(input string test);
+    default_modes();
     case (test)
       "workload": workload_test();
       "geometry", "config": begin
@@ -1410,8 +1599,68 @@ module width_gap_checker_tb;
       "test_mode": begin
         standard_case("overflow", 0);
       end
-      default: fail("case", $sformatf("unknown test %s", test));
+      default: begin
+        if (file_exists({case_dir, "/", test, ".stim.hex"})) begin
+          standard_case(test, 0);
+        end else begin
+          fail("case", $sformatf("unknown test %s", test));
+        end
+      end
     endcase
+  endtask
+
+  // +test takes one test or several separated by commas.
+  initial begin
+    string tests;
+    string test;
+    int first;
+    bit started;
+    void'($value$plusargs("period_ns=%f", pix_period_ns));
+    if ($test$plusargs("verbose")) begin
+      verbose = 1'b1;
+    end
+    if ($test$plusargs("strict")) begin
+      strict_windows = 1'b1;
+    end
+    void'($value$plusargs("cases=%s", case_dir));
+    if (!$value$plusargs("test=%s", tests)) begin
+      tests = "workload";
+    end
+    if (tests == "test_mode") begin
+      raw_resets = 1'b1;
+      test_mode = 1'b1;
+    end
+    note($sformatf("test %s, clk_pix %0.3f ns, clk_rpt %0.1f ns", tests, pix_period_ns, REPORT_PERIOD_NS));
+
+    // Both resets are held with the clocks running, and the ports are judged
+    // once every reset flop has seen a clock edge.
+    repeat (4) @(posedge clk_pix);
+    checks_armed = 1'b1;
+    fork
+      begin
+        repeat (RESET_HOLD_CYCLES) @(posedge clk_pix);
+        set_pix_reset(1'b1);
+      end
+      begin
+        repeat (RESET_HOLD_CYCLES) @(posedge clk_rpt);
+        set_rpt_reset(1'b1);
+      end
+    join
+    repeat (4) @(posedge clk_pix);
+
+    first = 0;
+    started = 1'b0;
+    for (int i = 0; i <= tests.len(); i++) begin
+      if (i == tests.len() || tests.getc(i) == 8'h2C) begin
+        test = tests.substr(first, i - 1);
+        first = i + 1;
+        if (started) begin
+          restart_design();
+        end
+        started = 1'b1;
+        run_test(test);
+      end
+    end
     $display("FIGURE cycles %0d", pix_cycle);
     end_run();
   end
