@@ -36,3 +36,23 @@ four-state: $(NETLIST) tests/four_state_tb.sv
 	$(SIMULATE_NETLIST) tests/four_state_tb.sv --top four_state_tb \
 	    > $(FOUR_STATE_DIR)/run.log 2>&1 || { tail -20 $(FOUR_STATE_DIR)/run.log; false; }
 	grep -h "FOUR-STATE RESET PASSED" -B1 $(FOUR_STATE_DIR)/run.log
+
+# KNOWN MISSES
+# The RTL testbench on the cases that the design is known to fail, each with its row in
+# signoff/pending. The target fails while any of them fails.
+KNOWN_MISSES = review_chamfer
+KNOWN_MISSES_DIR = $(SIMULATION_DIR)/known_misses
+
+.PHONY: known-misses
+known-misses: $(RTL_FILES) tb/width_gap_checker_tb.sv
+	rm -rf $(KNOWN_MISSES_DIR)
+	mkdir -p $(KNOWN_MISSES_DIR)
+	status=0; for test in $(KNOWN_MISSES); do \
+	    timeout $(SIMULATION_SECONDS) poppy sim --threads 1 --build-threads $(SIMULATION_THREADS) \
+	        --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	        tb/width_gap_checker_tb.sv --top width_gap_checker_tb +test=$$test +period_ns=8.333 \
+	        > $(KNOWN_MISSES_DIR)/$$test.log 2>&1; \
+	    result=$$(grep -h "^BENCH" $(KNOWN_MISSES_DIR)/$$test.log | tail -1); \
+	    echo "$$test: $${result:-no result line}"; \
+	    test "$$result" = "BENCH PASS" || status=1; \
+	done; exit $$status
