@@ -196,12 +196,20 @@ views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
 # SIGN-OFF
 # Every level from this checkout to GDS, the base and the ECO revision, with the sign-off command
 # and the project's own scripts on each. Run it as make -k -j2 signoff, so that both levels run
-# side by side and every check reports.
+# side by side and every check reports. SIGNOFF_FLAGS=--record writes the figures to runs/.
 .PHONY: signoff signoff-base
 signoff: signoff-base eco-signoff
 
 signoff-base: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds check-floorplan check-routed
 	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/final.v
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
+
+# The kit's extra DRC rule sets, which the whole runs leave out, on the base GDS or, with
+# DRC_LAYOUT=eco/eco, on the ECO's. They take hours, so the run stands apart.
+DRC_LAYOUT ?= final
+.PHONY: signoff-drc-extra
+signoff-drc-extra: $(BUILD_DIR)/$(DRC_LAYOUT).def $(BUILD_DIR)/$(DRC_LAYOUT).gds
+	signoff run signoff/$(TOP)_drc.toml -D build=$(BUILD_DIR) -D layout=$(DRC_LAYOUT) --only drc \
+	    --out $(SIGNOFF_OUT)/drc-extra-$(notdir $(DRC_LAYOUT))
 
 include eco/eco.mk

@@ -75,4 +75,4 @@ eco-check-constraints: $(ECO_DIR)/eco.def
 
 eco-signoff: $(ECO_DIR)/eco.def $(ECO_DIR)/eco.gds eco-equivalence eco-simulation eco-check-hold-buffers \
     eco-check-constraints
-	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --out $(ECO_SIGNOFF_OUT)
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)

@@ -24,6 +24,11 @@ sdc = ["constraints/eco/func.sdc"]
 name = "shift"
 sdc = ["constraints/eco/shift.sdc"]
 
+# The kit's extra DRC rule sets are left out, as at a release of over 10,000 cells, since they
+# take hours on this die. They run on their own with make signoff-drc-extra.
+[decks]
+extra_rules = false
+
 # The clock tree, macros, pins and every placed cell of the routed base revision stay where
 # they are.
 [frozen]
