@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements by reading alone, in three passes that each hunted one kind of failure:
 ordinary operation, limits with errors and mode changes, and budgets. Each pass worked concrete cases by hand. The
-plan and this specification carry every fix below. Each row names the test or run that covers it.
+plan and this specification carry every fix below. Rows R15 to R20 come from a second reading of the plan, made after
+the RTL freeze, whose cases were each run as a directed test on the design as built. R16 is still open. Each row
+names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -108,3 +110,45 @@ plan and this specification carry every fix below. Each row names the test or ru
      - medium
      - A bank's read-data capture flops sit on that bank's gated clock.
      - slow-corner timing of the bank read paths after the clock tree and after routing
+   * - R15
+     - A horizontal edge from x 0 to 4,095 faces a 40-pixel edge at x 2,000, 5 pixels lower. Keyed by the long edge's
+       start, the pair would belong to strip 0, which never reads the short edge.
+     - high
+     - None needed. A horizontal pair is placed at the start of the two edges' overlap, and each strip clips the edges
+       to its window before pairing.
+     - bench ``review_edges`` (inside a strip, across a strip edge and across a band edge)
+   * - R16
+     - Two 45 degree chamfers 9.9 pixels apart face each other on no common line, inside a band or across two. A
+       diagonal pair is made only by segments that share a line, and the diagonal lists carry nothing, so neither gap
+       is reported under a 12-pixel rule.
+     - high
+     - Open. The specification states the gap, and the pending list carries it.
+     - ``review_chamfer`` under ``make known-misses``, which fails
+   * - R17
+     - A row of 102 pads at a 40-pixel pitch, each 10 pixels high across a band edge, needs about 14 carried top edges
+       a strip against 8 carry slots.
+     - high
+     - The carry region now holds one slot for each list entry in every strip (192 words at 24 entries), so the carry
+       cannot overflow, and a band holds 832 segments. The row now meets the 24-entry lists instead, whose overflow is
+       flagged as the requirements allow. 34 of the 102 pads are measured.
+     - bench ``review_pads``; the ``frames`` case, which had raised the carry flag, now passes without it
+   * - R18
+     - 300 edges a line, more than the 256 entries of the contour table.
+     - medium
+     - None needed. An edge whose table entry is taken becomes segments of one line, and a band that exceeds its segment
+       limit is flagged. At a band's end the flush of some 240 open contours delays the next line's events, and the
+       queue drops and flags some of them.
+     - bench ``review_conductors``
+   * - R19
+     - The minimum width changes from 6 to 4 pixels at a frame start in the middle of a band, with a 5-pixel conductor
+       running through.
+     - medium
+     - None needed. Every open contour closes at a change of frame, and each pair takes the rules of its line's frame.
+     - bench ``review_frames``
+   * - R20
+     - The camera pauses for 9,900 cycles after one line of a band while back-pressure holds the sweep of the band
+       before. The idle close after 8,720 cycles ended that sweep with an overrun.
+     - high
+     - The idle close waits until the other pair's sweep has finished, and a beat that arrives first restarts the
+       count, so the band goes on filling.
+     - bench ``review_stall`` (54 of 64 traces were lost before the change)

@@ -116,7 +116,10 @@ The diagonal keys are the perpendicular offset, since ``181/256`` is ``1/sqrt(2)
 The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. An event that finds the
 queue full (an event must leave one entry free, which keeps room for the line token) is dropped and flags the line
 (cause ``events``). The queue never stalls the input. Its closing scan and flushes take one clock for each contour they
-close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels.
+close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels. At a
+band's end the flush closes every open contour ahead of the next line's events. About 240 open contours, as 300 edges a
+line give, hold those events back long enough for the queue to fill, so some are dropped and flag the new band's line 0
+(cause ``events``).
 
 Chaining has a tighter limit than the queue. Each table entry holds one contour, so two edges of the same polarity in one
 32-pixel bin leave the second as segments of one line, one on every line. The table therefore chains at most 256 open
@@ -179,7 +182,9 @@ A diagonal pair is measured only while both segments are in the list, which mean
 Facing points of two 45 or 135 degree edges a distance ``d`` apart lie ``d / sqrt(2)`` lines apart, up to 11 lines at
 the 16-pixel rule limit. Two short diagonal edges that face each other on no common line, such as the chamfers of two
 pad corners, are therefore neither measured nor flagged. The same holds for such edges in two bands, since the diagonal
-lists carry nothing. This is a known gap of the design.
+lists carry nothing. Two short diagonal edges that share lines but face each other only in part are measured at the
+distance between their lines, which can be less than the distance between their nearest points. This is a known gap
+of the design.
 
 The 0 degree list keeps entries in order of ``x``, with disjoint ranges. A strip takes a horizontal segment that
 overlaps ``[512 s - 16, 512 s + 527]`` and clips its range to that window, so remnants and carried entries never lie
@@ -380,6 +385,9 @@ came to about 190 cells, the chainer to 10,500 (its two-write queue alone 4,400)
 ``LIST_ENTRIES`` is therefore 24, which gives 52,033 logic cells and 11,186 registers (run synth-24), about 1.05 mm2 of
 standard cells before scan. The core grows to match at the same 52% starting utilization.
 
+At 24 entries a strip's 544-pixel window holds the vertical edges of conductors down to a pitch of about 46 pixels. A
+row of pads at a 40-pixel pitch overflows the 90 degree list, which flags its lines.
+
 Throughput
 ----------
 
@@ -387,8 +395,8 @@ A line is 1,024 beats of four pixels, and 66 cycles of blanking give 1,090 cycle
 ``pix_tready`` is high except in reset, so the block takes four pixels every clock.
 
 A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two words a clock, which is at most
-2 x 416 cycles and 12 for the carry slots, so the eight strips need at most 6,752 read cycles. A list does one insert or one retire a clock, so a segment
-costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
+2 x 416 cycles and 12 for the carry slots, so the eight strips need at most 6,752 read cycles. A list does one insert
+or one retire a clock, so a segment costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
 half the band's time for back-pressure.
 
 Clocks and resets
