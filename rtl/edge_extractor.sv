@@ -583,7 +583,7 @@ module edge_extractor (
   logic [1:0]  lane_polarity;
   logic [1:0]  lane_class [2];
   logic [11:0] lane_pixel [2];
-  logic [11:0] lane_first [2];
+  logic [1:0][11:0] lane_first;
   logic [7:0]  lane_numerator [2];
   logic [7:0]  lane_denominator [2];
   logic [1:0]  lane_pick [2];
@@ -636,7 +636,7 @@ module edge_extractor (
   logic [1:0]  word_polarity;
   logic [1:0]  word_class [2];
   logic [11:0] word_pixel [2];
-  logic [11:0] word_first [2];
+  logic [1:0][11:0] word_first;
   logic [1:0][31:0] word_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
