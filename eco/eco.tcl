@@ -49,6 +49,7 @@ foreach mode {func shift} {
     }
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
+set_metal5_capacitance
 set_layers
 
 proc count_slew_violations {} {

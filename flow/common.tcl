@@ -35,6 +35,14 @@ proc read_constraints {} {
         error "constraints: $found"
     }
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_metal5_capacitance
+}
+
+# The platform gives Metal5 0.086 fF/um, a third to two thirds of what extraction finds here: on the
+# 942 routed nets that run mostly on Metal5, median 0.134, 90th percentile 0.199 and largest
+# 0.258 fF/um. Estimates take the 90th percentile, so that repairs see the long Metal5 nets.
+proc set_metal5_capacitance {} {
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 2.0E-04
 }
 
 # No unconstrained endpoint, unclocked register or input without a delay.

@@ -16,10 +16,12 @@ global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbo
 
 # TIMING ON THE GLOBAL ROUTES
 # The global routes take up to 0.2 ns of hold at the SRAM inputs, so hold is repaired to 0.1 ns
-# again, and the cells are routed anew.
+# again, and the cells are routed anew. Sign-off extracts the slow corner with 12% more
+# capacitance than these estimates, which took one 350 um net from the flow's 1.1 ns to 1.32 ns,
+# so transitions are repaired with a fifth of the limit in hand.
 estimate_parasitics -global_routing
 report_corners
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
