@@ -62,7 +62,7 @@
     "plusargs": [
       "+test=workload",
       "+test=geometry,review_edges,review_frames",
-      "+test=frames",
+      "+test=frames,frame_numbers",
       "+test=config",
       "+test=dense,review_pads,review_conductors",
       "+test=overflow",

@@ -9,7 +9,7 @@ import numpy as np
 from pixel_input import origin_word, rule_word, threshold_word
 from reference import ModelRun
 from shapes import Disc, Polygon, Rectangle, render, trace
-from stimulus import Blank, Config, Idle, Line, Mark, Stall, write_program
+from stimulus import LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, write_program
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -198,8 +198,8 @@ def workload():
 @case(exact=True)
 def frames():
     """Back-to-back frames of 49 lines, each ending one line into a band; the stream then stops. The first frame
-    ends its second band with ten short bars in strip 5 and its third with ten in strip 6, more than the carry
-    slots hold, so both bands are flagged and the third band's flag and summary follow each other."""
+    ends its second band with ten short bars in strip 5 and its third with ten in strip 6, so that ten horizontal
+    edges of one strip are carried into the next band."""
     lines = 49
     items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
     for frame in range(3):
@@ -655,14 +655,84 @@ def review_stall_windows(run):
             for index in range(STALL_TRACES)]
 
 
+# nine short frames, so that frame numbers reach bit 3
+# Only horizontal widths are checked, so that the bursts of narrow bars flag their lines without a defect record.
+NUMBERED_FRAMES = 9
+NUMBERED_LINES = 48
+NUMBERED_RULES = [(0, True, WIDTH, CLASS_0, 128)]
+STUB_LINES = (8.0, 24.0, 40.0)
+BURSTS = {6: [(16.0, 26.0)], 7: [(18.0, 28.0), (33.0, 43.0)]}
+BURST_FIRST_X = 1800.0
+BURST_BARS = 8
+HELD_FRAME = 7
+HELD_STUB_LINE = 17.0                       # frame 7, in the band of lines 15 to 30
+# Eight defect records and a flag record fill the FIFO and the report port. One more defect record would be
+# dropped, and one fewer would leave room for the next flag record, which must be held.
+HELD_STUBS = 8
+HELD_STALL_LINE = 24                        # frame 7, after band 20's records have left
+HELD_STALL_LINES = 45                       # to frame 8 line 21, after band 23's sweep has started
+
+
+def stub(left, top):
+    return Rectangle(left, top, left + 30.0, top + 5.0)
+
+
+@case(exact=True)
+def frame_numbers():
+    """Nine frames of 48 lines sent back to back, so the last is frame 8, with stubs 5 pixels high failing a
+    horizontal width rule. In frames 6 and 7, bars one pixel wide at a 2-pixel pitch give four crossings in each
+    four-pixel group, which flags three bands that lie wholly in those frames without a defect record, so the
+    summaries of frames 7 and 8 count two flags and none. rpt_tready is low from frame 7 line 24 to frame 8
+    line 21. Eight defect records and the flag record of the band of frame 7 lines 15 to 30 fill the FIFO and the
+    report port, so the flag record of lines 31 to 46 is held while the sweep of frame 8's first band starts."""
+    items = [Blank(0)]
+    items += configure(threshold=128, origin=0, rules=NUMBERED_RULES)
+    for frame in range(NUMBERED_FRAMES):
+        left = 600.0 + 40.0 * frame
+        if frame == HELD_FRAME:
+            shapes = [stub(left, STUB_LINES[0])]
+            shapes += [stub(left + 40.0 * index, HELD_STUB_LINE) for index in range(HELD_STUBS)]
+        else:
+            shapes = [stub(left, top) for top in STUB_LINES]
+        for top, bottom in BURSTS.get(frame, []):
+            shapes += [Rectangle(BURST_FIRST_X + 2.0 * index - 0.5, top, BURST_FIRST_X + 2.0 * index + 0.5, bottom)
+                       for index in range(BURST_BARS)]
+        # lines of LINE_BEATS cycles, without blanking
+        stall = {HELD_STALL_LINE: [Stall(HELD_STALL_LINES * LINE_BEATS)]} if frame == HELD_FRAME else None
+        items += frame_items(shapes, NUMBERED_LINES, inserts=stall)
+    return items
+
+
+@expectation("frame_numbers")
+def frame_numbers_windows(run):
+    flagged = [band for band in run.bands if band.flag_events]
+    assert len(flagged) == sum(len(bursts) for bursts in BURSTS.values()), "%d flagged bands" % len(flagged)
+    for band in flagged:
+        frames = {band.position(band_line)[0] for band_line in range(band.lines)}
+        assert len(frames) == 1 and frames <= set(BURSTS), "a flagged band holds lines of frames %s" % sorted(frames)
+
+    # the held flag record
+    full = band_of(run, HELD_FRAME, int(HELD_STUB_LINE))
+    full_records, held_records = run.band_records[full], run.band_records[full + 1]
+    assert len(full_records.defects) == HELD_STUBS and full_records.flag and not full_records.summaries
+    assert not held_records.defects and held_records.flag and len(held_records.summaries) == 1
+    after = run.bands[full + 2]
+    assert after.position(0) == (HELD_FRAME + 1, 1), "frame 8 does not start band %d" % after.index
+    assert run.band_records[full + 2].defects, "no defect record in frame 8's first band"
+    before = run.bands[full - 1]
+    assert before.position(before.lines - 1)[1] + 4 < HELD_STALL_LINE, "the stall starts as band %d closes" % (
+        before.index)
+    return []
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
     "dense": [("stable_strips", strips_clear_of(PATTERN_FIRST_X, PATTERN_LAST_X))],
 }
 
-CASE_ORDER = ["workload", "geometry", "frames", "config", "dense", "overflow", "burst", "review_edges",
-              "review_chamfer", "review_pads", "review_conductors", "review_frames", "review_stall"]
+CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dense", "overflow", "burst",
+              "review_edges", "review_chamfer", "review_pads", "review_conductors", "review_frames", "review_stall"]
 
 
 # WRITING
