@@ -24,7 +24,8 @@ Power
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
   the chip must share the 3% out between the two levels. The block's own figure is measured with its TopMetal2 pins as
   ideal sources.
-* Power is estimated at 70 mW at 120 MHz. The figure from sign-off on the routed block replaces this estimate.
+* Sign-off puts the block's power at 62.9 mW on the sustained workload at 120 MHz (run release-2), 16.2 mW of it in
+  the clock network and 12.3 mW in the SRAMs. Its own static drop is 1.03 mV (0.086%) on the worst rail.
 
 Clocks and resets
 -----------------
@@ -34,7 +35,9 @@ Clocks and resets
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. The chip
   may drive each reset from its own domain's reset controller. A reset of one domain alone is allowed at any time.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's clock tree must deliver each
-  clock to the block's clock pin with the block's insertion delay in mind (reported by the clock check after routing).
+  clock to the block's clock pin with the block's insertion delay in mind. After routing it is 1.56 to 1.81 ns for
+  ``clk_pix`` and 0.94 to 0.97 ns for ``clk_rpt`` at the slow corner, and 0.72 to 0.79 ns and 0.42 to 0.43 ns at the
+  fast corner (run release-2).
 
 Scan
 ----

@@ -107,3 +107,63 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,405,267
      - routed_base
+   * - review-1
+     - c3aa010
+     - RTL simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     - second_review
+   * - release-2a
+     - 580b91a
+     - GDS, clock check and ``rtl`` failed
+     - 0.840
+     - 0
+     - 0.022 (fast)
+     - 0
+     - 0
+     - 1,399,628
+     - release_2
+   * - release-2b
+     - f2ccc72
+     - GDS, ``electrical`` failed
+     -
+     -
+     -
+     - 0
+     -
+     - 1,405,971
+     - release_2
+   * - mutants-3
+     - 305467e
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - second_review
+   * - release-2
+     - c1b52cb
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.835
+     - 0
+     - 0.0076 (fast)
+     - 0
+     - 0
+     - 1,410,845
+     - release_2
+   * - eco-2
+     - c1b52cb
+     - ECO, whole sign-off, SIGNOFF PASS
+     - 0.835
+     - 0
+     - 0.072 (fast, 60 ps)
+     - 0
+     - 0
+     - 1,412,291
+     - release_2

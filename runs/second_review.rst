@@ -63,5 +63,7 @@ Found on the way
   open contours the queue fills and drops events at the new band's line 0 (cause ``events``). The model does not
   time the queue, so ``review_pads`` and ``review_conductors`` are inexact cases.
 * With no carry flag left in the ``frames`` case, the mutant that counts every flag record for both frame parities
-  survived, and the catch rate of the ``all`` draw fell from 26 to 25 of 30 (83.3%, bar 85%). The run record of the
-  release gives the test that answered it.
+  survived, and the catch rate of the ``all`` draw fell from 26 to 25 of 30 (83.3%, bar 85%). The new case
+  ``frame_numbers`` (nine frames up to frame 8, bands flagged by the group limit inside frames 6 and 7, a flag record
+  held across a frame change) catches it, the base-frame bit 3 mutant and one control mutant: 27 of 30 and 18 of 20
+  (commit 305467e).

@@ -13,37 +13,48 @@ corridor across the middle, the four lists in the band between the bank rows.*
 
 ## Targets
 
-Base-revision figures are from the release run release-1 (a clean checkout of commit b49b27b, built to GDS and
-signed off with the settings of commit 1e16b8a). ECO figures are from run eco-1. The runs are described in `runs/`.
+Figures are from the release run release-2: a clean checkout of commit c1b52cb, built to GDS in both revisions and
+signed off whole with `make -k -j2 signoff SIGNOFF_FLAGS=--record` (record in `runs/release_2.rst`, figures in
+`runs/signoff.csv`). Both revisions gave SIGNOFF PASS.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
-| line rate, sustained | at least 110 kHz | 110.1 kHz | release-1 bench | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.824 ns (`func`), +6.57 ns (`shift`) | release-1 | met |
-| hold slack, 40 ps (base), all corners | at least 0 | +0.068 ns (fast) | release-1 | met |
-| hold slack, 60 ps (ECO), all corners | at least 0 | +0.058 ns (fast) | eco-1 | met |
-| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` 19 of 19 in both | release-1, eco-1 | met |
-| port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` 23 of 23 | release-1 | met |
-| skew at port registers | sign-off `clocks` | 16 of 16; `clk_pix` skew 0.182 ns slow | release-1 | met |
-| hold buffers | under 8% of cell area | 1.09% base, 1.02% ECO | release-1, eco-1 | met |
-| ECO instances touched | at most 5% | 120 added, 45 resized, 0.21% | eco-1 | met |
-| starting utilization and outline | 52%, 1.6:1 | 51.99%, 1.600, core 2,606 x 1,629 um | release-1 | met |
-| static IR drop | under 3% per rail | 1.08 mV, 0.09% (61.8 mW) | release-1 | met |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal1 | release-1 | met |
-| DRC and LVS | clean | LVS clean; DRC running at the time of writing | release-1 | open |
-| cell count | about 31,000 | 52,033 logic cells at `LIST_ENTRIES` = 24 | synth-24 | over the estimate |
-| equivalence to the RTL | proved | placed, routed and ECO netlists proved | release-1, eco-1 | met |
-| RTL line and branch coverage | 90% | 97.5% and 95.4% | mutants-2 | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 86.7% and 95% | mutants-2 | met |
+| line rate, sustained | at least 110 kHz | 110.1 kHz | release-2 bench | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.835 ns (`func`), +6.377 ns (`shift`), both revisions | release-2, eco-2 | met |
+| hold slack, 40 ps (base), all corners | at least 0 | +0.0076 ns (fast, bank 3 data input) | release-2 | met |
+| hold slack, 60 ps (ECO), all corners | at least 0 | +0.072 ns (fast) | eco-2 | met |
+| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` 19 of 19 in both; ECO constraints check passed | release-2, eco-2 | met |
+| port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` 23 of 23 | release-2 | met |
+| skew at port registers | sign-off `clocks` | 16 of 16; port skew 0.104 ns, `clk_pix` skew 0.246 ns slow (own check) | release-2 | met |
+| hold buffers | under 8% of cell area | 1.05% base, 1.14% ECO | release-2, eco-2 | met |
+| ECO instances touched | at most 5% | 191 added, 34 resized, 0.29% | eco-2 | met |
+| starting utilization and outline | 52%, 1.6:1 | 51.99%, 1.600, core 2,606 x 1,629 um | release-2 | met |
+| static IR drop | under 3% per rail | 1.03 mV, 0.086% (62.9 mW) | release-2 | met |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal1 | release-2 | met |
+| DRC and LVS | clean | 0 markers on the kit's main rule sets; LVS 11 of 11; extra rule sets run apart (below) | release-2 | met for the main sets |
+| cell count | about 31,000 | 52,590 logic cells at `LIST_ENTRIES` = 24 | release-2 | over the estimate |
+| equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | release-2, eco-2 | met |
+| RTL line and branch coverage | 90% | 97.5% and 95.8% | release-2 | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 90% (27) and 90% (18) | release-2 | met |
 
-Sign-off's own figure `utilisation_pct` counts the final cells with the tree, repair and hold cells, and reads 56.2%
+Sign-off's own figure `utilisation_pct` counts the final cells with the tree, repair and hold cells, and reads 56.7%
 where the starting figure is 52%. The design is one level, so flat timing is the sign-off command's own timing and
 needs no script of its own.
 
-The design is not signed off yet: the whole sign-off run of the base revision had passed every check but DRC, which
-was still running, and the ECO revision's whole run was in progress. Open items stand in `signoff/pending`. The RTL is
-frozen at commit 188138e; a later RTL change needs a reason from a report, a review or a failing test, named in its
-commit.
+The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
+release of over 10,000 cells, because on this die they take hours. `make signoff-drc-extra` runs them on the base GDS,
+or on the ECO's with `DRC_LAYOUT=eco/eco`. On the first routed base the sets that finished reported no marker, and
+one set had not ended after 100 minutes. The density rules were not run.
+
+Open items stand in `signoff/pending`, both of the project's own:
+
+* `diagonal_facing`: two short 45 or 135 degree edges that face each other on no common line, such as chamfered pad
+  corners, are neither measured nor flagged (design review R16). The testbench case `review_chamfer` shows it and
+  fails under `make known-misses`.
+* `cells_limit`: the locked planned size of 62,000 cells is twice the requirements' figure of about 31,000.
+
+The RTL was frozen at commit 188138e. Since then it changed for review cases R17 and R20 (commit c3aa010) and for the
+sign-off `rtl` check's register names (commit ff8af55), each with its reason in the commit.
 
 ## Building and testing
 
@@ -65,6 +76,8 @@ Other targets:
 | `make views` | hand-off views of the base: GDS, LEF, Liberty at each corner, netlist, SPEF, SDC |
 | `make -k -j2 signoff` | both revisions from the checkout, the sign-off command whole on each, and the project's own checks |
 | `make scan-shift four-state check-routed` | own checks on the latest netlist and routed layout |
+| `make signoff-drc-extra` | the kit's main and extra DRC rule sets alone on the base GDS (`DRC_LAYOUT=eco/eco` for the ECO) |
+| `make known-misses` | the testbench on the cases that the design is known to fail; it fails while any does |
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed in `tools/README.rst`
 with the step each one runs. Synthesis, layout, simulation and equivalence commands live in `tools/`, and everything
