@@ -1539,13 +1539,8 @@ module width_gap_checker_tb;
     stalled_summary_index = -1;
   endfunction
 
-  // Both domains are reset together between the cases of one run, so that the
-  // FIFO's pointers clear and every case starts as from power-up.
-  task automatic restart_design();
-    fork
-      set_pix_reset(1'b0);
-      set_rpt_reset(1'b0);
-    join
+  // Each reset is released after RESET_HOLD_CYCLES of its own clock.
+  task automatic release_resets();
     fork
       begin
         repeat (RESET_HOLD_CYCLES) @(posedge clk_pix);
@@ -1557,6 +1552,16 @@ module width_gap_checker_tb;
       end
     join
     repeat (4) @(posedge clk_pix);
+  endtask
+
+  // Both domains are reset together between the cases of one run, so that the
+  // FIFO's pointers clear and every case starts as from power-up.
+  task automatic restart_design();
+    fork
+      set_pix_reset(1'b0);
+      set_rpt_reset(1'b0);
+    join
+    release_resets();
     restart_stream_counts();
     last_ready = 1'b0;
     ready_rise_cycle = -1;
@@ -1636,17 +1641,7 @@ module width_gap_checker_tb;
     // once every reset flop has seen a clock edge.
     repeat (4) @(posedge clk_pix);
     checks_armed = 1'b1;
-    fork
-      begin
-        repeat (RESET_HOLD_CYCLES) @(posedge clk_pix);
-        set_pix_reset(1'b1);
-      end
-      begin
-        repeat (RESET_HOLD_CYCLES) @(posedge clk_rpt);
-        set_rpt_reset(1'b1);
-      end
-    join
-    repeat (4) @(posedge clk_pix);
+    release_resets();
 
     first = 0;
     started = 1'b0;
