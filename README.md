@@ -15,7 +15,8 @@ corridor across the middle, the four lists in the band between the bank rows.*
 
 Figures are from the release run release-2: a clean checkout of commit c1b52cb, built to GDS in both revisions and
 signed off whole with `make -k -j2 signoff SIGNOFF_FLAGS=--record` (record in `runs/release_2.rst`, figures in
-`runs/signoff.csv`). Both revisions gave SIGNOFF PASS.
+`runs/signoff.csv`). Both revisions gave SIGNOFF PASS, and the project's own checks passed on both, so both are
+signed off. The items listed below the table stay open.
 
 | target | limit | measured | run | status |
 |---|---|---|---|---|
@@ -52,6 +53,18 @@ Open items stand in `signoff/pending`, both of the project's own:
   corners, are neither measured nor flagged (design review R16). The testbench case `review_chamfer` shows it and
   fails under `make known-misses`.
 * `cells_limit`: the locked planned size of 62,000 cells is twice the requirements' figure of about 31,000.
+
+Known limits of the design, each stated in the specification:
+
+* A contour table entry serves one polarity in a 32-pixel bin, so finer pitches fall back to segments of one line and
+  can fill a band's 832 segments, which flags the band.
+* At 24 list entries a strip holds the upright edges of conductors down to a pitch of about 46 pixels. A row of pads
+  at a 40-pixel pitch overflows the 90 degree list and is flagged (34 of 102 pads measured in `review_pads`).
+* At a band's end the flush of some 240 open contours holds back the next line's events, and the queue drops and flags
+  some of them.
+* Two short diagonal edges that share lines but face each other only in part are measured at the distance between
+  their lines, which can be less than the distance between their nearest points.
+* A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
 
 The RTL was frozen at commit 188138e. Since then it changed for review cases R17 and R20 (commit c3aa010) and for the
 sign-off `rtl` check's register names (commit ff8af55), each with its reason in the commit.
