@@ -167,3 +167,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,412,291
      - release_2
+   * - drc-extra-2
+     - c1b52cb
+     - DRC with the extra rule sets, base and ECO GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_2

@@ -32,7 +32,7 @@ signed off. The items listed below the table stay open.
 | starting utilization and outline | 52%, 1.6:1 | 51.99%, 1.600, core 2,606 x 1,629 um | release-2 | met |
 | static IR drop | under 3% per rail | 1.03 mV, 0.086% (62.9 mW) | release-2 | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal1 | release-2 | met |
-| DRC and LVS | clean | 0 markers on the kit's main rule sets; LVS 11 of 11; extra rule sets run apart (below) | release-2 | met for the main sets |
+| DRC and LVS | clean | 0 markers on the kit's main and extra rule sets in both revisions; LVS 11 of 11 | release-2, drc-extra-2 | met |
 | cell count | about 31,000 | 52,590 logic cells at `LIST_ENTRIES` = 24 | release-2 | over the estimate |
 | equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | release-2, eco-2 | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | release-2 | met |
@@ -43,9 +43,10 @@ where the starting figure is 52%. The design is one level, so flat timing is the
 needs no script of its own.
 
 The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
-release of over 10,000 cells, because on this die they take hours. `make signoff-drc-extra` runs them on the base GDS,
-or on the ECO's with `DRC_LAYOUT=eco/eco`. On the first routed base the sets that finished reported no marker, and
-one set had not ended after 100 minutes. The density rules were not run.
+release of over 10,000 cells, because on this die they take close to two hours. `make signoff-drc-extra` runs the
+main and extra sets alone on the base GDS, or on the ECO's with `DRC_LAYOUT=eco/eco`. On both GDS of release-2 these
+runs (drc-extra-2) passed with no marker in 6,639 s and 6,586 s, the slowest set (the 179 well, buried-layer and
+active rules, run flat on one thread) taking 100 minutes. The density rules were not run.
 
 Open items stand in `signoff/pending`, both of the project's own:
 
