@@ -112,7 +112,15 @@ What was not run or not judged
 * The kit's extra DRC rule sets (the second deck with its latch-up and well tables) are left out of both whole runs
   with ``extra_rules = false``, as the command itself does at a release of over 10,000 cells, since on the first
   routed base they took 20 to 81 minutes a set and one set had not ended after 100 minutes. ``make signoff-drc-extra``
-  runs them on either GDS. The density rules were not run either.
+  ran the main and extra sets on both GDS of this run afterwards (run drc-extra-2). Both passed:
+
+  .. code-block:: text
+
+      PASS  drc          3 of 3 items passed, 6639 s      (base GDS)
+      PASS  drc          3 of 3 items passed, 6586 s      (ECO GDS)
+
+  The slowest set, 179 rules of the well, buried-layer and active tables that the kit runs flat on one thread, took
+  6,020 s, and the latch-up set 3,970 s. The density rules were not run.
 * The SRAM macros are black boxes to DRC and LVS.
 * Power rests on a run without cell delays, so glitch power is left out. The drop is static with the TopMetal2 pins
   as ideal sources.
