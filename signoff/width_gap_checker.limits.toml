@@ -60,3 +60,9 @@ load_ff = 15.0
 [[goal]]
 figure = "bench_line_rate_khz"
 min = 110.0
+
+# Outline fixed at RTL freeze: 52% starting utilization at 1.6:1 gave a core of
+# 2,605.9 x 1,629.2 um and a die of 2,626.1 x 1,651.9 um.
+[[goal]]
+figure = "die_area_um2"
+max = 4338000.0
