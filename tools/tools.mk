@@ -1,3 +1,14 @@
+# INSTALLED PROGRAMS
+# CI stops at once when a program that the flow calls is missing.
+REQUIRED_PROGRAMS = signoff gatesyn laypnr poppy eqcheck openroad verilator klayout
+
+.PHONY: check-tools
+check-tools:
+	@for program in $(REQUIRED_PROGRAMS); do \
+	    command -v $$program > /dev/null || { echo "missing program: $$program"; exit 1; }; \
+	done
+	@echo "programs found: $(REQUIRED_PROGRAMS)"
+
 # SYNTHESIS
 # tools/synth.tcl reads its inputs from the environment and writes NETLIST and AREA_REPORT.
 SYNTHESIS_THREADS ?= 4
