@@ -98,7 +98,7 @@ Two rehearsals failed before this run: release-2a from commit 580b91a and releas
    * - release-2a
      - ``rtl``: 8 of 11,248 registers unmatched
      - the unpacked first-pixel arrays are named ``lane_first[l][b]`` by synthesis and flat by the RTL reader,
-       and bits 0 and 1 could not be paired by behaviour either; eqcheck proved the netlist equal
+       and bits 0 and 1 could not be paired by behaviour either; the equivalence checker proved the netlist equal
      - packed arrays (commit ff8af55), ``rtl`` 7 of 7
    * - release-2b
      - ``electrical``: one pin at 1.323 ns (limit 1.2)
