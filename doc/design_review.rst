@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements by reading alone, in three passes that each hunted one kind of failure:
 ordinary operation, limits with errors and mode changes, and budgets. Each pass worked concrete cases by hand. The
 plan and this specification carry every fix below. Rows R15 to R20 come from a second reading of the plan, made after
-the RTL freeze, whose cases were each run as a directed test on the design as built. R16 is still open. Each row
-names the test or run that covers it.
+the RTL freeze, whose cases were each run as a directed test on the design as built. Rows R21 to R30 come from a
+review of the diagonal pairing that fixed R16, made on the changed part of the specification alone before its RTL was
+written. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -122,8 +123,9 @@ names the test or run that covers it.
        diagonal pair is made only by segments that share a line, and the diagonal lists carry nothing, so neither gap
        is reported under a 12-pixel rule.
      - high
-     - Open. The specification states the gap, and the pending list carries it.
-     - ``review_chamfer`` under ``make known-misses``, which fails
+     - Diagonal entries linger 12 lines past their upper end, pair only where the edges overlap along their
+       direction, and are carried into the next band. The change was reviewed on its own (R21 to R30).
+     - bench ``review_chamfer`` and ``review_chamfer_band``
    * - R17
      - A row of 102 pads at a 40-pixel pitch, each 10 pixels high across a band edge, needs about 14 carried top edges
        a strip against 8 carry slots.
@@ -152,3 +154,69 @@ names the test or run that covers it.
      - The idle close waits until the other pair's sweep has finished, and a beat that arrives first restarts the
        count, so the band goes on filling.
      - bench ``review_stall`` (54 of 64 traces were lost before the change)
+   * - R21
+     - A carried diagonal segment keeps the key of its own band, 181 too low in class 1 and 181 too high in class 3. A
+       12.7-pixel gap between two long 45 degree edges is reported as 1.4 pixels at every band edge.
+     - high
+     - A carried entry is written with its key as the next band's list uses it, and the 135 degree list offsets its own
+       keys by 181 so that no key goes negative.
+     - bench ``review_chamfer_band``; ``geometry`` (diagonal traces across band edges)
+   * - R22
+     - Lingering entries fill the lists. A 45 degree bus of 10-pixel traces overflows 24 entries below a pitch of about
+       90 pixels, against 32 before, because every bin crossing and every segment of one line leaves an entry.
+     - high
+     - A segment that continues an entry of the same edge replaces it, so one entry stands for the edge. Each diagonal
+       list has its own carry slots, as many as it has entries, so the carry never overflows. The capacity that
+       remains is measured by a dense bus.
+     - bench ``review_diagonal_bus``
+   * - R23
+     - A third edge's entry lingers between two facing chamfers and outlives them, at a frame change or at the end of a
+       band. The gap is never reported or flagged.
+     - high
+     - At an insert, a neighbour that does not overlap or lies in the other frame is looked past. Two such entries
+       between a pair still hide it; the specification states this.
+     - bench ``review_partial``
+   * - R24
+     - Two 45 degree traces offset along their direction have corners 10.4 pixels apart under a 12-pixel rule. Their
+       edges do not overlap, so the pair is dropped, and no list measures corner to corner.
+     - medium
+     - None. Corner-to-corner spacing is outside what any list measures, for rectangles as for diagonals, and the
+       specification says so. The old rule reported such pairs at the distance between their lines, which can be far
+       too short.
+     - bench ``review_partial`` (no record at the shorter line distance)
+   * - R25
+     - A class 3 segment with its reference pixel at 509 faces one at 528, 10 pixels away. The second lies outside strip
+       0's window and the first outside strip 1's core, so the gap is not reported. This held before the change too.
+     - medium
+     - Diagonal segments take a 48-pixel strip margin.
+     - bench ``geometry`` (diagonals at strip edges)
+   * - R26
+     - The pair compare after an insert needs the neighbour select, a 16-bit subtraction and two compares, 7.7 ns of
+       the 8.3 ns period at the slow corner if it shares the insert's cycle.
+     - medium
+     - The pair is formed in the cycles after the operation, from registered neighbours. The retire compare uses a
+       registered target.
+     - slow-corner timing after routing
+   * - R27
+     - A diagonal entry needs signed first and last lines and a carried bit, 7 more bits than the plan's 35, about
+       1,800 cells; and records at negative sweep lines had no defined line.
+     - low
+     - The sizes are taken from synthesis. A pair at a negative sweep line takes the line of the band before, as a
+       carried horizontal edge does, and a dropped carried segment flags line 0.
+     - first synthesis after the change; bench ``review_chamfer_band``
+   * - R28
+     - An 11-line linger is one line short of the half-line overlap: with rows 12 apart a 15.6-pixel gap overlaps but
+       the upper entry has retired.
+     - low
+     - Entries linger 12 lines, and entries from line 4 on are carried.
+     - model checks of the overlap rule
+   * - R29
+     - After an idle close a band reads the carry slots left by the band two before as its own.
+     - low
+     - The slot counts of a pair are cleared when it starts to fill.
+     - bench ``config`` (a frame after an idle close)
+   * - R30
+     - Both diagonal lists can insert in one clock and write two carry words, while the chainer leaves one bank free.
+     - low
+     - A list writes its carry slots at one point of the pass, and the pass waits until every word is written.
+     - bench ``workload`` and ``geometry``

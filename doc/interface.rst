@@ -267,7 +267,7 @@ Where requests meet
      - more events than free entries
      - the events that do not fit are dropped, in order of ``x``, and flag the line
    * - band
-     - a segment beyond the band's limit (832 at 24 list entries)
+     - a segment beyond the band's limit (448 at 24 list entries)
      - dropped, flags the line and the band
    * - defect FIFO
      - write when full, read when empty

@@ -123,7 +123,7 @@ line give, hold those events back long enough for the queue to fill, so some are
 
 Chaining has a tighter limit than the queue. Each table entry holds one contour, so two edges of the same polarity in one
 32-pixel bin leave the second as segments of one line, one on every line. The table therefore chains at most 256 open
-edges a line, and a crossing that finds its entry taken is never lost. A band of 832 segments holds 52 such edges on each
+edges a line, and a crossing that finds its entry taken is never lost. A band of 448 segments holds 28 such edges on each
 of its 16 lines. Conductors at a pitch of 32 pixels or more chain fully, and finer pitches are measured correctly only
 while the band's segment count stays within its limit. Above that, the band is flagged (cause ``band``).
 
@@ -131,7 +131,7 @@ Bands
 ~~~~~
 
 Bands count processed lines on the line stream and are not restarted at a start of frame. A band holds up to
-``1024 - 8 LIST_ENTRIES`` segments (832 at 24 entries). A further segment is dropped and flags the band (cause ``band``). When no pixel beat has arrived for 8,720
+``1024 - 24 LIST_ENTRIES`` segments (448 at 24 entries). A further segment is dropped and flags the band (cause ``band``). When no pixel beat has arrived for 8,720
 cycles (eight line periods) and the sweep of the other pair has finished, the open band is closed early (idle close).
 Every cycle without a pixel beat counts, blanking and configuration beats included, and a band is open once a line token
 has been sent since the last idle close. The next processed line then starts a new band. While the other pair is still
@@ -146,25 +146,32 @@ allows for this (below).
 Sweep
 ~~~~~
 
-The sweep covers a band in eight strips of 512 pixels. Strip ``s`` takes every segment whose reference pixel lies in
-``[512 s - 16, 512 s + 528)``. The 16-pixel margin is the largest rule value, so every pair whose lower-key edge lies in
-the strip's core ``[512 s, 512 s + 512)`` is found. A pair is reported only when its lower-key entry lies in the core,
-so each pair is reported by one strip. The reference pixel is the first point's column for diagonal and vertical
-segments, and for a horizontal pair the start of the two edges' overlap. The lists restart for every strip.
+The sweep covers a band in eight strips of 512 pixels. Strip ``s`` takes every horizontal and vertical segment whose
+reference pixel lies in ``[512 s - 16, 512 s + 528)``, and every diagonal segment whose reference pixel lies in
+``[512 s - 48, 512 s + 560)``. The 16-pixel margin is the largest rule value, so every pair whose lower-key edge lies in
+the strip's core ``[512 s, 512 s + 512)`` is found. The reference pixels of a diagonal pair lie up to 43 pixels apart,
+since the pair's entries can start up to 31 lines apart along the edge (below), so the diagonal margin is 48 pixels. A
+pair is reported only when its lower-key entry lies in the core, so each pair is reported by one strip. The reference
+pixel is the first point's column for diagonal and vertical segments, and for a horizontal pair the start of the two
+edges' overlap. The lists restart for every strip.
 
 For each strip the band is read twice, two words a clock.
 
-* The backward pass reads the segments from the last to the first and feeds the 45, 90 and 135 degree lists.
+* The backward pass reads the segments from the last to the first and feeds the 45, 90 and 135 degree lists. It then
+  reads the strip's carried diagonal entries and feeds them to the 45 and 135 degree lists.
 * The forward pass first loads the strip's carried horizontal entries, then reads the segments from the first to the last
   and feeds the 0 degree list.
 
 A list for class 1, 2 or 3 keeps its entries sorted by key. Each entry holds the key, the polarity, the first band line,
-the frame parity, whether it lies in the core, and the reference pixel. The list keeps a sweep line, which starts at 15.
-For each segment, in the order read:
+the frame parity, whether it lies in the core, and the reference pixel. An entry of a diagonal list (class 1 or 3) also
+holds its last band line and whether it was carried from the band before. The list keeps a sweep line, which starts at
+15. For each segment, in the order read:
 
 1. The target line is the lower of the sweep line and the segment's last band line.
-2. While an entry's first band line is above the target (a larger number), the entry with the lowest key among those is
-   retired. Its two neighbours become adjacent and are paired.
+2. While an entry is due, the due entry with the lowest key is retired. Its two neighbours become adjacent and are
+   paired. In the 90 degree list an entry is due when its first band line is above the target (a larger number). In a
+   diagonal list it is due when its first band line is more than 12 lines above the target, or when the segment
+   continues it (below).
 3. The sweep line becomes the target.
 4. The segment is inserted after every entry with an equal or lower key. It is paired with its left neighbour and then
    with its right neighbour. A list that already holds ``LIST_ENTRIES`` entries drops the segment instead and flags the
@@ -174,17 +181,61 @@ At the end of the pass the list is cleared without pairing.
 
 Two entries ``lo`` and ``hi`` (``lo`` with the lower key) form a pair when their polarities differ and their frame
 parities are equal. The pair is a width when ``lo`` is rising and a gap when it is falling. Its value is
-``hi.key - lo.key`` in sixteenths of a pixel, its position is ``lo``'s reference pixel and the sweep line, and it is
+``D = hi.key - lo.key`` in sixteenths of a pixel, its position is ``lo``'s reference pixel and the sweep line, and it is
 reported when ``lo`` lies in the core. A pair made by a retirement takes the sweep line from before step 3, and among
 entries with equal keys the one nearer the start of the list retires first. A dropped segment flags the target line.
 
-A diagonal pair is measured only while both segments are in the list, which means on lines that both of them cover.
-Facing points of two 45 or 135 degree edges a distance ``d`` apart lie ``d / sqrt(2)`` lines apart, up to 11 lines at
-the 16-pixel rule limit. Two short diagonal edges that face each other on no common line, such as the chamfers of two
-pad corners, are therefore neither measured nor flagged. The same holds for such edges in two bands, since the diagonal
-lists carry nothing. Two short diagonal edges that share lines but face each other only in part are measured at the
-distance between their lines, which can be less than the distance between their nearest points. This is a known gap
-of the design.
+Diagonal pairs
+~~~~~~~~~~~~~~
+
+Two facing points of parallel 45 or 135 degree edges a distance ``d`` apart lie ``d / sqrt(2)`` lines apart, up to 11.3
+lines at the 16-pixel rule limit, and their rows up to 12 apart. The diagonal lists therefore keep an entry for 12 lines
+past its upper end, and pair two entries only when the edges overlap along their direction, so that ``D`` is the true
+distance between them. Two chamfered pad corners that face each other on no common line are measured, and two edges
+that share lines but are offset along their direction are measured only where they overlap.
+
+Each segment is taken to cover half a line beyond its first and last lines. Along a class 1 edge the position is
+``sqrt(2) y + key`` and along a class 3 edge it is ``key - sqrt(2) y``, so two segments overlap when
+
+* class 1: ``R(lo.first - hi.last - 1) <= D <= R(lo.last - hi.first + 1)``
+* class 3: ``R(hi.first - lo.last - 1) <= D <= R(hi.last - lo.first + 1)``
+
+where ``R(n) = (362 n) >> 4`` is ``sqrt(2) n`` pixels in sixteenths (an arithmetic shift, so ``R`` of a negative ``n`` is
+negative). A pair of diagonal entries that do not overlap is neither measured nor flagged. A pair of two carried entries
+is not reported, since the band before reported it.
+
+Entries that linger sit between live entries in key order. At an insert, a diagonal neighbour that does not overlap the
+new segment, or lies in the other frame, is looked past: the segment is paired with the entry beyond it instead, on
+each side. A pair with two such entries between its edges is made only when one of them retires, and a pair whose
+blocking entry outlives both edges is not measured.
+
+One edge often arrives as several segments, split where it moves into the next 32-pixel bin of the contour table, or as
+segments of one line. A diagonal segment continues an entry when both have the same polarity and frame parity, their
+keys differ by at most 4 sixteenths (the chainer's drift limit), and the entry's first band line is the line below the
+segment's last. Such an entry is due at once in step 2, and the segment takes its last band line, so that one entry
+stands for the edge. The merged entry counts as carried only when both parts were carried.
+
+A diagonal pair can span two bands, and only entries whose last band line is 4 or more can face the next band. When a
+diagonal list meets its first segment whose last band line is 2 or less, or the end of its own segments, it writes its
+entries whose last band line is 4 or more to its own carry slots for the strip in the pair being filled, in order of
+key, and the pass waits until they are written. Segments of one line can follow segments that close one line higher,
+so the list waits for line 2. No entry has retired by then, since none lingers past line 0, so the list holds every
+diagonal segment of those lines. Each list has ``LIST_ENTRIES`` slots a strip, so this carry never overflows. The slot counts of a pair are
+cleared when the pair starts to fill, so a band that follows an idle close reads no carried entries.
+
+After the strip's own segments, the backward pass reads the strip's carried entries from the band before, once for each
+last band line from 15 down to 4, and feeds the entries with that last line to their lists as carried segments whose
+band lines are 16 lower (-16 to -1). The lists go on sweeping into those lines, so a carried segment is inserted, paired
+and continued like any other. A pair made at a negative sweep line is reported at that line of the band before, as a
+carried horizontal edge is. A carried segment that is dropped flags line 0.
+
+A diagonal key depends on the band line of the segment's first point, and 16 lines move it by exactly 181. All keys of
+a list must refer to the same band. The 135 degree list therefore adds 181 to the keys of the band's own segments, and a
+carried entry is written with its key plus 181 (45 degrees) or minus 181 (135 degrees). Keys then stay positive and
+within 16 bits.
+
+No list measures the distance between two corners whose edges do not face each other, such as the ends of two
+diagonal traces offset along their direction. The same holds for two rectangles that meet corner to corner.
 
 The 0 degree list keeps entries in order of ``x``, with disjoint ranges. A strip takes a horizontal segment that
 overlaps ``[512 s - 16, 512 s + 527]`` and clips its range to that window, so remnants and carried entries never lie
@@ -202,8 +253,9 @@ parity. It holds, for each stretch of ``x``, the last horizontal edge above the 
 3. ``E`` is inserted.
 
 At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), in order of ``x``, are written into
-the strip's carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the remnants of this
-band's edges. A strip has ``LIST_ENTRIES`` carry slots, as many as its list can hold, so the carry never overflows. A
+the strip's horizontal carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the remnants of this
+band's edges. A strip has ``LIST_ENTRIES`` horizontal carry slots, as many as its list can hold, so this carry never
+overflows. A
 horizontal conductor whose two edges lie in two bands is therefore always measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
 entries is not reported again. A band closed by an idle close carries nothing.
 
@@ -290,9 +342,14 @@ Segment store
 ~~~~~~~~~~~~~
 
 The four 512x64 banks form two pairs (banks 0 and 1, banks 2 and 3). Segment address ``a`` of a pair lies in bank
-``a[0]`` of the pair at word ``a >> 1``. The top ``8 LIST_ENTRIES`` addresses are the carry region, ``LIST_ENTRIES``
-slots for each strip, so at 24 entries the band holds addresses 0 to 831 and slot ``i`` of strip ``s`` lies at
-``832 + 24 s + i``. The chainer fills one pair while the sweep reads the other, two words a clock. Carry writes
+``a[0]`` of the pair at word ``a >> 1``. The top ``24 LIST_ENTRIES`` addresses are the carry region,
+with ``LIST_ENTRIES`` slots for each strip and each of the 45, 135 and 0 degree lists. At 24 entries the band holds
+addresses 0 to 447, and slot ``i`` of strip ``s`` lies at ``448 + 24 s + i`` (45 degrees), ``640 + 24 s + i`` (135
+degrees) or ``832 + 24 s + i`` (0 degrees). A diagonal slot holds a list entry in the segment word's layout, with the key
+as the next band's list will use it and the reference pixel as the first pixel (fraction 0).
+
+The carry region grows by ``24`` addresses for each list entry, so a larger ``LIST_ENTRIES`` costs the band three
+segments a strip for each entry (256 segments at 32 entries). The chainer fills one pair while the sweep reads the other, two words a clock. Carry writes
 go to the pair being filled. The chainer's writes come first, and a carry write waits for a cycle in which its bank is
 free, which comes at least every other cycle.
 
@@ -395,7 +452,9 @@ A line is 1,024 beats of four pixels, and 66 cycles of blanking give 1,090 cycle
 ``pix_tready`` is high except in reset, so the block takes four pixels every clock.
 
 A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two words a clock, which is at most
-2 x 416 cycles and 12 for the carry slots, so the eight strips need at most 6,752 read cycles. A list does one insert
+2 x 224 cycles, 12 for the horizontal carry slots and 12 x 24 for the diagonal ones, so the eight strips need at most
+5,984 read cycles. The diagonal carry writes, at most 48 a strip, go to the other pair and wait only for the chainer's
+writes. A list does one insert
 or one retire a clock, so a segment costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
 half the band's time for back-pressure.
 

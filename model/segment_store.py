@@ -42,7 +42,7 @@ class Band:
 
 def band_segments(list_entries):
     """Addresses below the carry region, which holds one slot per list entry in each of the eight strips."""
-    return ADDRESSES - 8 * list_entries
+    return ADDRESSES - 24 * list_entries
 
 
 def store(chainer_output, list_entries):

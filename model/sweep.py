@@ -6,6 +6,11 @@ STRIPS = 8
 STRIP_PIXELS = 512
 STRIP_MARGIN = 16
 DEFAULT_LIST_ENTRIES = 24
+DIAGONAL_LINGER = 12            # lines: facing points under a 16-pixel rule lie up to 11.3 lines apart
+DIAGONAL_MARGIN = 48            # pixels: a diagonal pair's reference pixels lie up to 43 pixels apart
+DIAGONAL_CARRY_LINE = 16 - DIAGONAL_LINGER
+CARRY_KEY_SHIFT = 181           # 16 lines of a diagonal key
+CONTINUE_KEY = 4                # sixteenths, the chainer's key drift limit
 
 KIND_WIDTH = 0
 KIND_GAP = 1
@@ -43,6 +48,7 @@ class SweepResult:
     def __init__(self):
         self.measurements = []
         self.carry_out = {strip: [] for strip in range(STRIPS)}
+        self.diagonal_carry_out = {strip: [] for strip in range(STRIPS)}
         self.flag_lines = 0
         self.flag_strips = 0
         self.flag_list = False
@@ -53,13 +59,32 @@ class SweepResult:
 # DIAGONAL AND VERTICAL LISTS
 
 class ListEntry:
-    def __init__(self, key, polarity, first_line, parity, core, reference):
+    def __init__(self, key, polarity, first_line, parity, core, reference, last_line=None, carried=False):
         self.key = key
         self.polarity = polarity
         self.first_line = first_line
         self.parity = parity
         self.core = core
         self.reference = reference
+        self.last_line = last_line
+        self.carried = carried
+
+
+def root_two(lines):
+    """sqrt(2) times a line count, in sixteenths of a pixel."""
+    return (362 * lines) >> 4
+
+
+def diagonal_overlap(class_code, low, high):
+    """True when two parallel diagonal segments overlap along their direction."""
+    distance = high.key - low.key
+    if class_code == 1:
+        lower = low.first_line - high.last_line - 1
+        upper = low.last_line - high.first_line + 1
+    else:
+        lower = high.first_line - low.last_line - 1
+        upper = high.last_line - low.first_line + 1
+    return root_two(lower) <= distance <= root_two(upper)
 
 
 class SortedList:
@@ -71,43 +96,72 @@ class SortedList:
         self.result = result
         self.entries = []
         self.sweep_line = 15
+        self.diagonal = class_code in (1, 3)
+        self.linger = DIAGONAL_LINGER if self.diagonal else 0
 
     def pair(self, low, high, band_line):
         if low.polarity == high.polarity or low.parity != high.parity or not low.core:
             return
+        if self.diagonal:
+            if low.carried and high.carried:
+                return
+            if not diagonal_overlap(self.class_code, low, high):
+                return
         kind = KIND_WIDTH if low.polarity == 1 else KIND_GAP
         frame_number, frame_line = self.band.position(band_line)
         self.result.measurements.append(Measurement(
             self.class_code, kind, high.key - low.key, low.reference, frame_number, frame_line, self.strip))
 
-    def retire_above(self, target):
+    def skipped(self, low, high):
+        """A diagonal neighbour that faces no part of the new segment, or lies in the other frame, is looked past."""
+        return self.diagonal and (low.parity != high.parity or not diagonal_overlap(self.class_code, low, high))
+
+    def continues(self, entry, segment):
+        """A diagonal segment continues an entry of the same edge that starts on the line below it."""
+        return (self.diagonal and entry.polarity == segment.polarity and entry.parity == segment.parity
+                and abs(entry.key - segment.key) <= CONTINUE_KEY and entry.first_line == segment.last_line + 1)
+
+    def retire_above(self, target, segment=None):
         while True:
-            due = [index for index, entry in enumerate(self.entries) if entry.first_line > target]
+            due = [index for index, entry in enumerate(self.entries)
+                   if entry.first_line - target > self.linger or (segment and self.continues(entry, segment))]
             if not due:
                 return
             index = min(due, key=lambda position: (self.entries[position].key, position))
-            del self.entries[index]
+            retired = self.entries.pop(index)
+            if segment and self.continues(retired, segment):
+                segment.extend_to = retired.last_line
+                segment.carried = segment.carried and retired.carried
             if 0 < index < len(self.entries):
                 self.pair(self.entries[index - 1], self.entries[index], self.sweep_line)
 
     def segment(self, entry, last_line):
         target = min(self.sweep_line, last_line)
-        self.retire_above(target)
+        entry.extend_to = None
+        self.retire_above(target, entry)
+        if entry.extend_to is not None:
+            entry.last_line = entry.extend_to
         self.sweep_line = target
 
         if len(self.entries) >= self.capacity:
             self.result.flag_list = True
-            self.result.flag_lines |= 1 << target
+            self.result.flag_lines |= 1 << max(target, 0)
             self.result.flag_strips |= 1 << self.strip
             return
 
         keys = [existing.key for existing in self.entries]
         position = bisect.bisect_right(keys, entry.key)
         self.entries.insert(position, entry)
-        if position > 0:
-            self.pair(self.entries[position - 1], entry, target)
-        if position + 1 < len(self.entries):
-            self.pair(entry, self.entries[position + 1], target)
+        left = position - 1
+        if left >= 0 and self.skipped(self.entries[left], entry) and left >= 1:
+            left -= 1
+        if left >= 0:
+            self.pair(self.entries[left], entry, target)
+        right = position + 1
+        if right < len(self.entries) and self.skipped(entry, self.entries[right]) and right + 1 < len(self.entries):
+            right += 1
+        if right < len(self.entries):
+            self.pair(entry, self.entries[right], target)
         peak = self.result.list_peak
         peak[self.class_code] = max(peak[self.class_code], len(self.entries))
 
@@ -163,32 +217,84 @@ class HorizontalList:
         self.result.list_peak[0] = max(self.result.list_peak[0], len(self.entries))
 
 
+# DIAGONAL CARRY
+
+class DiagonalSlot:
+    def __init__(self, class_code, entry):
+        shift = CARRY_KEY_SHIFT if class_code == 1 else -CARRY_KEY_SHIFT
+        self.class_code = class_code
+        self.key = entry.key + shift
+        self.polarity = entry.polarity
+        self.parity = entry.parity
+        self.first_line = entry.first_line
+        self.last_line = entry.last_line
+        self.reference = entry.reference
+
+
+def carry_diagonal(sorted_list, band, strip, result):
+    """A diagonal list writes its entries, in order of key, to its own slots of the strip."""
+    if band.idle_closed:
+        return
+    for entry in sorted_list.entries:
+        assert not entry.carried
+        if entry.last_line >= DIAGONAL_CARRY_LINE:
+            result.diagonal_carry_out[strip].append(DiagonalSlot(sorted_list.class_code, entry))
+
+
 # ONE BAND
 
-def sweep_band(band, carried_in, list_entries=DEFAULT_LIST_ENTRIES):
-    """Sweep one closed band; carried_in maps a strip to its carried edges (already at -256..-1)."""
+def sweep_band(band, carried_in, list_entries=DEFAULT_LIST_ENTRIES, diagonal_in=None):
+    """Sweep one closed band.
+
+    carried_in maps a strip to its carried horizontal edges (already at -256..-1), diagonal_in to its diagonal
+    carry slots (with the band lines of the band before)."""
     result = SweepResult()
     segments = [decode_segment(word) for word in band.segments]
+    diagonal_in = diagonal_in or {}
 
     for strip in range(STRIPS):
         window_first = STRIP_PIXELS * strip - STRIP_MARGIN
         window_last = STRIP_PIXELS * strip + STRIP_PIXELS + STRIP_MARGIN - 1
+        diagonal_first = STRIP_PIXELS * strip - DIAGONAL_MARGIN
+        diagonal_last = STRIP_PIXELS * strip + STRIP_PIXELS + DIAGONAL_MARGIN - 1
         core_first = STRIP_PIXELS * strip
         core_last = core_first + STRIP_PIXELS - 1
         load = [0, 0, 0, 0]
 
         # backward pass
         lists = {class_code: SortedList(class_code, list_entries, strip, band, result) for class_code in (1, 2, 3)}
+        carried_out = {1: False, 3: False}
         for segment in reversed(segments):
             if segment["class_code"] == 0:
                 continue
             reference = segment["first_pixel"]
-            if not window_first <= reference <= window_last:
+            if segment["class_code"] == 2 and not window_first <= reference <= window_last:
                 continue
+            if segment["class_code"] != 2 and not diagonal_first <= reference <= diagonal_last:
+                continue
+            # segments of one line can follow segments that close one line higher, so the carry waits for line 2
+            if segment["class_code"] != 2 and segment["last_line"] < DIAGONAL_CARRY_LINE - 1:
+                if not carried_out[segment["class_code"]]:
+                    carry_diagonal(lists[segment["class_code"]], band, strip, result)
+                    carried_out[segment["class_code"]] = True
             load[segment["class_code"]] += 1
-            entry = ListEntry(segment["key"], segment["polarity"], segment["first_line"], segment["parity"],
-                              core_first <= reference <= core_last, reference)
+            key = segment["key"] + (CARRY_KEY_SHIFT if segment["class_code"] == 3 else 0)
+            entry = ListEntry(key, segment["polarity"], segment["first_line"], segment["parity"],
+                              core_first <= reference <= core_last, reference, segment["last_line"])
             lists[segment["class_code"]].segment(entry, segment["last_line"])
+        for class_code in (1, 3):
+            if not carried_out[class_code]:
+                carry_diagonal(lists[class_code], band, strip, result)
+
+        # carried diagonal entries continue the sweep above line 0, in order of last line
+        carried = diagonal_in.get(strip, [])
+        for last_line in range(15, DIAGONAL_CARRY_LINE - 1, -1):
+            for slot in carried:
+                if slot.last_line != last_line:
+                    continue
+                entry = ListEntry(slot.key, slot.polarity, slot.first_line - 16, slot.parity,
+                                  core_first <= slot.reference <= core_last, slot.reference, slot.last_line - 16, True)
+                lists[slot.class_code].segment(entry, slot.last_line - 16)
 
         # forward pass
         horizontal = HorizontalList(list_entries, strip, band, result)
@@ -219,8 +325,10 @@ def sweep_bands(bands, list_entries=DEFAULT_LIST_ENTRIES):
     """Sweep every band in turn, handing each band's carry slots to the next."""
     results = []
     carried = {}
+    diagonal = {}
     for band in bands:
-        result = sweep_band(band, carried, list_entries)
+        result = sweep_band(band, carried, list_entries, diagonal)
         results.append(result)
         carried = result.carry_out
+        diagonal = result.diagonal_carry_out
     return results
