@@ -180,19 +180,6 @@ function:
 ci: function dplace equivalence early check-floorplan
 	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/dplace.v
 
-# HAND-OFF VIEWS
-# GDS, abstract LEF, Liberty at each corner, netlist, SPEF and SDC of the routed base.
-VIEW_DIR = $(BUILD_DIR)/views
-.PHONY: views
-
-views: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb
-	mkdir -p $(VIEW_DIR)
-	for corner in slow typical fast; do \
-	    VIEW_CORNER=$$corner $(LAYOUT) -log $(VIEW_DIR)/$$corner.log flow/views.tcl || exit 1; \
-	done
-	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.v $(BUILD_DIR)/final.spef $(VIEW_DIR)/
-	ls $(VIEW_DIR)
-
 # SIGN-OFF
 # Every level from this checkout to GDS, the base and the ECO revision, with the sign-off command
 # and the project's own scripts on each. Run it as make -k -j2 signoff, so that both levels run
@@ -213,3 +200,36 @@ signoff-drc-extra: $(BUILD_DIR)/$(DRC_LAYOUT).def $(BUILD_DIR)/$(DRC_LAYOUT).gds
 	    --out $(SIGNOFF_OUT)/drc-extra-$(notdir $(DRC_LAYOUT))
 
 include eco/eco.mk
+
+# HAND-OFF VIEWS
+# Each revision from its own routed database: GDS, abstract LEF, Liberty at each corner, netlist,
+# SPEF and the SDC of each mode, into views/base and views/eco under the build folder.
+VIEW_DIR = $(BUILD_DIR)/views
+VIEW_SESSIONS = slow typical fast abstract func shift
+.PHONY: views views-base views-eco
+
+views: views-base views-eco
+
+views-base: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
+	rm -rf $(VIEW_DIR)/base
+	mkdir -p $(VIEW_DIR)/base
+	for view in $(VIEW_SESSIONS); do \
+	    VIEW=$$view VIEW_DIR=$(VIEW_DIR)/base VIEW_DB=$(BUILD_DIR)/final.odb VIEW_SPEF=$(BUILD_DIR)/final.spef \
+	    VIEW_CONSTRAINTS=constraints $(LAYOUT) -log $(VIEW_DIR)/base/$$view.log flow/views.tcl || exit 1; \
+	done
+	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/base/$(TOP).gds
+	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/base/$(TOP).v
+	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/base/$(TOP).spef
+	ls $(VIEW_DIR)/base
+
+views-eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.odb
+	rm -rf $(VIEW_DIR)/eco
+	mkdir -p $(VIEW_DIR)/eco
+	for view in $(VIEW_SESSIONS); do \
+	    VIEW=$$view VIEW_DIR=$(VIEW_DIR)/eco VIEW_DB=$(ECO_DIR)/eco.odb VIEW_SPEF=$(ECO_DIR)/eco.spef \
+	    VIEW_CONSTRAINTS=constraints/eco $(LAYOUT) -log $(VIEW_DIR)/eco/$$view.log flow/views.tcl || exit 1; \
+	done
+	cp $(ECO_DIR)/eco.gds $(VIEW_DIR)/eco/$(TOP).gds
+	cp $(ECO_DIR)/eco.v $(VIEW_DIR)/eco/$(TOP).v
+	cp $(ECO_DIR)/eco.spef $(VIEW_DIR)/eco/$(TOP).spef
+	ls $(VIEW_DIR)/eco

@@ -1,29 +1,37 @@
 source flow/common.tcl
 
-# ONE CORNER A SESSION
+# ONE VIEW A SESSION
 # With several corners loaded, a view can take the slow corner's clock-to-output figures, which
-# would hide hold misses at the chip level, so each corner's view is written in its own session.
-set corner $::env(VIEW_CORNER)
+# would hide hold misses at the chip level, so each Liberty view is written in its own session,
+# and so is each mode's SDC.
+set view $::env(VIEW)
+set view_dir $::env(VIEW_DIR)
+set constraints_dir $::env(VIEW_CONSTRAINTS)
 set libraries [dict create \
     slow [concat $::env(CELL_LIBERTY) $::env(MACRO_LIBERTY)] \
     typical [concat $::env(TYPICAL_CELL_LIBERTY) $::env(TYPICAL_MACRO_LIBERTY)] \
     fast [concat $::env(FAST_CELL_LIBERTY) $::env(FAST_MACRO_LIBERTY)]]
+set corner [expr {[dict exists $libraries $view] ? $view : "slow"}]
 foreach liberty [dict get $libraries $corner] {
     read_liberty $liberty
 }
-read_db $::env(BUILD_DIR)/final.odb
-
-# FUNCTIONAL CONSTRAINTS ON THE BUILT TREE
+read_db $::env(VIEW_DB)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-read_spef $::env(BUILD_DIR)/final.spef
 
-set views $::env(BUILD_DIR)/views
-write_timing_model -library_name $::env(TOP)_$corner $views/$::env(TOP)_$corner.lib
-
-# LEF AND SDC
-# Both are the same at every corner, so the slow session writes them.
-if {$corner eq "slow"} {
-    write_abstract_lef $views/$::env(TOP).lef
-    write_sdc -map_hpins $views/$::env(TOP).sdc
+if {[dict exists $libraries $view]} {
+    # TIMING MODEL
+    # The model counts a port's driving cell into every arc, which would make the chip-level
+    # hold checks optimistic, so the functional constraints are read with the drivers left out.
+    rename set_driving_cell constrained_set_driving_cell
+    proc set_driving_cell {args} {}
+    read_sdc $constraints_dir/func.sdc
+    read_spef $::env(VIEW_SPEF)
+    write_timing_model -library_name $::env(TOP)_$view $view_dir/$::env(TOP)_$view.lib
+} elseif {$view eq "abstract"} {
+    write_abstract_lef $view_dir/$::env(TOP).lef
+} else {
+    # MODE CONSTRAINTS
+    # Written as resolved, so the port budgets stand as numbers from this layout's tree.
+    read_sdc $constraints_dir/$view.sdc
+    write_sdc -map_hpins $view_dir/$::env(TOP)_$view.sdc
 }
