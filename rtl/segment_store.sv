@@ -50,7 +50,7 @@ module segment_store #(
   output logic        carry_ready
 );
 
-  localparam logic [9:0] BAND_SEGMENTS = 10'(1024 - 8 * LIST_ENTRIES);    // below the carry region
+  localparam logic [9:0] BAND_SEGMENTS = 10'(1024 - 24 * LIST_ENTRIES);   // below the carry region
 
   // WRITE ADDRESS
   logic       fill_pair;                  // pair taking the chainer's segments

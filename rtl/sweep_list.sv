@@ -3,7 +3,9 @@ module sweep_list
   import wgc_pkg::*;
 #(
   parameter int ENTRIES = 32,
-  parameter int HORIZONTAL = 0
+  parameter int HORIZONTAL = 0,
+  parameter int DIAGONAL = 0,
+  parameter int DIAGONAL_CLASS = 1
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -28,9 +30,9 @@ module sweep_list
   output logic                      carry_valid,
   output logic [2:0]                carry_strip,
   output logic [$clog2(ENTRIES)-1:0] carry_index,
-  output logic [CARRY_BITS-1:0]     carry_entry,
+  output logic [DIAGONAL_CARRY_BITS-1:0] carry_entry,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic                      carry_pop,      // used by the horizontal list only
+  input  logic                      carry_pop,      // not used by the 90 degree list
   // verilator lint_on UNUSEDSIGNAL
 
   output logic                      busy
@@ -40,6 +42,10 @@ module sweep_list
 
   logic [ITEM_BITS-1:0] head;
   logic [ITEM_BITS-1:0] second;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [ITEM_BITS-1:0] head_next;      // read only where a bit is kept
+  // verilator lint_on UNUSEDSIGNAL
+  logic                 head_load;
   logic                 head_valid;
   logic                 head_end;
   logic                 head_pop;
@@ -51,11 +57,47 @@ module sweep_list
   logic [2:0]           pair_count;
   logic                 core_busy;
 
+  // ITEM BITS
+  // Only the item bits that the list reads are stored, so that no queue register stays constant.
+  // A diagonal head keeps its carried bit beside the head, where continued entries clear it.
+  function automatic logic [ITEM_BITS-1:0] item_field(input int msb, input int lsb);
+    logic [ITEM_BITS-1:0] mask;
+
+    mask = '0;
+    for (int index = lsb; index <= msb; index++) begin
+      mask[index] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  localparam logic [ITEM_BITS-1:0] RANGE_ITEM = item_field(RANGE_CARRIED, 0) | item_field(ITEM_END, ITEM_END);
+  localparam logic [ITEM_BITS-1:0] VERTICAL_ITEM = item_field(KEYED_FIRST_LSB + 3, KEYED_KEY_LSB)
+      | item_field(KEYED_LAST_LSB + 3, KEYED_LAST_LSB) | item_field(KEYED_REFERENCE_MSB, KEYED_CORE)
+      | item_field(ITEM_END, ITEM_END);
+  localparam logic [ITEM_BITS-1:0] DIAGONAL_ITEM = item_field(ITEM_BITS - 1, 0);
+  localparam logic [ITEM_BITS-1:0] SECOND_KEPT = (HORIZONTAL != 0) ? RANGE_ITEM
+      : (DIAGONAL != 0) ? DIAGONAL_ITEM : VERTICAL_ITEM;
+  localparam logic [ITEM_BITS-1:0] HEAD_KEPT = SECOND_KEPT
+      & ~((DIAGONAL != 0) ? item_field(KEYED_CARRIED, KEYED_CARRIED) : '0);
+
+  // DIAGONAL DISTANCES
+  // sqrt(2) times a line count up to 32, in sixteenths of a pixel, rounded down
+  function automatic logic [63:0][9:0] root_two_table();
+    logic [63:0][9:0] values;
+
+    for (int lines = 0; lines < 64; lines++) begin
+      values[lines] = 10'((362 * ((lines < 32) ? lines : 32)) >> 4);
+    end
+    return values;
+  endfunction
+
   // INPUT QUEUE
   // The head always sits in its own register, so the key broadcast starts at a flop.
   assign head_valid = queue_count != 2'd0;
   assign head_end = head[ITEM_END];
   assign remaining = queue_count - {1'b0, head_pop};
+  assign head_load = (remaining == 2'd0) | ((queue_count == 2'd2) & head_pop);
+  assign head_next = (remaining == 2'd0) ? push_item[0] : second;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -67,19 +109,27 @@ module sweep_list
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (remaining == 2'd0) begin
-      head <= push_item[0];
-    end else if (queue_count == 2'd2 && head_pop) begin
-      head <= second;
+  for (genvar position = 0; position < ITEM_BITS; position++) begin : queue_bit
+    if (HEAD_KEPT[position]) begin : head_kept
+      always_ff @(posedge clk) begin
+        if (head_load) begin
+          head[position] <= head_next[position];
+        end
+      end
+    end else begin : head_unused
+      assign head[position] = 1'b0;
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (remaining == 2'd0) begin
-      second <= push_item[1];
-    end else if (remaining == 2'd1) begin
-      second <= push_item[0];
+    if (SECOND_KEPT[position]) begin : second_kept
+      always_ff @(posedge clk) begin
+        if (remaining == 2'd0) begin
+          second[position] <= push_item[1][position];
+        end else if (remaining == 2'd1) begin
+          second[position] <= push_item[0][position];
+        end
+      end
+    end else begin : second_unused
+      assign second[position] = 1'b0;
     end
   end
 
@@ -137,8 +187,18 @@ module sweep_list
   if (HORIZONTAL == 0) begin : keyed
 
     // KEYED ENTRIES
-    // entry word: reference, core, first line, parity, polarity, key
-    localparam int DATA_BITS = 32;
+    // entry word: carried, reference, core, last line, first line, parity, polarity, key
+    // The 90 degree list keeps no last line and no carried bit, and its lines are 4 bits.
+    localparam int LINE_BITS = (DIAGONAL != 0) ? 5 : 4;
+    localparam int FIRST_LSB = 18;
+    localparam int FIRST_MSB = FIRST_LSB + LINE_BITS - 1;
+    localparam int LAST_LSB = FIRST_MSB + 1;
+    localparam int LAST_MSB = LAST_LSB + LINE_BITS - 1;
+    localparam int CORE = (DIAGONAL != 0) ? LAST_MSB + 1 : FIRST_MSB + 1;
+    localparam int REFERENCE_LSB = CORE + 1;
+    localparam int REFERENCE_MSB = CORE + 9;
+    localparam int CARRIED = REFERENCE_MSB + 1;
+    localparam int DATA_BITS = (DIAGONAL != 0) ? CARRIED + 1 : REFERENCE_MSB + 1;
 
     typedef enum logic [1:0] {
       HOLD = 2'd0,
@@ -150,11 +210,11 @@ module sweep_list
     logic [ENTRIES-1:0]                entry_valid;
     logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;
     logic [DATA_BITS-1:0]              head_data;
-    logic [3:0]                        sweep;
-    logic [3:0]                        head_last;
-    logic [3:0]                        target;
+    logic                              head_dump;
+    logic [LINE_BITS-1:0]              sweep;
+    logic [LINE_BITS-1:0]              target;
     logic [ENTRIES-1:0]                lower;          // key at or below the head's
-    logic [ENTRIES-1:0]                due;            // first line below the target
+    logic [ENTRIES-1:0]                due;
     logic [ENTRIES-1:0]                due_prefix;     // a due entry at or below
     logic [ENTRIES-1:0]                load_edge;
     logic [ENTRIES-1:0]                first_due;
@@ -164,15 +224,15 @@ module sweep_list
     logic                              insert;
     logic                              drop;
     logic                              operation;
+    logic                              dump_start;
+    logic                              dump_step;
+    logic                              dump_done;
 
-    assign head_data = {head[KEYED_REFERENCE_MSB:KEYED_CORE], head[KEYED_FIRST_MSB:KEYED_KEY_LSB]};
-    assign head_last = head[KEYED_LAST_MSB:KEYED_LAST_LSB];
-    assign target = (head_last < sweep) ? head_last : sweep;
+    assign head_dump = head[ITEM_DUMP];
 
     // COMPARE
     for (genvar index = 0; index < ENTRIES; index++) begin : compare
       assign lower[index] = entry_valid[index] & (entry_data[index][15:0] <= head[KEYED_KEY_MSB:KEYED_KEY_LSB]);
-      assign due[index] = entry_valid[index] & (entry_data[index][21:18] > target);
     end
 
     always_comb begin
@@ -194,18 +254,18 @@ module sweep_list
 
     assign reserved = pair_count + (read_valid ? 3'd2 : 3'd0);
     assign room = reserved <= 3'(PAIR_DEPTH - 2);
-    assign operation = head_valid & ~head_end & room;
+    assign operation = head_valid & ~head_end & ~head_dump & room;
     assign retire = operation & any_due;
     assign insert = operation & ~any_due & ~entry_valid[ENTRIES-1];
     assign drop = operation & ~any_due & entry_valid[ENTRIES-1];
     assign pass_done = head_valid & head_end;
-    assign head_pop = pass_done | insert | drop;
+    assign head_pop = pass_done | insert | drop | dump_done;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        sweep <= 4'd15;
+        sweep <= LINE_BITS'(15);
       end else if (clear || pass_done) begin
-        sweep <= 4'd15;
+        sweep <= LINE_BITS'(15);
       end else if (insert || drop) begin
         sweep <= target;
       end
@@ -289,7 +349,8 @@ module sweep_list
     end
 
     // NEIGHBOUR READ
-    // Neighbours are read from the shifted list in the cycle after the operation.
+    // Neighbours are read from the shifted list in the cycle after the operation. A diagonal
+    // list also walks its entries through the left read during a dump.
     localparam int INDEX_BITS = $clog2(ENTRIES);
 
     function automatic logic [INDEX_BITS-1:0] encode(input logic [ENTRIES-1:0] onehot);
@@ -309,8 +370,7 @@ module sweep_list
     logic [INDEX_BITS-1:0] read_right;
     logic                  read_left_exists;
     logic                  read_right_inside;
-    logic [3:0]            read_line;
-    logic [27:0]           read_new;
+    logic [LINE_BITS-1:0]  read_line;
     logic [ENTRIES-1:0]    operation_onehot;
     logic [ENTRIES-1:0]    right_onehot;
 
@@ -335,66 +395,23 @@ module sweep_list
         read_left_exists <= ~operation_onehot[0];
         read_right_inside <= right_onehot != '0;
         read_line <= retire ? sweep : target;
-        read_new <= {head_data[31:22], head_data[17:0]};
+      end else if (dump_start) begin
+        read_left <= '0;
+      end else if (dump_step) begin
+        read_left <= read_left + 1'b1;
       end
-    end
-
-    logic [ENTRIES-1:0][27:0] entry_pair;
-    logic                     right_exists;
-    logic [27:0]              left_pair;
-    logic [17:0]              right_pair;
-
-    for (genvar index = 0; index < ENTRIES; index++) begin : pair_word
-      assign entry_pair[index] = {entry_data[index][31:22], entry_data[index][17:0]};
     end
 
     // The reads are padded to a power of two, so that an index past the last entry reads zero
     // when ENTRIES is not a power of two.
     localparam int PADDED = 2 ** INDEX_BITS;
 
-    logic [PADDED-1:0]       valid_padded;
-    logic [PADDED-1:0][27:0] pair_padded;
+    logic [PADDED-1:0] valid_padded;
 
     always_comb begin
       valid_padded = '0;
       valid_padded[ENTRIES-1:0] = entry_valid;
-      pair_padded = '0;
-      pair_padded[ENTRIES-1:0] = entry_pair;
     end
-
-    assign right_exists = read_right_inside & valid_padded[read_right];
-    assign left_pair = pair_padded[read_left];
-    assign right_pair = pair_padded[read_right][17:0];
-
-    // PAIRS
-    // pair word: reference, core, parity, polarity, key
-    function automatic logic [PAIR_BITS:0] form_pair(
-      input logic [27:0] low,
-      input logic [17:0] high,
-      input logic [2:0]  strip_number,
-      input logic [3:0]  line
-    );
-      logic [15:0] value;
-      logic        reported;
-
-      value = high[15:0] - low[15:0];
-      reported = (low[16] != high[16]) && (low[17] == high[17]) && low[18];
-      return {reported, 1'b0, line, strip_number, low[27:19], value, ~low[16]};
-    endfunction
-
-    logic [PAIR_BITS:0] first_pair;
-    logic [PAIR_BITS:0] second_pair;
-    logic               first_reported;
-    logic               second_reported;
-
-    assign first_pair = form_pair(left_pair, read_retire ? right_pair : read_new[17:0], strip, read_line);
-    assign second_pair = form_pair(read_new, right_pair, strip, read_line);
-    assign first_reported = read_valid & read_left_exists & (right_exists | ~read_retire) & first_pair[PAIR_BITS];
-    assign second_reported = read_valid & ~read_retire & right_exists & second_pair[PAIR_BITS];
-    assign pair_push[0] = first_reported | second_reported;
-    assign pair_push[1] = first_reported & second_reported;
-    assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
-    assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
 
     // DROPS
     always_ff @(posedge clk or negedge rst_n) begin
@@ -407,18 +424,358 @@ module sweep_list
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (drop) begin
-        drop_line <= target;
-        drop_strip <= strip;
-      end
-    end
+    if (DIAGONAL == 0) begin : vertical
 
-    assign core_busy = read_valid;
-    assign carry_valid = 1'b0;
-    assign carry_strip = 3'd0;
-    assign carry_index = '0;
-    assign carry_entry = '0;
+      logic [3:0] head_last;
+
+      assign head_data = {head[KEYED_REFERENCE_MSB:KEYED_CORE], head[KEYED_FIRST_LSB+3:KEYED_KEY_LSB]};
+      assign head_last = head[KEYED_LAST_LSB+3:KEYED_LAST_LSB];
+      assign target = (head_last < sweep) ? head_last : sweep;
+
+      // DUE
+      // An entry is due when its first line lies below the target.
+      for (genvar index = 0; index < ENTRIES; index++) begin : late
+        assign due[index] = entry_valid[index] & (entry_data[index][FIRST_MSB:FIRST_LSB] > target);
+      end
+
+      // PAIR READ
+      logic [27:0]              read_new;
+      logic [ENTRIES-1:0][27:0] entry_pair;
+      logic [PADDED-1:0][27:0]  pair_padded;
+      logic                     right_exists;
+      logic [27:0]              left_pair;
+      logic [17:0]              right_pair;
+
+      always_ff @(posedge clk) begin
+        if (retire || insert) begin
+          read_new <= {head_data[31:22], head_data[17:0]};
+        end
+      end
+
+      for (genvar index = 0; index < ENTRIES; index++) begin : pair_word
+        assign entry_pair[index] = {entry_data[index][31:22], entry_data[index][17:0]};
+      end
+
+      always_comb begin
+        pair_padded = '0;
+        pair_padded[ENTRIES-1:0] = entry_pair;
+      end
+
+      assign right_exists = read_right_inside & valid_padded[read_right];
+      assign left_pair = pair_padded[read_left];
+      assign right_pair = pair_padded[read_right][17:0];
+
+      // PAIRS
+      // pair word: reference, core, parity, polarity, key
+      function automatic logic [PAIR_BITS:0] form_pair(
+        input logic [27:0] low,
+        input logic [17:0] high,
+        input logic [2:0]  strip_number,
+        input logic [3:0]  line
+      );
+        logic [15:0] value;
+        logic        reported;
+
+        value = high[15:0] - low[15:0];
+        reported = (low[16] != high[16]) && (low[17] == high[17]) && low[18];
+        return {reported, 1'b0, line, strip_number, low[27:19], value, ~low[16]};
+      endfunction
+
+      logic [PAIR_BITS:0] first_pair;
+      logic [PAIR_BITS:0] second_pair;
+      logic               first_reported;
+      logic               second_reported;
+
+      assign first_pair = form_pair(left_pair, read_retire ? right_pair : read_new[17:0], strip, read_line);
+      assign second_pair = form_pair(read_new, right_pair, strip, read_line);
+      assign first_reported = read_valid & read_left_exists & (right_exists | ~read_retire) & first_pair[PAIR_BITS];
+      assign second_reported = read_valid & ~read_retire & right_exists & second_pair[PAIR_BITS];
+      assign pair_push[0] = first_reported | second_reported;
+      assign pair_push[1] = first_reported & second_reported;
+      assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
+      assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
+
+      always_ff @(posedge clk) begin
+        if (drop) begin
+          drop_line <= target;
+          drop_strip <= strip;
+        end
+      end
+
+      assign dump_start = 1'b0;
+      assign dump_step = 1'b0;
+      assign dump_done = 1'b0;
+      assign core_busy = read_valid;
+      assign carry_valid = 1'b0;
+      assign carry_strip = 3'd0;
+      assign carry_index = '0;
+      assign carry_entry = '0;
+
+    end else begin : diagonal
+
+      localparam logic [15:0] CARRY_KEY_SHIFT = 16'((DIAGONAL_CLASS == 1) ? 181 : -181);
+
+      logic [15:0]        head_key;
+      logic [4:0]         head_last;
+      logic [4:0]         merged_last;      // last line after continued entries retired
+      logic               merged_carried;
+      logic [5:0]         reach;            // first lines above this have lingered too long
+      logic [5:0]         continue_line;
+      logic [16:0]        key_floor;
+      logic [16:0]        key_ceiling;
+      logic [ENTRIES-1:0] continued;        // the head continues the entry
+
+      assign head_key = head[KEYED_KEY_MSB:KEYED_KEY_LSB];
+      assign head_last = head[KEYED_LAST_MSB:KEYED_LAST_LSB];
+      assign head_data = {merged_carried, head[KEYED_REFERENCE_MSB:KEYED_CORE], merged_last,
+                          head[KEYED_FIRST_MSB:KEYED_KEY_LSB]};
+      assign target = ($signed(head_last) < $signed(sweep)) ? head_last : sweep;
+
+      // DUE
+      // A key within 4 of the head's lies in the eight above the floor, so it shares its upper bits
+      // with the floor or with the ceiling. Two equality tests then stand for two magnitude compares.
+      assign reach = {target[4], target} + 6'd12;
+      assign continue_line = {head_last[4], head_last} + 6'd1;
+      assign key_floor = {1'b0, head_key} - 17'd4;
+      assign key_ceiling = {1'b0, head_key} + 17'd4;
+
+      for (genvar index = 0; index < ENTRIES; index++) begin : late
+        logic [15:0] key;
+        logic [5:0]  first;
+        logic        lingered;
+        logic        near;
+
+        assign key = entry_data[index][15:0];
+        assign first = {entry_data[index][FIRST_MSB], entry_data[index][FIRST_MSB:FIRST_LSB]};
+        assign lingered = $signed(first) > $signed(reach);
+        assign near = ((key[15:3] == key_floor[15:3]) & ~key_floor[16] & (key[2:0] >= key_floor[2:0]))
+                      | ((key[15:3] == key_ceiling[15:3]) & ~key_ceiling[16] & (key[2:0] <= key_ceiling[2:0]));
+        assign continued[index] = entry_valid[index] & (entry_data[index][16] == head[KEYED_POLARITY])
+                                  & (entry_data[index][17] == head[KEYED_PARITY]) & near
+                                  & (first == continue_line);
+        assign due[index] = entry_valid[index] & (lingered | continued[index]);
+      end
+
+      // CONTINUATION
+      // A retiring entry that the head continues hands the head its last line.
+      logic [ENTRIES-1:0] merge_onehot;
+      logic               merge;
+      logic [4:0]         retired_last;
+      logic               retired_carried;
+
+      assign merge_onehot = first_due & continued;
+      assign merge = retire & (merge_onehot != '0);
+
+      always_comb begin
+        retired_last = 5'd0;
+        retired_carried = 1'b0;
+        for (int index = 0; index < ENTRIES; index++) begin
+          retired_last = retired_last | (entry_data[index][LAST_MSB:LAST_LSB] & {5{merge_onehot[index]}});
+          retired_carried = retired_carried | (entry_data[index][CARRIED] & merge_onehot[index]);
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (head_load) begin
+          merged_last <= head_next[KEYED_LAST_MSB:KEYED_LAST_LSB];
+          merged_carried <= head_next[KEYED_CARRIED];
+        end else if (merge) begin
+          merged_last <= retired_last;
+          merged_carried <= merged_carried & retired_carried;
+        end
+      end
+
+      // PAIR READ
+      // An insert reads two entries on each side, since a neighbour that does not face the new
+      // entry is looked past. Entries on the right are only ever the higher of a pair, which
+      // needs neither the core bit nor the reference.
+      localparam logic [DATA_BITS-1:0] HIGH_FIELDS = ~DATA_BITS'(item_field(REFERENCE_MSB, CORE));
+
+      logic [DATA_BITS-1:0]              read_new;
+      logic [PADDED-1:0][DATA_BITS-1:0]  data_padded;
+      logic [DATA_BITS-1:0]              left_near;
+      logic [DATA_BITS-1:0]              left_far;
+      logic [DATA_BITS-1:0]              right_near;
+      logic [DATA_BITS-1:0]              right_far;
+      logic                              left_far_exists;
+      logic                              right_near_exists;
+      logic                              right_far_exists;
+
+      always_ff @(posedge clk) begin
+        if (retire || insert) begin
+          read_new <= head_data;
+        end
+      end
+
+      always_comb begin
+        data_padded = '0;
+        data_padded[ENTRIES-1:0] = entry_data;
+      end
+
+      assign left_near = data_padded[read_left];
+      assign left_far = data_padded[read_left - 1'b1];
+      assign right_near = data_padded[read_right] & HIGH_FIELDS;
+      assign right_far = data_padded[read_right + 1'b1] & HIGH_FIELDS;
+      assign left_far_exists = read_left_exists & (read_left != '0);
+      assign right_near_exists = read_right_inside & valid_padded[read_right];
+      assign right_far_exists = right_near_exists & (read_right != INDEX_BITS'(ENTRIES - 1))
+                                & valid_padded[read_right + 1'b1];
+
+      // OVERLAP
+      // Line spans lie in -32 to 32, and a negative span always passes the lower test and fails
+      // the upper one, so the table needs no negative spans.
+      localparam logic [63:0][9:0] ROOT_TWO = root_two_table();
+
+      // verilator lint_off UNUSEDSIGNAL
+      function automatic logic overlapping(
+        input logic [DATA_BITS-1:0] low,
+        input logic [DATA_BITS-1:0] high,
+        input logic [15:0]          distance
+      );
+        logic [6:0] low_first;
+        logic [6:0] low_last;
+        logic [6:0] high_first;
+        logic [6:0] high_last;
+        logic [6:0] lower_lines;
+        logic [6:0] upper_lines;
+        logic       short;
+
+        low_first = 7'(signed'(low[FIRST_MSB:FIRST_LSB]));
+        low_last = 7'(signed'(low[LAST_MSB:LAST_LSB]));
+        high_first = 7'(signed'(high[FIRST_MSB:FIRST_LSB]));
+        high_last = 7'(signed'(high[LAST_MSB:LAST_LSB]));
+        if (DIAGONAL_CLASS == 1) begin
+          lower_lines = low_first - high_last - 7'd1;
+          upper_lines = low_last - high_first + 7'd1;
+        end else begin
+          lower_lines = high_first - low_last - 7'd1;
+          upper_lines = high_last - low_first + 7'd1;
+        end
+        short = distance[15:10] == 6'd0;
+        return (lower_lines[6] | ~short | (ROOT_TWO[lower_lines[5:0]] <= distance[9:0]))
+               & ~upper_lines[6] & short & (distance[9:0] <= ROOT_TWO[upper_lines[5:0]]);
+      endfunction
+      // verilator lint_on UNUSEDSIGNAL
+
+      logic [DATA_BITS-1:0] left_partner;
+      logic [15:0]          distance_left_near;
+      logic [15:0]          distance_left_far;
+      logic [15:0]          distance_right_near;
+      logic [15:0]          distance_right_far;
+      logic                 overlap_left_near;
+      logic                 overlap_left_far;
+      logic                 overlap_right_near;
+      logic                 overlap_right_far;
+      logic                 skip_left;
+      logic                 skip_right;
+
+      assign left_partner = read_retire ? right_near : read_new;
+      assign distance_left_near = left_partner[15:0] - left_near[15:0];
+      assign distance_left_far = read_new[15:0] - left_far[15:0];
+      assign distance_right_near = right_near[15:0] - read_new[15:0];
+      assign distance_right_far = right_far[15:0] - read_new[15:0];
+      assign overlap_left_near = overlapping(left_near, left_partner, distance_left_near);
+      assign overlap_left_far = overlapping(left_far, read_new, distance_left_far);
+      assign overlap_right_near = overlapping(read_new, right_near, distance_right_near);
+      assign overlap_right_far = overlapping(read_new, right_far, distance_right_far);
+      assign skip_left = ~read_retire & left_far_exists
+                         & ((left_near[17] != read_new[17]) | ~overlap_left_near);
+      assign skip_right = right_far_exists & ((read_new[17] != right_near[17]) | ~overlap_right_near);
+
+      // PAIRS
+      // pair word: line, strip, reference, value, kind
+      function automatic logic [PAIR_BITS:0] form_pair(
+        input logic [DATA_BITS-1:0] low,
+        input logic [DATA_BITS-1:0] high,
+        input logic [15:0]          value,
+        input logic                 overlap,
+        input logic [2:0]           strip_number,
+        input logic [4:0]           line
+      );
+        logic reported;
+
+        reported = (low[16] != high[16]) && (low[17] == high[17]) && low[CORE]
+                   && !(low[CARRIED] && high[CARRIED]) && overlap;
+        return {reported, line, strip_number, low[REFERENCE_MSB:REFERENCE_LSB], value, ~low[16]};
+      endfunction
+
+      logic [PAIR_BITS:0] first_pair;
+      logic [PAIR_BITS:0] second_pair;
+      logic               first_reported;
+      logic               second_reported;
+
+      assign first_pair = form_pair(skip_left ? left_far : left_near, left_partner,
+                                    skip_left ? distance_left_far : distance_left_near,
+                                    skip_left ? overlap_left_far : overlap_left_near, strip, read_line);
+      assign second_pair = form_pair(read_new, skip_right ? right_far : right_near,
+                                     skip_right ? distance_right_far : distance_right_near,
+                                     skip_right ? overlap_right_far : overlap_right_near, strip, read_line);
+      assign first_reported = read_valid & read_left_exists & (right_near_exists | ~read_retire)
+                              & first_pair[PAIR_BITS];
+      assign second_reported = read_valid & ~read_retire & right_near_exists & second_pair[PAIR_BITS];
+      assign pair_push[0] = first_reported | second_reported;
+      assign pair_push[1] = first_reported & second_reported;
+      assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
+      assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
+
+      // A carried segment that is dropped flags line 0.
+      always_ff @(posedge clk) begin
+        if (drop) begin
+          drop_line <= target[4] ? 4'd0 : target[3:0];
+          drop_strip <= strip;
+        end
+      end
+
+      // CARRY OUT
+      // At a dump token the entries that reach line 4 are offered in order of key, one carry
+      // slot each, with the key that the next band's list uses. The walk waits on each offered
+      // entry until it is taken, so the offer is read straight from the list.
+      logic dumping;
+      logic dump_present;
+      logic dump_wanted;
+
+      assign dump_start = head_valid & head_dump & ~dumping;
+      assign dump_present = dumping & valid_padded[read_left];
+      assign dump_wanted = ~left_near[LAST_MSB] & (left_near[LAST_MSB-1:LAST_MSB-2] != 2'd0);
+      assign dump_step = (dump_present & ~dump_wanted) | (carry_valid & carry_pop);
+      assign dump_done = dumping & ((~dump_present & ~carry_valid)
+                                    | (dump_step & (read_left == INDEX_BITS'(ENTRIES - 1))));
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          dumping <= 1'b0;
+          carry_valid <= 1'b0;
+        end else if (clear) begin
+          dumping <= 1'b0;
+          carry_valid <= 1'b0;
+        end else begin
+          if (dump_start) begin
+            dumping <= 1'b1;
+          end else if (dump_done) begin
+            dumping <= 1'b0;
+          end
+          if (dump_present && dump_wanted && !carry_valid) begin
+            carry_valid <= 1'b1;
+          end else if (carry_pop) begin
+            carry_valid <= 1'b0;
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (dump_start) begin
+          carry_index <= '0;
+        end else if (carry_valid && carry_pop) begin
+          carry_index <= carry_index + 1'b1;
+        end
+      end
+
+      assign carry_entry = {left_near[REFERENCE_MSB:CORE], left_near[LAST_MSB-1:LAST_LSB],
+                            left_near[FIRST_MSB-1:FIRST_LSB], left_near[17:16], left_near[15:0] + CARRY_KEY_SHIFT};
+      assign carry_strip = strip;
+      assign core_busy = read_valid | dumping | carry_valid;
+
+    end
 
   end else begin : ranged
 
@@ -715,9 +1072,11 @@ module sweep_list
       end
     end
 
+    assign carry_entry[DIAGONAL_CARRY_BITS-1:CARRY_BITS] = '0;
+
     always_ff @(posedge clk) begin
       if (drain_emit) begin
-        carry_entry <= {entry_data[0][34:33], entry_data[0][31:0]};
+        carry_entry[CARRY_BITS-1:0] <= {entry_data[0][34:33], entry_data[0][31:0]};
         carry_index <= drain_count;
         carry_strip <= strip;
       end

@@ -52,19 +52,21 @@ package wgc_pkg;
   localparam int MEASURE_FRAME_LSB = 0;
 
   // SWEEP LIST ITEMS
-  localparam int ITEM_BITS = 37;
-  localparam int ITEM_END = 36;
+  localparam int ITEM_BITS = 41;
+  localparam int ITEM_END = 40;
+  localparam int ITEM_DUMP = 39;
   localparam int KEYED_KEY_MSB = 15;
   localparam int KEYED_KEY_LSB = 0;
   localparam int KEYED_POLARITY = 16;
   localparam int KEYED_PARITY = 17;
-  localparam int KEYED_FIRST_MSB = 21;
+  localparam int KEYED_FIRST_MSB = 22;
   localparam int KEYED_FIRST_LSB = 18;
-  localparam int KEYED_LAST_MSB = 25;
-  localparam int KEYED_LAST_LSB = 22;
-  localparam int KEYED_CORE = 26;
-  localparam int KEYED_REFERENCE_MSB = 35;
-  localparam int KEYED_REFERENCE_LSB = 27;
+  localparam int KEYED_LAST_MSB = 27;
+  localparam int KEYED_LAST_LSB = 23;
+  localparam int KEYED_CORE = 28;
+  localparam int KEYED_REFERENCE_MSB = 37;
+  localparam int KEYED_REFERENCE_LSB = 29;
+  localparam int KEYED_CARRIED = 38;
   localparam int RANGE_START_MSB = 11;
   localparam int RANGE_START_LSB = 0;
   localparam int RANGE_STOP_MSB = 23;
@@ -95,6 +97,22 @@ package wgc_pkg;
   localparam int CARRY_Y16_LSB = 24;
   localparam int CARRY_POLARITY = 32;
   localparam int CARRY_PARITY = 33;
+
+  // CARRIED DIAGONAL ENTRIES
+  localparam int DIAGONAL_CARRY_BITS = 36;
+  localparam int DIAGONAL_KEY_MSB = 15;
+  localparam int DIAGONAL_KEY_LSB = 0;
+  localparam int DIAGONAL_POLARITY = 16;
+  localparam int DIAGONAL_PARITY = 17;
+  localparam int DIAGONAL_FIRST_MSB = 21;
+  localparam int DIAGONAL_FIRST_LSB = 18;
+  localparam int DIAGONAL_LAST_MSB = 25;
+  localparam int DIAGONAL_LAST_LSB = 22;
+  localparam int DIAGONAL_CORE = 26;
+  localparam int DIAGONAL_REFERENCE_MSB = 35;
+  localparam int DIAGONAL_REFERENCE_LSB = 27;
+  localparam logic [15:0] DIAGONAL_KEY_SHIFT = 16'd181;   // 16 lines of a diagonal key
+  localparam logic [3:0] DIAGONAL_CARRY_LINE = 4'd4;      // lowest last line that is carried
 
   // SWEEP KEY
   // Class 0 takes the run's fraction in x16[3:0].
