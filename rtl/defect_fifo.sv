@@ -248,4 +248,20 @@ module defect_fifo (
     end
   end
 
+  // POINTER AND STORAGE CHECKS
+  // The synchronizers rely on one Gray bit moving per step. The write pointer jumps only when both
+  // domains clear it, and the read pointer only while the read side discards.
+  write_pointer_step: assert property (@(posedge write_clk) disable iff (!write_rst_n)
+      $past(write_rst_n) && !$past(write_reset_active)
+      |-> $countones(write_pointer_gray ^ $past(write_pointer_gray)) <= 1);
+
+  read_pointer_step: assert property (@(posedge read_clk) disable iff (!read_rst_n)
+      $past(read_rst_n) && !$past(read_reset_active) && !$past(discard)
+      |-> $countones(read_pointer_gray ^ $past(read_pointer_gray)) <= 1);
+
+  // The read register may load any slot from the read pointer up to the synchronized write pointer
+  // on every read clock, and the storage paths carry no hold check, so a write never lands there.
+  written_slot: assert property (@(posedge write_clk) disable iff (!write_rst_n || !read_rst_n)
+      write |-> {1'b0, 3'(write_pointer - read_pointer)} >= 4'(binary_from_gray(write_pointer_synced) - read_pointer));
+
 endmodule
