@@ -63,10 +63,10 @@
       "+test=workload",
       "+test=geometry,review_edges,review_frames",
       "+test=frames,frame_numbers",
-      "+test=config",
+      "+test=config,review_chamfer,review_chamfer_band",
       "+test=dense,review_pads,review_conductors",
-      "+test=overflow",
-      "+test=burst",
+      "+test=overflow,review_partial,review_diagonal_bus",
+      "+test=burst,review_lingering",
       "+test=backpressure",
       "+test=stall_frame,review_stall",
       "+test=resets_pixel",

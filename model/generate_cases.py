@@ -8,6 +8,7 @@ import numpy as np
 
 from pixel_input import origin_word, rule_word, threshold_word
 from reference import ModelRun
+from sweep import DEFAULT_LIST_ENTRIES, sweep_bands
 from shapes import Disc, Polygon, Rectangle, render, trace
 from stimulus import LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, write_program
 
@@ -451,7 +452,7 @@ CHAMFER_DISTANCE = 14 / math.sqrt(2.0)
 def review_chamfer():
     """Two pads whose 45 degree chamfers, from (100, 10) to (105, 15) and from (93, 17) to (98, 22), face each
     other 9.9 pixels apart on no common line, once within a band and once across two bands, against a 12-pixel
-    gap rule. The specification leaves this gap unmeasured."""
+    gap rule."""
     shapes = []
     for shift_x, shift_y in CHAMFER_SHIFTS:
         upper = [(100, -2), (130, -2), (130, 15), (105, 15), (100, 10)]
@@ -465,7 +466,7 @@ def review_chamfer():
     return items
 
 
-@expectation("review_chamfer", known_miss=True)
+@expectation("review_chamfer")
 def review_chamfer_windows(run):
     (_, within), (_, across) = CHAMFER_SHIFTS
     assert band_of(run, 0, 10 + within) == band_of(run, 0, 22 + within), "the first pair crosses bands"
@@ -474,6 +475,242 @@ def review_chamfer_windows(run):
     return [Window("chamfer_%d" % shift_x, GAP, 0, (10 + shift_y, 22 + shift_y), (89 + shift_x, 109 + shift_x),
                    (value - 16, value + 16), 1, 99)
             for shift_x, shift_y in CHAMFER_SHIFTS]
+
+
+# chamfer pairs across a band boundary
+# The upper pad's chamfer ends on line END and the lower pad's starts two lines below it, so facing points lie
+# seven lines apart. Bands 1 and 2 meet between lines 32 and 33, and each pair has a strip of its own.
+CHAMFER_BAND_ENDS = (27, 31, 32, 35)
+CHAMFER_BAND_CORNER = 200                   # the upper chamfer's first column, in each strip
+CHAMFER_BAND_ORIGIN = 0x0020
+CHAMFER_UPPER = [(0, -17), (30, -17), (30, 0), (5, 0), (0, -5)]
+CHAMFER_LOWER = [(-30, 2), (-7, 2), (-2, 7), (-2, 19), (-30, 19)]
+
+
+def chamfer_band_pairs():
+    """(strip, direction, last line of the upper chamfer) of every pair, 45 degree pairs first."""
+    layout = [(1, end) for end in CHAMFER_BAND_ENDS] + [(-1, end) for end in CHAMFER_BAND_ENDS]
+    return [(strip, direction, end) for strip, (direction, end) in enumerate(layout)]
+
+
+@case(exact=True)
+def review_chamfer_band():
+    """Eight pairs of pads, one in each strip, whose chamfers face each other 9.9 pixels apart on no common line
+    against a 12-pixel gap rule. Four pairs are chamfered at 45 degrees and four at 135 degrees. Each pair spans
+    the boundary of bands 1 and 2: the upper chamfer ends on line 27, 31, 32 or 35 and the lower starts two lines
+    below it, so one chamfer or both cross into the other band."""
+    shapes = []
+    for strip, direction, end in chamfer_band_pairs():
+        corner = STRIP_PIXELS * strip + CHAMFER_BAND_CORNER
+        for outline in (CHAMFER_UPPER, CHAMFER_LOWER):
+            shapes.append(Polygon([(corner + direction * x, end + y) for x, y in outline]))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=CHAMFER_BAND_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+        (1, True, GAP, ALL_CLASSES, 192),
+    ])
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_chamfer_band")
+def review_chamfer_band_windows(run):
+    value = round(16 * CHAMFER_DISTANCE)
+    windows = []
+    for strip, direction, end in chamfer_band_pairs():
+        assert band_of(run, 0, end - 5) != band_of(run, 0, end + 7), "pair %d lies in one band" % strip
+        corner = STRIP_PIXELS * strip + CHAMFER_BAND_CORNER + CHAMFER_BAND_ORIGIN
+        xs = (corner - 11, corner + 9) if direction == 1 else (corner - 9, corner + 11)
+        windows.append(Window("chamfer_%d_%s" % (end, "45" if direction == 1 else "135"), GAP, 0,
+                              (end - 5, end + 7), xs, (value - 16, value + 16), 1, 99))
+    return windows
+
+
+# a third diagonal edge lingering between two facing chamfers
+# Outlines are drawn for 45 degrees, in band lines of band 1, and mirrored for 135. The notch is part of the lower
+# pad, so it faces no other copper. The upper pad starts above the frame, since the corner segments of its top
+# edge would be carried into band 1 and retire the notch's entry, which pairs the chamfers without the insert.
+LINGER_PAIRS = ((0, -1), (1, 1))            # (strip, direction): 135 degrees in strip 0, 45 in strip 1
+LINGER_CORNER = 240                         # the upper chamfer's top end, in each strip
+LINGER_BASE = 17                            # frame line of band 1's line 0
+LINGER_ORIGIN = 0x0080
+LINGER_UPPER = [(31.5, -30.0), (0.0, -30.0), (0.0, 0.5), (3.0, 3.5), (31.5, 3.5)]
+LINGER_LOWER = [(-8.0, 6.5), (-38.5, 6.5), (-38.5, 26.0), (-5.0, 26.0), (-5.0, 9.5)]
+LINGER_NOTCH = [(1.0, 11.5), (-28.5, 11.5), (-28.5, 26.0), (5.0, 26.0), (5.0, 15.5)]
+
+
+@case(exact=True)
+def review_lingering():
+    """Two pairs of pads whose chamfers face each other 9.9 pixels apart on no common line against a 12-pixel gap
+    rule, at 135 degrees in strip 0 and at 45 degrees in strip 1. The upper chamfer lies on band lines 1 to 3 of
+    band 1 and the lower on lines 7 to 9. A notch of the lower pad has a third chamfer on lines 12 to 15 whose key
+    lies between theirs and which faces neither, so its entry lingers between them at the upper chamfer's insert
+    and outlives both in the band."""
+    shapes = []
+    for strip, direction in LINGER_PAIRS:
+        corner = STRIP_PIXELS * strip + LINGER_CORNER
+        for outline in (LINGER_UPPER, LINGER_LOWER, LINGER_NOTCH):
+            shapes.append(Polygon([(corner + direction * x, LINGER_BASE + y) for x, y in outline]))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=LINGER_ORIGIN, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+        (1, True, GAP, ALL_CLASSES, 192),
+    ])
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_lingering")
+def review_lingering_windows(run):
+    assert band_line_of(run, 0, LINGER_BASE) == 0, "band 1 starts on frame line %d" % run.bands[1].base_line
+    value = round(16 * CHAMFER_DISTANCE)
+    windows = []
+    for strip, direction in LINGER_PAIRS:
+        corner = STRIP_PIXELS * strip + LINGER_CORNER + LINGER_ORIGIN
+        windows.append(Window("lingering_%s" % ("45" if direction == 1 else "135"), GAP, 0,
+                              (LINGER_BASE + 1, LINGER_BASE + 9), (corner - 12, corner + 12),
+                              (value - 16, value + 16), 1, 99))
+    return windows
+
+
+# parallel diagonal edges offset along their direction
+# Each pair has a strip of its own. A partial pair faces along part of its length, so its gap is the distance
+# across. A passing pair shares five lines, but the lower conductor starts beyond the end of the upper one along
+# their direction, so its edges never face and the distance between their lines must not be reported. Their
+# corners lie 10.4 pixels apart, which no list measures.
+PARTIAL_WIDTH = 6.0
+PARTIAL_GAP = 6.0
+PASSING_GAP = 10.0
+PARTIAL_START = 150                         # the upper conductor's left edge on line 0, in each strip
+PARTIAL_ORIGIN = 0x0300
+PARTIAL_PAIRS = [
+    # (kind, direction, upper conductor's lines, lower conductor's lines)
+    ("partial", 1, (4.5, 30.5), (18.5, 44.5)),
+    ("partial", -1, (4.5, 30.5), (18.5, 44.5)),
+    ("passing", 1, (4.5, 27.5), (22.5, 44.5)),
+    ("passing", -1, (4.5, 27.5), (22.5, 44.5)),
+    ("partial", 1, (24.5, 38.5), (30.5, 46.5)),
+    ("passing", -1, (12.5, 36.5), (31.5, 46.5)),
+]
+
+
+def diagonal_conductor(left, direction, width, top, bottom):
+    """A conductor at 45 degrees (direction 1) or 135 degrees (direction -1), cut square to the lines, whose left
+    edge lies at x = left on line 0 and which is width pixels wide across its direction."""
+    span = width * math.sqrt(2.0)
+    return Polygon([(left + direction * top, top), (left + span + direction * top, top),
+                    (left + span + direction * bottom, bottom), (left + direction * bottom, bottom)])
+
+
+def partial_layout():
+    """(label, kind, direction, upper lines, lower lines, upper and lower left columns, gap) of every pair."""
+    layout = []
+    for strip, (kind, direction, upper, lower) in enumerate(PARTIAL_PAIRS):
+        gap = PARTIAL_GAP if kind == "partial" else PASSING_GAP
+        shift = (PARTIAL_WIDTH + gap) * math.sqrt(2.0)
+        upper_left = STRIP_PIXELS * strip + PARTIAL_START
+        lower_left = upper_left + direction * shift
+        label = "%s_%d_%s" % (kind, strip, "45" if direction == 1 else "135")
+        layout.append((label, kind, direction, upper, lower, upper_left, lower_left, gap))
+    return layout
+
+
+@case(exact=True)
+def review_partial():
+    """Six pairs of parallel diagonal conductors 6 pixels wide, one pair in each of strips 0 to 5, against a
+    12-pixel gap rule. In a partial pair the lower conductor starts 14 lines below the upper one and lies 6
+    pixels beside it, so the two face along part of their length. In a passing pair the lower conductor lies 10
+    pixels beside the upper one and starts five lines before its end, but beyond that end along their direction,
+    so no part of them faces. The pairs in strips 4 and 5 span the boundary of bands 1 and 2."""
+    shapes = []
+    for label, kind, direction, upper, lower, upper_left, lower_left, gap in partial_layout():
+        shapes.append(diagonal_conductor(upper_left, direction, PARTIAL_WIDTH, *upper))
+        shapes.append(diagonal_conductor(lower_left, direction, PARTIAL_WIDTH, *lower))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=PARTIAL_ORIGIN, rules=[
+        (0, True, GAP, ALL_CLASSES, 192),
+    ])
+    items += frame_items(shapes, 48)
+    return items
+
+
+@expectation("review_partial")
+def review_partial_windows(run):
+    windows = []
+    for label, kind, direction, upper, lower, upper_left, lower_left, gap in partial_layout():
+        value = round(16 * gap)
+        # the facing edges' columns at the ends of both conductors
+        span = PARTIAL_WIDTH * math.sqrt(2.0)
+        upper_edge, lower_edge = (upper_left + span, lower_left) if direction == 1 else (upper_left, lower_left + span)
+        edge_columns = [upper_edge + direction * line for line in upper]
+        edge_columns += [lower_edge + direction * line for line in lower]
+        xs = (int(min(edge_columns)) - 16 + PARTIAL_ORIGIN, int(max(edge_columns)) + 16 + PARTIAL_ORIGIN)
+        lines = (int(upper[0]) - 1, int(lower[1]) + 1)
+        if kind == "partial":
+            windows.append(Window(label, GAP, 0, lines, xs, (value - 8, value + 8), 1, 99))
+        else:
+            windows.append(Window(label, GAP, 0, lines, xs, (value - 16, value + 8), 0, 0))
+    return windows
+
+
+# a 45 degree bus at two pitches
+# A strip's 45 degree list holds every edge whose segments start in the strip's window of 608 pixels, about 11
+# conductors at the first pitch and 13 at the second, together with the entries carried from the band before.
+BUS_PITCHES = (38.0, 32.0)                  # across the traces: the first fills the lists, the second overflows
+BUS_WIDTH = 6.0
+BUS_FIRST_X = 400.0
+BUS_LAST_X = 2200.0
+BUS_LINES = 50                             # 48 processed lines, three whole bands
+
+
+def bus_shapes(pitch):
+    count = int((BUS_LAST_X - BUS_FIRST_X) / (pitch * math.sqrt(2.0)))
+    return diagonal_bus(BUS_FIRST_X, 1, count, top=-10.0, bottom=BUS_LINES + 10.0, width=BUS_WIDTH,
+                        gap=pitch - BUS_WIDTH)
+
+
+@case(exact=False)
+def review_diagonal_bus():
+    """A bus of 45 degree traces 6 pixels wide from x 400 to 2200 against an 8-pixel width rule, at a pitch of 38
+    pixels across the traces in the first frame and 32 in the second, each frame three whole bands. At 38 pixels
+    the 45 degree list of a strip holds up to 24 entries, and at 32 it would need 28, so the second frame's lines
+    and strips 1 to 3 are flagged (cause list)."""
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[
+        (0, True, WIDTH, ALL_CLASSES, 128),
+    ])
+    for pitch in BUS_PITCHES:
+        items += frame_items(bus_shapes(pitch), BUS_LINES)
+    return items
+
+
+@expectation("review_diagonal_bus")
+def review_diagonal_bus_windows(run):
+    # The entries each band would need with lists of twice the size. The second frame's first band also holds
+    # the entries carried from the first frame, so its later bands give the bus's own need.
+    wide = sweep_bands(run.bands, 2 * DEFAULT_LIST_ENTRIES)
+    peaks = {0: [], 1: []}
+    for band, result, demand in zip(run.bands, run.sweeps, wide):
+        frame = band.position(0)[0]
+        peaks[frame].append((result.list_peak[1], demand.list_peak[1]))
+        assert result.flag_list == (frame == 1), "frame %d: list flag %d" % (frame, result.flag_list)
+    fit_peak = max(peak for peak, _ in peaks[0])
+    fit_need = max(need for _, need in peaks[0])
+    over_peak = max(peak for peak, _ in peaks[1])
+    over_need = min(need for _, need in peaks[1][1:])
+    assert fit_need <= DEFAULT_LIST_ENTRIES < over_need
+    # list overflows do not depend on timing, so every strip's flags must match
+    CASE_FACTS["review_diagonal_bus"] = [
+        ("stable_strips", 0xFF),
+        ("fit_pitch", BUS_PITCHES[0]), ("fit_list_peak", fit_peak),
+        ("overflow_pitch", BUS_PITCHES[1]), ("overflow_list_peak", over_peak), ("overflow_list_needed", over_need),
+    ]
+
+    # every trace of the first frame is measured in each band it crosses
+    windows = []
+    for band in run.bands:
+        lines = [band.position(band_line)[1] for band_line in range(band.lines) if band.position(band_line)[0] == 0]
+        if not lines:
+            continue
+        windows.append(Window("fit_band_%d" % band.index, WIDTH, 0, (lines[0], lines[-1]), (0, 0xFFFF),
+                              (16 * BUS_WIDTH - 16, 16 * BUS_WIDTH + 16), 1, 999))
+    return windows
 
 
 # a row of pads across a band boundary
@@ -733,7 +970,40 @@ CASE_FACTS = {
 }
 
 CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dense", "overflow", "burst",
-              "review_edges", "review_chamfer", "review_pads", "review_conductors", "review_frames", "review_stall"]
+              "review_edges", "review_chamfer", "review_chamfer_band", "review_lingering", "review_partial",
+              "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall"]
+
+
+# SWEEP TIME
+# Without back-pressure a band's last record must leave within a bound of the start of the second line after the
+# band's last line, when the band has closed. The bound follows the read and list cycles of the specification's
+# throughput estimate, with 12 reads of each strip's carried diagonal slots. A flagged band is left out, since a
+# full band or list costs the sweep more than the estimate.
+SWEEP_FACTOR = 1.25
+SWEEP_SLACK = 450
+DIAGONAL_CARRY_READS = 12
+
+
+def sweep_bounds(run):
+    """(stream line, bound in cycles, first record, records) of each band with records and a line after it."""
+    estimates = run.sweep_cycles()
+    index_of = {(line.frame_number, line.frame_line): index for index, line in enumerate(run.stream.lines)}
+    bounds = []
+    first = 0
+    for number, (band, records) in enumerate(zip(run.bands, run.band_records)):
+        count = len(records.words())
+        if band.lines and count and not records.flag:
+            frame, line = band.position(band.lines - 1)
+            closing = index_of[(frame, line)] + 2
+            carried = 0
+            if number > 0:
+                slots = run.sweeps[number - 1].diagonal_carry_out
+                carried = sum(DIAGONAL_CARRY_READS * ((len(slots[strip]) + 1) // 2) for strip in slots)
+            cycles = int(SWEEP_FACTOR * (estimates[number] + carried)) + SWEEP_SLACK
+            if closing < len(run.stream.lines):
+                bounds.append((closing + 1, cycles, first, count))
+        first += count
+    return bounds
 
 
 # WRITING
@@ -805,6 +1075,9 @@ def write_case(name, items, exact, description, directory):
             handle.write("%s %s\n" % (key, value))
         for window in windows:
             handle.write(window.info_line() + "\n")
+        if exact:
+            for line, cycles, first, count in sweep_bounds(run):
+                handle.write("sweep %d %d %d %d\n" % (line, cycles, first, count))
         # an inexact review case names its bands, so that the bench compares those that nothing flags
         if not exact and name in WINDOWS:
             for band in run.bands:
@@ -822,11 +1095,11 @@ def main():
 
     os.makedirs(arguments.directory, exist_ok=True)
     names = arguments.names or CASE_ORDER
-    print("%-17s %5s %6s %6s %6s %8s %6s" % ("case", "exact", "defect", "flags", "summ", "cycles", "queue"))
+    print("%-19s %5s %6s %6s %6s %8s %6s" % ("case", "exact", "defect", "flags", "summ", "cycles", "queue"))
     for name in names:
         function, exact = CASES[name]
         facts = write_case(name, function(), exact, function.__doc__, arguments.directory)
-        print("%-17s %5d %6d %6d %6d %8d %6d" % (name, facts["exact"], facts["defects"], facts["flags"],
+        print("%-19s %5d %6d %6d %6d %8d %6d" % (name, facts["exact"], facts["defects"], facts["flags"],
                                                facts["summaries"], facts["cycles"], facts["queue_peak"]))
     return 0
 

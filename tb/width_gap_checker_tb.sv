@@ -176,6 +176,7 @@ module width_gap_checker_tb;
   int program_frames = 0;
   int frames_sent = 0;             // frames started since the last pixel reset
   int lines_sent = 0;
+  longint line_start_cycles [$];   // pixel cycle of each line's first beat
 
   // Geometric expectations of a case: defect records of one kind inside a
   // box of lines, x and value, counted against their bounds. A flag record of
@@ -209,6 +210,19 @@ module width_gap_checker_tb;
 
   band_t bands [$];
 
+  // Sweep time bounds. Without back-pressure, the records of a band (count
+  // records from position first of the expected list) must all have left
+  // within bound cycles of the start of the given line, by which the band
+  // has closed.
+  typedef struct {
+    int line;
+    int bound;
+    int first;
+    int count;
+  } sweep_t;
+
+  sweep_t sweeps [$];
+
   function automatic bit file_exists(string path);
     int handle;
     handle = $fopen(path, "r");
@@ -226,10 +240,12 @@ module width_gap_checker_tb;
     int value;
     window_t window;
     band_t band;
+    sweep_t sweep;
     case_exact = 1'b1;
     stable_strips = '0;
     windows.delete();
     bands.delete();
+    sweeps.delete();
     handle = $fopen(path, "r");
     if (handle == 0) begin
       return;
@@ -244,6 +260,9 @@ module width_gap_checker_tb;
                   window.least, window.most, window.excuses) == 13 && key == "window") begin
         window.count = 0;
         windows.push_back(window);
+      end else if ($sscanf(line, "%s %d %d %d %d", key, sweep.line, sweep.bound, sweep.first, sweep.count) == 5 &&
+                   key == "sweep") begin
+        sweeps.push_back(sweep);
       end else if ($sscanf(line, "%s %d %d %d", key, band.frame, band.first_line, band.last_line) == 4 &&
                    key == "band") begin
         bands.push_back(band);
@@ -430,6 +449,7 @@ module width_gap_checker_tb;
   bit strict_summary_order = 1'b1; // a summary skips frames only when folded
   bit conserve_per_frame = 1'b0;   // written + dropped equals the model's count
   bit check_causes = 1'b0;         // every cause of the model's flags is raised
+  bit sweep_timing = 1'b0;         // judge the sweep time of each band
   logic [4:0] required_causes = '0; // causes the test itself must raise
 
   int records_received = 0;
@@ -453,6 +473,8 @@ module width_gap_checker_tb;
   int piled_group = -1;            // control record last held back by a pile-up stall
   logic [63:0] flags_received [$];
   logic [63:0] defects_kept [$];
+  longint arrival_cycles [bit [63:0]];              // pixel cycle of each record's first arrival
+  bit report_waited = 1'b0;                         // a presented record was held back
 
   function automatic void reset_scoreboard();
     records_received = 0;
@@ -475,6 +497,8 @@ module width_gap_checker_tb;
     piled_group = -1;
     flags_received.delete();
     defects_kept.delete();
+    arrival_cycles.delete();
+    report_waited = 1'b0;
     foreach (windows[i]) begin
       windows[i].count = 0;
     end
@@ -748,6 +772,9 @@ module width_gap_checker_tb;
 
   function automatic void receive_record(logic [63:0] record, logic last);
     records_received++;
+    if (!arrival_cycles.exists(record)) begin
+      arrival_cycles[record] = pix_cycle;
+    end
     if (report_release_ns >= 0.0) begin
       note($sformatf("first record after the report reset taken %0.1f ns after release", $realtime -
                      report_release_ns));
@@ -834,6 +861,48 @@ module width_gap_checker_tb;
     end
   endfunction
 
+  // The bounds hold only while every record is taken as soon as it is
+  // presented, since back-pressure stalls the sweep.
+  function automatic void check_sweep_times();
+    longint last;
+    longint latency;
+    longint least_slack;
+    int checked;
+    if (!sweep_timing || sweeps.size() == 0) begin
+      return;
+    end
+    if (report_waited) begin
+      note("records waited at the report port, so the sweep times are not judged");
+      return;
+    end
+    least_slack = -1;
+    checked = 0;
+    foreach (sweeps[i]) begin
+      if (sweeps[i].line > line_start_cycles.size()) begin
+        continue;
+      end
+      last = -1;
+      for (int k = sweeps[i].first; k < sweeps[i].first + sweeps[i].count; k++) begin
+        if (arrival_cycles.exists(expect_words[k]) && arrival_cycles[expect_words[k]] > last) begin
+          last = arrival_cycles[expect_words[k]];
+        end
+      end
+      if (last < 0) begin
+        continue;
+      end
+      checked++;
+      latency = last - line_start_cycles[sweeps[i].line - 1];
+      if (latency > longint'(sweeps[i].bound)) begin
+        fail("sweep", $sformatf("band closed by line %0d: last record %0d cycles after that line, bound %0d",
+                                sweeps[i].line, latency, sweeps[i].bound));
+      end
+      if (least_slack < 0 || longint'(sweeps[i].bound) - latency < least_slack) begin
+        least_slack = longint'(sweeps[i].bound) - latency;
+      end
+    end
+    note($sformatf("%0d of %0d band sweeps timed, least slack %0d cycles", checked, sweeps.size(), least_slack));
+  endfunction
+
   function automatic bit band_flagged(band_t band);
     foreach (flags_received[i]) begin
       if (int'(flags_received[i][15:8]) == band.frame && int'(flags_received[i][31:16]) == band.first_line &&
@@ -896,6 +965,7 @@ module width_gap_checker_tb;
     int missing;
     int shown;
     check_windows();
+    check_sweep_times();
     if (!compare_exact) begin
       check_clean_bands();
     end
@@ -1052,6 +1122,9 @@ module width_gap_checker_tb;
       rpt_tready = !report_stall && pix_cycle >= report_hold_until;
     end
 
+    if (rpt_rst_n && rpt_tvalid === 1'b1 && !rpt_tready) begin
+      report_waited = 1'b1;
+    end
     if (checks_armed && rpt_rst_n && rpt_tvalid === 1'b1 && rpt_tready) begin
       report_held = 1'b0;
       receive_record(rpt_tdata, rpt_tlast);
@@ -1082,6 +1155,7 @@ module width_gap_checker_tb;
   function automatic void restart_stream_counts();
     frames_sent = 0;
     lines_sent = 0;
+    line_start_cycles.delete();
     line_timing_valid = 1'b0;
     first_beat_cycle = -1;
   endfunction
@@ -1130,6 +1204,7 @@ module width_gap_checker_tb;
       frames_sent++;
     end
     lines_sent++;
+    line_start_cycles.push_back(pix_cycle);
     if (line_timing_valid) begin
       gap = pix_cycle - line_start_cycle;
       if (gap != planned_gap) begin
@@ -1311,6 +1386,7 @@ module width_gap_checker_tb;
     arm_watchdog(1);
     reset_scoreboard();
     set_modes_from_case();
+    sweep_timing = 1'b1;
     if (stray_beats > 0) begin
       send_stray_beats(stray_beats);
     end
@@ -1537,6 +1613,7 @@ module width_gap_checker_tb;
     report_hold_until = 0;
     stall_countdown = 0;
     stalled_summary_index = -1;
+    sweep_timing = 1'b0;
   endfunction
 
   // Each reset is released after RESET_HOLD_CYCLES of its own clock.
