@@ -40,13 +40,14 @@ four-state: $(NETLIST) tests/four_state_tb.sv
 # KNOWN MISSES
 # The RTL testbench on the cases that the design is known to fail, each with its row in
 # signoff/pending. The target fails while any of them fails.
-KNOWN_MISSES = review_chamfer
+KNOWN_MISSES =
 KNOWN_MISSES_DIR = $(SIMULATION_DIR)/known_misses
 
 .PHONY: known-misses
 known-misses: $(RTL_FILES) tb/width_gap_checker_tb.sv
 	rm -rf $(KNOWN_MISSES_DIR)
 	mkdir -p $(KNOWN_MISSES_DIR)
+	$(if $(strip $(KNOWN_MISSES)),,@echo "no known misses")
 	status=0; for test in $(KNOWN_MISSES); do \
 	    timeout $(SIMULATION_SECONDS) poppy sim --threads 1 --build-threads $(SIMULATION_THREADS) \
 	        --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
