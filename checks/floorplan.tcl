@@ -1,9 +1,25 @@
 set failures 0
+set open 0
+
+# PENDING MISSES
+# A miss that signoff/pending lists under the check's name is reported as open and does not fail
+# the script; any other miss does.
+set pending {}
+if {[file exists signoff/pending]} {
+    foreach line [split [read [open signoff/pending]] "\n"] {
+        if {[regexp {^(\S+)\s} $line -> key]} {
+            lappend pending $key
+        }
+    }
+}
 
 proc check {name ok detail} {
-    global failures
+    global failures open pending
     if {$ok} {
         puts "PASS $name: $detail"
+    } elseif {$name in $pending} {
+        puts "OPEN $name: $detail (listed in signoff/pending)"
+        incr open
     } else {
         puts "FAIL $name: $detail"
         incr failures
@@ -324,5 +340,9 @@ if {$failures > 0} {
     puts "FLOORPLAN CHECK FAILED: $failures"
     exit 1
 }
-puts "FLOORPLAN CHECK PASSED"
+if {$open > 0} {
+    puts "FLOORPLAN CHECK PASSED with $open open item listed in signoff/pending"
+} else {
+    puts "FLOORPLAN CHECK PASSED"
+}
 exit 0

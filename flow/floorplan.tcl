@@ -32,15 +32,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The core holds cells and macros at 52% and is 1.6 times as wide as high. The die adds 10 um
-# all round, rounded up to whole sites and rows so that the rows start at the core's corner.
-set utilization 0.52
-set aspect 1.6
+# The outline was fixed at RTL freeze, where the core held cells and macros at 52% and was 1.6
+# times as wide as high. Later RTL fits into it, so the starting utilization is reported, not
+# set. The die adds 10 um all round, rounded up to whole sites and rows so that the rows start at
+# the core's corner.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {round(sqrt($core_area / $aspect) / $row_height) * $row_height}]
+set core_width [expr {5429 * $site_width}]
+set core_height [expr {431 * $row_height}]
 set margin_x [expr {ceil(10.0 / $site_width) * $site_width}]
 set margin_y [expr {ceil(10.0 / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
