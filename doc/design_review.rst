@@ -175,7 +175,7 @@ written. Each row names the test or run that covers it.
      - high
      - At an insert, a neighbour that does not overlap or lies in the other frame is looked past. Two such entries
        between a pair still hide it; the specification states this.
-     - bench ``review_partial``
+     - bench ``review_lingering`` (both gaps are lost when the look-past rule is taken out of the model)
    * - R24
      - Two 45 degree traces offset along their direction have corners 10.4 pixels apart under a 12-pixel rule. Their
        edges do not overlap, so the pair is dropped, and no list measures corner to corner.

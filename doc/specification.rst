@@ -454,9 +454,15 @@ A line is 1,024 beats of four pixels, and 66 cycles of blanking give 1,090 cycle
 A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two words a clock, which is at most
 2 x 224 cycles, 12 for the horizontal carry slots and 12 x 24 for the diagonal ones, so the eight strips need at most
 5,984 read cycles. The diagonal carry writes, at most 48 a strip, go to the other pair and wait only for the chainer's
-writes. A list does one insert
-or one retire a clock, so a segment costs its list two cycles in each strip that takes it. With the measurements of a typical band this leaves more than
-half the band's time for back-pressure.
+writes. A list does one insert or one retire a clock, so a segment costs its list two cycles in each strip that takes
+it. With the measurements of a typical band this leaves more than half the band's time for back-pressure.
+
+The sweep of a band has a bound that the testbench checks at the report port. Without back-pressure, the last record
+of a band that raises no flag leaves within ``1.25 S + 450`` cycles of the start of the second line after the band's
+last line. ``S`` is the band's sweep estimate, the sum over its strips of the larger of the band's reads (two words a
+clock) and two cycles for each segment of its busiest diagonal or vertical list, the larger of the reads and two
+cycles for each horizontal segment, 16 cycles, and 12 reads for every two of the strip's carried diagonal slots, plus
+1.2 cycles for each defect record.
 
 Clocks and resets
 -----------------
