@@ -58,3 +58,13 @@ equivalence: $(EQUIVALENCE_NETLIST)
 	    "budget_wall_s: 1200" > $(EQUIVALENCE_DIR)/job.yaml
 	cd $(EQUIVALENCE_DIR) && eqcheck --config job.yaml > run.log 2>&1 || { tail -5 run.log; false; }
 	grep -h "Verdict: EQUIVALENT" $(EQUIVALENCE_DIR)/run.log
+
+# UNIT SIZES
+# Cells of each unit and list, from a synthesis that keeps their hierarchy, for the size record.
+UNIT_REPORT = $(BUILD_DIR)/unit_sizes.txt
+
+.PHONY: unit-sizes
+unit-sizes: $(RTL_FILES) tools/unit_sizes.tcl
+	mkdir -p $(BUILD_DIR)
+	UNIT_REPORT=$(UNIT_REPORT) THREADS=$(SYNTHESIS_THREADS) gatesyn tools/unit_sizes.tcl > $(BUILD_DIR)/unit_sizes.log 2>&1 || { tail -20 $(BUILD_DIR)/unit_sizes.log; false; }
+	python3 tools/unit_sizes.py $(UNIT_REPORT)
