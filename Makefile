@@ -38,7 +38,7 @@ include tools/tools.mk
 include tools/clock_tree.mk
 
 PLACEMENT_STAGES = floorplan scan pdn place stitch dplace
-ROUTING_STAGES = cts grt drt final
+ROUTING_STAGES = cts grt drt hold final
 LAYOUT_STAGES = $(PLACEMENT_STAGES) $(ROUTING_STAGES)
 
 .PHONY: all synth $(LAYOUT_STAGES) gds picture final-picture clean FORCE equivalence check-floorplan early function ci
@@ -57,6 +57,7 @@ dplace: $(BUILD_DIR)/dplace.odb
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 drt: $(BUILD_DIR)/drt.odb
+hold: $(BUILD_DIR)/hold.odb
 final: $(BUILD_DIR)/final.odb
 gds: $(BUILD_DIR)/final.gds
 picture: $(BUILD_DIR)/dplace.png
@@ -76,7 +77,8 @@ INPUTS_dplace = $(BUILD_DIR)/stitch.odb flow/dplace.tcl
 INPUTS_cts = $(BUILD_DIR)/dplace.odb flow/cts.tcl
 INPUTS_grt = $(BUILD_DIR)/cts.odb flow/grt.tcl
 INPUTS_drt = $(BUILD_DIR)/grt.odb flow/drt.tcl
-INPUTS_final = $(BUILD_DIR)/drt.odb flow/final.tcl
+INPUTS_hold = $(BUILD_DIR)/drt.odb flow/hold.tcl
+INPUTS_final = $(BUILD_DIR)/hold.odb flow/final.tcl
 INPUTS_gds = $(BUILD_DIR)/final.def flow/stream.py
 INPUTS_picture = $(BUILD_DIR)/dplace.def flow/picture.tcl
 INPUTS_final_picture = $(BUILD_DIR)/final.def flow/picture.tcl

@@ -1,5 +1,5 @@
 source flow/common.tcl
-open_clocked_stage drt
+open_clocked_stage hold
 
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches from the database.

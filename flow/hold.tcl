@@ -1,0 +1,103 @@
+source flow/common.tcl
+open_clocked_stage drt
+set block [ord::get_db_block]
+
+# EXTRACTED TIMING
+# Repairs at global routing see the estimates, which put 0.2 to 0.3 ns more delay on the data
+# nets into the SRAMs than extraction finds, so hold there is repaired again on the routed wires.
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD_DIR)/hold.spef
+read_spef $::env(BUILD_DIR)/hold.spef
+report_corners
+
+# ROUTED CELLS
+# Cells placed by the router's stages stay where they are, so that only new cells move.
+set routed_cells [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE_SPACER"} {
+        dict set routed_cells [$inst getName] [$inst getPlacementStatus]
+    }
+}
+
+# HOLD REPAIR
+# Sign-off reads up to 26 ps less hold slack than this extraction on the SRAM inputs (run
+# hold-correlation), so hold is repaired to 50 ps above the uncertainty. Resizing and cloning
+# would move routed cells, so the repair only adds buffers.
+remove_fillers
+set_global_routing_layer_adjustment Metal1 1.0
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.15
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+report_corners
+
+# PLACEMENT OF THE NEW CELLS
+set added {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        continue
+    }
+    if {[dict exists $routed_cells [$inst getName]]} {
+        if {[[$inst getMaster] getType] ne "BLOCK"} {
+            $inst setPlacementStatus LOCKED
+        }
+    } else {
+        lappend added $inst
+    }
+}
+detailed_placement
+check_placement
+dict for {name status} $routed_cells {
+    [$block findInst $name] setPlacementStatus $status
+}
+puts "hold repair: [llength $added] cells added"
+
+# TOUCHED NETS
+set touched_nets [dict create]
+foreach inst $added {
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set touched_nets [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "hold repair: [dict size $touched_nets] nets routed again"
+
+# ROUTING
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+proc route {} {
+    detailed_route \
+        -output_drc $::env(BUILD_DIR)/hold_violations.rpt \
+        -bottom_routing_layer Metal2 \
+        -top_routing_layer Metal5 \
+        -verbose 1
+}
+global_route -end_incremental
+route
+
+# ANTENNAS
+set antennas [check_antennas -report_file $::env(BUILD_DIR)/hold_antennas.rpt]
+for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+    repair_antennas sg13g2_antennanp -ratio_margin 20
+    check_placement
+    route
+    set antennas [check_antennas -report_file $::env(BUILD_DIR)/hold_antennas.rpt]
+}
+drt::check_drc -output_file $::env(BUILD_DIR)/hold_drc.rpt
+set report [open $::env(BUILD_DIR)/hold_drc.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $report]]
+close $report
+puts "hold routing: $markers markers, $antennas antenna violations"
+
+save_stage hold
