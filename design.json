@@ -65,7 +65,7 @@
       "+test=frames,frame_numbers",
       "+test=config,review_chamfer,review_chamfer_band",
       "+test=dense,review_pads,review_conductors",
-      "+test=overflow,review_partial,review_diagonal_bus",
+      "+test=overflow,review_partial,review_diagonal_bus,continued_diagonal",
       "+test=burst,review_lingering",
       "+test=backpressure",
       "+test=stall_frame,review_stall",

@@ -650,6 +650,40 @@ def review_partial_windows(run):
     return windows
 
 
+# a passing pair behind a 45 degree bus
+# Five conductors to the left fill entries 0 to 9 of strip 1's 45 degree list and the ending conductor's left edge
+# entry 10, so its right edge is entry 11 when the entry carried from band 0 continues it on band line 0.
+CONTINUED_BUS_X = 560.0
+CONTINUED_BUS_COUNT = 5
+CONTINUED_BUS_PITCH = 20.0
+CONTINUED_WIDTH = 6.0
+CONTINUED_GAP = 8.0
+CONTINUED_END = 22.5                          # band 1 line 6, so the continued segment ends on an even line
+CONTINUED_LEAD = 6.75                         # one line short of facing, and one line past it if the end moves
+CONTINUED_LINES = 36
+
+
+@case(exact=True)
+def continued_diagonal():
+    """A bus of five 45 degree conductors 6 pixels wide in strip 1, then a conductor that crosses into the second
+    band and ends on its line 6, and a conductor 8 pixels to its right that starts 6.75 lines before that end.
+    The last two pass without facing, so the 12-pixel gap rule gives no record, and the ending conductor's
+    right edge is the twelfth entry of the list when the carried entry continues it."""
+    step = CONTINUED_BUS_PITCH * math.sqrt(2.0)
+    bottom = CONTINUED_LINES + 10.0
+    shapes = [diagonal_conductor(CONTINUED_BUS_X + step * index, 1, CONTINUED_WIDTH, -10.0, bottom)
+              for index in range(CONTINUED_BUS_COUNT)]
+    ending_left = CONTINUED_BUS_X + step * CONTINUED_BUS_COUNT
+    starting_left = ending_left + (CONTINUED_WIDTH + CONTINUED_GAP) * math.sqrt(2.0)
+    shapes.append(diagonal_conductor(ending_left, 1, CONTINUED_WIDTH, -10.0, CONTINUED_END))
+    shapes.append(diagonal_conductor(starting_left, 1, CONTINUED_WIDTH, CONTINUED_END - CONTINUED_LEAD, bottom))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[
+        (0, True, GAP, ALL_CLASSES, 192),
+    ])
+    items += frame_items(shapes, CONTINUED_LINES)
+    return items
+
+
 # a 45 degree bus at two pitches
 # A strip's 45 degree list holds every edge whose segments start in the strip's window of 608 pixels, about 11
 # conductors at the first pitch and 13 at the second, together with the entries carried from the band before.
@@ -971,7 +1005,8 @@ CASE_FACTS = {
 
 CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dense", "overflow", "burst",
               "review_edges", "review_chamfer", "review_chamfer_band", "review_lingering", "review_partial",
-              "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall"]
+              "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
+              "continued_diagonal"]
 
 
 # SWEEP TIME
