@@ -3,8 +3,8 @@ open_clocked_stage drt
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
-# Repairs at global routing see the estimates, which put 0.2 to 0.3 ns more delay on the data
-# nets into the SRAMs than extraction finds, so hold there is repaired again on the routed wires.
+# Repairs at global routing see the estimates, which gave the paths into the SRAMs up to 0.2 ns
+# more hold slack than extraction finds, so hold is repaired again on the routed wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/hold.spef
 read_spef $::env(BUILD_DIR)/hold.spef
