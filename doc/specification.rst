@@ -396,54 +396,70 @@ Segment word
 Sizes
 -----
 
-The kit has no enable flop, so every list bit pays a four-way select (hold, shift up, shift down, load) beside its scan
-flop. A list entry holds 35 bits, so a list of ``LIST_ENTRIES`` = 32 is about 1,100 flops and 4,800 cells with its compare,
-insert-position and neighbour selects.
+The plan put the checker at about 31,000 logic cells, from per-unit estimates with 150 cells for a list entry and
+3,000 for the chainer. The size is measured instead. At ``LIST_ENTRIES`` = 24 the first synthesis (run synth-24)
+counted 52,033 logic cells and 11,186 registers, and the netlist of release-2 52,590 logic cells and 11,231 registers.
+The diagonal pairing of the second review doubled the two diagonal lists and brought the design to 71,203 cells and
+11,851 registers in synthesis. The planned size is therefore about 66,000 logic cells at 24 entries, above the
+62,000 that the limits give as the planned ceiling and within the 1.5 times of it that sign-off allows.
+
+The estimate was low for three reasons. The kit has no enable flop, so every held bit pays a select in front of its
+flop, and about 10,000 cells are single inverters beside the and-or-invert selects. A list entry came to about 190
+cells with its neighbour reads and 16-bit compare, and a diagonal entry to about 470 with the continuation compare,
+the overlap compares and the second neighbour on each side. The chainer came to 10,500 cells, 4,400 of them in its
+two-write event queue and 3,500 in the 512 open and touched flags with their scan encoder.
+
+``make unit-sizes`` counts each unit from a synthesis that keeps the units apart, so its total differs slightly from
+the flat netlist's. At the RTL of the diagonal pairing:
 
 .. list-table::
    :header-rows: 1
 
    * - unit
-     - cells
-     - flops
-   * - sweep lists, 4 x 32 entries
-     - 19,200
-     - 4,600
+     - logic cells
+     - registers
+   * - 45 and 135 degree lists
+     - 11,916 and 12,064
+     - 1,273 each
+   * - 90 degree list
+     - 5,396
+     - 1,072
+   * - 0 degree list
+     - 5,753
+     - 1,180
    * - sweep control, strips and carry
-     - 1,000
-     - 200
+     - 4,819
+     - 804
+   * - contour chainer
+     - 9,697
+     - 2,106
    * - edge extractor
-     - 5,500
-     - 900
-   * - contour chainer (queue and 512 flag bits)
-     - 3,000
-     - 1,700
-   * - segment store
-     - 1,000
-     - 200
+     - 6,241
+     - 1,244
    * - rule check and three configuration sets
-     - 2,800
-     - 900
-   * - FIFO (8 x 64) and report port
-     - 900
-     - 600
-   * - pass-through and test
-     - 400
-     - 280
+     - 3,282
+     - 493
+   * - pixel input
+     - 2,579
+     - 846
+   * - defect FIFO and report port
+     - 2,672
+     - 694
+   * - segment store
+     - 1,731
+     - 604
+   * - pass-through, resets and the top
+     - 369
+     - 262
    * - total
-     - about 33,800
-     - about 9,400
+     - 66,519
+     - 11,851
 
-Each list entry is about 150 cells, so ``LIST_ENTRIES`` moves the count by about 600 cells a step. The first synthesis
-counts the cells, and ``LIST_ENTRIES`` is set within 24 to 40 to come nearest 31,000 logic cells.
+Macros are left out of the logic cells. The registers are those of synthesis; scan replaces each by a scan flop.
 
-The first synthesis (run synth-32) counted about 58,300 logic cells at 32 entries, with 12,266 registers. A list entry
-came to about 190 cells, the chainer to 10,500 (its two-write queue alone 4,400) and the sweep control to 3,400.
-``LIST_ENTRIES`` is therefore 24, which gives 52,033 logic cells and 11,186 registers (run synth-24), about 1.05 mm2 of
-standard cells before scan. The core grows to match at the same 52% starting utilization.
-
-At 24 entries a strip's 544-pixel window holds the vertical edges of conductors down to a pitch of about 46 pixels. A
-row of pads at a 40-pixel pitch overflows the 90 degree list, which flags its lines.
+``LIST_ENTRIES`` is 24, the end of the accepted range nearest the plan. At 24 entries a strip's 544-pixel window holds
+the vertical edges of conductors down to a pitch of about 46 pixels. A row of pads at a 40-pixel pitch overflows the
+90 degree list, which flags its lines. The diagonal lists hold a 45 degree bus of 6-pixel traces at a 38-pixel pitch.
 
 Throughput
 ----------
