@@ -1,20 +1,68 @@
 Integration notes
 =================
 
-The chip carries four checkers, one for each 4,096-pixel swath of the 16,384-pixel camera line. Each is the same
-hardened block. These notes give what the chip level must provide and what it can rely on. Ports, records and reset
-behaviour are in the interface description (*Width-and-gap checker interface*).
+The chip carries four width-and-gap checkers, one for each 4,096-pixel swath of the 16,384-pixel camera line. Each is
+the same hardened block. These notes give what the chip level must provide and what it can rely on. Ports, records
+and reset behaviour are in the interface description (*Width-and-gap checker interface*), and the function in the
+specification (*Width-and-gap checker specification*). Figures name the run that made them; the release record
+(*Release 1.0*) lists the runs.
 
-Placement and pins
-------------------
+Revisions
+---------
 
-* The block is a rectangle about 2,626 x 1,651 um (run place-24), 1.6 times as wide as high. It is placed in R0, with
-  the pixel input and the pass-through bus in on the west edge, the pass-through bus out on the east edge, the defect
-  output on the east third of the north edge, and clocks, resets and scan on the south edge.
-* The pass-through bus of one checker feeds the next block to the east. It crosses this block with exactly two
-  register stages, and the neighbours count on that latency.
-* Signal pins are on Metal2 to Metal5. The block routes no signal above Metal5, so the chip can route over it on
-  TopMetal1 and TopMetal2 away from the block's straps.
+Two revisions are delivered, built from the same RTL and the same placed and routed base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - grade
+     - hold uncertainty
+     - transition limit
+     - views
+   * - base
+     - the standard temperature grade
+     - 40 ps
+     - 1.2 ns
+     - ``build/width_gap_checker/views/base``
+   * - ECO
+     - the extended-temperature grade, whose qualification sets the tighter figures
+     - 60 ps
+     - 0.9 ns
+     - ``build/width_gap_checker/views/eco``
+
+The ECO revision adds and resizes cells on the routed base and keeps its clock tree, macros, pins and the positions
+of every base cell, so its outline, pins and abstract are the base's. A chip that must meet the extended-temperature
+grade takes the ECO revision. Both have the same function and are proved equal to the RTL.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,626.08 x 1,651.86 um, placed in R0. Signal pins sit on these edges and layers (``make
+views`` writes the abstract LEF with their exact shapes):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layers
+   * - west
+     - ``pix_tdata``, ``pix_tuser``, ``pix_tvalid``, ``pix_tlast``, ``pix_tready``, ``pt_in_data``, ``pt_in_valid``
+     - Metal3 and Metal5
+   * - east
+     - ``pt_out_data``, ``pt_out_valid``
+     - Metal3 and Metal5
+   * - north, east third
+     - ``rpt_tdata``, ``rpt_tlast``, ``rpt_tvalid``, ``rpt_tready``
+     - Metal2 and Metal4
+   * - south
+     - ``clk_pix``, ``clk_rpt``, ``pix_rst_n``, ``rpt_rst_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - Metal2, and Metal4 for ``clk_pix`` and four scan inputs
+
+The block routes no signal above Metal5, so the chip can route over it on TopMetal1 and TopMetal2 away from the
+block's straps. The pass-through bus of one checker feeds the next block to the east. It crosses this block through
+exactly two register stages on ``clk_pix``, and the neighbours count on that latency of two cycles.
 
 Power
 -----
@@ -22,22 +70,27 @@ Power
 * One supply, ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run horizontally across the
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
-  the chip must share the 3% out between the two levels. The block's own figure is measured with its TopMetal2 pins as
-  ideal sources.
-* Sign-off puts the block's power at 62.9 mW on the sustained workload at 120 MHz (run release-2), 16.2 mW of it in
-  the clock network and 12.3 mW in the SRAMs. Its own static drop is 1.03 mV (0.086%) on the worst rail.
+  the chip shares the 3% out between the two levels. The block's own figure is measured with its TopMetal2 pins as
+  ideal sources and leaves the rest of the limit to the chip (the figures are in the release record).
+* Power is measured on the sustained workload at 120 MHz. It rests on a run without cell delays, so glitch power is
+  left out.
 
 Clocks and resets
 -----------------
 
-* ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound
-  every path between them, so the chip needs no exception for paths inside the block.
-* Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block. The chip
-  may drive each reset from its own domain's reset controller. A reset of one domain alone is allowed at any time.
-* Port budgets count from the mean clock arrival at the block's registers. The chip's clock tree must deliver each
-  clock to the block's clock pin with the block's insertion delay in mind. After routing it is 1.56 to 1.81 ns for
-  ``clk_pix`` and 0.94 to 0.97 ns for ``clk_rpt`` at the slow corner, and 0.72 to 0.79 ns and 0.42 to 0.43 ns at the
-  fast corner (run release-2).
+* ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
+  path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
+* Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
+  with the block's insertion delay in mind, which the release record gives for each corner.
+* Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
+  may drive each from its own domain's reset controller at any time.
+* ``pix_rst_n`` alone resets the whole pixel domain (configuration, extractor, chainer, bands, lists, rule check,
+  counts and the pass-through valid bits). ``pix_tready`` and ``pt_out_valid`` are 0 until two ``clk_pix`` edges after
+  release. The report side discards the FIFO's contents while it sees that reset, and a record already presented on
+  ``rpt_*`` stays until it is taken.
+* ``rpt_rst_n`` alone resets the report port and the FIFO's read side. ``rpt_tvalid`` is 0 until two ``clk_rpt`` edges
+  after release, and a record that was presented is lost. The pixel side counts the records lost in that time as
+  dropped and folds its control records, and configuration, measurements and the pass-through bus go on.
 
 Scan
 ----
@@ -45,11 +98,38 @@ Scan
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
   up to 25 MHz. ``scan_en`` high shifts and also opens every clock gate. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
-* Chains never mix the two clocks, so the chip can concatenate them per clock without lockup latches inside the block.
-  A chip-level concatenation across clocks needs its own lockup latch.
+* Chains 0 to 7 hold 1,462 or 1,463 flops each and chain 8 holds 153. Chains never mix the two clocks, so the chip can
+  concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
+  lockup latch.
 
 Timing views
 ------------
 
-The block is timed flat here. For chip-level timing, Liberty views of the routed block are written one corner at a
-time, so that the fast view carries the fast clock-to-output figures and shows hold at the chip level.
+``make views`` writes, for each revision, the GDS, the abstract LEF, Liberty timing models at the slow (1.08 V,
+125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C; SRAMs at -55 C) corners, the netlist, the SPEF of the flow's
+own extraction (nominal, one corner) and the resolved SDC of the functional and shift modes.
+
+* Each Liberty view is written in a session of its own, so that the fast view carries the fast clock-to-output
+  figures and shows hold at the chip level.
+* The timing models leave out the port drivers of the block's own constraints, since a model would count that driver
+  into every arc.
+* The SPEF is the flow's extraction. Sign-off extracts the slow corner with 12% more capacitance and the fast one with
+  12% less, and times the cells with the flow platform's copy of the kit's Liberty.
+* The SRAM views are the kit's. The typical-corner figures of the SRAMs rest on the kit's typical Liberty alone.
+
+Known limits
+------------
+
+Each is stated in the specification.
+
+* Diagonal edges linger in their lists for 12 lines, so every corner and edge end holds a list entry. A 45 degree bus
+  of 6-pixel traces fits the 24-entry lists at a 38-pixel pitch and is flagged at 32.
+* At 24 list entries a strip holds the upright edges of conductors down to a pitch of about 46 pixels. A row of pads
+  at a 40-pixel pitch overflows the 90 degree list and is flagged.
+* A band holds 448 segments. A contour table entry serves one polarity in a 32-pixel bin, so finer pitches fall back
+  to segments of one line and can fill a band, which flags it.
+* At a band's end the flush of some 240 open contours holds back the next line's events, and the queue drops and flags
+  some of them.
+* No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in the list is
+  made only when one of them retires.
+* A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
