@@ -194,9 +194,9 @@ written. Each row names the test or run that covers it.
      - The pair compare after an insert needs the neighbour select, a 16-bit subtraction and two compares, 7.7 ns of
        the 8.3 ns period at the slow corner if it shares the insert's cycle.
      - medium
-     - The pair is formed in the cycles after the operation, from registered neighbours. The retire compare uses a
-       registered target.
-     - slow-corner timing after routing
+     - The pair is formed in the cycle after the operation, as before, from the list's registers. Synthesis of one
+       diagonal list met the period with the compares in place, so no stage was added.
+     - slow-corner timing after routing (setup +0.558 ns at sign-off)
    * - R27
      - A diagonal entry needs signed first and last lines and a carried bit, 7 more bits than the plan's 35, about
        1,800 cells; and records at negative sweep lines had no defined line.
