@@ -399,9 +399,10 @@ Sizes
 The plan put the checker at about 31,000 logic cells, from per-unit estimates with 150 cells for a list entry and
 3,000 for the chainer. The size is measured instead. At ``LIST_ENTRIES`` = 24 the first synthesis (run synth-24)
 counted 52,033 logic cells and 11,186 registers, and the netlist of release-2 52,590 logic cells and 11,231 registers.
-The diagonal pairing of the second review doubled the two diagonal lists and brought the design to 71,203 cells and
-11,851 registers in synthesis. The planned size is therefore about 66,000 logic cells at 24 entries, above the
-62,000 that the limits give as the planned ceiling and within the 1.5 times of it that sign-off allows.
+The diagonal pairing of the second review doubled the two diagonal lists and brought the design to 71,196 cells in
+synthesis, 67,726 of them logic cells as sign-off counts them (buffers and ties aside), with 11,851 registers (run
+release-1.0). The planned size is therefore about 67,700 logic cells at 24 entries, above the 62,000 that the limits
+give as the planned ceiling and within the 1.5 times of it that sign-off allows.
 
 The estimate was low for three reasons. The kit has no enable flop, so every held bit pays a select in front of its
 flop, and about 10,000 cells are single inverters beside the and-or-invert selects. A list entry came to about 190
