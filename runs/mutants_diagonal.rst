@@ -1,8 +1,8 @@
-Third mutant run
-================
+Mutants after the diagonal pairing
+==================================
 
 The diagonal pairing rewrote the sweep lists and much of the sweep engine, so the sign-off command drew its mutants
-again from the new RTL. The first run on it (run mutants-3a, commit 21e53e6, the bench of commit 3df92bf) gave:
+again from the new RTL. The first run on it (run mutants-4, commit 21e53e6, the bench of commit 3df92bf) gave:
 
 .. code-block:: text
 
