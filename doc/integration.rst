@@ -4,8 +4,7 @@ Integration notes
 The chip carries four width-and-gap checkers, one for each 4,096-pixel swath of the 16,384-pixel camera line. Each is
 the same hardened block. These notes give what the chip level must provide and what it can rely on. Ports, records
 and reset behaviour are in the interface description (*Width-and-gap checker interface*), and the function in the
-specification (*Width-and-gap checker specification*). Figures name the run that made them; the release record
-(*Release 1.0*) lists the runs.
+specification (*Width-and-gap checker specification*). Figures name the run that made them.
 
 Revisions
 ---------
@@ -70,10 +69,12 @@ Power
 * One supply, ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run horizontally across the
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
-  the chip shares the 3% out between the two levels. The block's own figure is measured with its TopMetal2 pins as
-  ideal sources and leaves the rest of the limit to the chip (the figures are in the release record).
-* Power is measured on the sustained workload at 120 MHz. It rests on a run without cell delays, so glitch power is
-  left out.
+  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 1.14 mV
+  (0.095%) on ``VDD`` and 0.96 mV (0.080%) on ``VSS``, about a thirtieth of the limit, in both revisions (run
+  release-1.0). The chip grid may take the remaining 2.9%.
+* Sign-off puts the block's power at 63.5 mW on the sustained workload at 120 MHz and the typical corner, 15.4 mW of
+  it in the clock network and 12.3 mW in the SRAMs (run release-1.0). It rests on a run without cell delays, so glitch
+  power is left out.
 
 Clocks and resets
 -----------------
@@ -81,7 +82,9 @@ Clocks and resets
 * ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
   path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
-  with the block's insertion delay in mind, which the release record gives for each corner.
+  with the block's insertion delay in mind. After routing it is 1.82 to 2.08 ns for ``clk_pix`` and 0.76 to 0.79 ns
+  for ``clk_rpt`` at the slow corner, and 0.80 to 0.91 ns and 0.33 to 0.35 ns at the fast corner, the same in both
+  revisions (run release-1.0).
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
   may drive each from its own domain's reset controller at any time.
 * ``pix_rst_n`` alone resets the whole pixel domain (configuration, extractor, chainer, bands, lists, rule check,

@@ -177,3 +177,83 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_2
+   * - hold-correlation
+     - 3b4f6e5
+     - GDS, whole sign-off, SIGNOFF PASS at both levels
+     - 0.835
+     - 0
+     - 0.0076 (fast)
+     - 1
+     - 0
+     - 1,410,845
+     - hold_correlation
+   * - hold-stage-a
+     - 3b4f6e5 and the hold stage
+     - GDS, sign-off ``slack``, ``electrical``, ``corners``
+     - 0.835
+     - 0
+     - 0.093 (fast)
+     - 1
+     - 0
+     - 1,413,545
+     - hold_correlation
+   * - diagonal-model
+     - 588f12e
+     - model, three rules against every case
+     -
+     -
+     -
+     -
+     -
+     -
+     - diagonal_pairing
+   * - diagonal-1
+     - 510fafd and the hold stage
+     - GDS, sign-off ``slack``, ``electrical``, ``corners``
+     - 0.558
+     - 0
+     - 0.065 (fast, ``shift``)
+     - 50
+     - 0
+     -
+     - diagonal_pairing
+   * - mutants-4
+     - 21e53e6
+     - RTL mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_diagonal
+   * - rehearsal-1.0
+     - 702ce92
+     - GDS, whole sign-off at both levels, only ``record`` failed
+     - 0.558
+     - 0
+     - 0.065 (fast)
+     - 50
+     - 0
+     - 1,617,761
+     - release_1_0
+   * - release-1.0
+     - 246cac4
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.558
+     - 0
+     - 0.065 (fast)
+     - 50
+     - 0
+     - 1,617,761
+     - release_1_0
+   * - eco-1.0
+     - 246cac4
+     - ECO, whole sign-off, SIGNOFF PASS
+     - 0.558
+     - 0
+     - 0.045 (fast, 60 ps)
+     - 50
+     - 0
+     - 1,618,069
+     - release_1_0
