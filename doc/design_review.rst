@@ -131,8 +131,9 @@ written. Each row names the test or run that covers it.
        a strip against 8 carry slots.
      - high
      - The carry region now holds one slot for each list entry in every strip (192 words at 24 entries), so the carry
-       cannot overflow, and a band holds 832 segments. The row now meets the 24-entry lists instead, whose overflow is
-       flagged as the requirements allow. 34 of the 102 pads are measured.
+       cannot overflow, and a band holds 832 segments (448 since the diagonal carry slots of R22). The row now meets
+       the 24-entry lists instead, whose overflow is flagged as the requirements allow. 34 of the 102 pads are
+       measured.
      - bench ``review_pads``; the ``frames`` case, which had raised the carry flag, now passes without it
    * - R18
      - 300 edges a line, more than the 256 entries of the contour table.
