@@ -219,9 +219,10 @@ A diagonal pair can span two bands, and only entries whose last band line is 4 o
 diagonal list meets its first segment whose last band line is 2 or less, or the end of its own segments, it writes its
 entries whose last band line is 4 or more to its own carry slots for the strip in the pair being filled, in order of
 key, and the pass waits until they are written. Segments of one line can follow segments that close one line higher,
-so the list waits for line 2. No entry has retired by then, since none lingers past line 0, so the list holds every
-diagonal segment of those lines. Each list has ``LIST_ENTRIES`` slots a strip, so this carry never overflows. The slot counts of a pair are
-cleared when the pair starts to fill, so a band that follows an idle close reads no carried entries.
+so the list waits for line 2. No entry has retired by then, since an entry lingers 12 lines and the target is still
+3 or more, so the list holds every diagonal segment of those lines. Each list has ``LIST_ENTRIES`` slots a strip, so
+this carry never overflows. The slot counts of a pair are cleared when the pair starts to fill, so a band that follows
+an idle close reads no carried entries.
 
 After the strip's own segments, the backward pass reads the strip's carried entries from the band before, once for each
 last band line from 15 down to 4, and feeds the entries with that last line to their lists as carried segments whose
