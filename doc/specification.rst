@@ -565,9 +565,10 @@ Floorplan
 ---------
 
 Starting utilization is the standard-cell area of the scan netlist on the floorplan database, before any buffering,
-plus the macros, over the core. At 52% and 1.6:1 with 0.95 mm2 of cells and 0.997 mm2 of macros the core is about
-3.74 mm2, 2,448 x 1,530 um, and the die is 10 um larger on each side. The floorplan script derives the core from the
-synthesized netlist.
+plus the macros, over the core. The outline was fixed at RTL freeze, where 52% at 1.6:1 with 1.21 mm2 of cells and
+0.997 mm2 of macros gave a core of 2,605.92 x 1,629.18 um, and the die is 10 um larger on each side (2,626.08 x
+1,651.86 um). Later RTL fits into it. The diagonal pairing brought the cells to 1.39 mm2, so the core now starts at
+56.3%.
 
 ::
 
