@@ -257,3 +257,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,618,069
      - release_1_0
+   * - drc-extra-1.0
+     - 246cac4
+     - DRC with the extra rule sets, base and ECO GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_0
