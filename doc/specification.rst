@@ -485,10 +485,22 @@ cycles for each horizontal segment, 16 cycles, and 12 reads for every two of the
 Clocks and resets
 -----------------
 
-``clk_pix`` drives everything but the FIFO's read side and ``report_output``, which run on ``clk_rpt``. Eight clock gates
-save power: one per list, enabled while the list has work, and one per segment bank, enabled for the bank's accesses and
-for the cycle that captures its read data. Gate enables come straight from flops. A bank's read-data capture flops sit
-on that bank's gated clock, so the macro and its capture flops share a branch of the tree.
+``clk_pix`` drives everything but the FIFO's read side and ``report_output``, which run on ``clk_rpt``. Eight unit
+clock gates save power: one per list, enabled while the list has work, and one per segment bank, enabled for the bank's
+accesses and for the cycle that captures its read data. Their enables come straight from flops. A bank's read-data
+capture flops sit on that bank's gated clock, so the macro and its capture flops share a branch of the tree.
+
+The kit has no flop with an enable, so a register that holds its value would need a select in front of every bit.
+Instead, a group of at least eight bits that loads on one condition takes a group clock gate, enabled by that
+condition. Groups are the list entries (one gate an entry, enabled when the entry shifts or loads, so the entry's
+select only chooses among its sources), the list and event queues, the FIFO words, the configuration and frame sets,
+and the chainer's and extractor's line and window registers. A group gate's enable can be logic on flops of its own
+clock, and the gate's setup check times it. A group gate behind a unit gate is clocked by the unit gate.
+
+These registers are never behind a group gate: those that capture an input port, the banks' capture flops, the
+synchronizer stages and the Gray pointers that they sample, and the reset synchronizers. Every clock gate passes the
+clock while ``scan_en`` is high, so each scan flop shifts. Groups smaller than eight bits keep their selects, since a
+gate and its branch of the tree cost more than the selects save.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` on its own clock. ``test_mode`` selects the
 raw reset ports in place of the synchronized ones. The effects of a reset of one domain alone are in the interface
