@@ -192,56 +192,10 @@ if {$share > 5.0} {
     error "the ECO touches [format %.2f $share]% of the instances, over the limit of 5%"
 }
 
-# TOUCHED NETS
-# Every net on a new or resized cell loses its wires and is routed again.
-set touched_nets {}
-foreach inst [concat $added $resized] {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "eco: [dict size $touched_nets] nets routed again"
-
-# FILL
-# Plain fill cells, ahead of routing as in the base revision.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-
-# ROUTING
-proc route {} {
-    detailed_route \
-        -output_drc $::eco_dir/eco_violations.rpt \
-        -bottom_routing_layer Metal2 \
-        -top_routing_layer Metal5 \
-        -verbose 1
-}
-global_route -end_incremental
-route
-
-# ANTENNAS
-# Rerouted nets can break the antenna rules again, so each round adds diodes and routes again.
-set antennas [check_antennas -report_file $eco_dir/eco_antennas.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    check_placement
-    route
-    set antennas [check_antennas -report_file $eco_dir/eco_antennas.rpt]
-}
-
-# CHECKS
-drt::check_drc -output_file $eco_dir/eco_drc.rpt
-set markers [regexp -all -line {^\s*violation type:} [read [open $eco_dir/eco_drc.rpt]]]
-puts "eco routing: $markers markers, $antennas antenna violations"
+# CHANGED NETS AND ROUTING
+# Every net on a new or resized cell is routed again.
+puts "eco: [unroute_cell_nets [concat $added $resized]] nets routed again"
+route_changes $eco_dir/eco
 check_placement
 
 # ECO DATABASE

@@ -145,3 +145,57 @@ proc density_regions {} {
     lappend regions [list $core_left $corridor_bottom $core_right $corridor_top]
     return $regions
 }
+
+# CHANGED NETS
+# The hold stage and the ECO add cells to a routed layout. Every signal net on such a cell loses
+# its wires, so that the router connects it again. Returns the number of nets.
+proc unroute_cell_nets {insts} {
+    set nets [dict create]
+    foreach inst $insts {
+        foreach pin [$inst getITerms] {
+            set net [$pin getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    return [dict size $nets]
+}
+
+# INCREMENTAL ROUTING
+# Fill goes in ahead of routing, as in the base layout. Rerouted nets can break the antenna rules
+# again, so each round adds diodes and routes again. The reports are named PREFIX_violations.rpt,
+# PREFIX_antennas.rpt and PREFIX_drc.rpt.
+proc route_changes {prefix} {
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    check_placement
+    global_route -end_incremental
+    route_details ${prefix}_violations.rpt
+    set antennas [check_antennas -report_file ${prefix}_antennas.rpt]
+    for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
+        repair_antennas sg13g2_antennanp -ratio_margin 20
+        check_placement
+        route_details ${prefix}_violations.rpt
+        set antennas [check_antennas -report_file ${prefix}_antennas.rpt]
+    }
+    drt::check_drc -output_file ${prefix}_drc.rpt
+    set report [open ${prefix}_drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+    puts "routing of the changes: $markers markers, $antennas antenna violations"
+}
+
+proc route_details {violations} {
+    detailed_route \
+        -output_drc $violations \
+        -bottom_routing_layer Metal2 \
+        -top_routing_layer Metal5 \
+        -verbose 1
+}

@@ -54,50 +54,8 @@ dict for {name status} $routed_cells {
 }
 puts "hold repair: [llength $added] cells added"
 
-# TOUCHED NETS
-set touched_nets [dict create]
-foreach inst $added {
-    foreach pin [$inst getITerms] {
-        set net [$pin getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-            dict set touched_nets [$net getName] $net
-        }
-    }
-}
-dict for {name net} $touched_nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "hold repair: [dict size $touched_nets] nets routed again"
-
-# ROUTING
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-global_connect
-check_placement
-proc route {} {
-    detailed_route \
-        -output_drc $::env(BUILD_DIR)/hold_violations.rpt \
-        -bottom_routing_layer Metal2 \
-        -top_routing_layer Metal5 \
-        -verbose 1
-}
-global_route -end_incremental
-route
-
-# ANTENNAS
-set antennas [check_antennas -report_file $::env(BUILD_DIR)/hold_antennas.rpt]
-for {set round 1} {$antennas > 0 && $round <= 3} {incr round} {
-    repair_antennas sg13g2_antennanp -ratio_margin 20
-    check_placement
-    route
-    set antennas [check_antennas -report_file $::env(BUILD_DIR)/hold_antennas.rpt]
-}
-drt::check_drc -output_file $::env(BUILD_DIR)/hold_drc.rpt
-set report [open $::env(BUILD_DIR)/hold_drc.rpt]
-set markers [regexp -all -line {^\s*violation type:} [read $report]]
-close $report
-puts "hold routing: $markers markers, $antennas antenna violations"
+# CHANGED NETS AND ROUTING
+puts "hold repair: [unroute_cell_nets $added] nets routed again"
+route_changes $::env(BUILD_DIR)/hold
 
 save_stage hold
