@@ -2,6 +2,7 @@
 module contour_chainer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // EVENTS AND TOKENS
   input  logic [1:0]       event_valid,
@@ -98,6 +99,7 @@ module contour_chainer (
   ) u_event_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .write_valid (queue_write),
     .write_data  (queue_data),
     .pop         (queue_pop),
@@ -281,25 +283,39 @@ module contour_chainer (
   logic                             done_events;
   logic                             closing_idle;
   logic                             closing_frame_end;
+  logic                             done_clock;
+  logic                             current_clock;
 
-  always_ff @(posedge clk) begin
-    if (step == STEP_LINE_DONE) begin
-      done_band_line <= current_band_line;
-      done_frame_number <= current_frame_number;
-      done_frame_line <= current_frame_line;
-      done_events <= head_lost;
-      closing_idle <= head_idle;
-      closing_frame_end <= frame_end;
-    end
+  clock_gate u_done_gate (
+    .clk         (clk),
+    .enable      (step == STEP_LINE_DONE),
+    .test_enable (scan_en),
+    .gated_clk   (done_clock)
+  );
+
+  always_ff @(posedge done_clock) begin
+    done_band_line <= current_band_line;
+    done_frame_number <= current_frame_number;
+    done_frame_line <= current_frame_line;
+    done_events <= head_lost;
+    closing_idle <= head_idle;
+    closing_frame_end <= frame_end;
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_current_gate (
+    .clk         (clk),
+    .enable      (token_finish),
+    .test_enable (scan_en),
+    .gated_clk   (current_clock)
+  );
+
+  always_ff @(posedge current_clock or negedge rst_n) begin
     if (!rst_n) begin
       current_valid <= 1'b0;
       current_band_line <= 4'd0;
       current_frame_number <= 8'd0;
       current_frame_line <= 16'd0;
-    end else if (token_finish) begin
+    end else begin
       current_valid <= !head_idle;
       current_band_line <= head_band_line;
       current_frame_number <= head_frame_number;

@@ -15,7 +15,10 @@ module defect_fifo (
   input  logic        read_rst_n,
   output logic        read_valid,
   output logic [63:0] read_data,
-  input  logic        read
+  input  logic        read,
+
+  // TEST
+  input  logic        scan_en
 );
 
   localparam logic [3:0] DEPTH = 4'd8;
@@ -41,7 +44,11 @@ module defect_fifo (
   endfunction
 
   // STORAGE
+  // Eight blocks write the words, each on its own gated clock, so the
+  // check for a single driver is off here.
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] storage [8];
+  // verilator lint_on MULTIDRIVEN
 
   // WRITE DOMAIN
   logic [3:0] write_pointer_gray;
@@ -137,9 +144,19 @@ module defect_fifo (
     end
   end
 
-  always_ff @(posedge write_clk) begin
-    if (write) begin
-      storage[write_pointer[2:0]] <= write_data;
+  // one gate a word
+  logic [7:0] word_clock;
+
+  for (genvar word = 0; word < 8; word++) begin : words
+    clock_gate u_word_gate (
+      .clk         (write_clk),
+      .enable      (write && (write_pointer[2:0] == 3'(word))),
+      .test_enable (scan_en),
+      .gated_clk   (word_clock[word])
+    );
+
+    always_ff @(posedge word_clock[word]) begin
+      storage[word] <= write_data;
     end
   end
 
@@ -227,7 +244,8 @@ module defect_fifo (
 
   // READ REGISTER
   // Loaded only from an entry that the synchronized write pointer shows as
-  // written, which is the qualifier for the storage crossing.
+  // written, which is the qualifier for the storage crossing. The register's
+  // clock gate takes it as its enable.
   assign available_next = !discard && (read_pointer_next_gray != write_pointer_synced);
 
   always_ff @(posedge read_clk or negedge read_rst_n) begin
@@ -242,10 +260,17 @@ module defect_fifo (
   // increment matters when the register is loaded.
   assign read_index = take ? read_pointer_incremented[2:0] : read_pointer[2:0];
 
-  always_ff @(posedge read_clk) begin
-    if (available_next) begin
-      read_data <= storage[read_index];
-    end
+  logic read_register_clock;
+
+  clock_gate u_read_register_gate (
+    .clk         (read_clk),
+    .enable      (available_next),
+    .test_enable (scan_en),
+    .gated_clk   (read_register_clock)
+  );
+
+  always_ff @(posedge read_register_clock) begin
+    read_data <= storage[read_index];
   end
 
   // POINTER AND STORAGE CHECKS

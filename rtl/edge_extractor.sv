@@ -2,6 +2,7 @@
 module edge_extractor (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // PIXEL BEATS
   input  logic             beat_valid,
@@ -37,6 +38,8 @@ module edge_extractor (
   logic [15:0] next_line_number;
   logic        line_processed;
   logic [7:0]  line_threshold;
+  logic        count_clock;
+  logic        line_clock;
 
   assign beat_index = beat_start_of_line ? 10'd0 : beat_count;
   assign beat_even = beat_valid & ~beat_index[0];
@@ -44,21 +47,37 @@ module edge_extractor (
   assign line_start = beat_valid & beat_start_of_line;
   assign next_line_number = beat_start_of_frame ? 16'd0 : line_number + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (beat_valid),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 10'd0;
+    end else begin
+      beat_count <= beat_index + 10'd1;
+    end
+  end
+
+  clock_gate u_line_gate (
+    .clk         (clk),
+    .enable      (line_start),
+    .test_enable (scan_en),
+    .gated_clk   (line_clock)
+  );
+
+  always_ff @(posedge line_clock or negedge rst_n) begin
+    if (!rst_n) begin
       line_number <= 16'hFFFF;
       line_processed <= 1'b0;
       line_threshold <= 8'd128;
     end else begin
-      if (beat_valid) begin
-        beat_count <= beat_index + 10'd1;
-      end
-      if (line_start) begin
-        line_number <= next_line_number;
-        line_processed <= next_line_number >= 16'd2;
-        line_threshold <= set_threshold[frame_number[0]];
-      end
+      line_number <= next_line_number;
+      line_processed <= next_line_number >= 16'd2;
+      line_threshold <= set_threshold[frame_number[0]];
     end
   end
 
@@ -75,6 +94,8 @@ module edge_extractor (
   logic [8:0]  buffer1_write_address;
   logic [31:0] bottom_low;
   logic [31:0] bottom_high;
+  logic        even_clock;
+  logic        odd_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -95,13 +116,29 @@ module edge_extractor (
   always_ff @(posedge clk) begin
     buffer0_address <= beat_index[9:1];
     buffer1_address <= beat_even ? beat_index[9:1] : buffer1_write_address;
-    if (beat_even) begin
-      buffer1_write_address <= beat_index[9:1] - 9'd1;
-      bottom_low <= beat_data;
-    end
-    if (beat_odd) begin
-      bottom_high <= beat_data;
-    end
+  end
+
+  clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (beat_even),
+    .test_enable (scan_en),
+    .gated_clk   (even_clock)
+  );
+
+  always_ff @(posedge even_clock) begin
+    buffer1_write_address <= beat_index[9:1] - 9'd1;
+    bottom_low <= beat_data;
+  end
+
+  clock_gate u_odd_gate (
+    .clk         (clk),
+    .enable      (beat_odd),
+    .test_enable (scan_en),
+    .gated_clk   (odd_clock)
+  );
+
+  always_ff @(posedge odd_clock) begin
+    bottom_high <= beat_data;
   end
 
   // LINE BUFFERS
@@ -147,6 +184,7 @@ module edge_extractor (
   logic        slot_processed;
   logic [7:0]  slot_threshold;
   logic        flush_due;
+  logic        pair_clock;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -162,18 +200,24 @@ module edge_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_odd) begin
-      pair_word <= beat_index[9:1];
-      pair_processed <= line_processed;
-      pair_threshold <= line_threshold;
-    end
-    if (pair_valid) begin
-      bottom_window <= {bottom_high, bottom_low};
-      slot_word <= pair_word;
-      slot_processed <= pair_processed;
-      slot_threshold <= pair_threshold;
-    end
+  always_ff @(posedge odd_clock) begin
+    pair_word <= beat_index[9:1];
+    pair_processed <= line_processed;
+    pair_threshold <= line_threshold;
+  end
+
+  clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clock)
+  );
+
+  always_ff @(posedge pair_clock) begin
+    bottom_window <= {bottom_high, bottom_low};
+    slot_word <= pair_word;
+    slot_processed <= pair_processed;
+    slot_threshold <= pair_threshold;
   end
 
   // WINDOW
@@ -190,6 +234,7 @@ module edge_extractor (
   logic [3:0][7:0] new_top;
   logic [3:0][7:0] new_centre;
   logic [3:0][7:0] new_bottom;
+  logic        push_clock;
 
   assign push_valid = slot_first_half | slot_second_half;
   assign push_group = {slot_word, slot_second_half};
@@ -203,14 +248,19 @@ module edge_extractor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      history_top <= new_top;
-      history_centre <= new_centre;
-      history_bottom <= new_bottom;
-      history_processed <= slot_processed;
-      history_threshold <= slot_threshold;
-    end
+  clock_gate u_push_gate (
+    .clk         (clk),
+    .enable      (push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (push_clock)
+  );
+
+  always_ff @(posedge push_clock) begin
+    history_top <= new_top;
+    history_centre <= new_centre;
+    history_bottom <= new_bottom;
+    history_processed <= slot_processed;
+    history_threshold <= slot_threshold;
   end
 
   // SOBEL SUMS
@@ -445,26 +495,32 @@ module edge_extractor (
   logic [7:0]  earlier_level;
   logic [7:0]  earlier_across;
   logic [7:0]  earlier_down;
+  logic        earlier_clock;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_earlier_gate (
+    .clk         (clk),
+    .enable      (class_push_valid),
+    .test_enable (scan_en),
+    .gated_clk   (earlier_clock)
+  );
+
+  always_ff @(posedge earlier_clock or negedge rst_n) begin
     if (!rst_n) begin
       earlier_crossing <= 1'b0;
       earlier_run <= 1'b0;
-    end else if (class_push_valid) begin
+    end else begin
       earlier_crossing <= class_crossing[3];
       earlier_run <= class_run[3];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (class_push_valid) begin
-      earlier_crossing_polarity <= class_crossing_polarity[3];
-      earlier_run_polarity <= class_run_polarity[3];
-      earlier_class <= class_code[3];
-      earlier_level <= class_level[3];
-      earlier_across <= class_across[3];
-      earlier_down <= class_down[3];
-    end
+  always_ff @(posedge earlier_clock) begin
+    earlier_crossing_polarity <= class_crossing_polarity[3];
+    earlier_run_polarity <= class_run_polarity[3];
+    earlier_class <= class_code[3];
+    earlier_level <= class_level[3];
+    earlier_across <= class_across[3];
+    earlier_down <= class_down[3];
   end
 
   logic [3:0]  group_crossing;
@@ -514,6 +570,7 @@ module edge_extractor (
   logic        before_polarity;
   logic        after_run;
   logic        after_polarity;
+  logic        run_clock;
 
   assign active = class_form_valid & class_processed;
 
@@ -538,21 +595,26 @@ module edge_extractor (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_run_gate (
+    .clk         (clk),
+    .enable      (class_form_valid),
+    .test_enable (scan_en),
+    .gated_clk   (run_clock)
+  );
+
+  always_ff @(posedge run_clock or negedge rst_n) begin
     if (!rst_n) begin
       run_open <= 1'b0;
-    end else if (class_form_valid) begin
+    end else begin
       run_open <= active & group_run[3] & ~run_ends[3];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (class_form_valid) begin
-      run_polarity <= group_run_polarity[3];
-      run_first <= first_pixel[3];
-      run_first_level <= first_level[3];
-      run_first_down <= first_down[3];
-    end
+  always_ff @(posedge run_clock) begin
+    run_polarity <= group_run_polarity[3];
+    run_first <= first_pixel[3];
+    run_first_level <= first_level[3];
+    run_first_down <= first_down[3];
   end
 
   // GROUP LIMIT

@@ -4,6 +4,7 @@ module event_queue #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [1:0]            write_valid,    // lane 1 only with lane 0
   input  logic [1:0][WIDTH-1:0] write_data,
   input  logic                  pop,
@@ -25,11 +26,22 @@ module event_queue #(
   assign even_data = write_pointer[0] ? write_data[1] : write_data[0];
   assign odd_data = write_pointer[0] ? write_data[0] : write_data[1];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 32; i++) begin
-      if ((write_valid[0] && write_pointer == 5'(i)) || (write_valid[1] && second_pointer == 5'(i))) begin
-        entry[i] <= (i % 2 == 1) ? odd_data : even_data;
-      end
+  // ENTRIES
+  logic [31:0] entry_load;
+  logic [31:0] entry_clock;
+
+  for (genvar i = 0; i < 32; i++) begin : g_entry
+    assign entry_load[i] = (write_valid[0] && write_pointer == 5'(i)) || (write_valid[1] && second_pointer == 5'(i));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_load[i]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock[i])
+    );
+
+    always_ff @(posedge entry_clock[i]) begin
+      entry[i] <= (i % 2 == 1) ? odd_data : even_data;
     end
   end
 

@@ -2,6 +2,7 @@
 module pixel_input (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // PIXEL STREAM
   input  logic [31:0]            pix_tdata,
@@ -91,15 +92,29 @@ module pixel_input (
   end
 
   // FRAME SETS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      set_threshold <= {2{THRESHOLD_RESET}};
-      set_origin <= '0;
-      set_rules <= '0;
-    end else if (pixel_beat && frame_start) begin
-      set_threshold[new_parity] <= shadow_threshold;
-      set_origin[new_parity] <= shadow_origin;
-      set_rules[new_parity] <= shadow_rules;
+  logic [1:0] set_load;
+  logic [1:0] set_clock;
+
+  for (genvar p = 0; p < 2; p++) begin : g_set
+    assign set_load[p] = pixel_beat && frame_start && (new_parity == 1'(p));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (set_load[p]),
+      .test_enable (scan_en),
+      .gated_clk   (set_clock[p])
+    );
+
+    always_ff @(posedge set_clock[p] or negedge rst_n) begin
+      if (!rst_n) begin
+        set_threshold[p] <= THRESHOLD_RESET;
+        set_origin[p] <= '0;
+        set_rules[p] <= '0;
+      end else begin
+        set_threshold[p] <= shadow_threshold;
+        set_origin[p] <= shadow_origin;
+        set_rules[p] <= shadow_rules;
+      end
     end
   end
 

@@ -2,6 +2,7 @@
 module report_output (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // FIFO READ SIDE
   input  logic        fifo_valid,
@@ -35,10 +36,17 @@ module report_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      rpt_tdata <= fifo_data;
-    end
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    rpt_tdata <= fifo_data;
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module rule_check (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // MEASUREMENTS
   input  logic [3:0]             measure_valid,
@@ -93,7 +94,11 @@ module rule_check (
   endfunction
 
   // INPUT QUEUES
+  // Each slot is written on its own gated clock, so the check for a single
+  // driver is off here.
+  // verilator lint_off MULTIDRIVEN
   measurement_t slot [4];
+  // verilator lint_on MULTIDRIVEN
   logic [3:0] slot_valid;
   logic [3:0] slot_valid_next;
   logic [3:0] push;
@@ -225,11 +230,19 @@ module rule_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int list = 0; list < 4; list++) begin
-      if (push[list]) begin
-        slot[list] <= unpack_measurement(measure_data[list]);
-      end
+  // one gate a slot
+  logic [3:0] slot_clock;
+
+  for (genvar list = 0; list < 4; list++) begin : slots
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (push[list]),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock[list])
+    );
+
+    always_ff @(posedge slot_clock[list]) begin
+      slot[list] <= unpack_measurement(measure_data[list]);
     end
   end
 
@@ -301,12 +314,21 @@ module rule_check (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic record_clock;
+
+  clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (drain || pop),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
     if (drain_flag) begin
       record_data <= flag_record;
     end else if (drain_summary) begin
       record_data <= summary_record;
-    end else if (pop) begin
+    end else begin
       record_data <= defect_record;
     end
   end
@@ -379,15 +401,22 @@ module rule_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (flag_deposit) begin
-      flag_folded <= flag_held;
-      flag_causes <= flag_held ? flag_causes | done_causes : done_causes;
-      flag_strips <= flag_held ? flag_strips | done_flag_strips : done_flag_strips;
-      flag_lines <= flag_held ? flag_lines | done_flag_lines : done_flag_lines;
-      flag_base_line <= done_base_line;
-      flag_base_frame <= done_base_frame;
-    end
+  logic flag_clock;
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_deposit),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clock)
+  );
+
+  always_ff @(posedge flag_clock) begin
+    flag_folded <= flag_held;
+    flag_causes <= flag_held ? flag_causes | done_causes : done_causes;
+    flag_strips <= flag_held ? flag_strips | done_flag_strips : done_flag_strips;
+    flag_lines <= flag_held ? flag_lines | done_flag_lines : done_flag_lines;
+    flag_base_line <= done_base_line;
+    flag_base_frame <= done_base_frame;
   end
 
   // HELD SUMMARY
@@ -401,17 +430,24 @@ module rule_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (summary_deposit) begin
-      summary_folded <= summary_held;
-      summary_frame <= summary_new_frame;
-      summary_written <= summary_held ? saturating_add(summary_written, written_sum[summary_parity])
-                                      : written_sum[summary_parity];
-      summary_dropped <= summary_held ? saturating_add(summary_dropped, dropped_sum[summary_parity])
-                                      : dropped_sum[summary_parity];
-      summary_flags <= summary_held ? saturating_add(summary_flags, flag_sum[summary_parity])
-                                    : flag_sum[summary_parity];
-    end
+  logic summary_clock;
+
+  clock_gate u_summary_gate (
+    .clk         (clk),
+    .enable      (summary_deposit),
+    .test_enable (scan_en),
+    .gated_clk   (summary_clock)
+  );
+
+  always_ff @(posedge summary_clock) begin
+    summary_folded <= summary_held;
+    summary_frame <= summary_new_frame;
+    summary_written <= summary_held ? saturating_add(summary_written, written_sum[summary_parity])
+                                    : written_sum[summary_parity];
+    summary_dropped <= summary_held ? saturating_add(summary_dropped, dropped_sum[summary_parity])
+                                    : dropped_sum[summary_parity];
+    summary_flags <= summary_held ? saturating_add(summary_flags, flag_sum[summary_parity])
+                                  : flag_sum[summary_parity];
   end
 
   // FRAME COUNTS

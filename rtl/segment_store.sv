@@ -297,12 +297,7 @@ module segment_store #(
     if (!rst_n) begin
       fill_pair <= 1'b0;
       write_count <= 10'd0;
-      base_line <= 16'd0;
-      base_frame <= 8'd0;
       change_valid <= 1'b0;
-      change_line <= 4'd0;
-      change_base_line <= 16'd0;
-      change_frame <= 8'd0;
       flag_lines <= 16'd0;
       flag_events <= 1'b0;
       flag_band <= 1'b0;
@@ -315,11 +310,6 @@ module segment_store #(
       sweep_start <= band_close_valid;
       overrun <= band_close_valid & sweep_busy;
       drop_mode <= sweep_busy & past_line_eight;
-      base_line <= next_base_line;
-      base_frame <= next_base_frame;
-      change_line <= next_change_line;
-      change_base_line <= next_change_base_line;
-      change_frame <= next_change_frame;
 
       if (band_close_valid) begin
         fill_pair <= ~fill_pair;
@@ -348,8 +338,64 @@ module segment_store #(
     end
   end
 
+  // BAND START AND FRAME CHANGE
+  // loaded by the line done that sets their next values
+  logic base_load;
+  logic change_load;
+  logic base_clock;
+  logic change_clock;
+
+  assign base_load = line_done_valid & (line_done_band_line == 4'd0);
+  assign change_load = line_done_valid & (line_done_band_line != 4'd0) & ~change_valid
+                       & (line_done_frame_number != base_frame);
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load),
+    .test_enable (scan_en),
+    .gated_clk   (base_clock)
+  );
+
+  clock_gate u_change_gate (
+    .clk         (clk),
+    .enable      (change_load),
+    .test_enable (scan_en),
+    .gated_clk   (change_clock)
+  );
+
+  always_ff @(posedge base_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      base_line <= 16'd0;
+      base_frame <= 8'd0;
+    end else begin
+      base_line <= line_done_frame_line;
+      base_frame <= line_done_frame_number;
+    end
+  end
+
+  always_ff @(posedge change_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      change_line <= 4'd0;
+      change_base_line <= 16'd0;
+      change_frame <= 8'd0;
+    end else begin
+      change_line <= line_done_band_line;
+      change_base_line <= line_done_frame_line;
+      change_frame <= line_done_frame_number;
+    end
+  end
+
   // DESCRIPTOR OF THE CLOSED BAND
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic descriptor_clock;
+
+  clock_gate u_descriptor_gate (
+    .clk         (clk),
+    .enable      (band_close_valid),
+    .test_enable (scan_en),
+    .gated_clk   (descriptor_clock)
+  );
+
+  always_ff @(posedge descriptor_clock or negedge rst_n) begin
     if (!rst_n) begin
       band_count <= 10'd0;
       band_base_line <= 16'd0;
@@ -363,7 +409,7 @@ module segment_store #(
       band_flag_lines <= 16'd0;
       band_flag_events <= 1'b0;
       band_flag_band <= 1'b0;
-    end else if (band_close_valid) begin
+    end else begin
       band_count <= next_count;
       band_base_line <= next_base_line;
       band_base_frame <= next_base_frame;

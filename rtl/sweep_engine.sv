@@ -166,31 +166,45 @@ module sweep_engine
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_busy <= 1'b0;
-      done_base_line <= 16'd0;
-      done_base_frame <= 8'd0;
-      done_summary_first <= 1'b0;
-      done_summary_second <= 1'b0;
-      done_summary_second_frame <= 8'd0;
     end else if (begin_sweep) begin
       sweep_busy <= 1'b1;
-      done_base_line <= band_base_line;
-      done_base_frame <= band_base_frame;
-      done_summary_first <= band_change_valid;
-      done_summary_second <= band_frame_end;
-      done_summary_second_frame <= band_change_valid ? band_change_frame : band_base_frame;
     end else if (done_accept) begin
       sweep_busy <= 1'b0;
     end
   end
 
-  // descriptor copies for the sweep's own paths
-  always_ff @(posedge clk) begin
-    if (begin_sweep) begin
-      band_last <= band_count - 10'd1;
-      band_empty <= band_count == 10'd0;
-      idle_closed <= band_idle_closed;
-      change_line <= band_change_line;
+  // loaded at the start of a sweep
+  logic band_clock;
+
+  clock_gate u_band_gate (
+    .clk         (clk),
+    .enable      (begin_sweep),
+    .test_enable (scan_en),
+    .gated_clk   (band_clock)
+  );
+
+  always_ff @(posedge band_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      done_base_line <= 16'd0;
+      done_base_frame <= 8'd0;
+      done_summary_first <= 1'b0;
+      done_summary_second <= 1'b0;
+      done_summary_second_frame <= 8'd0;
+    end else begin
+      done_base_line <= band_base_line;
+      done_base_frame <= band_base_frame;
+      done_summary_first <= band_change_valid;
+      done_summary_second <= band_frame_end;
+      done_summary_second_frame <= band_change_valid ? band_change_frame : band_base_frame;
     end
+  end
+
+  // descriptor copies for the sweep's own paths
+  always_ff @(posedge band_clock) begin
+    band_last <= band_count - 10'd1;
+    band_empty <= band_count == 10'd0;
+    idle_closed <= band_idle_closed;
+    change_line <= band_change_line;
   end
 
   assign done_summary_first_frame = done_base_frame;
@@ -757,10 +771,8 @@ module sweep_engine
   // MEASUREMENTS
   logic [15:0] change_origin;
 
-  always_ff @(posedge clk) begin
-    if (begin_sweep) begin
-      change_origin <= band_change_base_line - {12'd0, band_change_line};
-    end
+  always_ff @(posedge band_clock) begin
+    change_origin <= band_change_base_line - {12'd0, band_change_line};
   end
 
   for (genvar list = 0; list < 4; list++) begin : output_stage
@@ -769,6 +781,7 @@ module sweep_engine
     ) u_output (
       .clk           (clk),
       .rst_n         (rst_n),
+      .scan_en       (scan_en),
       .pair_valid    (pair_valid[list]),
       .pair_data     (pair_data[list]),
       .pair_pop      (pair_pop[list]),
@@ -865,26 +878,42 @@ module sweep_engine
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (offer_pop != 4'd0 && offer_kept) begin
-      carry_strip <= offer_strip_taken;
-      carry_index <= offer_index_taken;
-      carry_class <= offer_class;
-      carry_address <= offer_base + 10'(offer_strip_taken) * STRIP_SLOTS + 10'(offer_index_taken);
-      carry_data <= offer_class[0] ? diagonal_word : horizontal_word;
+  logic carry_clock;
+
+  clock_gate u_carry_gate (
+    .clk         (clk),
+    .enable      (offer_pop != 4'd0 && offer_kept),
+    .test_enable (scan_en),
+    .gated_clk   (carry_clock)
+  );
+
+  always_ff @(posedge carry_clock) begin
+    carry_strip <= offer_strip_taken;
+    carry_index <= offer_index_taken;
+    carry_class <= offer_class;
+    carry_address <= offer_base + 10'(offer_strip_taken) * STRIP_SLOTS + 10'(offer_index_taken);
+    carry_data <= offer_class[0] ? diagonal_word : horizontal_word;
+  end
+
+  // CARRIED SLOT COUNTS
+  // The counts of the band being swept load at its start. Each count of the band being filled
+  // is six bits with a load of its own, too few for a gate.
+  always_ff @(posedge band_clock or negedge rst_n) begin
+    if (!rst_n) begin
+      carried_now <= '0;
+      diagonal_now <= '0;
+    end else begin
+      carried_now <= carried_next;
+      diagonal_now <= diagonal_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      carried_now <= '0;
       carried_next <= '0;
-      diagonal_now <= '0;
       diagonal_next <= '0;
     end else if (begin_sweep) begin
-      carried_now <= carried_next;
       carried_next <= '0;
-      diagonal_now <= diagonal_next;
       diagonal_next <= '0;
     end else if (carry_valid && carry_ready) begin
       if (carry_class[0]) begin

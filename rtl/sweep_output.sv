@@ -6,6 +6,7 @@ module sweep_output
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   // FROM THE LIST
   input  logic                    pair_valid,
@@ -53,11 +54,18 @@ module sweep_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pair_pop) begin
-      measure_data <= {CLASS_CODE, pair_data[PAIR_KIND], pair_data[PAIR_VALUE_MSB:PAIR_VALUE_LSB],
-                       pair_data[PAIR_X_MSB:PAIR_X_LSB], frame_line, frame};
-    end
+  logic data_clock;
+
+  clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (pair_pop),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    measure_data <= {CLASS_CODE, pair_data[PAIR_KIND], pair_data[PAIR_VALUE_MSB:PAIR_VALUE_LSB],
+                     pair_data[PAIR_X_MSB:PAIR_X_LSB], frame_line, frame};
   end
 
 endmodule

@@ -66,6 +66,7 @@ module width_gap_checker #(
   pixel_input u_pixel_input (
     .clk                 (clk_pix),
     .rst_n               (pixel_reset_n),
+    .scan_en             (scan_en),
     .pix_tdata           (pix_tdata),
     .pix_tuser           (pix_tuser),
     .pix_tlast           (pix_tlast),
@@ -95,6 +96,7 @@ module width_gap_checker #(
   edge_extractor u_edge_extractor (
     .clk                 (clk_pix),
     .rst_n               (pixel_reset_n),
+    .scan_en             (scan_en),
     .beat_valid          (beat_valid),
     .beat_data           (beat_data),
     .beat_start_of_line  (beat_start_of_line),
@@ -127,6 +129,7 @@ module width_gap_checker #(
   contour_chainer u_contour_chainer (
     .clk                    (clk_pix),
     .rst_n                  (pixel_reset_n),
+    .scan_en                (scan_en),
     .event_valid            (event_valid),
     .event_data             (event_data),
     .event_overflow         (event_overflow),
@@ -295,6 +298,7 @@ module width_gap_checker #(
   rule_check u_rule_check (
     .clk                       (clk_pix),
     .rst_n                     (pixel_reset_n),
+    .scan_en                   (scan_en),
     .measure_valid             (measure_valid),
     .measure_ready             (measure_ready),
     .measure_data              (measure_data),
@@ -341,13 +345,15 @@ module width_gap_checker #(
     .read_rst_n      (report_reset_n),
     .read_valid      (fifo_read_valid),
     .read_data       (fifo_read_data),
-    .read            (fifo_read)
+    .read            (fifo_read),
+    .scan_en         (scan_en)
   );
 
   // REPORT OUTPUT
   report_output u_report_output (
     .clk        (clk_rpt),
     .rst_n      (report_reset_n),
+    .scan_en    (scan_en),
     .fifo_valid (fifo_read_valid),
     .fifo_data  (fifo_read_data),
     .fifo_read  (fifo_read),
