@@ -1,27 +1,18 @@
-// Four-way select in front of each list entry bit, one kit multiplexer a bit.
+// Source select in front of each list entry bit, behind the entry's own clock gate.
 module list_select #(
   parameter int WIDTH = 1
 ) (
-  input  logic [1:0]       select,    // 0 hold, 1 shift up, 2 shift down, 3 load
-  input  logic [WIDTH-1:0] hold,
+  input  logic             up_select,
+  input  logic             down_select,
+  input  logic             load_select,
   input  logic [WIDTH-1:0] up,
   input  logic [WIDTH-1:0] down,
   input  logic [WIDTH-1:0] load,
   output logic [WIDTH-1:0] data
 );
 
-  // The kit multiplexer is placed by hand because the synthesizer builds this select from three or
-  // four smaller cells a bit, which nearly doubles a list's cell count for 4% less area.
-  for (genvar index = 0; index < WIDTH; index++) begin : bits
-    sg13g2_mux4_1 u_mux (
-      .A0 (hold[index]),
-      .A1 (up[index]),
-      .A2 (down[index]),
-      .A3 (load[index]),
-      .S0 (select[0]),
-      .S1 (select[1]),
-      .X  (data[index])
-    );
-  end
+  // The selects are one-hot whenever the entry's clock runs, and the gate holds the entry, so an
+  // and-or takes the place of the kit multiplexer. The synthesizer builds it from about two cells a bit.
+  assign data = (up & {WIDTH{up_select}}) | (down & {WIDTH{down_select}}) | (load & {WIDTH{load_select}});
 
 endmodule

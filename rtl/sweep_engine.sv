@@ -673,6 +673,7 @@ module sweep_engine
   ) u_list0 (
     .clk         (list_clock[0]),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (list_clear),
     .push_valid  (push_valid[0]),
     .push_item   (push_item[0]),
@@ -699,6 +700,7 @@ module sweep_engine
   ) u_list1 (
     .clk         (list_clock[1]),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (list_clear),
     .push_valid  (push_valid[1]),
     .push_item   (push_item[1]),
@@ -724,6 +726,7 @@ module sweep_engine
   ) u_list2 (
     .clk         (list_clock[2]),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (list_clear),
     .push_valid  (push_valid[2]),
     .push_item   (push_item[2]),
@@ -750,6 +753,7 @@ module sweep_engine
   ) u_list3 (
     .clk         (list_clock[3]),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .clear       (list_clear),
     .push_valid  (push_valid[3]),
     .push_item   (push_item[3]),

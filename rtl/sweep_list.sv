@@ -9,6 +9,7 @@ module sweep_list
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      clear,          // abandon the band
 
   // ITEMS
@@ -109,24 +110,35 @@ module sweep_list
     end
   end
 
+  logic head_clock;
+  logic second_clock;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clock)
+  );
+
+  clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (remaining <= 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (second_clock)
+  );
+
   for (genvar position = 0; position < ITEM_BITS; position++) begin : queue_bit
     if (HEAD_KEPT[position]) begin : head_kept
-      always_ff @(posedge clk) begin
-        if (head_load) begin
-          head[position] <= head_next[position];
-        end
+      always_ff @(posedge head_clock) begin
+        head[position] <= head_next[position];
       end
     end else begin : head_unused
       assign head[position] = 1'b0;
     end
 
     if (SECOND_KEPT[position]) begin : second_kept
-      always_ff @(posedge clk) begin
-        if (remaining == 2'd0) begin
-          second[position] <= push_item[1][position];
-        end else if (remaining == 2'd1) begin
-          second[position] <= push_item[0][position];
-        end
+      always_ff @(posedge second_clock) begin
+        second[position] <= (remaining == 2'd0) ? push_item[1][position] : push_item[0][position];
       end
     end else begin : second_unused
       assign second[position] = 1'b0;
@@ -145,7 +157,9 @@ module sweep_list
   end
 
   // MEASUREMENT QUEUE
-  logic [PAIR_DEPTH-1:0][PAIR_BITS-1:0] pair_store;
+  // verilator lint_off MULTIDRIVEN
+  logic [PAIR_DEPTH-1:0][PAIR_BITS-1:0] pair_store;     // each slot on its own gated clock
+  // verilator lint_on MULTIDRIVEN
   logic [1:0]                           pair_write_pointer;
   logic [1:0]                           pair_read_pointer;
   logic [1:0]                           pair_second_pointer;
@@ -172,13 +186,23 @@ module sweep_list
     end
   end
 
+  // Lane 1 never writes the slot at the write pointer, and the 0 degree list pushes lane 0 alone.
   for (genvar slot = 0; slot < PAIR_DEPTH; slot++) begin : pair_slot
-    always_ff @(posedge clk) begin
-      if (pair_push[0] && pair_write_pointer == 2'(slot)) begin
-        pair_store[slot] <= pair_lane[0];
-      end else if (pair_push[1] && pair_second_pointer == 2'(slot)) begin
-        pair_store[slot] <= pair_lane[1];
-      end
+    logic first_lane;
+    logic slot_clock;
+
+    assign first_lane = (HORIZONTAL != 0) || (pair_write_pointer == 2'(slot));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((pair_push[0] && pair_write_pointer == 2'(slot))
+                    || (pair_push[1] && pair_second_pointer == 2'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      pair_store[slot] <= first_lane ? pair_lane[0] : pair_lane[1];
     end
   end
 
@@ -208,7 +232,9 @@ module sweep_list
     } select_t;
 
     logic [ENTRIES-1:0]                entry_valid;
-    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;
+    // verilator lint_off MULTIDRIVEN
+    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;     // each entry on its own gated clock
+    // verilator lint_on MULTIDRIVEN
     logic [DATA_BITS-1:0]              head_data;
     logic                              head_dump;
     logic [LINE_BITS-1:0]              sweep;
@@ -278,15 +304,19 @@ module sweep_list
       logic [DATA_BITS-1:0] above;
       logic                 valid_below;
       logic                 valid_above;
+      logic                 lower_below;
       logic [DATA_BITS-1:0] data_next;
       logic                 valid_next;
+      logic                 entry_clock;
 
       if (index == 0) begin : bottom
         assign below = head_data;
         assign valid_below = 1'b1;
+        assign lower_below = 1'b1;
       end else begin : inner_below
         assign below = entry_data[index-1];
         assign valid_below = entry_valid[index-1];
+        assign lower_below = lower[index-1];
       end
 
       if (index == ENTRIES - 1) begin : top
@@ -322,18 +352,30 @@ module sweep_list
         endcase
       end
 
+      // GATED DATA
+      // The selects count only while the gate is open, in an insert or a retirement. So they come
+      // from the entry's own prefix bit and the compare below it, which keeps the insert decision
+      // off the data path.
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (select != HOLD),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clock)
+      );
+
       list_select #(
         .WIDTH (DATA_BITS)
       ) u_select (
-        .select (select),
-        .hold   (entry_data[index]),
-        .up     (below),
-        .down   (above),
-        .load   (head_data),
-        .data   (data_next)
+        .up_select   (~due_prefix[index] & ~lower_below),
+        .down_select (due_prefix[index]),
+        .load_select (~due_prefix[index] & lower_below),
+        .up          (below),
+        .down        (above),
+        .load        (head_data),
+        .data        (data_next)
       );
 
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clock) begin
         entry_data[index] <= data_next;
       end
 
@@ -387,14 +429,28 @@ module sweep_list
       end
     end
 
+    // The read registers and the new entry's word share one gate. The left read stays apart,
+    // since a diagonal list also steps it through a dump.
+    logic read_clock;
+
+    clock_gate u_read_gate (
+      .clk         (clk),
+      .enable      (retire || insert),
+      .test_enable (scan_en),
+      .gated_clk   (read_clock)
+    );
+
+    always_ff @(posedge read_clock) begin
+      read_retire <= retire;
+      read_right <= encode(right_onehot);
+      read_left_exists <= ~operation_onehot[0];
+      read_right_inside <= right_onehot != '0;
+      read_line <= retire ? sweep : target;
+    end
+
     always_ff @(posedge clk) begin
       if (retire || insert) begin
-        read_retire <= retire;
         read_left <= encode({1'b0, operation_onehot[ENTRIES-1:1]});
-        read_right <= encode(right_onehot);
-        read_left_exists <= ~operation_onehot[0];
-        read_right_inside <= right_onehot != '0;
-        read_line <= retire ? sweep : target;
       end else if (dump_start) begin
         read_left <= '0;
       end else if (dump_step) begin
@@ -446,10 +502,8 @@ module sweep_list
       logic [27:0]              left_pair;
       logic [17:0]              right_pair;
 
-      always_ff @(posedge clk) begin
-        if (retire || insert) begin
-          read_new <= {head_data[31:22], head_data[17:0]};
-        end
+      always_ff @(posedge read_clock) begin
+        read_new <= {head_data[31:22], head_data[17:0]};
       end
 
       for (genvar index = 0; index < ENTRIES; index++) begin : pair_word
@@ -601,10 +655,8 @@ module sweep_list
       logic                              right_near_exists;
       logic                              right_far_exists;
 
-      always_ff @(posedge clk) begin
-        if (retire || insert) begin
-          read_new <= head_data;
-        end
+      always_ff @(posedge read_clock) begin
+        read_new <= head_data;
       end
 
       always_comb begin
@@ -798,7 +850,9 @@ module sweep_list
 
     state_t                            state;
     logic [ENTRIES-1:0]                entry_valid;
-    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;
+    // verilator lint_off MULTIDRIVEN
+    logic [ENTRIES-1:0][DATA_BITS-1:0] entry_data;     // each field on its own gated clock
+    // verilator lint_on MULTIDRIVEN
     logic [DATA_BITS-1:0]              head_data;
     logic [11:0]                       edge_start;
     logic [11:0]                       edge_stop;
@@ -822,6 +876,7 @@ module sweep_list
     logic                              drain_emit;
     logic                              cut_left;
     logic                              cut_right;
+    logic                              shift_down;     // modify without a cut, or drain
 
     assign head_data = head[DATA_BITS-1:0];
     assign head_carried = head[RANGE_CARRIED];
@@ -861,6 +916,7 @@ module sweep_list
     assign cut_right = partner[23:12] > edge_stop;
     assign drain_emit = (state == DRAIN) & entry_valid[0] & ~entry_data[0][32] & ~carry_valid;
     assign drain_shift = (state == DRAIN) & entry_valid[0] & (entry_data[0][32] | ~carry_valid);
+    assign shift_down = drain_shift | (modify & ~cut_left & ~cut_right);
     assign pass_done = (state == DRAIN) & ~entry_valid[0];
     assign head_pop = insert | drop | pass_done;
 
@@ -899,10 +955,17 @@ module sweep_list
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup) begin
-        partner <= partner_read;
-      end
+    logic partner_clock;
+
+    clock_gate u_partner_gate (
+      .clk         (clk),
+      .enable      (lookup),
+      .test_enable (scan_en),
+      .gated_clk   (partner_clock)
+    );
+
+    always_ff @(posedge partner_clock) begin
+      partner <= partner_read;
     end
 
     // SHIFT
@@ -980,41 +1043,86 @@ module sweep_list
       assign start_select = start_cut ? LOAD : select;
       assign stop_select = stop_cut ? LOAD : select;
 
+      // FIELD GATES
+      // A cut loads one field alone, so each field has its own gate. The selects count only while a
+      // gate is open, which keeps the insert decision off the data path: a drain or an uncut modify
+      // shifts down, the edge loads, and above the edge a start field loads when both ends are cut.
+      logic start_clock;
+      logic stop_clock;
+      logic upper_clock;
+      logic start_loads;
+      logic field_loads;
+
+      assign field_loads = position_edge[index];
+      assign start_loads = position_edge[index] | (modify & edge_below);
+
+      clock_gate u_start_gate (
+        .clk         (clk),
+        .enable      (start_select != HOLD),
+        .test_enable (scan_en),
+        .gated_clk   (start_clock)
+      );
+
+      clock_gate u_stop_gate (
+        .clk         (clk),
+        .enable      (stop_select != HOLD),
+        .test_enable (scan_en),
+        .gated_clk   (stop_clock)
+      );
+
+      clock_gate u_upper_gate (
+        .clk         (clk),
+        .enable      (select != HOLD),
+        .test_enable (scan_en),
+        .gated_clk   (upper_clock)
+      );
+
       list_select #(
         .WIDTH (12)
       ) u_start_select (
-        .select (start_select),
-        .hold   (entry_data[index][11:0]),
-        .up     (below[11:0]),
-        .down   (above[11:0]),
-        .load   (start_load),
-        .data   (data_next[11:0])
+        .up_select   (~shift_down & ~start_loads),
+        .down_select (shift_down),
+        .load_select (~shift_down & start_loads),
+        .up          (below[11:0]),
+        .down        (above[11:0]),
+        .load        (start_load),
+        .data        (data_next[11:0])
       );
 
       list_select #(
         .WIDTH (12)
       ) u_stop_select (
-        .select (stop_select),
-        .hold   (entry_data[index][23:12]),
-        .up     (below[23:12]),
-        .down   (above[23:12]),
-        .load   (stop_load),
-        .data   (data_next[23:12])
+        .up_select   (~shift_down & ~field_loads),
+        .down_select (shift_down),
+        .load_select (~shift_down & field_loads),
+        .up          (below[23:12]),
+        .down        (above[23:12]),
+        .load        (stop_load),
+        .data        (data_next[23:12])
       );
 
       list_select #(
         .WIDTH (DATA_BITS - 24)
       ) u_select (
-        .select (select),
-        .hold   (entry_data[index][DATA_BITS-1:24]),
-        .up     (below[DATA_BITS-1:24]),
-        .down   (above[DATA_BITS-1:24]),
-        .load   (head_data[DATA_BITS-1:24]),
-        .data   (data_next[DATA_BITS-1:24])
+        .up_select   (~shift_down & ~field_loads),
+        .down_select (shift_down),
+        .load_select (~shift_down & field_loads),
+        .up          (below[DATA_BITS-1:24]),
+        .down        (above[DATA_BITS-1:24]),
+        .load        (head_data[DATA_BITS-1:24]),
+        .data        (data_next[DATA_BITS-1:24])
       );
 
-      always_ff @(posedge clk) begin
-        entry_data[index] <= data_next;
+      always_ff @(posedge start_clock) begin
+        entry_data[index][11:0] <= data_next[11:0];
+      end
+
+      always_ff @(posedge stop_clock) begin
+        entry_data[index][23:12] <= data_next[23:12];
+      end
+
+      always_ff @(posedge upper_clock) begin
+        entry_data[index][DATA_BITS-1:24] <= data_next[DATA_BITS-1:24];
       end
 
       always_ff @(posedge clk or negedge rst_n) begin
@@ -1074,12 +1182,19 @@ module sweep_list
 
     assign carry_entry[DIAGONAL_CARRY_BITS-1:CARRY_BITS] = '0;
 
-    always_ff @(posedge clk) begin
-      if (drain_emit) begin
-        carry_entry[CARRY_BITS-1:0] <= {entry_data[0][34:33], entry_data[0][31:0]};
-        carry_index <= drain_count;
-        carry_strip <= strip;
-      end
+    logic carry_clock;
+
+    clock_gate u_carry_gate (
+      .clk         (clk),
+      .enable      (drain_emit),
+      .test_enable (scan_en),
+      .gated_clk   (carry_clock)
+    );
+
+    always_ff @(posedge carry_clock) begin
+      carry_entry[CARRY_BITS-1:0] <= {entry_data[0][34:33], entry_data[0][31:0]};
+      carry_index <= drain_count;
+      carry_strip <= strip;
     end
 
     // DROPS
