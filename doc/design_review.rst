@@ -6,7 +6,8 @@ ordinary operation, limits with errors and mode changes, and budgets. Each pass 
 plan and this specification carry every fix below. Rows R15 to R20 come from a second reading of the plan, made after
 the RTL freeze, whose cases were each run as a directed test on the design as built. Rows R21 to R30 come from a
 review of the diagonal pairing that fixed R16, made on the changed part of the specification alone before its RTL was
-written. Each row names the test or run that covers it.
+written. Rows R31 to R34 come from a review of the group clock gates, made the same way on the changed part of the
+specification alone. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -221,3 +222,35 @@ written. Each row names the test or run that covers it.
      - low
      - A list writes its carry slots at one point of the pass, and the pass waits until every word is written.
      - bench ``workload`` and ``geometry``
+   * - R31
+     - Starting utilization must fall from 56.3% to 52%, about 183,000 um2 of cells. A gated bit saves at most its
+       hold select (an and-or-invert with an inverter, 16.3 um2) and each gate costs 30.8 um2. List entries only lose
+       one leg of a four-way select. Gates alone may leave the design between 53% and 55%.
+     - high
+     - The saving was measured by synthesis on each unit before it was taken. List entries trade the placed four-way
+       select for a one-hot and-or of their three sources, about 20 um2 a bit against 38. What gates cannot reach
+       is left to synthesis effort and to the other steps of the area record.
+     - floorplan check (starting utilization) on each attempt; the area record
+   * - R32
+     - A strip's restart clears the entries' valid bits without shifting or loading them, so an entry gate that opens
+       only on a shift or load would leave stale entries valid. A register that is written and also folded in place
+       loses the fold if its gate opens on writes alone.
+     - high
+     - A group's enable is its whole load condition, synchronous clears included. The valid bits keep their own
+       selects and resets, and no register with a second write condition shares a gate that lacks it.
+     - bench ``geometry``, ``review_pads``, ``review_chamfer_band`` and ``backpressure``; each list's netlist proved
+       equal to its RTL before the change, with the gates taken as enables; sign-off ``equiv`` and ``rtl``
+   * - R33
+     - A gate adds about 0.34 ns of insertion delay at the slow corner, and list entries sit two gates deep. If the
+       tree leaves the gates unbalanced, the mean arrival at the registers moves late, and the port registers, which
+       are never gated, fall outside sign-off's band around it.
+     - medium
+     - The tree balances every register of a clock through its gates, under the flow's skew bound.
+     - clock check after routing (insertion delay and skew at both corners); sign-off ``clocks`` and ``slack`` in both
+       modes
+   * - R34
+     - An entry enable decoded from key bits without a reset can be unknown after reset. The gate then passes an
+       unknown clock in four-state simulation, where a hold select had held the register.
+     - medium
+     - Every enable is a function of registers with a reset, or is masked by one, from the first edge after reset.
+     - four-state reset run on the placed and final netlists; bench ``resets_pixel`` and ``resets_report``

@@ -492,15 +492,51 @@ capture flops sit on that bank's gated clock, so the macro and its capture flops
 
 The kit has no flop with an enable, so a register that holds its value would need a select in front of every bit.
 Instead, a group of at least eight bits that loads on one condition takes a group clock gate, enabled by that
-condition. Groups are the list entries (one gate an entry, enabled when the entry shifts or loads, so the entry's
-select only chooses among its sources), the list and event queues, the FIFO words, the configuration and frame sets,
-and the chainer's and extractor's line and window registers. A group gate's enable can be logic on flops of its own
-clock, and the gate's setup check times it. A group gate behind a unit gate is clocked by the unit gate.
+condition, and 243 group gates stand beside the eight unit gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - groups
+     - gates
+   * - each 90, 45 and 135 degree list
+     - every entry, head, second, each pair slot, the neighbour read
+     - 31
+   * - 0 degree list
+     - the start, stop and upper fields of every entry, head, second, each pair slot, partner, carry word
+     - 80
+   * - contour chainer
+     - every event queue entry, the current line, the line-done record
+     - 34
+   * - edge extractor
+     - line, count, run and window registers
+     - 8
+   * - pixel input
+     - each frame set
+     - 2
+   * - rule check
+     - each list's measurement slot, the record, flag and summary registers
+     - 7
+   * - defect FIFO and report port
+     - every word, the read register, the report data
+     - 10
+   * - sweep engine and segment store
+     - band, carry and output stage registers, the band descriptor and line-done registers
+     - 9
+
+An entry gate opens when the entry shifts or loads, and its select then only chooses among its sources. A group
+gate's enable is the whole load condition of its group, synchronous clears included, and it is built from flops
+and input ports of the gate's own clock. Each gate's setup check times it, so the input port budgets cover the
+frame sets' enable (``pix_tvalid`` and ``pix_tuser``) and the report data's (``rpt_tready``). Every enable is
+known from the first edge after reset, since it is a function of registers with a reset or is masked by one. A
+group gate behind a unit gate is clocked by the unit gate. The clock tree balances every register of a clock
+through its gates.
 
 These registers are never behind a group gate: those that capture an input port, the banks' capture flops, the
 synchronizer stages and the Gray pointers that they sample, and the reset synchronizers. Every clock gate passes the
-clock while ``scan_en`` is high, so each scan flop shifts. Groups smaller than eight bits keep their selects, since a
-gate and its branch of the tree cost more than the selects save.
+clock while ``scan_en`` is high, so each scan flop shifts. Smaller groups, and registers whose bits load on
+separate conditions (the chainer's open and touched flags, the flag lines), keep their selects.
 
 Each reset is asserted asynchronously and released through ``reset_sync`` on its own clock. ``test_mode`` selects the
 raw reset ports in place of the synchronized ones. The effects of a reset of one domain alone are in the interface

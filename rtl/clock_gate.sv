@@ -1,7 +1,7 @@
 // Integrated clock gate with a scan enable that forces the clock on.
 module clock_gate (
   input  logic clk,
-  input  logic enable,        // from a flop, sampled while clk is low
+  input  logic enable,        // sampled while clk is low
   input  logic test_enable,   // scan_en
   output logic gated_clk
 );

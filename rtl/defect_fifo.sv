@@ -47,7 +47,7 @@ module defect_fifo (
   // Eight blocks write the words, each on its own gated clock, so the
   // check for a single driver is off here.
   // verilator lint_off MULTIDRIVEN
-  logic [63:0] storage [8];
+  logic [7:0][63:0] storage;
   // verilator lint_on MULTIDRIVEN
 
   // WRITE DOMAIN

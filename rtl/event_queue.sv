@@ -13,7 +13,7 @@ module event_queue #(
   output logic [5:0]            count
 );
 
-  logic [WIDTH-1:0] entry [32];
+  logic [31:0][WIDTH-1:0] entry;
   logic [4:0]       write_pointer;
   logic [4:0]       read_pointer;
   logic [4:0]       second_pointer;

@@ -97,7 +97,7 @@ module rule_check (
   // Each slot is written on its own gated clock, so the check for a single
   // driver is off here.
   // verilator lint_off MULTIDRIVEN
-  measurement_t slot [4];
+  measurement_t [3:0] slot;
   // verilator lint_on MULTIDRIVEN
   logic [3:0] slot_valid;
   logic [3:0] slot_valid_next;
