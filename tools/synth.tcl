@@ -27,7 +27,9 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # found by their gated clock pin, since before synthesis every register's ref_name is 'register'.
 set_dont_touch [get_cells -of_objects [get_pins */GCLK]]
 
-synthesize
+# High effort with four seeds took 13,900 um2 (1.3%) off the cells of the gated design against the
+# default effort, with the clock still met by the estimate (run synthesis-effort).
+synthesize -effort high -tries 4
 report_results
 report_checks -path_count 5
 
