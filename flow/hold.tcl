@@ -1,5 +1,12 @@
 source flow/common.tcl
-open_clocked_stage drt
+
+# LIBRARIES
+set slow_libraries [list $::env(CELL_LIBERTY) {*}$::env(MACRO_LIBERTY)]
+set fast_libraries [list $::env(FAST_CELL_LIBERTY) {*}$::env(FAST_MACRO_LIBERTY)]
+foreach liberty [concat $slow_libraries $fast_libraries] {
+    read_liberty $liberty
+}
+read_db $::env(BUILD_DIR)/drt.odb
 set block [ord::get_db_block]
 
 # EXTRACTED TIMING
@@ -7,7 +14,30 @@ set block [ord::get_db_block]
 # more hold slack than extraction finds, so hold is repaired again on the routed wires.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(BUILD_DIR)/hold.spef
-read_spef $::env(BUILD_DIR)/hold.spef
+read_spef -name routed $::env(BUILD_DIR)/hold.spef
+
+# MODES AND SCENES
+# The flow's constraints take hold checks off the reset ports, which in test mode reach every
+# flop. Sign-off times removal from them at the reset synchronizers in functional mode, and the
+# deeper trees of the gated clocks left 13 ps there, so this stage repairs the two modes that
+# sign-off judges. Notes that commands naming no scene take the mode's first are not warnings.
+set ::clock_tree_built 1
+foreach mode {func shift} {
+    set_mode $mode
+    define_scene ${mode}_slow -mode $mode -liberty $slow_libraries -spef routed
+    define_scene ${mode}_fast -mode $mode -liberty $fast_libraries -spef routed
+    sta::with_output_to_variable messages {
+        read_sdc -mode $mode constraints/$mode.sdc
+    }
+    foreach line [split $messages "\n"] {
+        if {[regexp -nocase {warning} $line] && ![regexp {scene} $line]} {
+            error "constraints of $mode: $line"
+        }
+    }
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_metal5_capacitance
+set_layers
 report_corners
 
 # ROUTED CELLS
