@@ -55,6 +55,7 @@ module sweep_list
   logic                 pass_done;
   logic [1:0]           pair_push;
   logic [1:0][PAIR_BITS-1:0] pair_lane;
+  logic                 pair_first;     // lane 0 is pushed
   logic [2:0]           pair_count;
   logic                 core_busy;
 
@@ -202,7 +203,7 @@ module sweep_list
     );
 
     always_ff @(posedge slot_clock) begin
-      pair_store[slot] <= first_lane ? pair_lane[0] : pair_lane[1];
+      pair_store[slot] <= (first_lane && pair_first) ? pair_lane[0] : pair_lane[1];
     end
   end
 
@@ -257,8 +258,12 @@ module sweep_list
     assign head_dump = head[ITEM_DUMP];
 
     // COMPARE
-    for (genvar index = 0; index < ENTRIES; index++) begin : compare
-      assign lower[index] = entry_valid[index] & (entry_data[index][15:0] <= head[KEYED_KEY_MSB:KEYED_KEY_LSB]);
+    // A diagonal list takes lower from the compares of its due test.
+    if (DIAGONAL == 0) begin : compare
+      for (genvar index = 0; index < ENTRIES; index++) begin : entry
+        assign lower[index] = entry_valid[index]
+                              & (entry_data[index][15:0] <= head[KEYED_KEY_MSB:KEYED_KEY_LSB]);
+      end
     end
 
     always_comb begin
@@ -546,8 +551,9 @@ module sweep_list
       assign second_reported = read_valid & ~read_retire & right_exists & second_pair[PAIR_BITS];
       assign pair_push[0] = first_reported | second_reported;
       assign pair_push[1] = first_reported & second_reported;
-      assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
+      assign pair_lane[0] = first_pair[PAIR_BITS-1:0];
       assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
+      assign pair_first = first_reported;
 
       always_ff @(posedge clk) begin
         if (drop) begin
@@ -588,6 +594,8 @@ module sweep_list
       // DUE
       // A key within 4 of the head's lies in the eight above the floor, so it shares its upper bits
       // with the floor or with the ceiling. Two equality tests then stand for two magnitude compares.
+      // The head's upper bits are the floor's when its low bits are 4 or more and the ceiling's
+      // otherwise, so one compare with the floor's upper bits completes lower.
       assign reach = {target[4], target} + 6'd12;
       assign continue_line = {head_last[4], head_last} + 6'd1;
       assign key_floor = {1'b0, head_key} - 17'd4;
@@ -597,13 +605,24 @@ module sweep_list
         logic [15:0] key;
         logic [5:0]  first;
         logic        lingered;
+        logic        at_floor;
+        logic        at_ceiling;
+        logic        below_floor;
+        logic        low_within;       // low bits at or below the head's
         logic        near;
 
         assign key = entry_data[index][15:0];
         assign first = {entry_data[index][FIRST_MSB], entry_data[index][FIRST_MSB:FIRST_LSB]};
         assign lingered = $signed(first) > $signed(reach);
-        assign near = ((key[15:3] == key_floor[15:3]) & ~key_floor[16] & (key[2:0] >= key_floor[2:0]))
-                      | ((key[15:3] == key_ceiling[15:3]) & ~key_ceiling[16] & (key[2:0] <= key_ceiling[2:0]));
+        assign at_floor = key[15:3] == key_floor[15:3];
+        assign at_ceiling = key[15:3] == key_ceiling[15:3];
+        assign below_floor = key[15:3] < key_floor[15:3];
+        assign low_within = key[2:0] <= head_key[2:0];
+        assign near = (at_floor & ~key_floor[16] & (key[2:0] >= key_floor[2:0]))
+                      | (at_ceiling & ~key_ceiling[16] & (key[2:0] <= key_ceiling[2:0]));
+        assign lower[index] = entry_valid[index]
+                              & ((~key_floor[16] & (below_floor | (at_floor & (~head_key[2] | low_within))))
+                                 | (at_ceiling & ~head_key[2] & low_within));
         assign continued[index] = entry_valid[index] & (entry_data[index][16] == head[KEYED_POLARITY])
                                   & (entry_data[index][17] == head[KEYED_PARITY]) & near
                                   & (first == continue_line);
@@ -664,8 +683,41 @@ module sweep_list
         data_padded[ENTRIES-1:0] = entry_data;
       end
 
-      assign left_near = data_padded[read_left];
-      assign left_far = data_padded[read_left - 1'b1];
+      // LEFT READS
+      // The near and far reads lie in the pair of entries that read_left / 2 selects or in the odd
+      // entry below it. So three selects among half the entries share one decode, and the chosen
+      // words are then put in order.
+      localparam int HALF = PADDED / 2;
+
+      logic [HALF-1:0][DATA_BITS-1:0] even_entry;
+      logic [HALF-1:0][DATA_BITS-1:0] odd_entry;
+      logic [HALF-1:0]                left_select;
+      logic [DATA_BITS-1:0]           left_even;
+      logic [DATA_BITS-1:0]           left_odd;
+      logic [DATA_BITS-1:0]           left_below;     // odd entry of the pair below
+
+      always_comb begin
+        for (int index = 0; index < HALF; index++) begin
+          even_entry[index] = data_padded[2 * index];
+          odd_entry[index] = data_padded[2 * index + 1];
+        end
+      end
+
+      assign left_select = HALF'(1) << read_left[INDEX_BITS-1:1];
+
+      always_comb begin
+        left_even = '0;
+        left_odd = '0;
+        left_below = '0;
+        for (int index = 0; index < HALF; index++) begin
+          left_even = left_even | (even_entry[index] & {DATA_BITS{left_select[index]}});
+          left_odd = left_odd | (odd_entry[index] & {DATA_BITS{left_select[index]}});
+          left_below = left_below | (odd_entry[(index + HALF - 1) % HALF] & {DATA_BITS{left_select[index]}});
+        end
+      end
+
+      assign left_near = read_left[0] ? left_odd : left_even;
+      assign left_far = read_left[0] ? left_even : left_below;
       assign right_near = data_padded[read_right] & HIGH_FIELDS;
       assign right_far = data_padded[read_right + 1'b1] & HIGH_FIELDS;
       assign left_far_exists = read_left_exists & (read_left != '0);
@@ -751,24 +803,35 @@ module sweep_list
         return {reported, line, strip_number, low[REFERENCE_MSB:REFERENCE_LSB], value, ~low[16]};
       endfunction
 
+      // Both candidates of each pair are formed, so that looking past a neighbour only chooses.
+      // The left neighbour is looked past only at an insert, where the partner is the new entry.
+      logic [PAIR_BITS:0] first_near_pair;
+      logic [PAIR_BITS:0] first_far_pair;
+      logic [PAIR_BITS:0] second_near_pair;
+      logic [PAIR_BITS:0] second_far_pair;
       logic [PAIR_BITS:0] first_pair;
       logic [PAIR_BITS:0] second_pair;
       logic               first_reported;
       logic               second_reported;
 
-      assign first_pair = form_pair(skip_left ? left_far : left_near, left_partner,
-                                    skip_left ? distance_left_far : distance_left_near,
-                                    skip_left ? overlap_left_far : overlap_left_near, strip, read_line);
-      assign second_pair = form_pair(read_new, skip_right ? right_far : right_near,
-                                     skip_right ? distance_right_far : distance_right_near,
-                                     skip_right ? overlap_right_far : overlap_right_near, strip, read_line);
+      assign first_near_pair = form_pair(left_near, left_partner, distance_left_near, overlap_left_near,
+                                         strip, read_line);
+      assign first_far_pair = form_pair(left_far, read_new, distance_left_far, overlap_left_far,
+                                        strip, read_line);
+      assign second_near_pair = form_pair(read_new, right_near, distance_right_near, overlap_right_near,
+                                          strip, read_line);
+      assign second_far_pair = form_pair(read_new, right_far, distance_right_far, overlap_right_far,
+                                         strip, read_line);
+      assign first_pair = skip_left ? first_far_pair : first_near_pair;
+      assign second_pair = skip_right ? second_far_pair : second_near_pair;
       assign first_reported = read_valid & read_left_exists & (right_near_exists | ~read_retire)
                               & first_pair[PAIR_BITS];
       assign second_reported = read_valid & ~read_retire & right_near_exists & second_pair[PAIR_BITS];
       assign pair_push[0] = first_reported | second_reported;
       assign pair_push[1] = first_reported & second_reported;
-      assign pair_lane[0] = first_reported ? first_pair[PAIR_BITS-1:0] : second_pair[PAIR_BITS-1:0];
+      assign pair_lane[0] = first_pair[PAIR_BITS-1:0];
       assign pair_lane[1] = second_pair[PAIR_BITS-1:0];
+      assign pair_first = first_reported;
 
       // A carried segment that is dropped flags line 0.
       always_ff @(posedge clk) begin
@@ -1154,6 +1217,7 @@ module sweep_list
     assign pair_push[1] = 1'b0;
     assign pair_lane[0] = {partner[32:28], pair_x, pair_value, ~partner[33]};
     assign pair_lane[1] = '0;
+    assign pair_first = 1'b1;
 
     // CARRY OUT
     // Every edge of this band is offered in order of x, one carry slot each.
