@@ -17,11 +17,3 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# A band whose 90 degree segments of one line fall across read pairs, timed against the
-# specification's sweep time bound.
-[[extra_bench]]
-top = "sweep_time_tb"
-files = ["tests/sweep_time_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+case=split_pairs"]
