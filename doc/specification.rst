@@ -397,22 +397,22 @@ Segment word
 Sizes
 -----
 
-The plan put the checker at about 31,000 logic cells, from per-unit estimates with 150 cells for a list entry and
-3,000 for the chainer. The size is measured instead. At ``LIST_ENTRIES`` = 24 the first synthesis (run synth-24)
-counted 52,033 logic cells and 11,186 registers, and the netlist of release-2 52,590 logic cells and 11,231 registers.
-The diagonal pairing of the second review doubled the two diagonal lists and brought the design to 71,196 cells in
-synthesis, 67,726 of them logic cells as sign-off counts them (buffers and ties aside), with 11,851 registers (run
-release-1.0). The planned size is therefore about 67,700 logic cells at 24 entries, above the 62,000 that the limits
-give as the planned ceiling and within the 1.5 times of it that sign-off allows.
+The requirements estimate the checker at about 31,000 cells, and the limits set a ceiling of twice that, 62,000
+logic cells, which sign-off's size check allows to be exceeded by half. The size is measured. At ``LIST_ENTRIES`` =
+24 the first synthesis (run synth-24) counted 52,033 logic cells and 11,186 registers. The diagonal pairing of the
+second review doubled the two diagonal lists and brought release 1.0 to 67,726 logic cells (buffers and ties aside)
+with 11,851 registers. The group clock gates, the narrower diagonal lists and a higher synthesis effort (the area
+record) took the design to 59,195 logic cells with the same 11,851 registers and 251 clock gates, and its standard
+cells from 1,222,410 to 1,053,635 um2 in synthesis (run release-1.1).
 
-The estimate was low for three reasons. The kit has no enable flop, so every held bit pays a select in front of its
-flop, and about 10,000 cells are single inverters beside the and-or-invert selects. A list entry came to about 190
-cells with its neighbour reads and 16-bit compare, and a diagonal entry to about 470 with the continuation compare,
-the overlap compares and the second neighbour on each side. The chainer came to 10,500 cells, 4,400 of them in its
-two-write event queue and 3,500 in the 512 open and touched flags with their scan encoder.
+The estimate was low because the kit has no flop with an enable, a list entry came to about 190 cells with its
+neighbour reads and 16-bit compare, a diagonal entry to about 440 with its continuation and overlap compares, and the
+chainer to 7,500 cells, 3,500 of them in the 512 open and touched flags with their scan encoder. The group gates
+remove most of the selects that the missing enable flop cost (about 16 um2 a held bit), and a list entry's select
+now chooses only among its sources.
 
-``make unit-sizes`` counts each unit from a synthesis that keeps the units apart, so its total differs slightly from
-the flat netlist's. At the RTL of the diagonal pairing:
+``make unit-sizes`` counts each unit from a synthesis that keeps the units apart, at the default effort, so its
+total differs from the flat netlist's. At the RTL of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -421,40 +421,40 @@ the flat netlist's. At the RTL of the diagonal pairing:
      - logic cells
      - registers
    * - 45 and 135 degree lists
-     - 11,916 and 12,064
+     - 12,395 and 12,297
      - 1,273 each
    * - 90 degree list
-     - 5,396
+     - 6,038
      - 1,072
    * - 0 degree list
-     - 5,753
+     - 6,191
      - 1,180
    * - sweep control, strips and carry
-     - 4,819
+     - 3,941
      - 804
    * - contour chainer
-     - 9,697
+     - 7,463
      - 2,106
    * - edge extractor
-     - 6,241
+     - 5,531
      - 1,244
    * - rule check and three configuration sets
-     - 3,282
+     - 2,554
      - 493
    * - pixel input
-     - 2,579
+     - 1,517
      - 846
    * - defect FIFO and report port
-     - 2,672
+     - 1,197
      - 694
    * - segment store
-     - 1,731
+     - 1,501
      - 604
    * - pass-through, resets and the top
-     - 369
+     - 269
      - 262
    * - total
-     - 66,519
+     - 60,894
      - 11,851
 
 Macros are left out of the logic cells. The registers are those of synthesis; scan replaces each by a scan flop.
@@ -615,8 +615,8 @@ Floorplan
 Starting utilization is the standard-cell area of the scan netlist on the floorplan database, before any buffering,
 plus the macros, over the core. The outline was fixed at RTL freeze, where 52% at 1.6:1 with 1.21 mm2 of cells and
 0.997 mm2 of macros gave a core of 2,605.92 x 1,629.18 um, and the die is 10 um larger on each side (2,626.08 x
-1,651.86 um). Later RTL fits into it. The diagonal pairing brought the cells to 1.39 mm2, so the core now starts at
-56.3%.
+1,651.86 um). Later RTL fits into it. The diagonal pairing brought the cells to 1.39 mm2 (56.3%), and the group clock
+gates and the narrower diagonal lists brought them back to 1.23 mm2, so the core starts at 52.4%.
 
 ::
 
