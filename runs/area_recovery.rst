@@ -175,3 +175,8 @@ floorplan check passes:
 
 Global routing met setup by 0.595 ns and hold by 0.088 ns at the fast corner. The release record has the signed-off
 figures.
+
+Before the release the whole sign-off ran on the layout of attempt 2 with the new hold stage (run preview-1.1, commit
+23e9c75): both levels passed every check but ``record``, which fails by design in a run without ``--record`` after a
+design change. Hold came to 0.096 ns at the fast corner in the base and 0.076 ns in the ECO, and the power on the
+workload to 41.6 mW.

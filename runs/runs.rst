@@ -267,3 +267,93 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_0
+   * - gate-units
+     - 9619e70
+     - global routing, floorplan check 54.62%
+     - 0.622
+     - 0
+     - 0.215 (slow)
+     - 104
+     -
+     - 1,149,653 (synthesis)
+     - area_recovery
+   * - gate-lists
+     - cb860d9
+     - global routing, floorplan check 52.96%
+     - 0.417
+     - 0
+     - 0.147 (slow)
+     - 125
+     -
+     - 1,078,912 (synthesis)
+     - area_recovery
+   * - mutants-gated-0
+     - cb860d9
+     - mutants, 23 of 30: memories with several write clocks
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_gating
+   * - mutants-gated
+     - 5609018
+     - mutants, 27 of 30 and 19 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants_gating
+   * - synthesis-effort
+     - 5609018
+     - synthesis at high, high with four seeds and highest effort
+     - 0.03 (estimate)
+     -
+     -
+     -
+     -
+     - 1,064,979 (synthesis)
+     - area_recovery
+   * - effort-4
+     - 1c51b0f
+     - global routing, floorplan check 52.63%
+     - 0.363
+     - 0
+     - 0.217 (slow)
+     - 196
+     -
+     - 1,064,979 (synthesis)
+     - area_recovery
+   * - effort-4-timing
+     - 1c51b0f
+     - GDS, sign-off timing checks alone
+     - 0.754
+     - 0
+     - 0.013 (fast, removal)
+     -
+     - 0
+     - 1,530,279
+     - area_recovery
+   * - preview-1.1
+     - 23e9c75
+     - GDS and ECO, whole sign-off at both levels, only ``record`` failed
+     - 0.754
+     - 0
+     - 0.096 (fast), ECO 0.076
+     -
+     - 0
+     - 1,530,769
+     - area_recovery
+   * - diagonal-narrow
+     - e81ab15
+     - global routing, floorplan check 52.36%
+     - 0.595
+     - 0
+     - 0.088 (fast)
+     - 120
+     -
+     - 1,053,635 (synthesis)
+     - area_recovery
