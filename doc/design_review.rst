@@ -228,8 +228,8 @@ specification alone. Each row names the test or run that covers it.
        one leg of a four-way select. Gates alone may leave the design between 53% and 55%.
      - high
      - The saving was measured by synthesis on each unit before it was taken. List entries trade the placed four-way
-       select for a one-hot and-or of their three sources, about 20 um2 a bit against 38. What gates cannot reach
-       is left to synthesis effort and to the other steps of the area record.
+       select for a one-hot and-or of their three sources, about 20 um2 a bit against 38. The gates reached 52.96%,
+       and a higher synthesis effort and narrower diagonal lists took the rest, to 52.36%.
      - floorplan check (starting utilization) on each attempt; the area record
    * - R32
      - A strip's restart clears the entries' valid bits without shifting or loading them, so an entry gate that opens

@@ -69,12 +69,13 @@ Power
 * One supply, ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run horizontally across the
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
-  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 1.14 mV
-  (0.095%) on ``VDD`` and 0.96 mV (0.080%) on ``VSS``, about a thirtieth of the limit, in both revisions (run
-  release-1.0). The chip grid may take the remaining 2.9%.
-* Sign-off puts the block's power at 63.5 mW on the sustained workload at 120 MHz and the typical corner, 15.4 mW of
-  it in the clock network and 12.3 mW in the SRAMs (run release-1.0). It rests on a run without cell delays, so glitch
-  power is left out.
+  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.95 mV
+  (0.079%) on its worse rail, about a fortieth of the limit (run release-1.1). The chip grid may take the remaining
+  2.9%.
+* Sign-off puts the block's power at 42.3 mW on the sustained workload at 120 MHz and the typical corner, 10.9 mW of
+  it in the clock network and 12.3 mW in the SRAMs (run release-1.1, against 63.5 mW at release 1.0). The group clock
+  gates stop most registers between their loads. The figure rests on a run without cell delays, so glitch power is
+  left out.
 
 Clocks and resets
 -----------------
@@ -82,9 +83,10 @@ Clocks and resets
 * ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
   path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
-  with the block's insertion delay in mind. After routing it is 1.82 to 2.08 ns for ``clk_pix`` and 0.76 to 0.79 ns
-  for ``clk_rpt`` at the slow corner, and 0.80 to 0.91 ns and 0.33 to 0.35 ns at the fast corner, the same in both
-  revisions (run release-1.0).
+  with the block's insertion delay in mind. After routing it is 2.37 to 2.75 ns for ``clk_pix`` and 1.13 to 1.18 ns
+  for ``clk_rpt`` at the slow corner, and 1.03 to 1.17 ns and 0.49 to 0.51 ns at the fast corner, the same in both
+  revisions (run release-1.1). Most registers sit behind one or two clock gates, which the tree balances against the
+  free branches, so the insertion delay is about 0.3 ns longer than at release 1.0.
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
   may drive each from its own domain's reset controller at any time.
 * ``pix_rst_n`` alone resets the whole pixel domain (configuration, extractor, chainer, bands, lists, rule check,
@@ -99,9 +101,9 @@ Scan
 ----
 
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
-  up to 25 MHz. ``scan_en`` high shifts and also opens every clock gate. ``test_mode`` high selects the raw reset ports
+  up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 251 clock gates. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
-* Chains 0 to 7 hold 1,462 or 1,463 flops each and chain 8 holds 153. Chains never mix the two clocks, so the chip can
+* Chains 0 to 7 hold 1,458 to 1,467 flops each and chain 8 holds 153. Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
   lockup latch.
 
@@ -136,3 +138,7 @@ Each is stated in the specification.
 * No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in the list is
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
+
+Beyond these, two cases built to probe the sweep, closely spaced 2-pixel traces with and without a 135 degree bus,
+leave their last records 28 to 297 cycles after the sweep-time bound of the specification's Throughput section. Only
+the bound was checked on them.

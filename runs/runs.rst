@@ -357,3 +357,33 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      - 1,053,635 (synthesis)
      - area_recovery
+   * - release-1.1
+     - daf4b96
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.793
+     - 0
+     - 0.091 (fast)
+     - 120
+     - 0
+     - 1,494,795
+     - release_1_1
+   * - release-1.1-eco
+     - daf4b96
+     - ECO, whole sign-off, SIGNOFF PASS
+     - 0.793
+     - 0
+     - 0.071 (fast, 60 ps)
+     - 120
+     - 0
+     - 1,494,997
+     - release_1_1
+   * - drc-extra-1.1
+     - daf4b96
+     - DRC with the extra rule sets, base and ECO GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_1

@@ -12,55 +12,54 @@ revision for the extended-temperature grade (60 ps of hold uncertainty, 0.9 ns t
 *The routed base revision: segment banks top and middle left, line buffers and contour table below, the pass-through
 corridor across the middle, the four lists in the band between the bank rows.*
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0, built from commit 246cac4. The release run (release-1.0) took a clean checkout of that commit
-with an empty build folder and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`, `make signoff-drc-extra` on the GDS of
-both revisions, and `make views`. Both revisions gave SIGNOFF PASS and every own check passed, so both revisions are
-signed off, with one target of the project's own left open: the starting utilization at the outline fixed at RTL
-freeze, which `signoff/pending` lists (below). The run's record is `runs/release_1_0.rst` and its
-figures are in `runs/signoff.csv`. Later commits change documents only.
+This is release 1.1, built from commit daf4b96. It brings the block back to the starting utilization of the outline
+fixed at RTL freeze, with the function of release 1.0 unchanged and its testbench held fixed: register groups that
+load on one condition sit behind clock gates of their own in place of a hold select on every bit, the diagonal lists'
+logic is narrower, and synthesis runs at a higher effort (`runs/area_recovery.rst`). Release 1.0 was commit 246cac4.
 
-| target | limit | measured (release-1.0) | status |
+The release run (release-1.1) took a clean checkout of daf4b96 with an empty build folder and ran `make -k -j2
+signoff SIGNOFF_FLAGS=--record`, `make signoff-drc-extra` on the GDS of both revisions, and `make views`. Both
+revisions gave SIGNOFF PASS and every own check passed, so both revisions are signed off and nothing is pending. The
+ECO level's sign-off command ran a second time, alone, after the machine ran out of memory beside the extra DRC runs.
+The run's record is `runs/release_1_1.rst` and its figures are in `runs/signoff.csv`. Later commits change documents
+only.
+
+| target | limit | measured (release-1.1) | status |
 |---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.558 ns (`func`), +6.382 ns (`shift`), both revisions | met |
-| hold slack, 40 ps (base), all corners | at least 0 | +0.065 ns (fast), +0.210 ns (slow) | met |
-| hold slack, 60 ps (ECO), all corners | at least 0 | +0.045 ns (fast), +0.190 ns (slow) | met |
-| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` passed in both; ECO worst 0.796 ns, and its constraints check passed | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.793 ns (`func`), +7.038 ns (`shift`), both revisions | met |
+| hold slack, 40 ps (base), all corners | at least 0 | +0.091 ns (fast), +0.257 ns (slow) | met |
+| hold slack, 60 ps (ECO), all corners | at least 0 | +0.071 ns (fast), +0.237 ns (slow) | met |
+| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` passed in both; ECO worst 0.789 ns, and its constraints check passed | met |
 | port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed in both | met |
-| skew at port registers | sign-off `clocks` | port skew 0.076 ns (`clk_pix`), 0.013 ns (`clk_rpt`), slow corner | met |
-| hold buffers | under 8% of cell area | 1.14% base, 1.16% ECO | met |
-| ECO instances touched | at most 5% | 42 added, 4 resized, 0.047% | met |
+| skew at port registers | sign-off `clocks` | port skew 0.157 ns (`clk_pix`), 0.016 ns (`clk_rpt`), slow corner, functional mode | met |
+| hold buffers | under 8% of cell area | 1.99% base, 2.00% ECO | met |
+| ECO instances touched | at most 5% | 25 added, 5 resized, 0.03% | met |
 | die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | met |
-| starting utilization | 52%, 1.6:1 | 56.34% at 1.600 | open (`utilization`) |
-| static IR drop | under 3% per rail | 1.14 mV, 0.095% of VDD (63.5 mW) | met |
+| starting utilization | 52% +/- 0.5%, 1.6:1 | 52.36% at 1.600 (56.34% at release 1.0) | met |
+| power on the workload, typical corner | estimate 70 mW | 42.3 mW (63.5 mW at release 1.0) | below the estimate |
+| static IR drop | under 3% per rail | 0.95 mV, 0.079% of VDD | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | met |
-| DRC and LVS | clean, no waiver | 0 markers in the whole runs and on the kit's extra rule sets (4,237 s and 4,122 s); LVS 11 of 11 | met |
-| planned size | 62,000 cells planned, 93,000 at most | 67,726 logic cells at `LIST_ENTRIES` = 24 (71,196 cells) | within the bar, above the plan |
+| DRC and LVS | clean, no waiver | 0 markers in the whole runs and on the kit's extra rule sets (5,157 s and 5,089 s); LVS 11 of 11 | met |
+| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,195 logic cells at `LIST_ENTRIES` = 24 (62,138 cells, 251 clock gates) | met |
 | equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | met |
-| RTL line and branch coverage | 90% | 97.5% and 96.1% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 90% (27) and 95% (19) | met |
+| RTL line and branch coverage | 90% | 97.5% and 95.8% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | met |
 
-With the tree, repair and hold cells, the final cells fill 61.6% of the core (sign-off's `utilisation_pct`). The power
-and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
-typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through an SRAM are
-estimates.
-
-### Open items
-
-`signoff/pending` holds one item, of the project's own floorplan check:
-
-* `utilization`: the outline was fixed at RTL freeze at 52% starting utilization. The diagonal pairing (design review
-  R16, R21 to R30) added about 184,600 um2 of cells, so the frozen core now starts at 56.34%. The die was not widened,
-  and the layout routes with no marker.
+With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`, 61.6% at
+release 1.0). The power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins.
+The SRAMs' typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through
+an SRAM are estimates.
 
 ### What was not run
 
 * The kit's density rules.
-* A report clock stopped or far slower than the pixel clock across a short pixel reset, the one condition under which
-  a surviving FIFO mutant could show (`runs/mutants_diagonal.rst`).
 * The SRAM macros are black boxes to DRC and LVS.
+* The base level's whole run of release-1.1 stood outside the folder that holds the specification's lock, so its
+  `lock` check had nothing to compare and is marked not applicable. The same checkout passed `lock` on its own
+  afterwards at both levels, and within the ECO level's run.
 
 ### Known limits of the design
 
@@ -77,8 +76,17 @@ Each is stated in the specification.
 * No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in its list is
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
-* Three mutants survive: two change only how fast a band is swept, and one the FIFO's write hold after a pixel reset
-  (`runs/mutants_diagonal.rst`).
+* Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 98 of the control draw.
+  Two change nothing that a port can show, and one only makes the sweep faster (`runs/mutants_gating.rst`).
+
+### Weaknesses found by probes
+
+* Two cases built to probe the sweep, closely spaced 2-pixel traces with and without a 135 degree bus, leave their
+  last records 28 to 297 cycles after the sweep-time bound of the specification's Throughput section, in release 1.0
+  as in 1.1. They are recorded in `runs/mutants_gating.rst` and are not in the
+  testbench, which is held fixed.
+* The FIFO's written-slot assertion fires at the first pixel clock edge of a simulation that starts from random
+  register values, before the synchronized reset is known. Sign-off's runs start from zeros and do not see it.
 
 ## Building and testing
 
@@ -118,12 +126,12 @@ else uses SDC and OpenROAD commands.
 | `rtl/` | SystemVerilog, one module per file, top `width_gap_checker` |
 | `tb/` | self-checking top-level testbench, twelve runs |
 | `model/` | reference model and the test-case generator |
-| `tests/` | gate-level scan shift and four-state testbenches; `cases/` holds generated stimulus and expected records |
+| `tests/` | gate-level scan shift and four-state testbenches, the sweep-time testbench and its case generator; `cases/` holds generated stimulus and expected records |
 | `constraints/` | SDC for the `func` and `shift` modes, the ECO's, and the flow's SDC |
 | `flow/` | layout scripts, one per stage |
 | `checks/` | the project's own checks (floorplan and scan targets, hold-buffer share, clock skew, ECO constraints) |
 | `eco/` | the ECO script and its make rules |
-| `signoff/` | sign-off configuration, the specification's limits and the pending list |
+| `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
 | `tools/` | tool command lines, the synthesis scripts and tool notes |
