@@ -46,7 +46,7 @@ only.
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,195 logic cells at `LIST_ENTRIES` = 24 (62,138 cells, 251 clock gates) | met |
 | equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) with the sweep-time testbench, 90% (27) and 95% by the locked testbench alone | met |
 
 With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`, 61.6% at
 release 1.0). The power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins.
