@@ -387,3 +387,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_1
+   * - sweep-time-1.1
+     - daf4b96 (RTL)
+     - RTL simulation, sweep-time testbench, two of three cases late
+     -
+     -
+     -
+     -
+     -
+     -
+     - sweep_time

@@ -71,10 +71,10 @@ from = ["u_defect_fifo.storage"]
 to = ["u_defect_fifo.read_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
 
-# A band whose 90 degree segments of one line fall across read pairs, timed against the
-# specification's sweep time bound.
+# Bands timed against the specification's sweep time bound: 90 degree segments of one line
+# that fall across read pairs, and dense fine-pitch traces with and without a diagonal bus.
 [[extra_bench]]
 top = "sweep_time_tb"
 files = ["tests/sweep_time_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=split_pairs"]
+plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus"]

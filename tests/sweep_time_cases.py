@@ -6,12 +6,12 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
-from generate_cases import CLASS_0, WIDTH, configure, exactness_problems, frame_items, sweep_bounds  # noqa: E402
+from generate_cases import CLASS_0, WIDTH, configure, diagonal_bus, exactness_problems, frame_items, sweep_bounds  # noqa: E402
 from reference import ModelRun  # noqa: E402
 from shapes import Rectangle  # noqa: E402
 from stimulus import program_words  # noqa: E402
 
-CASE_DIRECTORY = os.path.join(HERE, "sweep_time")
+CASE_DIRECTORY = os.path.join(HERE, "cases", "sweep_time")
 
 STRIP_PIXELS = 512
 LINES = 48
@@ -48,14 +48,42 @@ def split_pairs():
     shapes += [upright(4004.0, 3.0), upright(4028.0, 8.0)]
     shapes += pattern(STRIP_PIXELS * 3 + 300.0, 3)
     shapes += pattern(STRIP_PIXELS * 5 + 300.0, 3)
-    shapes += [Rectangle(3800.0, top, 3900.0, top + 5.0) for top in (8.0, 24.0, 40.0)]
+    shapes += timing_bars()
 
     items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
     items += frame_items(shapes, LINES)
     return items
 
 
-CASES = {"split_pairs": split_pairs}
+def timing_bars():
+    """A bar 5 pixels high in strip 7 of each band, which fails the 6-pixel width rule of the 0 degree class, so that
+    each band's last record leaves at the end of its sweep."""
+    return [Rectangle(3800.0, top, 3900.0, top + 5.0) for top in (8.0, 24.0, 40.0)]
+
+
+def fine_pitch():
+    """Two groups of seven traces 2 pixels wide at a 4-pixel pitch, at x = 1,000 and 1,100. A contour table entry
+    serves one polarity in a 32-pixel bin, so most of their edges become segments of one line, which load the 90
+    degree lists of strips 1 and 2 on every line. The only rule is a 6-pixel width rule of the 0 degree class, which a
+    bar 5 pixels high in strip 7 fails once in each band"""
+    shapes = pattern(1000.0, 7) + pattern(1100.0, 7) + timing_bars()
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def fine_pitch_bus():
+    """Two groups of six traces 2 pixels wide at a 4-pixel pitch, at x = 1,000 and 1,100, and a 135 degree bus of
+    six traces 5 pixels wide with 5-pixel gaps from x = 1,200 at line -10 to line 70. Strip 2 then loads its 90 and
+    its 135 degree lists in the same reads. The only rule is a 6-pixel width rule of the 0 degree class, which a bar 5
+    pixels high in strip 7 fails once in each band"""
+    shapes = pattern(1000.0, 6) + pattern(1100.0, 6) + diagonal_bus(1200.0, -1, 6) + timing_bars()
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus}
 
 
 # WRITING

@@ -101,7 +101,7 @@ module sweep_time_tb;
   endtask
 
   // CASE FILES
-  string case_dir = "tests/sweep_time";
+  string case_dir = "tests/cases/sweep_time";
   string case_name = "split_pairs";
   logic [31:0] stim_words [STIM_WORDS];
   logic [63:0] expect_words [EXPECT_WORDS];
