@@ -57,3 +57,27 @@ known-misses: $(RTL_FILES) tb/width_gap_checker_tb.sv
 	    echo "$$test: $${result:-no result line}"; \
 	    test "$$result" = "BENCH PASS" || status=1; \
 	done; exit $$status
+
+# SWEEP TIME
+# The sweep-time testbench on the RTL for every case in tests/cases/sweep_time, with the cycle
+# trace of tests/sweep_trace.sv bound in. Each case's log goes to SWEEP_TIME_DIR, and the table
+# of every timed band (bound, measured cycle, slack) to its table.txt; SWEEP_STRIPS=--strips adds
+# each strip's passes beside their terms of the sweep estimate. The target fails when a run
+# fails or a band is late.
+SWEEP_TIME_DIR ?= $(SIMULATION_DIR)/sweep_time
+SWEEP_TIME_CASES = $(sort $(basename $(notdir $(wildcard tests/cases/sweep_time/*.info))))
+SWEEP_STRIPS ?=
+
+.PHONY: sweep-time
+sweep-time: $(RTL_FILES) tests/sweep_time_tb.sv tests/sweep_trace.sv tests/sweep_time_table.py
+	rm -rf $(SWEEP_TIME_DIR)
+	mkdir -p $(SWEEP_TIME_DIR)
+	for name in $(SWEEP_TIME_CASES); do \
+	    timeout $(SIMULATION_SECONDS) poppy sim --threads 1 --build-threads $(SIMULATION_THREADS) \
+	        --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	        tests/sweep_time_tb.sv tests/sweep_trace.sv --top sweep_time_tb +case=$$name \
+	        +period_ns=8.333 > $(SWEEP_TIME_DIR)/$$name.log 2>&1; \
+	    echo "$$name: $$(grep -h '^BENCH' $(SWEEP_TIME_DIR)/$$name.log | tail -1)"; \
+	done
+	python3 tests/sweep_time_table.py $(SWEEP_TIME_DIR) $(SWEEP_STRIPS) > $(SWEEP_TIME_DIR)/table.txt; \
+	    status=$$?; cat $(SWEEP_TIME_DIR)/table.txt; exit $$status
