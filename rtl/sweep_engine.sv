@@ -215,6 +215,7 @@ module sweep_engine
   logic [9:0] range_last;
   logic [9:0] next_address;
   logic       rewind;
+  logic       rewind_dump;
   logic [9:0] rewind_address;
   logic       rewind_carried;
   logic [3:0] rewind_line;
@@ -251,7 +252,7 @@ module sweep_engine
       token_pending <= 4'd0;
     end else begin
       if (rewind) begin
-        blocked <= 1'b1;
+        blocked <= rewind_dump;
         blocked_list <= rewind_list;
       end else if (blocked && queue_count[blocked_list] == 2'd0) begin
         blocked <= 1'b0;
@@ -526,8 +527,10 @@ module sweep_engine
 
   // DISTRIBUTION
   // A word whose list has no room rewinds the reads to that word, and the words after it are
-  // dropped. A diagonal list's first closing segment goes in as a DUMP token instead and is
-  // read again once the list has written its carry slots.
+  // dropped. The reads start again at once, so the word comes back after the read latency. A
+  // diagonal list's first closing segment goes in as a DUMP token instead and is read again once
+  // the list has written its carry slots: only this rewind holds the reads, until the list's
+  // queue is empty.
   localparam logic [ITEM_BITS-1:0] END_TOKEN = ITEM_BITS'(1) << ITEM_END;
   localparam logic [ITEM_BITS-1:0] DUMP_TOKEN = ITEM_BITS'(1) << ITEM_DUMP;
 
@@ -585,6 +588,7 @@ module sweep_engine
   assign first_push = first_wanted & first_fits;
   assign second_push = second_wanted & first_kept & second_fits;
   assign rewind = ~abort & (~first_kept | ~second_fits | second_dump);
+  assign rewind_dump = first_kept ? second_dump : first_dump;
   assign rewind_address = first_kept ? second_address : first_address;
   assign rewind_list = first_kept ? second_list : first_list;
   assign rewind_carried = stage_carried[3];
