@@ -579,7 +579,7 @@ module sweep_engine
   assign second_dump = second_wanted & second_closing;
 
   for (genvar list = 0; list < 4; list++) begin : free
-    assign list_free[list] = 2'd2 - queue_count[list];
+    assign list_free[list] = ((list == 2) ? 2'd3 : 2'd2) - queue_count[list];
   end
 
   assign first_fits = ~first_wanted | (list_free[first_list] != 2'd0);
@@ -608,7 +608,7 @@ module sweep_engine
     assign first_here = first_push & (first_list == 2'(list));
     assign second_here = second_push & (second_list == 2'(list));
     assign first_steered = first_wanted & (first_list == 2'(list));
-    assign token_push[list] = (state == TOKEN) & token_pending[list] & gate_enable[list] & (queue_count[list] != 2'd2);
+    assign token_push[list] = (state == TOKEN) & token_pending[list] & gate_enable[list] & (list_free[list] != 2'd0);
     assign push_valid[list][0] = first_here | second_here | token_push[list];
     assign push_valid[list][1] = first_here & second_here;
     assign push_item[list][1] = second_item;
@@ -726,7 +726,8 @@ module sweep_engine
   sweep_list #(
     .ENTRIES    (LIST_ENTRIES),
     .HORIZONTAL (0),
-    .DIAGONAL   (0)
+    .DIAGONAL   (0),
+    .QUEUE_DEPTH (3)
   ) u_list2 (
     .clk         (list_clock[2]),
     .rst_n       (rst_n),

@@ -5,7 +5,8 @@ module sweep_list
   parameter int ENTRIES = 32,
   parameter int HORIZONTAL = 0,
   parameter int DIAGONAL = 0,
-  parameter int DIAGONAL_CLASS = 1
+  parameter int DIAGONAL_CLASS = 1,
+  parameter int QUEUE_DEPTH = 2
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
@@ -94,11 +95,13 @@ module sweep_list
   endfunction
 
   // INPUT QUEUE
-  // The head always sits in its own register, so the key broadcast starts at a flop.
+  // The head always sits in its own register, so the key broadcast starts at a flop. A word that
+  // finds the queue full comes back only after the read latency, so the 90 degree list, which
+  // takes most words of a dense band, keeps a third item to work on meanwhile.
   assign head_valid = queue_count != 2'd0;
   assign head_end = head[ITEM_END];
   assign remaining = queue_count - {1'b0, head_pop};
-  assign head_load = (remaining == 2'd0) | ((queue_count == 2'd2) & head_pop);
+  assign head_load = (remaining == 2'd0) | head_pop;
   assign head_next = (remaining == 2'd0) ? push_item[0] : second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -123,10 +126,24 @@ module sweep_list
 
   clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (remaining <= 2'd1),
+    .enable      ((remaining <= 2'd1) | ((remaining == 2'd2) & head_pop)),
     .test_enable (scan_en),
     .gated_clk   (second_clock)
   );
+
+  logic [ITEM_BITS-1:0] third;
+  logic                 third_clock;
+
+  if (QUEUE_DEPTH > 2) begin : third_slot
+    clock_gate u_third_gate (
+      .clk         (clk),
+      .enable      ((remaining == 2'd1) | (remaining == 2'd2)),
+      .test_enable (scan_en),
+      .gated_clk   (third_clock)
+    );
+  end else begin : no_third_slot
+    assign third_clock = 1'b0;
+  end
 
   for (genvar position = 0; position < ITEM_BITS; position++) begin : queue_bit
     if (HEAD_KEPT[position]) begin : head_kept
@@ -139,10 +156,19 @@ module sweep_list
 
     if (SECOND_KEPT[position]) begin : second_kept
       always_ff @(posedge second_clock) begin
-        second[position] <= (remaining == 2'd0) ? push_item[1][position] : push_item[0][position];
+        second[position] <= (remaining == 2'd0) ? push_item[1][position]
+                            : (remaining == 2'd1) ? push_item[0][position] : third[position];
       end
     end else begin : second_unused
       assign second[position] = 1'b0;
+    end
+
+    if (SECOND_KEPT[position] && QUEUE_DEPTH > 2) begin : third_kept
+      always_ff @(posedge third_clock) begin
+        third[position] <= (remaining == 2'd1) ? push_item[1][position] : push_item[0][position];
+      end
+    end else begin : third_unused
+      assign third[position] = 1'b0;
     end
   end
 
