@@ -72,9 +72,13 @@ to = ["u_defect_fifo.read_data"]
 reason = "FIFO words, read only after the synchronized write pointer shows them"
 
 # Bands timed against the specification's sweep time bound: 90 degree segments of one line
-# that fall across read pairs, and dense fine-pitch traces with and without a diagonal bus.
+# that fall across read pairs, dense fine-pitch traces with and without diagonal buses, spread
+# over every strip or shared by two, with horizontal traces, with all four lists busy in one
+# strip, and with every width and gap a defect record.
 [[extra_bench]]
 top = "sweep_time_tb"
 files = ["tests/sweep_time_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus"]
+plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus", "+case=fine_pitch_strips",
+            "+case=fine_pitch_shared", "+case=fine_pitch_buses", "+case=fine_pitch_rows", "+case=four_lists",
+            "+case=defect_records"]

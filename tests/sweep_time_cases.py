@@ -6,7 +6,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
-from generate_cases import CLASS_0, WIDTH, configure, diagonal_bus, exactness_problems, frame_items, sweep_bounds  # noqa: E402
+from generate_cases import ALL_CLASSES, CLASS_0, GAP, MIDDLE_THRESHOLD, WIDTH, configure, diagonal_bus, exactness_problems, frame_items, sweep_bounds  # noqa: E402
 from reference import ModelRun  # noqa: E402
 from shapes import Rectangle  # noqa: E402
 from stimulus import program_words  # noqa: E402
@@ -83,7 +83,100 @@ def fine_pitch_bus():
     return items
 
 
-CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus}
+def thin_bars():
+    """A bar in strip 7 of each band whose two copper lines measure 26 sixteenths at the threshold of 125, so that it
+    fails a 2-pixel width rule of the 0 degree class while traces 2 pixels high pass it."""
+    return [Rectangle(3800.0, top + 0.3, 3900.0, top + 2.0) for top in (8.0, 24.0, 40.0)]
+
+
+def rows(left, width, columns, pitch):
+    """Columns of horizontal traces 2 pixels high at a 4-line pitch from line 0.5, one column every pitch pixels."""
+    return [Rectangle(left + pitch * column, top, left + pitch * column + width, top + 2.0)
+            for column in range(columns) for top in [0.5 + 4.0 * row for row in range(12)]]
+
+
+def fine_pitch_strips():
+    """Four traces 2 pixels wide at a 4-pixel pitch centred on each of the strip boundaries at x = 1,024 to 3,072,
+    and three at x = 512 and 3,584. The window margins take every group into the strips on both sides, so strips 2
+    to 5 each load 136 segments into their 90 degree lists and the band holds 418 segments, within the 448 that fit.
+    The only rule is a 6-pixel width rule of the 0 degree class, which a bar 5 pixels high in strip 7 fails once in
+    each band"""
+    shapes = []
+    for boundary in range(1, 8):
+        shapes += pattern(STRIP_PIXELS * boundary - 8.0, 3 if boundary in (1, 7) else 4)
+    shapes += timing_bars()
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def fine_pitch_shared():
+    """Fifteen traces 2 pixels wide at a 4-pixel pitch from x = 992, across the boundary of strips 1 and 2. Both
+    strips take most of the group, so each 90 degree list holds 24 entries on every line and loads 322 or 324
+    segments of the band's 426. A sixteenth trace would fill the chainer queue past its exact limit and the band past
+    448 segments. The only rule is a 6-pixel width rule of the 0 degree class, which a bar 5 pixels high in strip 7
+    fails once in each band"""
+    shapes = pattern(992.0, 15) + timing_bars()
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def fine_pitch_buses():
+    """Six traces 2 pixels wide at a 4-pixel pitch at x = 1,056, a 45 degree bus of six traces 3 pixels wide with
+    3-pixel gaps from x = 1,100 and a 135 degree bus of the same six traces from x = 1,400, all in strip 2. The band
+    holds about 425 segments, split between the 45, 90 and 135 degree lists of one strip (125, 162 and 135 in the
+    first band), so the three lists that share the backward pass's reads are loaded together. The only rule is a
+    6-pixel width rule of the 0 degree class, which a bar 5 pixels high in strip 7 fails once in each band"""
+    shapes = pattern(1056.0, 6) + diagonal_bus(1100.0, 1, 6, width=3.0, gap=3.0)
+    shapes += diagonal_bus(1400.0, -1, 6, width=3.0, gap=3.0) + timing_bars()
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def fine_pitch_rows():
+    """Eight traces 2 pixels wide at a 4-pixel pitch at x = 1,056 and six columns of horizontal traces 2 pixels high
+    at a 4-line pitch from x = 1,140, all in strip 2. The 0 degree list then takes 48 segments a band in the forward
+    pass while the 90 degree list takes 235 in the backward pass. The corners of each column linger in the diagonal
+    lists, which reach 24 entries at six columns. The only rule is a 2-pixel width rule of the 0 degree class at a
+    threshold of 125, which the rows pass and a bar under 2 pixels high in strip 7 fails once in each band"""
+    shapes = pattern(1056.0, 8) + rows(1140.0, 40.0, 6, 60.0) + thin_bars()
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[(0, True, WIDTH, CLASS_0, 32)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def four_lists():
+    """Seven traces 2 pixels wide at a 4-pixel pitch at x = 1,056, a 45 degree bus of five traces 3 pixels wide with
+    3-pixel gaps from x = 1,120, a 135 degree bus of four from x = 1,440 and three columns of horizontal traces 2
+    pixels high at a 4-line pitch from x = 1,250, all in strip 2. Every list of that strip is busy in the same band
+    (24, 115, 195 and 84 segments in the first), with 423 segments in the band. The only rule is a 2-pixel width rule
+    of the 0 degree class at a threshold of 125, which the rows pass and a bar under 2 pixels high in strip 7 fails
+    once in each band"""
+    shapes = pattern(1056.0, 7) + diagonal_bus(1120.0, 1, 5, width=3.0, gap=3.0)
+    shapes += diagonal_bus(1440.0, -1, 4, width=3.0, gap=3.0) + rows(1250.0, 16.0, 3, 26.0) + thin_bars()
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[(0, True, WIDTH, CLASS_0, 32)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def defect_records():
+    """The fifteen traces of fine_pitch_shared under an 8-pixel width rule and an 8-pixel gap rule of every class, so
+    that every width and gap between them is a defect record, about 500 in each band. The records add 1.2 cycles each
+    to the sweep estimate and keep the defect FIFO full for most of the sweep. The estimate stays below 7,000 cycles,
+    so no record should be dropped for lack of room. The bar 5 pixels high in strip 7 also fails the width rule"""
+    shapes = pattern(992.0, 15) + timing_bars()
+    items = configure(threshold=128, origin=0,
+                      rules=[(0, True, WIDTH, ALL_CLASSES, 128), (1, True, GAP, ALL_CLASSES, 128)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus,
+         "fine_pitch_strips": fine_pitch_strips, "fine_pitch_shared": fine_pitch_shared,
+         "fine_pitch_buses": fine_pitch_buses, "fine_pitch_rows": fine_pitch_rows, "four_lists": four_lists,
+         "defect_records": defect_records}
 
 
 # WRITING
