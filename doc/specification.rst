@@ -475,6 +475,14 @@ A band lasts 16 x 1,090 = 17,440 cycles. Each strip reads the band twice at two 
 writes. A list does one insert or one retire a clock, so a segment costs its list two cycles in each strip that takes
 it. With the measurements of a typical band this leaves more than half the band's time for back-pressure.
 
+Each list takes its segments through an input queue of two items, three for the 90 degree list. A word whose list's
+queue is full is dropped, and so is every word read after it, for any list. The reads go back to the dropped word
+itself, in the pass, carried line and slot side that it was read in, and start again at once, so that it returns five
+cycles later. Only a diagonal list's DUMP token holds the reads, until that list has written its carry slots. A token
+goes into a queue only when the queue has room, and a DUMP counts as sent only once it is in. An overrun clears the
+queues and the reads in flight. Fine-pitch traces put most of a dense band's words into the 90 degree list as segments
+of one line, and its third item shortens the list's wait at each restart.
+
 The sweep of a band has a bound that the testbench checks at the report port. Without back-pressure, the last record
 of a band that raises no flag leaves within ``1.25 S + 450`` cycles of the start of the second line after the band's
 last line. ``S`` is the band's sweep estimate, the sum over its strips of the larger of the band's reads (two words a
