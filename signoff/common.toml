@@ -77,4 +77,4 @@ reason = "FIFO words, read only after the synchronized write pointer shows them"
 top = "sweep_time_tb"
 files = ["tests/sweep_time_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus"]
+plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus", "+case=tooth_rows"]

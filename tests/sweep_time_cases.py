@@ -33,6 +33,12 @@ def pattern(left, count):
     return [upright(left + 4.0 * index, 2.0) for index in range(count)]
 
 
+def teeth(left):
+    """Two teeth 5 pixels wide at an 8-pixel pitch in one 32-pixel bin, hanging from above the frame and ending on
+    the first processed line."""
+    return [Rectangle(left + 8.0 * index, -8.0, left + 8.0 * index + 5.0, 1.5) for index in range(2)]
+
+
 # CASES
 
 def split_pairs():
@@ -83,7 +89,32 @@ def fine_pitch_bus():
     return items
 
 
-CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus}
+def tooth_rows():
+    """Pairs of teeth end on the first line of the first band, in seven bins of every strip and in the two bins at
+    each strip boundary, whose teeth lie in the windows of both strips. The first tooth of a bin opens the bin's two
+    contours, so the second tooth's edges become segments of one line, and the line's writes alternate between a
+    tooth's bottom edge and a vertical or 135 degree corner. In its forward pass each strip's 0 degree list takes a
+    bottom edge from every read pair, and in its backward pass the 90 degree list takes a vertical contour from every
+    pair of the closing scan. These are inserts that retire nothing, one a clock, so each word arrives while its list's
+    queue still holds the one before. A bar across the swath from line 3.5 to line 10.5 covers every bottom edge, so
+    that no strip carries horizontal edges into the next band, and a bar 5 pixels high in strip 7 fails the only
+    rule in each band"""
+    shapes = []
+    for strip in range(8):
+        for column in range(3, 10):
+            shapes += teeth(STRIP_PIXELS * strip + 32.0 * column + 4.5)
+    for strip in range(1, 8):
+        shapes += teeth(STRIP_PIXELS * strip - 15.5) + teeth(STRIP_PIXELS * strip + 0.5)
+    shapes.append(Rectangle(-8.0, 3.5, 4200.0, 10.5))
+    shapes += [Rectangle(3800.0, top, 3900.0, top + 5.0) for top in (12.0, 24.0, 40.0)]
+
+    items = configure(threshold=128, origin=0, rules=[(0, True, WIDTH, CLASS_0, 96)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus,
+         "tooth_rows": tooth_rows}
 
 
 # WRITING
