@@ -7,7 +7,9 @@ plan and this specification carry every fix below. Rows R15 to R20 come from a s
 the RTL freeze, whose cases were each run as a directed test on the design as built. Rows R21 to R30 come from a
 review of the diagonal pairing that fixed R16, made on the changed part of the specification alone before its RTL was
 written. Rows R31 to R34 come from a review of the group clock gates, made the same way on the changed part of the
-specification alone. Each row names the test or run that covers it.
+specification alone. Rows R35 to R43 come from a review of the restart of the sweep's reads at a full list queue and
+the 90 degree list's third queue item, made on the requirements and the changed part of the Throughput section alone,
+with the late sweep-time cases as its failing inputs. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -254,3 +256,63 @@ specification alone. Each row names the test or run that covers it.
      - medium
      - Every enable is a function of registers with a reset, or is masked by one, from the first edge after reset.
      - four-state reset run on the placed and final netlists; bench ``resets_pixel`` and ``resets_report``
+   * - R35
+     - The three lists of the backward pass share one read stream, so a restart for a full 90 degree queue leaves the
+       other lists only the items already queued. In ``fine_pitch_buses`` strip 2 took 1,190 cycles for a term of
+       324, and the band passed only on the other strips' share of ``0.25 S + 450``. Two strips loaded this way would
+       be late by that arithmetic.
+     - medium
+     - The bound is kept. Three attempts to build two such strips at one boundary raised the ``events`` flag where a
+       bus crossed the vertical group, so no legal input of that kind was found. The densest legal cases of each kind
+       are tests, and the least slack among them is 96 cycles.
+     - sweep-time ``fine_pitch_buses``, ``four_lists``, ``fine_pitch_bus``
+   * - R36
+     - At one insert a clock the third item covers three of the five cycles of a restart, so the 90 degree list still
+       waits. ``fine_pitch_strips`` strip 2 had 62 restarts and 211 of 530 cycles with an empty queue.
+     - medium
+     - The specification says that the third item shortens the wait at each restart, not that it hides it. A deeper
+       queue on every list would cost about 0.5% of starting utilization, outside its target.
+     - sweep-time ``fine_pitch_strips`` (96 cycles to spare)
+   * - R37
+     - If a word read after a dropped word were kept by another list, the restart would give that list the word twice,
+       and a restart at the start of a read pair would repeat its first word.
+     - medium
+     - Every word read after a dropped word is dropped, and the reads restart at the dropped word's own address.
+     - sweep-time ``defect_records`` (every width and gap of a dense group as a record); bench ``geometry``
+   * - R38
+     - A DUMP token accepted while its segment is dropped must not be sent again on the re-read, or the carry is
+       written twice into the next strip's slots. An end token raised with a word still in flight would overtake it.
+     - medium
+     - A token goes into a queue only when the queue has room, and a DUMP counts as sent only once it is in. End
+       tokens are sent only after every read of the pass has been taken.
+     - bench ``continued_diagonal`` and ``review_diagonal_bus``; sweep-time ``fine_pitch_buses``
+   * - R39
+     - A restart during the reads of the carried slots must go back to the same carried line and list side, or a
+       carried entry of the band before is filtered out and its pair is lost.
+     - medium
+     - The restart point holds the pass, the carried line and the slot side with the address.
+     - bench ``continued_diagonal`` and ``review_diagonal_bus``
+   * - R40
+     - An overrun that falls within five cycles of a restart could leave a word in flight for the next sweep.
+     - low
+     - An overrun clears the queues and the reads in flight, and a restart is not taken during the abort.
+     - None runs. The bench does not reach the sweep's abort (its branches are in the coverage report's unreached
+       list), so this rests on reading the code.
+   * - R41
+     - While the defect FIFO holds the rule check, a full queue restarts the reads every five cycles until it drains.
+       No deadlock follows, since the dropped word is always the oldest, but the banks are read throughout.
+     - low
+     - Kept. The power figure comes from the workload without back-pressure and does not include it.
+     - bench ``backpressure`` and ``stall_frame`` (records and counts)
+   * - R42
+     - The third item costs about 40 registers behind one gate, and the specification's sizes predate it.
+     - low
+     - Starting utilization went from 52.36% to 52.39% in the floorplan check. The size section is taken again from
+       the release run's synthesis.
+     - floorplan check; ``make unit-sizes``
+   * - R43
+     - A bound loose enough to pass a sweep that waits for an empty queue before it takes a word would hide the
+       slow sweep that the sweep-time testbench was added for.
+     - high
+     - None needed. That sweep, applied by hand to a copy of the RTL, is 455 cycles late on ``fine_pitch_strips``.
+     - sweep-time ``fine_pitch_strips``
