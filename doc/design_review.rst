@@ -271,21 +271,23 @@ with the late sweep-time cases as its failing inputs. Each row names the test or
        waits. ``fine_pitch_strips`` strip 2 had 62 restarts and 211 of 530 cycles with an empty queue.
      - medium
      - The specification says that the third item shortens the wait at each restart, not that it hides it. A deeper
-       queue on every list would cost about 0.5% of starting utilization, outside its target.
+       queue on every list would cost, by estimate, about 0.5% of starting utilization, outside its target.
      - sweep-time ``fine_pitch_strips`` (96 cycles to spare)
    * - R37
      - If a word read after a dropped word were kept by another list, the restart would give that list the word twice,
        and a restart at the start of a read pair would repeat its first word.
      - medium
      - Every word read after a dropped word is dropped, and the reads restart at the dropped word's own address.
-     - sweep-time ``defect_records`` (every width and gap of a dense group as a record); bench ``geometry``
+     - sweep-time ``fine_pitch_buses_records`` and ``four_lists_records`` (every width and gap as a record). A copy
+       that keeps the second word of a pair after its first was dropped fails ``fine_pitch_buses_records`` and
+       ``fine_pitch_rows``.
    * - R38
      - A DUMP token accepted while its segment is dropped must not be sent again on the re-read, or the carry is
        written twice into the next strip's slots. An end token raised with a word still in flight would overtake it.
      - medium
      - A token goes into a queue only when the queue has room, and a DUMP counts as sent only once it is in. End
        tokens are sent only after every read of the pass has been taken.
-     - bench ``continued_diagonal`` and ``review_diagonal_bus``; sweep-time ``fine_pitch_buses``
+     - bench ``continued_diagonal`` and ``review_diagonal_bus``; sweep-time ``fine_pitch_buses_records``
    * - R39
      - A restart during the reads of the carried slots must go back to the same carried line and list side, or a
        carried entry of the band before is filtered out and its pair is lost.

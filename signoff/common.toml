@@ -74,12 +74,13 @@ reason = "FIFO words, read only after the synchronized write pointer shows them"
 # Bands timed against the specification's sweep time bound: 90 degree segments of one line
 # that fall across read pairs, dense fine-pitch traces with and without diagonal buses, spread
 # over every strip or shared by two, with horizontal traces, with all four lists busy in one
-# strip, with every width and gap a defect record, and with one-cycle inserts that
-# arrive while a queue holds one item.
+# strip, with every width and gap a defect record (also with the buses and with all four
+# lists busy), and with one-cycle inserts that arrive while a queue holds one item.
 [[extra_bench]]
 top = "sweep_time_tb"
 files = ["tests/sweep_time_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus", "+case=fine_pitch_strips",
             "+case=fine_pitch_shared", "+case=fine_pitch_buses", "+case=fine_pitch_rows", "+case=four_lists",
-            "+case=defect_records", "+case=tooth_rows"]
+            "+case=defect_records", "+case=tooth_rows", "+case=fine_pitch_buses_records",
+            "+case=four_lists_records"]

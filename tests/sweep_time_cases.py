@@ -202,10 +202,34 @@ def defect_records():
     return items
 
 
+def fine_pitch_buses_records():
+    """The traces and both buses of fine_pitch_buses under an 8-pixel width rule and an 8-pixel gap rule of every
+    class, so that the 45, 90 and 135 degree lists of strip 2 each report every width and gap they make while they
+    restart on each other's full queues. A word lost or taken twice at a restart changes the records"""
+    shapes = pattern(1056.0, 6) + diagonal_bus(1100.0, 1, 6, width=3.0, gap=3.0)
+    shapes += diagonal_bus(1400.0, -1, 6, width=3.0, gap=3.0) + timing_bars()
+    items = configure(threshold=128, origin=0,
+                      rules=[(0, True, WIDTH, ALL_CLASSES, 128), (1, True, GAP, ALL_CLASSES, 128)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
+def four_lists_records():
+    """The shapes of four_lists under a 4-pixel width rule and a 4-pixel gap rule of every class at a threshold of
+    125, so that all four lists of strip 2 report every width and gap below 4 pixels that they make"""
+    shapes = pattern(1056.0, 7) + diagonal_bus(1120.0, 1, 5, width=3.0, gap=3.0)
+    shapes += diagonal_bus(1440.0, -1, 4, width=3.0, gap=3.0) + rows(1250.0, 16.0, 3, 26.0) + thin_bars()
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0,
+                      rules=[(0, True, WIDTH, ALL_CLASSES, 64), (1, True, GAP, ALL_CLASSES, 64)])
+    items += frame_items(shapes, LINES)
+    return items
+
+
 CASES = {"split_pairs": split_pairs, "fine_pitch": fine_pitch, "fine_pitch_bus": fine_pitch_bus,
          "fine_pitch_strips": fine_pitch_strips, "fine_pitch_shared": fine_pitch_shared,
          "fine_pitch_buses": fine_pitch_buses, "fine_pitch_rows": fine_pitch_rows, "four_lists": four_lists,
-         "defect_records": defect_records, "tooth_rows": tooth_rows}
+         "defect_records": defect_records, "tooth_rows": tooth_rows,
+         "fine_pitch_buses_records": fine_pitch_buses_records, "four_lists_records": four_lists_records}
 
 
 # WRITING
