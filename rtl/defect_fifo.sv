@@ -286,7 +286,10 @@ module defect_fifo (
 
   // The read register may load any slot from the read pointer up to the synchronized write pointer
   // on every read clock, and the storage paths carry no hold check, so a write never lands there.
-  written_slot: assert property (@(posedge write_clk) disable iff (!write_rst_n || !read_rst_n)
+  // The reset ports of the top also disable the check, because the synchronized resets come from
+  // flops that start at any value and show no reset until the first clock edge.
+  written_slot: assert property (@(posedge write_clk)
+      disable iff (!width_gap_checker.pix_rst_n || !width_gap_checker.rpt_rst_n || !write_rst_n || !read_rst_n)
       write |-> {1'b0, 3'(write_pointer - read_pointer)} >= 4'(binary_from_gray(write_pointer_synced) - read_pointer));
 
 endmodule
