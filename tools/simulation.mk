@@ -81,3 +81,28 @@ sweep-time: $(RTL_FILES) tests/sweep_time_tb.sv tests/sweep_trace.sv tests/sweep
 	done
 	python3 tests/sweep_time_table.py $(SWEEP_TIME_DIR) $(SWEEP_STRIPS) > $(SWEEP_TIME_DIR)/table.txt; \
 	    status=$$?; cat $(SWEEP_TIME_DIR)/table.txt; exit $$status
+
+# RANDOM START
+# The RTL testbench from random register and memory values in the whole design, once a seed,
+# through both resets into a case that fills the FIFO. The assertions are compiled in, and a run
+# passes only with BENCH PASS, exit status 0 and no failed assertion in its log.
+RANDOM_START_SEEDS ?= 1 2
+RANDOM_START_TEST ?= overflow
+RANDOM_START_DIR = $(SIMULATION_DIR)/random_start
+
+.PHONY: random-start
+random-start: $(RTL_FILES) tb/width_gap_checker_tb.sv
+	rm -rf $(RANDOM_START_DIR)
+	mkdir -p $(RANDOM_START_DIR)
+	status=0; for seed in $(RANDOM_START_SEEDS); do \
+	    log=$(RANDOM_START_DIR)/seed_$$seed.log; \
+	    timeout $(SIMULATION_SECONDS) poppy sim --threads 1 --build-threads $(SIMULATION_THREADS) \
+	        --timescale 1ns/1ps -nospecify -DFUNCTIONAL --two-state=random:$$seed --two-state-module $(TOP) \
+	        $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tb/width_gap_checker_tb.sv --top width_gap_checker_tb \
+	        +test=$(RANDOM_START_TEST) +period_ns=8.333 > $$log 2>&1; \
+	    exit_code=$$?; \
+	    result=$$(grep -h "^BENCH" $$log | tail -1); \
+	    assertions=$$(grep -c "assertion failed" $$log); \
+	    echo "seed $$seed: $${result:-no result line}, exit $$exit_code, $$assertions failed assertions"; \
+	    test "$$result" = "BENCH PASS" -a $$exit_code -eq 0 -a $$assertions -eq 0 || status=1; \
+	done; exit $$status
