@@ -397,3 +397,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - sweep_time
+   * - random-start-1
+     - f8c3bba (RTL)
+     - RTL simulation from random register values, overflow case, seeds 1 and 2 pass, seeds 3, 4 and 11 fail
+     -
+     -
+     -
+     -
+     -
+     -
+     - random_start
