@@ -302,9 +302,11 @@ module contour_chainer (
     closing_frame_end <= frame_end;
   end
 
+  // The gate also opens while rst_n is low. In simulation a reset that is low from the start has
+  // no falling edge, and these flops then clear only at a clock edge.
   clock_gate u_current_gate (
     .clk         (clk),
-    .enable      (token_finish),
+    .enable      (token_finish | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (current_clock)
   );
