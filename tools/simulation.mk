@@ -86,7 +86,7 @@ sweep-time: $(RTL_FILES) tests/sweep_time_tb.sv tests/sweep_trace.sv tests/sweep
 # The RTL testbench from random register and memory values in the whole design, once a seed,
 # through both resets into a case that fills the FIFO. The assertions are compiled in, and a run
 # passes only with BENCH PASS, exit status 0 and no failed assertion in its log.
-RANDOM_START_SEEDS ?= 1 2
+RANDOM_START_SEEDS ?= 1 2 3 4 11
 RANDOM_START_TEST ?= overflow
 RANDOM_START_DIR = $(SIMULATION_DIR)/random_start
 
