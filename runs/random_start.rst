@@ -1,5 +1,8 @@
-FIFO check from a random start
-==============================
+Random start
+============
+
+FIFO check
+----------
 
 The FIFO's ``written_slot`` assertion checks that a write never lands on a slot that the read register may still
 load, that is, a slot from the read pointer up to the synchronized write pointer. It was disabled only by the
@@ -7,9 +10,6 @@ synchronized resets of the two domains. These come from the ``reset_sync`` flops
 register values can start high while the reset ports are already low, and which show the reset only at their first
 clock edge. The check was then live on random pointers before either reset had acted. The RTL runs start from X and
 the netlists carry no assertions, so no run so far could see it.
-
-Fix
----
 
 The assertion is now also disabled while ``pix_rst_n`` or ``rpt_rst_n`` of the top is low. The testbench holds both
 ports low from time 0 with the clocks running, so the check starts only after both resets have cleared the pointers,
@@ -21,12 +21,13 @@ The SVA forms that would follow the reset history inside the property (``until``
 are not supported by Verilator 5.046, which sign-off uses for the testbench, so the reset ports are reached by an
 upward name. Verilator lints the testbench with it.
 
-Random start
-------------
+Target
+------
 
 ``make random-start`` runs the RTL testbench on the ``overflow`` case, which fills the FIFO behind held report
-ports, with every register and SRAM word of the design drawn from a seed. We checked that the draw reaches the RTL
-with a small probe module that prints FIFO registers 1 ns into the run:
+ports, with every register and SRAM word of the design drawn from a seed. Its default seeds are 1, 2, 3, 4 and 11,
+which hold every seed that has failed. We checked that the draw reaches the RTL with a small probe module that
+prints FIFO registers 1 ns into the run:
 
 .. code-block:: text
 
@@ -67,18 +68,178 @@ The commands were ``make random-start`` and, for the broken copy, the same targe
 copy. The four-state runs of ``resets_pixel``, ``resets_report``, ``test_mode`` and ``overflow`` still pass with the
 new assertion.
 
+Chainer's current line
+----------------------
+
+Seeds 3, 4 and 11 failed the ``overflow`` case with the same 39 errors, and seeds 3 and 4 also failed ``burst``
+(76 and 81 errors). The first errors of seed 3 were:
+
+.. code-block:: text
+
+    [records] control record 1 missing: 420037c000110000 (flag: frame 0 base line 17 causes 000010 lines 37c0 strips 00)
+    [records] control record 2 missing: 4100010000210000 (flag: frame 0 base line 33 causes 000001 lines 0100 strips 00)
+    [records] control record 3 is 8000000000000001 (summary: frame 0 written 0 dropped 0 flags 1 folded 0),
+      expected 8000001000000003 (summary: frame 0 written 16 dropped 0 flags 3 folded 0)
+
+The cause is the chainer's current line (``current_valid``, ``current_band_line``, ``current_frame_number`` and
+``current_frame_line``). These flops have an asynchronous reset, but they sit behind the group gate
+``u_current_gate``, which opens only when a token finishes. The testbench holds ``pix_rst_n`` low from time 0. When
+the second stage of the pixel reset synchronizer also starts at 0, the chainer's ``rst_n`` is low from the start and
+never falls, so the reset branch can run only at an edge of the gated clock, and the gate stays shut through the
+whole reset. Registers on the free-running clock clear at its first edge, and the unit gates were made to reset
+open for the same reason (*Lists that missed their reset*). The group gates added later brought the gap back. In
+silicon the flops clear at the reset level, so this is a gap between the RTL and the netlist.
+
+We printed the synchronizer and the current line 1 ps into each run and at the release of the pixel reset, and
+traced the chainer's tokens. ``cur`` gives the current line's valid bit, band line, frame and line, and ``ld`` the
+line-done output. In seed 3 the current line keeps its start value through the reset:
+
+.. code-block:: text
+
+    PROBE t0 port=0 first=1 second=0 pixrst=0 cur v=1 bl=2 f=1 l=30384 step=6
+    PROBE release cur v=1 bl=2 f=1 l=30384 step=0
+    PROBE c=2224 step=4 tf=1 head=40000001 cur v=1 bl=2 f=1 l=30384
+    PROBE c=2229 step=0 tf=0 head=0ce434e4 cur v=1 bl=0 f=0 l=1 | ldv=1 ld bl=2 f=1 l=30384 ev=0 bcv=0 idle=0 fe=1
+
+The first token (frame 0, line 1, band line 0) found ``current_valid`` set, so the chainer sent a line-done for
+band line 2 of frame 1, line 30,384, with the frame end set, ahead of the first real line. From a zero or X start
+``current_valid`` is 0 at this token, which then only loads the current line. A seed fails exactly when the second
+stage starts at 0 and ``current_valid`` starts at 1:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - second stage at start
+     - ``current_valid`` at start
+     - current line at release
+     - before the fix
+     - after the fix
+   * - 1, 5, 6, 7, 10
+     - 1
+     - 0
+     - cleared
+     - BENCH PASS
+     - BENCH PASS
+   * - 8, 9, 12
+     - 1
+     - 1
+     - cleared
+     - BENCH PASS
+     - BENCH PASS
+   * - 2
+     - 0
+     - 0
+     - start value, not valid
+     - BENCH PASS
+     - BENCH PASS
+   * - 3, 4, 11
+     - 0
+     - 1
+     - start value, valid
+     - BENCH FAIL 39 errors
+     - BENCH PASS
+
+In seed 2 the random band line, frame and line are overwritten by the first token before any use.
+
+The gate's enable is now ``token_finish | ~rst_n``, so the gated clock runs while the reset is low and the reset
+branch clears the current line at the first clock edge. The flops and their reset values are unchanged, and after
+the release the enable is ``token_finish`` as before. The change adds one gate on the enable.
+
+The runs below are ``make random-start`` on the overflow case, one seed at a time, on one simulation thread each
+while layout runs shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - before
+     - after
+     - time after (s)
+   * - 1
+     - BENCH PASS
+     - BENCH PASS
+     - 11.0
+   * - 2
+     - BENCH PASS
+     - BENCH PASS
+     - 9.9
+   * - 3
+     - BENCH FAIL 39 errors
+     - BENCH PASS
+     - 8.6
+   * - 4
+     - BENCH FAIL 39 errors
+     - BENCH PASS
+     - 8.7
+   * - 5
+     - BENCH PASS
+     - BENCH PASS
+     - 7.6
+   * - 6
+     - BENCH PASS
+     - BENCH PASS
+     - 9.1
+   * - 7
+     - BENCH PASS
+     - BENCH PASS
+     - 9.1
+   * - 8
+     - BENCH PASS
+     - BENCH PASS
+     - 10.7
+   * - 9
+     - BENCH PASS
+     - BENCH PASS
+     - 10.9
+   * - 10
+     - BENCH PASS
+     - BENCH PASS
+     - 11.4
+   * - 11
+     - BENCH FAIL 39 errors
+     - BENCH PASS
+     - 11.4
+   * - 12
+     - BENCH PASS
+     - BENCH PASS
+     - 11.3
+
+Every run had exit status 0 on a pass and no failed assertion. Before the fix the twelve seeds took 110 s in one
+call, and seeds 3, 4 and 11 alone 10.2 to 11.2 s each. The default set of five seeds takes 39 s after the fix. The
+``burst`` case passes at seeds 3 and 4 (12.5 and 13.7 s). All twelve run groups of the sign-off bench also pass from
+the random start of seed 3, with no failed assertion (8 to 60 s a group).
+
+Sign-off's ``design`` and ``bench`` groups pass with the fix (14 of 14 and 16 of 16 items, runs 85 s in all). From an
+X start the RTL testbench passes ``overflow``, ``burst``, ``resets_pixel``, ``resets_report`` and ``test_mode``. The
+four-state reset check is not weakened, because the new term is the reset itself. While the reset is low the enable
+is 1 and the flops are held at their reset values, and after the release it is ``token_finish``, which was known
+before. The four-state testbench run on the RTL fails its first sample at 0.5 ns with the same two errors before and
+after the change, since the RTL clears only at the first clock edge. It is meant for the netlist, whose flops clear
+at once.
+
 Open
 ----
 
-* Seeds 3, 4 and 11 fail the ``overflow`` case with the same 39 errors and no failed assertion, and seeds 3 and 4 also
-  fail ``burst``. The first error is a lost flag record of frame 0 (band line 17), followed by wrong summary counts and
-  records out of order. Drawing only the registers of ``contour_chainer`` and its instances from seed 3 is enough
-  to fail ``burst``, while drawing the FIFO, rule check, report port, sweep engine,
-  segment store, event queue or contour table alone passes. A register of the chainer without a reset probably
-  reaches the records from some starts, which the four-state runs would hide where X takes the else branch. The
-  register was not found, and the design is not changed here. ``make random-start RANDOM_START_SEEDS="3 4 11"`` repeats it.
-* The original assertion did not fire in seeds 1 to 11 (``burst`` for 1 to 7, ``overflow`` for 6 to 11), because
-  the rule check did not write in the first cycles of
-  those draws, so the failure before the fix was not reproduced in the simulator.
-* The check still relies on the testbench holding both reset ports low from time 0. A start with the ports high is
+* Eight other group gates have flops with an asynchronous reset and stay shut through a reset in seed 3: the edge
+  extractor's ``earlier`` and ``run`` groups, both frame sets of the pixel input, the segment store's base, change
+  and descriptor registers, and the sweep engine's band registers. They keep their start values through the reset:
+
+  .. code-block:: text
+
+      PROBE ee beat_count=0 line_number=ffff line_processed=0 line_threshold=128 earlier=01 run_open=1
+      PROBE pi thr0=170 thr1=158 origin0=4d9d rules0=45a3c201ce3e76bd11dd9f74a52b215d2f2fbd36842dbb70dff1cae11578
+      PROBE ss base_line=47377 base_frame=4 change_line=10 band_count=384 band_base_frame=31 band_change_valid=0 band_frame_end=1
+      PROBE se done_base_line=23718 done_base_frame=117 first=1 second=1 carried_now=8b92ade846cf diagonal_now=876cb427b195cb463117fd60
+
+  No run above changed its result from them, but nothing shows that each is loaded before use in every case. The
+  same enable term would clear them. They are not changed here.
+* The gate-level four-state run, synthesis, equivalence and timing were not repeated with the new enable term. The
+  term adds a path from the reset synchronizer to the gate's latch.
+* The specification's gate rule (an enable is the group's whole load condition, synchronous clears included) does
+  not yet mention the reset term.
+* The original FIFO assertion did not fire in seeds 1 to 11 (``burst`` for 1 to 7, ``overflow`` for 6 to 11),
+  because the rule check did not write in the first cycles of those draws, so the failure before that fix was not
+  reproduced in the simulator.
+* The checks still rely on the testbench holding both reset ports low from time 0. A start with the ports high is
   not covered.

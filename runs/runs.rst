@@ -407,3 +407,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - random_start
+   * - random-start-2
+     - 4217aca (RTL)
+     - RTL simulation from random register values, overflow case, seeds 1 to 12 pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - random_start
