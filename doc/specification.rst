@@ -538,7 +538,9 @@ gate's enable is the whole load condition of its group, synchronous clears inclu
 and input ports of the gate's own clock. Each gate's setup check times it, so the input port budgets cover the
 frame sets' enable (``pix_tvalid`` and ``pix_tuser``) and the report data's (``rpt_tready``). Every enable is
 known from the first edge after reset, since it is a function of registers with a reset or is masked by one. A
-group gate behind a unit gate is clocked by the unit gate. The clock tree balances every register of a clock
+gate whose group has a reset is also open while that reset is low, as the unit gates are, so that the group clears at a
+clock edge even in a simulation where the reset never falls. A group gate behind a unit gate is clocked by the unit
+gate. The clock tree balances every register of a clock
 through its gates.
 
 These registers are never behind a group gate: those that capture an input port, the banks' capture flops, the

@@ -47,9 +47,10 @@ module edge_extractor (
   assign line_start = beat_valid & beat_start_of_line;
   assign next_line_number = beat_start_of_frame ? 16'd0 : line_number + 16'd1;
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_count_gate (
     .clk         (clk),
-    .enable      (beat_valid),
+    .enable      (beat_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (count_clock)
   );
@@ -62,9 +63,10 @@ module edge_extractor (
     end
   end
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_line_gate (
     .clk         (clk),
-    .enable      (line_start),
+    .enable      (line_start | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clock)
   );
@@ -497,9 +499,10 @@ module edge_extractor (
   logic [7:0]  earlier_down;
   logic        earlier_clock;
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_earlier_gate (
     .clk         (clk),
-    .enable      (class_push_valid),
+    .enable      (class_push_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (earlier_clock)
   );
@@ -595,9 +598,10 @@ module edge_extractor (
     end
   end
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_run_gate (
     .clk         (clk),
-    .enable      (class_form_valid),
+    .enable      (class_form_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (run_clock)
   );

@@ -98,9 +98,10 @@ module pixel_input (
   for (genvar p = 0; p < 2; p++) begin : g_set
     assign set_load[p] = pixel_beat && frame_start && (new_parity == 1'(p));
 
+    // open while rst_n is low, so that the reset acts without a reset edge
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (set_load[p]),
+      .enable      (set_load[p] | ~rst_n),
       .test_enable (scan_en),
       .gated_clk   (set_clock[p])
     );

@@ -349,16 +349,18 @@ module segment_store #(
   assign change_load = line_done_valid & (line_done_band_line != 4'd0) & ~change_valid
                        & (line_done_frame_number != base_frame);
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_base_gate (
     .clk         (clk),
-    .enable      (base_load),
+    .enable      (base_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (base_clock)
   );
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_change_gate (
     .clk         (clk),
-    .enable      (change_load),
+    .enable      (change_load | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (change_clock)
   );
@@ -388,9 +390,10 @@ module segment_store #(
   // DESCRIPTOR OF THE CLOSED BAND
   logic descriptor_clock;
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_descriptor_gate (
     .clk         (clk),
-    .enable      (band_close_valid),
+    .enable      (band_close_valid | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (descriptor_clock)
   );

@@ -176,9 +176,10 @@ module sweep_engine
   // loaded at the start of a sweep
   logic band_clock;
 
+  // open while rst_n is low, so that the reset acts without a reset edge
   clock_gate u_band_gate (
     .clk         (clk),
-    .enable      (begin_sweep),
+    .enable      (begin_sweep | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (band_clock)
   );
