@@ -9,7 +9,10 @@ review of the diagonal pairing that fixed R16, made on the changed part of the s
 written. Rows R31 to R34 come from a review of the group clock gates, made the same way on the changed part of the
 specification alone. Rows R35 to R43 come from a review of the restart of the sweep's reads at a full list queue and
 the 90 degree list's third queue item, made on the requirements and the changed part of the Throughput section alone,
-with the late sweep-time cases as its failing inputs. Each row names the test or run that covers it.
+with the late sweep-time cases as its failing inputs. Rows R44 to R51 come from a review of the rule that a gate of a
+group with a reset is open while the reset is low, made on the requirements and the section on clocks and resets
+alone, with the random-start runs that lost a flag record as its failing case. Each row names the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -318,3 +321,54 @@ with the late sweep-time cases as its failing inputs. Each row names the test or
      - high
      - None needed. That sweep, applied by hand to a copy of the RTL, is 455 cycles late on ``fine_pitch_strips``.
      - sweep-time ``fine_pitch_strips``
+   * - R44
+     - An asynchronous reset clears a flop on its level in silicon, so the open gate only matters in a simulation whose
+       reset never falls. It costs an OR on each gate's enable and clock edges on the opened groups during reset.
+     - medium
+     - Kept, as for the unit gates since the first top-level runs. Only the ten gates whose groups have a reset take
+       the term, ten two-input ORs in all.
+     - random-start seeds 1, 2, 3, 4 and 11 (seeds 3, 4 and 11 failed without it); seeds 1 to 12 were also run
+   * - R45
+     - A gated group that mixes registers with and without a reset loads the unreset ones on every edge of the reset.
+       A field that must survive a reset would then take whatever its source holds.
+     - medium
+     - The unreset registers of the opened groups are the extractor's crossing and run data and the sweep's copies of
+       the band descriptor. Each is loaded again, behind a valid with a reset or at the start of a sweep, before it is
+       used. No configuration register is among them.
+     - bench ``resets_pixel`` and ``resets_report``; random-start
+   * - R46
+     - If the term came from the synchronizer's output, ``test_mode`` would release the flops from the raw port one
+       edge before the gates closed, and the current line would load a false line.
+     - medium
+     - The term is the reset at the group's flops, taken after the ``test_mode`` select of each reset synchronizer.
+     - bench ``test_mode``
+   * - R47
+     - In ``test_mode`` the raw reset port now reaches every opened gate's enable. An untimed release near a clock edge
+       could pass one edge with the enable low.
+     - low
+     - Both reset ports carry input delays in the ``func`` and ``shift`` constraints, so the paths are timed, and in
+       shift ``scan_en`` holds every gate open.
+     - sign-off ``slack`` and ``sdc`` in both modes
+   * - R48
+     - A mutant that drops the term changes nothing from a start of zeros or of X, so only random-start runs can see
+       it, and only where that group's start value reaches an output.
+     - medium
+     - The sign-off mutant check replaces a mutant that a proof shows changes no output from zeros. The random-start
+       target shows the chainer's case.
+     - random-start; sign-off ``mutants``
+   * - R49
+     - An enable register without a reset behind a gate that stays shut would keep its start value and open its group
+       at a false time.
+     - low
+     - None needed. Every enable is a function of registers with a reset or is masked by one.
+     - four-state reset run on the final netlists
+   * - R50
+     - The opened groups are clocked throughout a reset, which costs power while the checker is held in reset.
+     - low
+     - Accepted. Ten groups of some hundreds of flops are clocked. Not measured.
+     - none
+   * - R51
+     - Ored onto the gated clock, a reset asserted in the clock's high phase would start a pulse in the middle of it.
+     - low
+     - The term enters the gate's enable, ahead of its latch, which holds during the high phase.
+     - equivalence of the final netlists
