@@ -417,3 +417,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - random_start
+   * - sweep-time-fix
+     - 8f25ef6
+     - RTL simulation, sweep-time testbench, every case meets the bound
+     -
+     -
+     -
+     -
+     -
+     -
+     - sweep_time
+   * - preview-sweep
+     - af2983c (attempt 1 alone, not in main's history)
+     - GDS and ECO, whole sign-off at both levels, only ``record`` failed
+     - 0.832
+     - 0
+     - 0.108 (fast), ECO 0.088
+     -
+     - 0
+     -
+     - sweep_time

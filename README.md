@@ -25,9 +25,12 @@ revisions gave SIGNOFF PASS and every own check passed, so both revisions are si
 ECO level's sign-off command ran a second time, alone, after the machine ran out of memory beside the extra DRC runs.
 The run's record is `runs/release_1_1.rst` and its figures are in `runs/signoff.csv`.
 
-Since release 1.1, two sweep-time cases on dense fine-pitch traces are tests (`make sweep-time`), and on the RTL of
-release 1.1 they fail: the sweep-time bound is open, and `signoff/pending` lists it. The figures below are those of
-release 1.1.
+Since release 1.1, twelve sweep-time cases on dense input are tests (`make sweep-time`). Seven of them were late on
+the RTL of release 1.1, because the sweep's reads stopped after every restart at a full list queue. The reads now
+restart at once and the 90 degree list keeps a third queue item, and every case meets the bound
+(`runs/sweep_time.rst`). Every group clock gate whose group has a reset is now open while the reset is low, so that a
+simulation from random register values passes (`make random-start`, `runs/random_start.rst`). These changes have not
+been through a release run yet, and the figures below are those of release 1.1.
 
 | target | limit | measured (release-1.1) | status |
 |---|---|---|---|
@@ -82,15 +85,7 @@ Each is stated in the specification.
 * Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 98 of the control draw.
   Two change nothing that a port can show, and one only makes the sweep faster (`runs/mutants_gating.rst`).
 
-* Two sweep-time cases, `fine_pitch` and `fine_pitch_bus` (closely spaced 2-pixel traces, without and with a 135
-  degree bus), leave their last records 27 to 297 cycles after the sweep-time bound of the specification's
-  Throughput section, in release 1.0 as in 1.1. They are runs of the sweep-time testbench in `tests/`, they fail,
-  and `signoff/pending` lists them (`runs/sweep_time.rst`).
 
-### Weaknesses found by probes
-
-* The FIFO's written-slot assertion fires at the first pixel clock edge of a simulation that starts from random
-  register values, before the synchronized reset is known. Sign-off's runs start from zeros and do not see it.
 
 ## Building and testing
 
@@ -112,6 +107,7 @@ Other targets:
 | `make views` | hand-off views of both revisions in `views/base` and `views/eco`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode |
 | `make -k -j2 signoff` | both revisions from the checkout, the sign-off command whole on each, and the project's own checks |
 | `make scan-shift four-state check-routed` | own checks on the latest netlist and routed layout |
+| `make random-start` | the RTL testbench's `overflow` run from random register values, one run for each seed in `RANDOM_START_SEEDS` |
 | `make sweep-time` | the sweep-time testbench on the RTL for every case in `tests/cases/sweep_time`, with the table of timed bands and a cycle trace of each strip |
 | `make signoff-drc-extra` | the kit's main and extra DRC rule sets alone on the base GDS (`DRC_LAYOUT=eco/eco` for the ECO) |
 | `make unit-sizes` | each unit's cells from a synthesis that keeps the units apart |
