@@ -61,9 +61,9 @@ Probes beyond the mutants
   48 lines with one rule: two groups of seven 2-pixel traces at a 4-pixel pitch at x = 1,000 and 1,100 left their last
   records 28 and 50 cycles after the bound, and six such traces at each place with a 135 degree bus of six traces at
   x = 1,200 left them 237 and 297 cycles late. The gated design's timing equals release 1.0's cycle for cycle, so
-  release 1.0 misses these too. They are not in the repository, since they would fail and the testbench is held
-  fixed. The bound of the Throughput section or the sweep is open.
+  release 1.0 misses these too. They were left out while the testbench was held fixed. They have since become the
+  sweep-time cases ``fine_pitch`` and ``fine_pitch_bus``, whose cause and fix are in the sweep-time record.
 * The FIFO's ``written_slot`` assertion fires at the first ``clk_pix`` edge when simulation starts from random
   register values (``+verilator+rand+reset+1``), because it is disabled by the synchronized resets, which are
   unknown until that edge. The sign-off bench starts from zeros, and netlists carry no assertions, so no check sees
-  it.
+  it. The random-start record gives its fix.
