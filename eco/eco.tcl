@@ -70,7 +70,8 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         continue
     }
-    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+    dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus] \
+        [$inst getOrient]]
 }
 set base_count [dict size $base_cells]
 
@@ -119,7 +120,8 @@ proc repair {} {
 }
 
 # ADDED AND RESIZED CELLS
-# A base cell that a repair moved goes back to its place. Base cells that kept their size are
+# A base cell that a repair moved goes back to its place and orientation, since a row takes one
+# orientation only. Base cells that kept their size are
 # locked, so that only new and resized cells can move in legalization.
 proc sort_cells {} {
     global block base_cells added resized
@@ -135,9 +137,10 @@ proc sort_cells {} {
             lappend added $inst
             continue
         }
-        lassign [dict get $base_cells $name] master location status
-        if {[$inst getLocation] ne $location} {
+        lassign [dict get $base_cells $name] master location status orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
             incr moved
+            $inst setOrient $orient
             $inst setLocation {*}$location
         }
         if {[[$inst getMaster] getName] ne $master} {
@@ -164,10 +167,11 @@ for {set round 1} {$round <= 3} {incr round} {
     check_placement -verbose
     set displaced {}
     foreach inst $resized {
-        lassign [dict get $base_cells [$inst getName]] master location status
-        if {[$inst getLocation] ne $location} {
+        lassign [dict get $base_cells [$inst getName]] master location status orient
+        if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} {
             lappend displaced $inst
             $inst swapMaster [[ord::get_db] findMaster $master]
+            $inst setOrient $orient
             $inst setLocation {*}$location
             set_dont_touch [get_cells [$inst getName]]
         }
