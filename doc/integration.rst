@@ -69,12 +69,14 @@ Power
 * One supply, ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run horizontally across the
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
-  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.95 mV
-  (0.079%) on its worse rail, about a fortieth of the limit (run release-1.1). The chip grid may take the remaining
+  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.91 mV
+  (0.076%) on its worse rail, about a fortieth of the limit (run release-1.2). The chip grid may take the remaining
   2.9%.
-* Sign-off puts the block's power at 42.3 mW on the sustained workload at 120 MHz and the typical corner, 10.9 mW of
-  it in the clock network and 12.3 mW in the SRAMs (run release-1.1, against 63.5 mW at release 1.0). The group clock
-  gates stop most registers between their loads. The figure rests on a run without cell delays, so glitch power is
+* Sign-off puts the block's power at 41.8 mW on the sustained workload at 120 MHz and the typical corner, 10.4 mW of
+  it in the clock network and 12.3 mW in the SRAMs (run release-1.2, against 42.3 mW at release 1.1 and 63.5 mW at
+  release 1.0). The group clock gates stop most registers between their loads. The gates of groups with a reset are
+  open while that reset is low, so the block draws more clock power in reset than between loads. That was not
+  measured. The figure rests on a run without cell delays, so glitch power is
   left out.
 
 Clocks and resets
@@ -83,10 +85,10 @@ Clocks and resets
 * ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
   path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
-  with the block's insertion delay in mind. After routing it is 2.37 to 2.75 ns for ``clk_pix`` and 1.13 to 1.18 ns
-  for ``clk_rpt`` at the slow corner, and 1.03 to 1.17 ns and 0.49 to 0.51 ns at the fast corner, the same in both
-  revisions (run release-1.1). Most registers sit behind one or two clock gates, which the tree balances against the
-  free branches, so the insertion delay is about 0.3 ns longer than at release 1.0.
+  with the block's insertion delay in mind. After routing it is 1.96 to 2.30 ns for ``clk_pix`` and 1.29 to 1.39 ns
+  for ``clk_rpt`` at the slow corner, and 0.88 to 1.02 ns and 0.56 to 0.60 ns at the fast corner, the same in both
+  revisions (run release-1.2). Most registers sit behind one or two clock gates, which the tree balances against the
+  free branches.
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
   may drive each from its own domain's reset controller at any time.
 * ``pix_rst_n`` alone resets the whole pixel domain (configuration, extractor, chainer, bands, lists, rule check,
@@ -101,7 +103,7 @@ Scan
 ----
 
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
-  up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 251 clock gates. ``test_mode`` high selects the raw reset ports
+  up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 252 clock gates. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
 * Chains 0 to 7 hold 1,458 to 1,467 flops each and chain 8 holds 153. Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own

@@ -403,7 +403,9 @@ logic cells, which sign-off's size check allows to be exceeded by half. The size
 second review doubled the two diagonal lists and brought release 1.0 to 67,726 logic cells (buffers and ties aside)
 with 11,851 registers. The group clock gates, the narrower diagonal lists and a higher synthesis effort (the area
 record) took the design to 59,195 logic cells with the same 11,851 registers and 251 clock gates, and its standard
-cells from 1,222,410 to 1,053,635 um2 in synthesis (run release-1.1).
+cells from 1,222,410 to 1,053,635 um2 in synthesis (run release-1.1). The 90 degree list's third queue item and the
+open-in-reset gates brought release 1.2 to 59,424 logic cells, 11,888 registers, 252 clock gates and 1,054,455 um2
+(run release-1.2).
 
 The estimate was low because the kit has no flop with an enable, a list entry came to about 190 cells with its
 neighbour reads and 16-bit compare, a diagonal entry to about 440 with its continuation and overlap compares, and the
@@ -412,7 +414,7 @@ remove most of the selects that the missing enable flop cost (about 16 um2 a hel
 now chooses only among its sources.
 
 ``make unit-sizes`` counts each unit from a synthesis that keeps the units apart, at the default effort, so its
-total differs from the flat netlist's. At the RTL of release 1.1:
+total differs from the flat netlist's. At the RTL of release 1.2, whose 90 degree list has a third queue item:
 
 .. list-table::
    :header-rows: 1
@@ -420,42 +422,42 @@ total differs from the flat netlist's. At the RTL of release 1.1:
    * - unit
      - logic cells
      - registers
-   * - 45 and 135 degree lists
-     - 12,395 and 12,297
+   * - the two diagonal lists
+     - 12,864 and 12,102
      - 1,273 each
    * - 90 degree list
-     - 6,038
-     - 1,072
+     - 6,208
+     - 1,109
    * - 0 degree list
-     - 6,191
+     - 6,079
      - 1,180
    * - sweep control, strips and carry
-     - 3,941
+     - 3,914
      - 804
    * - contour chainer
-     - 7,463
+     - 7,502
      - 2,106
    * - edge extractor
-     - 5,531
+     - 5,525
      - 1,244
    * - rule check and three configuration sets
-     - 2,554
+     - 2,573
      - 493
    * - pixel input
-     - 1,517
+     - 1,535
      - 846
    * - defect FIFO and report port
-     - 1,197
+     - 1,212
      - 694
    * - segment store
-     - 1,501
+     - 1,497
      - 604
    * - pass-through, resets and the top
      - 269
      - 262
    * - total
-     - 60,894
-     - 11,851
+     - 61,280
+     - 11,888
 
 Macros are left out of the logic cells. The registers are those of synthesis; scan replaces each by a scan flop.
 
@@ -500,7 +502,7 @@ capture flops sit on that bank's gated clock, so the macro and its capture flops
 
 The kit has no flop with an enable, so a register that holds its value would need a select in front of every bit.
 Instead, a group of at least eight bits that loads on one condition takes a group clock gate, enabled by that
-condition, and 243 group gates stand beside the eight unit gates:
+condition, and 244 group gates stand beside the eight unit gates:
 
 .. list-table::
    :header-rows: 1
@@ -508,9 +510,12 @@ condition, and 243 group gates stand beside the eight unit gates:
    * - unit
      - groups
      - gates
-   * - each 90, 45 and 135 degree list
+   * - each 45 and 135 degree list
      - every entry, head, second, each pair slot, the neighbour read
      - 31
+   * - 90 degree list
+     - every entry, head, second, third, each pair slot, the neighbour read
+     - 32
    * - 0 degree list
      - the start, stop and upper fields of every entry, head, second, each pair slot, partner, carry word
      - 80

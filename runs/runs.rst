@@ -437,3 +437,33 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - sweep_time
+   * - release-1.2-start
+     - 2e218e9
+     - GDS; the ECO stopped at its placement check (DPL-0033), run stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_2
+   * - release-1.2
+     - 063a0f8
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.552
+     - 0
+     - 0.098 (fast)
+     - 184
+     - 0
+     - 1,493,522
+     - release_1_2
+   * - release-1.2-eco
+     - 063a0f8
+     - ECO, whole sign-off, SIGNOFF PASS
+     - 0.550
+     - 0
+     - 0.078 (fast, 60 ps)
+     - 184
+     - 0
+     - 1,493,901
+     - release_1_2

@@ -12,60 +12,65 @@ revision for the extended-temperature grade (60 ps of hold uncertainty, 0.9 ns t
 *The routed base revision: segment banks top and middle left, line buffers and contour table below, the pass-through
 corridor across the middle, the four lists in the band between the bank rows.*
 
-## Release 1.1
+## Release 1.2
 
-This is release 1.1, built from commit daf4b96. It brings the block back to the starting utilization of the outline
-fixed at RTL freeze, with the function of release 1.0 unchanged and its testbench held fixed: register groups that
-load on one condition sit behind clock gates of their own in place of a hold select on every bit, the diagonal lists'
-logic is narrower, and synthesis runs at a higher effort (`runs/area_recovery.rst`). Release 1.0 was commit 246cac4.
+This is release 1.2, built from commit 063a0f8. Release 1.1 was commit daf4b96 and release 1.0 commit 246cac4.
 
-The release run (release-1.1) took a clean checkout of daf4b96 with an empty build folder and ran `make -k -j2
-signoff SIGNOFF_FLAGS=--record`, `make signoff-drc-extra` on the GDS of both revisions, and `make views`. Both
-revisions gave SIGNOFF PASS and every own check passed, so both revisions are signed off and nothing is pending. The
-ECO level's sign-off command ran a second time, alone, after the machine ran out of memory beside the extra DRC runs.
-The run's record is `runs/release_1_1.rst` and its figures are in `runs/signoff.csv`.
+Release 1.2 meets the sweep-time bound of the specification's Throughput section on dense fine-pitch input, which
+releases 1.0 and 1.1 missed by up to 1,102 cycles. After a word found its list's input queue full, the sweep's reads
+used to wait until that queue was empty before they started again, so the list sat idle for the read latency and the
+other lists of the pass waited with it. The reads now restart at once, and the 90 degree list, which takes most words
+of a dense band, keeps a third queue item. Twelve sweep-time cases hold the two inputs that first showed the miss, a
+family at the densest input of each kind that raises no flag, and cases that check every record of the dense shapes
+(`make sweep-time`, `runs/sweep_time.rst`). The bound itself is unchanged.
 
-Since release 1.1, twelve sweep-time cases on dense input are tests (`make sweep-time`). Seven of them were late on
-the RTL of release 1.1, because the sweep's reads stopped after every restart at a full list queue. The reads now
-restart at once and the 90 degree list keeps a third queue item, and every case meets the bound
-(`runs/sweep_time.rst`). Every group clock gate whose group has a reset is now open while the reset is low, so that a
-simulation from random register values passes (`make random-start`, `runs/random_start.rst`). These changes have not
-been through a release run yet, and the figures below are those of release 1.1.
+Two smaller items came with it. Every group clock gate whose group has a reset is now open while that reset is low,
+as the unit gates already were, so that a simulation from random register values passes through both resets, and
+the FIFO's `written_slot` assertion now holds from any start (`make random-start`, `runs/random_start.rst`). The ECO
+script now restores a moved cell's orientation as well as its place.
 
-| target | limit | measured (release-1.1) | status |
+The release run (release-1.2) took a clean checkout of 063a0f8, standing beside the folder with the specification's
+lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`, then `make signoff-drc-extra`
+on the GDS of both revisions, then `make views`. Both revisions gave SIGNOFF PASS with `lock` judged, and every own
+check passed, so both revisions are signed off and nothing is pending. The run's record is `runs/release_1_2.rst`
+and its figures are in `runs/signoff.csv`. Later commits change documents only.
+
+| target | limit | measured (release-1.2) | status |
 |---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.793 ns (`func`), +7.038 ns (`shift`), both revisions | met |
-| hold slack, 40 ps (base), all corners | at least 0 | +0.091 ns (fast), +0.257 ns (slow) | met |
-| hold slack, 60 ps (ECO), all corners | at least 0 | +0.071 ns (fast), +0.237 ns (slow) | met |
-| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` passed in both; ECO worst 0.789 ns, and its constraints check passed | met |
+| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 96 cycles (`fine_pitch_strips`), run sweep-time-fix | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.552 ns (`func`), +7.032 ns (`shift`), ECO +0.550 ns | met |
+| hold slack, 40 ps (base), all corners | at least 0 | +0.098 ns (fast), +0.256 ns (slow) | met |
+| hold slack, 60 ps (ECO), all corners | at least 0 | +0.078 ns (fast), +0.237 ns (slow) | met |
+| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` passed in both; base worst 1.00 ns, ECO worst 0.795 ns, and its constraints check passed | met |
 | port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed in both | met |
-| skew at port registers | sign-off `clocks` | port skew 0.157 ns (`clk_pix`), 0.016 ns (`clk_rpt`), slow corner, functional mode | met |
-| hold buffers | under 8% of cell area | 1.99% base, 2.00% ECO | met |
-| ECO instances touched | at most 5% | 25 added, 5 resized, 0.03% | met |
+| skew at port registers | sign-off `clocks` | port skew 0.130 ns (`clk_pix`), 0.059 ns (`clk_rpt`), slow corner, functional mode | met |
+| hold buffers | under 8% of cell area | 2.21% base, 2.22% ECO | met |
+| ECO instances touched | at most 5% | 51 added, 11 resized, 0.07% | met |
 | die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | met |
-| starting utilization | 52% +/- 0.5%, 1.6:1 | 52.36% at 1.600 (56.34% at release 1.0) | met |
-| power on the workload, typical corner | estimate 70 mW | 42.3 mW (63.5 mW at release 1.0) | below the estimate |
-| static IR drop | under 3% per rail | 0.95 mV, 0.079% of VDD | met |
+| starting utilization | 52% +/- 0.5%, 1.6:1 | 52.39% at 1.600 (52.36% at release 1.1) | met |
+| power on the workload, typical corner | estimate 70 mW | 41.8 mW (42.3 mW at release 1.1) | below the estimate |
+| static IR drop | under 3% per rail | 0.91 mV, 0.076% of VDD | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | met |
-| DRC and LVS | clean, no waiver | 0 markers in the whole runs and on the kit's extra rule sets (5,157 s and 5,089 s); LVS 11 of 11 | met |
-| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,195 logic cells at `LIST_ENTRIES` = 24 (62,138 cells, 251 clock gates) | met |
+| DRC and LVS | clean, no waiver | 0 markers in the whole runs; LVS passed; extra rule sets below | met |
+| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,424 logic cells at `LIST_ENTRIES` = 24 (61,972 cells, 252 clock gates) | met |
 | equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) with the sweep-time testbench, 90% (27) and 95% by the locked testbench alone | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) with the sweep-time testbench, 90% (27) and 95% by the design's own testbench alone | met |
 
-With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`, 61.6% at
-release 1.0). The power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins.
-The SRAMs' typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through
-an SRAM are estimates.
+With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`). The
+power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
+typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through an SRAM
+are estimates.
 
 ### What was not run
 
 * The kit's density rules.
 * The SRAM macros are black boxes to DRC and LVS.
-* The base level's whole run of release-1.1 stood outside the folder that holds the specification's lock, so its
-  `lock` check had nothing to compare and is marked not applicable. The same checkout passed `lock` on its own
-  afterwards at both levels, and within the ECO level's run.
+* No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
+  specification states of it (queues and reads in flight cleared) rests on reading the code.
+* In sign-off's `rtl` check, 57 of 37,933 compare points rest on random cycles instead of a proof.
+* Clock power while a reset is held was not measured.
 
 ### Known limits of the design
 
@@ -82,10 +87,20 @@ Each is stated in the specification.
 * No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in its list is
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
-* Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 98 of the control draw.
-  Two change nothing that a port can show, and one only makes the sweep faster (`runs/mutants_gating.rst`).
+* Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 99 of the control draw.
+  Two change nothing that a port can show, and one only makes the sweep faster (`runs/release_1_2.rst`).
 
+### Weaknesses found by probes and reviews
 
+* A restart of the reads still costs five cycles that the sweep estimate `S` does not count, so a loaded strip takes
+  up to twice its term, and the bound holds on the margin that the other strips leave. `fine_pitch_strips` passes by
+  96 cycles. An input with two strips loaded by the 90 degree list and a diagonal bus at one strip boundary, which
+  would leave less, could not be built without an `events` flag (design review R35).
+* A variant of `tooth_rows` without its covering bar, whose second band carries 18 to 22 horizontal entries into
+  every strip, met the bound by only 15 cycles on the RTL of release 1.2 (a probe run, not a case), because the
+  bound's allowance for horizontal carry is fixed.
+* The RTL testbench takes 84 s for all runs (sign-off advises 40 s), since the gate models' latches make the simulator
+  evaluate enable logic on both clock edges.
 
 ## Building and testing
 
