@@ -144,7 +144,23 @@ sweep-time testbench the draw stands at 28 of 30 and 19 of 20, and by the design
 Extra DRC rule sets
 -------------------
 
-Not run yet.
+The whole runs leave out the kit's extra rule sets. After the whole run had ended, ``make signoff-drc-extra`` ran the
+main and extra sets, 862 rules, alone on each GDS, the two side by side (run drc-extra-1.2):
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 4134 s      (base GDS, no marker)
+    PASS  drc          3 of 3 items passed, 4145 s      (ECO GDS, no marker)
+
+The density rules were not run.
+
+Views
+-----
+
+``make views`` then wrote both revisions' views (GDS, abstract LEF, Liberty at the three corners, netlist, SPEF and the
+SDC of each mode) into ``views/base`` and ``views/eco`` of the build folder. Each Liberty view was written in a session
+of its own. The fast view's clock-to-output arcs are its own, not the slow corner's: ``rpt_tvalid`` rises 0.90 ns
+after the clock in the fast view against 2.11 ns in the slow one, for the smallest load and slew.
 
 Not run
 -------

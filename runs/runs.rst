@@ -467,3 +467,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,493,901
      - release_1_2
+   * - drc-extra-1.2
+     - 063a0f8
+     - DRC with the extra rule sets, base and ECO GDS
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_2

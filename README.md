@@ -31,9 +31,9 @@ script now restores a moved cell's orientation as well as its place.
 
 The release run (release-1.2) took a clean checkout of 063a0f8, standing beside the folder with the specification's
 lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. Both revisions gave SIGNOFF
-PASS with `lock` judged, and every own check passed, so both revisions are signed off and nothing is pending. The
-kit's extra DRC rule sets (`make signoff-drc-extra` on the GDS of both revisions) and `make views` run after it and
-have no result at this commit. The run's record is `runs/release_1_2.rst`
+PASS with `lock` judged, and every own check passed, so both revisions are signed off and nothing is pending. After
+it, `make signoff-drc-extra` on the GDS of both revisions passed with no marker, and `make views` built the views of
+both revisions. The run's record is `runs/release_1_2.rst`
 and its figures are in `runs/signoff.csv`. Later commits change documents only.
 
 | target | limit | measured (release-1.2) | status |
@@ -53,7 +53,7 @@ and its figures are in `runs/signoff.csv`. Later commits change documents only.
 | power on the workload, typical corner | estimate 70 mW | 41.8 mW (42.3 mW at release 1.1) | below the estimate |
 | static IR drop | under 3% per rail | 0.91 mV, 0.076% of VDD | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | met |
-| DRC and LVS | clean, no waiver | 0 markers in the whole runs; LVS passed; the extra rule sets not yet run | met in the whole runs |
+| DRC and LVS | clean, no waiver | 0 markers in the whole runs and on the kit's extra rule sets (4,134 s and 4,145 s); LVS passed | met |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,424 logic cells at `LIST_ENTRIES` = 24 (61,972 cells, 252 clock gates) | met |
 | equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | met |
