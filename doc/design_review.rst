@@ -325,8 +325,8 @@ covers it.
      - An asynchronous reset clears a flop on its level in silicon, so the open gate only matters in a simulation whose
        reset never falls. It costs an OR on each gate's enable and clock edges on the opened groups during reset.
      - medium
-     - Kept, as for the unit gates since the first top-level runs. Only the ten gates whose groups have a reset take
-       the term, ten two-input ORs in all.
+     - Kept, as for the unit gates since the first top-level runs. Only the eleven gates whose groups have a reset
+       take the term, eleven two-input ORs in all.
      - random-start seeds 1, 2, 3, 4 and 11 (seeds 3, 4 and 11 failed without it); seeds 1 to 12 were also run
    * - R45
      - A gated group that mixes registers with and without a reset loads the unreset ones on every edge of the reset.
@@ -365,7 +365,7 @@ covers it.
    * - R50
      - The opened groups are clocked throughout a reset, which costs power while the checker is held in reset.
      - low
-     - Accepted. Ten groups of some hundreds of flops are clocked. Not measured.
+     - Accepted. Eleven groups are clocked during a reset. Not measured.
      - none
    * - R51
      - Ored onto the gated clock, a reset asserted in the clock's high phase would start a pulse in the middle of it.

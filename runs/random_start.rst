@@ -218,28 +218,33 @@ before. The four-state testbench run on the RTL fails its first sample at 0.5 ns
 after the change, since the RTL clears only at the first clock edge. It is meant for the netlist, whose flops clear
 at once.
 
+The other gated groups
+----------------------
+
+Eight other group gates had flops with an asynchronous reset and stayed shut through the reset in seed 3: the edge
+extractor's ``earlier`` and ``run`` groups, both frame sets of the pixel input, the segment store's base, change and
+descriptor registers, and the sweep engine's band registers. They kept their start values through the reset:
+
+.. code-block:: text
+
+    PROBE ee beat_count=0 line_number=ffff line_processed=0 line_threshold=128 earlier=01 run_open=1
+    PROBE pi thr0=170 thr1=158 origin0=4d9d rules0=45a3c201ce3e76bd11dd9f74a52b215d2f2fbd36842dbb70dff1cae11578
+    PROBE ss base_line=47377 base_frame=4 change_line=10 band_count=384 band_base_frame=31 band_change_valid=0 band_frame_end=1
+    PROBE se done_base_line=23718 done_base_frame=117 first=1 second=1 carried_now=8b92ade846cf diagonal_now=876cb427b195cb463117fd60
+
+No run changed its result from them, but nothing showed that each is loaded before use in every case. Every gate whose
+group has a reset now takes the same term, eleven gates in all with the extractor's count and line gates, and the
+specification's section on clocks and resets states the rule (design review R44 to R51). Seeds 1 to 12 of
+``make random-start`` pass with it, and so do sign-off's ``design`` and ``bench`` groups. The release run then
+repeated synthesis, equivalence, timing and the gate-level four-state run with the new terms (release record).
+
 Open
 ----
 
-* Eight other group gates have flops with an asynchronous reset and stay shut through a reset in seed 3: the edge
-  extractor's ``earlier`` and ``run`` groups, both frame sets of the pixel input, the segment store's base, change
-  and descriptor registers, and the sweep engine's band registers. They keep their start values through the reset:
-
-  .. code-block:: text
-
-      PROBE ee beat_count=0 line_number=ffff line_processed=0 line_threshold=128 earlier=01 run_open=1
-      PROBE pi thr0=170 thr1=158 origin0=4d9d rules0=45a3c201ce3e76bd11dd9f74a52b215d2f2fbd36842dbb70dff1cae11578
-      PROBE ss base_line=47377 base_frame=4 change_line=10 band_count=384 band_base_frame=31 band_change_valid=0 band_frame_end=1
-      PROBE se done_base_line=23718 done_base_frame=117 first=1 second=1 carried_now=8b92ade846cf diagonal_now=876cb427b195cb463117fd60
-
-  No run above changed its result from them, but nothing shows that each is loaded before use in every case. The
-  same enable term would clear them. They are not changed here.
-* The gate-level four-state run, synthesis, equivalence and timing were not repeated with the new enable term. The
-  term adds a path from the reset synchronizer to the gate's latch.
-* The specification's gate rule (an enable is the group's whole load condition, synchronous clears included) does
-  not yet mention the reset term.
 * The original FIFO assertion did not fire in seeds 1 to 11 (``burst`` for 1 to 7, ``overflow`` for 6 to 11),
   because the rule check did not write in the first cycles of those draws, so the failure before that fix was not
   reproduced in the simulator.
 * The checks still rely on the testbench holding both reset ports low from time 0. A start with the ports high is
   not covered.
+* Whether a reset synchronizer starts at 0 is left to the seed, so each domain meets a reset that never falls in
+  only part of the seeds.

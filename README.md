@@ -17,7 +17,7 @@ corridor across the middle, the four lists in the band between the bank rows.*
 This is release 1.2, built from commit 063a0f8. Release 1.1 was commit daf4b96 and release 1.0 commit 246cac4.
 
 Release 1.2 meets the sweep-time bound of the specification's Throughput section on dense fine-pitch input, which
-releases 1.0 and 1.1 missed by up to 1,102 cycles. After a word found its list's input queue full, the sweep's reads
+release 1.1 missed by up to 1,102 cycles. After a word found its list's input queue full, the sweep's reads
 used to wait until that queue was empty before they started again, so the list sat idle for the read latency and the
 other lists of the pass waited with it. The reads now restart at once, and the 90 degree list, which takes most words
 of a dense band, keeps a third queue item. Twelve sweep-time cases hold the two inputs that first showed the miss, a
