@@ -331,6 +331,149 @@ check chains_cover [expr {$chained == $scan_flops}] "$chained of $scan_flops sca
     check stage 0 "CHECK_STAGE must be start or placed"
 }
 
+# SPARE CELLS
+# The groups that the flow's settings plan: each complete and fixed in place, every row point
+# within reach of one, every input tied low or connected as planned, no spare gate output on a net.
+source $::env(FLOW_SETTINGS)
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+)_(\w+)$} [$inst getName] -> group member]} {
+        dict set groups $group $member $inst
+    }
+}
+set planned_members [dict keys $spare_group]
+set incomplete {}
+set spots {}
+dict for {group members} $groups {
+    set ok [expr {[lsort [dict keys $members]] eq [lsort $planned_members]}]
+    foreach {member cell} $spare_group {
+        if {![dict exists $members $member]} {
+            continue
+        }
+        set inst [dict get $members $member]
+        if {[[$inst getMaster] getName] ne $cell || [$inst getPlacementStatus] ni {FIRM LOCKED}} {
+            set ok 0
+        }
+    }
+    if {!$ok} {
+        lappend incomplete $group
+        continue
+    }
+    set box [[dict get $members flop0] getBBox]
+    lappend spots [list [microns [$box xMin]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+set group_count [expr {$spare_columns * $spare_rows}]
+check spare_groups [expr {[dict size $groups] == $group_count && [llength $incomplete] == 0}] \
+    "[dict size $groups] groups, planned $group_count, incomplete: [lrange $incomplete 0 4]"
+
+# The group's centre lies within half its width of its first flop, which the reach allows for.
+set group_width 0.0
+foreach {member cell} $spare_group {
+    set group_width [expr {$group_width + [microns [[[ord::get_db] findMaster $cell] getWidth]]}]
+}
+set farthest 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
+        set nearest inf
+        foreach spot $spots {
+            lassign $spot left spot_y
+            set nearest [expr {min($nearest, abs($x - $left - $group_width / 2.0) + abs($y - $spot_y))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+}
+check spare_reach [expr {[llength $spots] > 0 && $farthest <= $spare_reach}] \
+    [format "farthest row point %.0f um from a group, reach %.0f um" $farthest $spare_reach]
+
+# A pin's source through buffers and inverters: the driving cell or the port, and whether an
+# odd number of inverters lies between.
+proc source_of {net} {
+    set inverted 0
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list port [$bterm getName] $inverted]
+        }
+        set driver ""
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} {
+                set driver [$pin getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return [list none "" $inverted]
+        }
+        set cell [[$driver getMaster] getName]
+        if {[string match sg13g2_inv_* $cell]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match sg13g2_buf_* $cell]} {
+            return [list cell $driver $inverted]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return [list none "" $inverted]
+}
+
+set pixel_reset_cell ""
+foreach pin [[reset_root_net u_pix_reset_sync] getITerms] {
+    if {[$pin isOutputSignal]} {
+        set pixel_reset_cell [$pin getInst]
+    }
+}
+set wrong {}
+dict for {group members} $groups {
+    dict for {member inst} $members {
+        set cell [[$inst getMaster] getName]
+        foreach pin [$inst getITerms] {
+            set name [[$pin getMTerm] getName]
+            set net [$pin getNet]
+            if {[$pin isOutputSignal]} {
+                if {[string match flop* $member]} {
+                    continue
+                }
+                if {![string match tie* $member] && $net ne "NULL"} {
+                    lappend wrong "[$inst getName]/$name drives [$net getName]"
+                }
+                continue
+            }
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {$net eq "NULL"} {
+                lappend wrong "[$inst getName]/$name open"
+                continue
+            }
+            lassign [source_of $net] kind driver inverted
+            set expected tie
+            if {[string match flop* $member]} {
+                switch -- $name {
+                    CLK     { set expected clk_pix }
+                    RESET_B { set expected reset }
+                    SCE     { set expected scan_en }
+                    SCD     { set expected [expr {$::env(CHECK_STAGE) eq "start" ? "tie" : "chain"}] }
+                }
+            }
+            set ok 0
+            if {$inverted} {
+                set expected "$expected without inversion"
+            }
+            switch -- $expected {
+                tie     { set ok [expr {$kind eq "cell" && [[$driver getMaster] getName] eq "sg13g2_tielo" && [string match ${group}_tie* [$driver getName]]}] }
+                clk_pix { set ok [expr {$kind eq "port" && $driver eq "clk_pix"}] }
+                reset   { set ok [expr {$kind eq "cell" && $driver eq $pixel_reset_cell}] }
+                scan_en { set ok [expr {$kind eq "port" && $driver eq "scan_en"}] }
+                chain   { set ok [expr {($kind eq "cell" && [string match sg13g2_sdf* [[$driver getMaster] getName]]) || ($kind eq "port" && [string match scan_in* $driver])}] }
+            }
+            if {!$ok} {
+                lappend wrong "[$inst getName]/$name from $kind [expr {$kind eq "cell" ? [$driver getName] : $driver}], planned $expected"
+            }
+        }
+    }
+}
+check spare_pins [expr {[llength $wrong] == 0 && [dict size $groups] > 0}] \
+    "[llength $wrong] spare pins not as planned [lrange $wrong 0 3]"
+
 # ROUTING LAYERS
 set settings [read [open $::env(FLOW_SETTINGS)]]
 check routing_layers [regexp {set_routing_layers\s+-signal\s+Metal1-Metal5} $settings] \

@@ -557,6 +557,15 @@ Each reset is asserted asynchronously and released through ``reset_sync`` on its
 raw reset ports in place of the synchronized ones. The effects of a reset of one domain alone are in the interface
 description.
 
+Each domain's reset reaches the reset pins of its flops through a buffer tree that the placement script plans, as the
+clock's is, rather than through the electrical and timing repairs, which had strung the pixel reset into a chain of
+some 45 buffers (6.4 ns at the slow corner). The reset pins are split by location into clusters of at most eight, each
+driven by a buffer at its centre, and the buffers are clustered the same way, level by level, until at most eight hang
+on the synchronizer's select. The leaves are ``buf_4``, the next level ``buf_8`` and the levels above ``buf_16``. The
+tree is then kept from every repair. The pixel reset drives 2,411 reset pins, spare flops included, through three
+levels of 345 buffers, and the report reset drives 9 pins through one level. The other loads of a reset (clock gate
+enables, ``pix_tready`` and the FIFO's read side) stay on the select's own net.
+
 Every path between the clocks is one of these crossings, each bounded by ``set_max_delay -ignore_clock_latency`` of one
 ``clk_pix`` period with ``set_false_path -hold``:
 
@@ -628,7 +637,7 @@ Floorplan
 ---------
 
 Starting utilization is the standard-cell area of the scan netlist on the floorplan database, before any buffering,
-plus the macros, over the core. The outline was fixed at RTL freeze, where 52% at 1.6:1 with 1.21 mm2 of cells and
+spare cells and their tie cells included, plus the macros, over the core. The outline was fixed at RTL freeze, where 52% at 1.6:1 with 1.21 mm2 of cells and
 0.997 mm2 of macros gave a core of 2,605.92 x 1,629.18 um, and the die is 10 um larger on each side (2,626.08 x
 1,651.86 um). Later RTL fits into it. The diagonal pairing brought the cells to 1.39 mm2 (56.3%), and the group clock
 gates and the narrower diagonal lists brought them back to 1.23 mm2, so the core starts at 52.4%.
@@ -660,6 +669,52 @@ gates and the narrower diagonal lists brought them back to 1.23 mm2, so the core
 * Macros get a 10 um halo, 20 um on pin edges. Placement keeps density below 60% near the banks' pins and along the
   corridor, for hold buffers and later changes.
 * Signals use Metal1 to Metal5. Over the SRAMs only Metal5 is free, shared with the macro straps.
+
+Spare cells
+~~~~~~~~~~~
+
+A change after tapeout has to be made in the metal layers alone, so the base carries groups of spare cells. A group
+holds what a small logic change needs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - pins
+   * - ``sg13g2_sdfrbpq_1`` (scan flop, the design's register)
+     - 2
+     - ``D`` tied low, ``CLK`` an ungated sink of the ``clk_pix`` tree, ``RESET_B`` on the pixel reset tree, ``SCE``
+       on ``scan_en``, ``SCD`` and ``Q`` in a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - inputs tied low, output on no net
+   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - 1 each
+     - inputs tied low, output on no net
+   * - ``sg13g2_tielo``
+     - 3
+     - each ties at most eight inputs of its own group
+
+A spare flop is a register of the pixel domain in all but its data, so the flow's own checks (no unclocked register
+pin, chains that cover every scan flop, the scan shift and four-state runs) hold for it as for any other, and a metal
+change rewires only its ``D`` and ``Q``. Spare gates are kept out of every repair. A group takes 232 um2 in 61.4 um
+of one row.
+
+The floorplan script sets the groups on a 5 x 3 grid over the core. Each takes the nearest stretch of row that holds
+it whole, clear of the macro halos and pin blockages, and every point of every row must lie within 600 um (Manhattan)
+of a group's centre. The farthest lies 541 um away. The floorplan check holds the count, the reach and every spare pin
+to this plan.
+
+The reach comes from the wire that a new connection can take. It is driven by a spare's X1 output with no repeater.
+At the slow corner a ``nand2_1`` gives a 0.68 ns transition into 0.108 pF and 1.13 ns into 0.180 pF. At the flow's
+0.173 fF/um, 700 um of wire with a few pins is about 0.13 pF, so about 0.85 ns, inside the ECO grade's 0.9 ns as well
+as the base's 1.2 ns, for a delay of about 0.7 ns. A new path from a spare flop through two spare gates to a register
+of the design then takes about 3 ns of the 8.33 ns period. The period alone would allow far longer wires, so the
+transition sets the reach, and 600 um leaves about 100 um for detours of the route.
+
+Fifteen groups hold 30 flops and 135 gates in 3,484 um2 and take the starting utilization from 52.39% to 52.48%,
+inside the 52.5% that the outline allows. A sixteenth group would not fit.
 
 Power
 -----

@@ -6,6 +6,56 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# Spare cells of one group, in their order along the row, and the distance within which every
+# point of the rows must find a group (Floorplan section of the specification)
+set spare_group {
+    flop0 sg13g2_sdfrbpq_1
+    flop1 sg13g2_sdfrbpq_1
+    nand0 sg13g2_nand2_1
+    nand1 sg13g2_nand2_1
+    nor0  sg13g2_nor2_1
+    nor1  sg13g2_nor2_1
+    inv0  sg13g2_inv_1
+    inv1  sg13g2_inv_2
+    mux   sg13g2_mux2_1
+    xor   sg13g2_xor2_1
+    aoi   sg13g2_a21oi_1
+    tie0  sg13g2_tielo
+    tie1  sg13g2_tielo
+    tie2  sg13g2_tielo
+}
+set spare_columns 5
+set spare_rows 3
+set spare_reach 600.0
+
+# The domain reset behind a reset synchronizer: the net that its second stage selects in
+# functional mode, through any buffers that placement put between them. It also drives the
+# domain's ready or valid port.
+proc reset_root_net {sync} {
+    set block [ord::get_db_block]
+    set nets [list [$block findNet $sync.second_stage]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach pin [$net getITerms] {
+            set cell [[[$pin getInst] getMaster] getName]
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            if {[string match sg13g2_mux2_* $cell]} {
+                return [[[$pin getInst] findITerm X] getNet]
+            }
+            if {[string match sg13g2_buf_* $cell]} {
+                lappend nets [[[$pin getInst] findITerm X] getNet]
+            }
+        }
+    }
+    error "no reset select behind $sync.second_stage"
+}
+
 proc read_libraries {} {
     read_liberty $::env(CELL_LIBERTY)
     foreach liberty $::env(MACRO_LIBERTY) {

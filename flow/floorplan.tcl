@@ -148,6 +148,149 @@ foreach inst $macros {
     }
 }
 
+# SPARE CELLS
+# Groups of spare cells on a 5 x 3 grid over the core, each moved to the nearest stretch of row
+# that takes the whole group clear of the macro halos and pin blockages. Spare flops are clocked,
+# reset and scanned as any register of the pixel domain, with their data input tied low. Spare
+# gates have every input tied low, no output net, and are kept from every repair.
+set group_width 0.0
+foreach {member cell} $spare_group {
+    set group_width [expr {$group_width + [ord::dbu_to_microns [[$db findMaster $cell] getWidth]]}]
+}
+
+proc overlaps_blockage {left bottom right top} {
+    foreach blockage [[ord::get_db_block] getBlockages] {
+        set box [$blockage getBBox]
+        if {$left < [ord::dbu_to_microns [$box xMax]] && [ord::dbu_to_microns [$box xMin]] < $right
+                && $bottom < [ord::dbu_to_microns [$box yMax]] && [ord::dbu_to_microns [$box yMin]] < $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# The nearest spot of a row that holds the group, by Manhattan distance from the target.
+proc spare_spot {target_x target_y width} {
+    set best {}
+    set best_distance inf
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set left [ord::dbu_to_microns [$box xMin]]
+        set right [ord::dbu_to_microns [$box xMax]]
+        set bottom [ord::dbu_to_microns [$box yMin]]
+        set top [ord::dbu_to_microns [$box yMax]]
+        if {$right - $left < $width} {
+            continue
+        }
+        set x [expr {min(max($target_x - $width / 2.0, $left), $right - $width)}]
+        set x [expr {$left + floor(($x - $left) / $::site_width) * $::site_width}]
+        if {[overlaps_blockage $x $bottom [expr {$x + $width}] $top]} {
+            continue
+        }
+        set distance [expr {abs($x + $width / 2.0 - $target_x) + abs(($bottom + $top) / 2.0 - $target_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set best [list $x $bottom [$row getOrient]]
+        }
+    }
+    if {$best eq {}} {
+        error "no row holds a spare group near $target_x $target_y"
+    }
+    return $best
+}
+
+set clock [$block findNet clk_pix]
+set scan_enable [$block findNet scan_en]
+set pixel_reset [reset_root_net u_pix_reset_sync]
+set spare_area 0.0
+set spare_spots {}
+set spare_blockages {}
+for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
+    for {set column 0} {$column < $spare_columns} {incr column} {
+        set group [format "spare_%02d" [expr {$row_index * $spare_columns + $column}]]
+        set target_x [expr {$core_left + ($column + 0.5) * $core_width / $spare_columns}]
+        set target_y [expr {$core_bottom + ($row_index + 0.5) * $core_height / $spare_rows}]
+        lassign [spare_spot $target_x $target_y $group_width] x y orientation
+
+        # The group blocks its stretch of row, so that the next group finds another.
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
+            [ord::microns_to_dbu [expr {$x + $group_width}]] [ord::microns_to_dbu [expr {$y + $row_height}]]]
+        lappend spare_blockages $blockage
+        lappend spare_spots [list $group [expr {$x + $group_width / 2.0}] [expr {$y + $row_height / 2.0}]]
+
+        set instances {}
+        foreach {member cell} $spare_group {
+            set inst [odb::dbInst_create $block [$db findMaster $cell] ${group}_$member]
+            $inst setOrient $orientation
+            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+            $inst setPlacementStatus FIRM
+            set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+            set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
+            dict set instances $member $inst
+        }
+
+        # Tie nets of at most eight inputs each, filled in the order of the members.
+        set tied {}
+        foreach {member cell} $spare_group {
+            set inst [dict get $instances $member]
+            if {[string match tie* $member]} {
+                continue
+            }
+            foreach pin [$inst getITerms] {
+                set name [[$pin getMTerm] getName]
+                if {![$pin isInputSignal]} {
+                    continue
+                }
+                switch -- $name {
+                    CLK     { $pin connect $clock }
+                    RESET_B { $pin connect $pixel_reset }
+                    SCE     { $pin connect $scan_enable }
+                    default { lappend tied $pin }
+                }
+            }
+        }
+        set tie_index 0
+        for {set first 0} {$first < [llength $tied]} {incr first 8} {
+            set tie [dict get $instances tie$tie_index]
+            set net [odb::dbNet_create $block ${group}_tie$tie_index]
+            [$tie findITerm L_LO] connect $net
+            foreach pin [lrange $tied $first [expr {$first + 7}]] {
+                $pin connect $net
+            }
+            incr tie_index
+        }
+        if {$tie_index != 3} {
+            error "$group uses $tie_index of its 3 tie cells"
+        }
+    }
+}
+foreach blockage $spare_blockages {
+    odb::dbBlockage_destroy $blockage
+}
+
+# Every point of every row must lie within the reach of a group. The rows are sampled every
+# 10 um along their length.
+set farthest 0.0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    for {set x [ord::dbu_to_microns [$box xMin]]} {$x <= [ord::dbu_to_microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
+        set nearest inf
+        foreach spot $spare_spots {
+            lassign $spot group spot_x spot_y
+            set nearest [expr {min($nearest, abs($x - $spot_x) + abs($y - $spot_y))}]
+        }
+        set farthest [expr {max($farthest, $nearest)}]
+    }
+}
+puts [format "spare cells: %d groups, %.0f um2, farthest row point %.0f um from a group (reach %.0f um)" \
+    [llength $spare_spots] $spare_area $farthest $spare_reach]
+puts [format "starting utilization with spare cells %.2f%%" \
+    [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
+if {$farthest > $spare_reach} {
+    error "a row point lies [format %.0f $farthest] um from the nearest spare group"
+}
+
 # PINS
 # Pixel input and pass-through enter on the west between the line buffers' pin halos and the
 # pass-through leaves on the east at the same height, so the bus runs straight along the
