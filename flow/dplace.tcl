@@ -5,8 +5,9 @@ open_stage stitch
 # Each domain's reset reaches the reset pins of its flops through a tree built here, and not
 # through the electrical and timing repairs, which strung it into a chain of some 45 buffers.
 # The pins are split by location into clusters of at most eight, each driven by a buffer at its
-# centre, and the buffers are clustered the same way, level by level, until eight or fewer hang
-# on the synchronizer's net. The tree is kept from later repairs. Other loads of the reset, the
+# centre, and the buffers are clustered the same way, level by level, until eight or fewer are
+# left, which hang on a root buffer beside the synchronizer's select. The tree is kept from later
+# repairs. Other loads of the reset, the
 # clock gate enables and the ready or valid port, stay on the synchronizer's net.
 set tree_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
@@ -101,7 +102,7 @@ proc build_reset_tree {root name} {
             set buffer [odb::dbInst_create $block $master ${name}_tree_${level}_$index]
             $buffer setLocation [expr {$x / [llength $cluster]}] [expr {$y / [llength $cluster]}]
             $buffer setPlacementStatus PLACED
-            set net [odb::dbNet_create $block ${name}_tree_${level}_$index]
+            set net [odb::dbNet_create $block ${name}_level_${level}_$index]
             [$buffer findITerm X] connect $net
             foreach pin $cluster {
                 $pin disconnect
@@ -116,9 +117,23 @@ proc build_reset_tree {root name} {
         set sinks $inputs
         incr level
     }
+    # The top of the tree hangs on a buffer beside the synchronizer's select, so that the repairs,
+    # which buffer the select's own long net, stay off the path to the reset pins.
+    set select [lindex [lmap pin [$root getITerms] {expr {[$pin isOutputSignal] ? [$pin getInst] : [continue]}}] 0]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::tree_buffers end]] ${name}_tree_root]
+    $buffer setLocation {*}[$select getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_root]
+    [$buffer findITerm X] connect $net
     foreach pin $sinks {
-        $pin connect $root
+        $pin connect $net
     }
+    [$buffer findITerm A] connect $root
+    lappend tree_nets [$net getName]
+    lappend tree_cells [$buffer getName]
+    incr level
+    incr buffers
+    set sinks [list [$buffer findITerm A]]
     set_dont_touch [get_nets $tree_nets]
     set_dont_touch [get_cells $tree_cells]
     puts "$name tree: $sink_count reset pins, $level levels, $buffers buffers, [llength $sinks] on [$root getName]"

@@ -1,6 +1,18 @@
 source flow/common.tcl
 open_clocked_stage hold
 
+# SPARE OUTPUT ACCESS
+# The nets that kept a way into the spare gates' outputs go, with their wires.
+set reach_nets 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^spare_\d+_reach_(high|low)$} [$net getName]]} {
+        $net setDoNotTouch 0
+        odb::dbNet_destroy $net
+        incr reach_nets
+    }
+}
+puts "removed $reach_nets nets that kept the spare outputs reachable"
+
 # FINAL DATABASE
 # Written ahead of extraction, which drops the router's patches from the database.
 check_placement

@@ -252,7 +252,7 @@ for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
         set tie_index 0
         for {set first 0} {$first < [llength $tied]} {incr first 8} {
             set tie [dict get $instances tie$tie_index]
-            set net [odb::dbNet_create $block ${group}_tie$tie_index]
+            set net [odb::dbNet_create $block ${group}_tied$tie_index]
             [$tie findITerm L_LO] connect $net
             foreach pin [lrange $tied $first [expr {$first + 7}]] {
                 $pin connect $net

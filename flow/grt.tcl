@@ -26,6 +26,31 @@ repair_timing -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
+
+# SPARE OUTPUT ACCESS
+# A spare gate's output has no net, so the router would run other wires over it, and a metal change
+# could then not reach it without moving them. Until the final stage, each group's gate outputs are
+# joined on two nets, those held high on one and those held low on the other, so that the router
+# keeps a way into each. The final stage takes these nets out again.
+set block [ord::get_db_block]
+set reach_nets {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(spare_\d+)_(nand|nor|inv|mux|xor|aoi)\d?$} [$inst getName] -> group kind]} {
+        continue
+    }
+    set level [expr {$kind in {mux xor} ? "low" : "high"}]
+    set net [$block findNet ${group}_reach_$level]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block ${group}_reach_$level]
+        lappend reach_nets [$net getName]
+    }
+    foreach pin [$inst getITerms] {
+        if {[$pin isOutputSignal]} {
+            $pin connect $net
+        }
+    }
+}
+set_dont_touch [get_nets $reach_nets]
 global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
 
 # ANTENNAS
