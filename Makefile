@@ -36,6 +36,7 @@ export FAST_CELL_LIBERTY FAST_MACRO_LIBERTY TYPICAL_CELL_LIBERTY TYPICAL_MACRO_L
 comma = ,
 include tools/tools.mk
 include tools/clock_tree.mk
+include tools/metal.mk
 
 PLACEMENT_STAGES = floorplan scan pdn place stitch dplace
 ROUTING_STAGES = cts grt drt hold final
@@ -183,18 +184,20 @@ ci: function dplace equivalence early check-floorplan
 	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/dplace.v
 
 # SIGN-OFF
-# Every level from this checkout to GDS, the base and the ECO revision, with the sign-off command
-# and the project's own scripts on each. Run it as make -k -j2 signoff, so that both levels run
-# side by side and every check reports. SIGNOFF_FLAGS=--record writes the figures to runs/.
+# Every level from this checkout to GDS, the base, the ECO revision and the metal revision, with
+# the sign-off command and the project's own scripts on each. Run it as make -k -j2 signoff, so
+# that two levels run side by side and every check reports. SIGNOFF_FLAGS=--record writes the
+# figures to runs/.
 .PHONY: signoff signoff-base
-signoff: signoff-base eco-signoff
+signoff: signoff-base eco-signoff metal-signoff
 
 signoff-base: $(BUILD_DIR)/final.def $(BUILD_DIR)/final.gds check-floorplan check-routed
 	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/final.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/$(TOP)
 
 # The kit's extra DRC rule sets, which the whole runs leave out, on the base GDS or, with
-# DRC_LAYOUT=eco/eco, on the ECO's. They take hours, so the run stands apart.
+# DRC_LAYOUT=eco/eco or metal/metal, on the ECO's or the metal revision's. They take hours, so the
+# run stands apart.
 DRC_LAYOUT ?= final
 .PHONY: signoff-drc-extra
 signoff-drc-extra: $(BUILD_DIR)/$(DRC_LAYOUT).def $(BUILD_DIR)/$(DRC_LAYOUT).gds
@@ -202,36 +205,36 @@ signoff-drc-extra: $(BUILD_DIR)/$(DRC_LAYOUT).def $(BUILD_DIR)/$(DRC_LAYOUT).gds
 	    --out $(SIGNOFF_OUT)/drc-extra-$(notdir $(DRC_LAYOUT))
 
 include eco/eco.mk
+include eco/metal.mk
 
 # HAND-OFF VIEWS
 # Each revision from its own routed database: GDS, abstract LEF, Liberty at each corner, netlist,
-# SPEF and the SDC of each mode, into views/base and views/eco under the build folder.
+# SPEF and the SDC of each mode, into views/base, views/eco and views/metal under the build folder.
 VIEW_DIR = $(BUILD_DIR)/views
 VIEW_SESSIONS = slow typical fast abstract func shift
-.PHONY: views views-base views-eco
+.PHONY: views views-base views-eco views-metal
 
-views: views-base views-eco
+views: views-base views-eco views-metal
+
+# write_views,NAME,DATABASE,SPEF,GDS,NETLIST,CONSTRAINTS
+define write_views
+	rm -rf $(VIEW_DIR)/$(1)
+	mkdir -p $(VIEW_DIR)/$(1)
+	for view in $(VIEW_SESSIONS); do \
+	    VIEW=$$view VIEW_DIR=$(VIEW_DIR)/$(1) VIEW_DB=$(2) VIEW_SPEF=$(3) VIEW_CONSTRAINTS=$(6) \
+	    $(LAYOUT) -log $(VIEW_DIR)/$(1)/$$view.log flow/views.tcl || exit 1; \
+	done
+	cp $(4) $(VIEW_DIR)/$(1)/$(TOP).gds
+	cp $(5) $(VIEW_DIR)/$(1)/$(TOP).v
+	cp $(3) $(VIEW_DIR)/$(1)/$(TOP).spef
+	ls $(VIEW_DIR)/$(1)
+endef
 
 views-base: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.spef
-	rm -rf $(VIEW_DIR)/base
-	mkdir -p $(VIEW_DIR)/base
-	for view in $(VIEW_SESSIONS); do \
-	    VIEW=$$view VIEW_DIR=$(VIEW_DIR)/base VIEW_DB=$(BUILD_DIR)/final.odb VIEW_SPEF=$(BUILD_DIR)/final.spef \
-	    VIEW_CONSTRAINTS=constraints $(LAYOUT) -log $(VIEW_DIR)/base/$$view.log flow/views.tcl || exit 1; \
-	done
-	cp $(BUILD_DIR)/final.gds $(VIEW_DIR)/base/$(TOP).gds
-	cp $(BUILD_DIR)/final.v $(VIEW_DIR)/base/$(TOP).v
-	cp $(BUILD_DIR)/final.spef $(VIEW_DIR)/base/$(TOP).spef
-	ls $(VIEW_DIR)/base
+	$(call write_views,base,$(BUILD_DIR)/final.odb,$(BUILD_DIR)/final.spef,$(BUILD_DIR)/final.gds,$(BUILD_DIR)/final.v,constraints)
 
 views-eco: $(ECO_DIR)/eco.gds $(ECO_DIR)/eco.odb
-	rm -rf $(VIEW_DIR)/eco
-	mkdir -p $(VIEW_DIR)/eco
-	for view in $(VIEW_SESSIONS); do \
-	    VIEW=$$view VIEW_DIR=$(VIEW_DIR)/eco VIEW_DB=$(ECO_DIR)/eco.odb VIEW_SPEF=$(ECO_DIR)/eco.spef \
-	    VIEW_CONSTRAINTS=constraints/eco $(LAYOUT) -log $(VIEW_DIR)/eco/$$view.log flow/views.tcl || exit 1; \
-	done
-	cp $(ECO_DIR)/eco.gds $(VIEW_DIR)/eco/$(TOP).gds
-	cp $(ECO_DIR)/eco.v $(VIEW_DIR)/eco/$(TOP).v
-	cp $(ECO_DIR)/eco.spef $(VIEW_DIR)/eco/$(TOP).spef
-	ls $(VIEW_DIR)/eco
+	$(call write_views,eco,$(ECO_DIR)/eco.odb,$(ECO_DIR)/eco.spef,$(ECO_DIR)/eco.gds,$(ECO_DIR)/eco.v,constraints/eco)
+
+views-metal: $(METAL_DIR)/metal.gds $(METAL_DIR)/metal.odb
+	$(call write_views,metal,$(METAL_DIR)/metal.odb,$(METAL_DIR)/metal.spef,$(METAL_DIR)/metal.gds,$(METAL_DIR)/metal.v,constraints)

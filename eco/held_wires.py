@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-
 import argparse
 import re
 import sys

@@ -1,4 +1,4 @@
-design = "design.json"
+design = "$source/design.json"
 patience = 3
 
 [[macro]]
@@ -12,9 +12,6 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the floorplan and placement scripts; the RTL ties scan_out low"
-
-[power]
-workload = "test=workload"
 
 # The tester takes a quarter of the shift period at each scan port.
 [[timing.port]]
@@ -78,7 +75,7 @@ reason = "FIFO words, read only after the synchronized write pointer shows them"
 # lists busy), and with one-cycle inserts that arrive while a queue holds one item.
 [[extra_bench]]
 top = "sweep_time_tb"
-files = ["tests/sweep_time_tb.sv"]
+files = ["$source/tests/sweep_time_tb.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+case=split_pairs", "+case=fine_pitch", "+case=fine_pitch_bus", "+case=fine_pitch_strips",
             "+case=fine_pitch_shared", "+case=fine_pitch_buses", "+case=fine_pitch_rows", "+case=four_lists",

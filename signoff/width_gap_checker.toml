@@ -1,5 +1,10 @@
 include = ["signoff/width_gap_checker.limits.toml", "signoff/common.toml"]
 
+# The sources that sign-off reads: this checkout.
+[vars]
+source = "."
+
+
 [files]
 synth = "build/width_gap_checker/synth.v"
 def = "build/width_gap_checker/final.def"
@@ -17,3 +22,7 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The workload run gives the activity for power.
+[power]
+workload = "test=workload"

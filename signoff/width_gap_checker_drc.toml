@@ -4,6 +4,7 @@ include = ["signoff/width_gap_checker.limits.toml", "signoff/common.toml"]
 [vars]
 build = "build/width_gap_checker"
 layout = "final"
+source = "."
 
 [files]
 synth = "$build/synth.v"
@@ -17,3 +18,7 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# The workload run gives the activity for power.
+[power]
+workload = "test=workload"

@@ -5,6 +5,7 @@ include = ["signoff/width_gap_checker.limits.toml", "signoff/common.toml"]
 [vars]
 build = "build/width_gap_checker"
 layout = "eco/eco"
+source = "."
 
 # The RTL is unchanged, so the base synthesis netlist stands.
 [files]
@@ -40,3 +41,7 @@ keep = ["ports", "pins", "outline", "placement", "clock_tree"]
 figure = "eco_touched_pct"
 value = "100 * (cells_added + cells_resized) / placed_cells"
 max = 5.0
+
+# The workload run gives the activity for power.
+[power]
+workload = "test=workload"
