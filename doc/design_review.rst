@@ -11,8 +11,10 @@ specification alone. Rows R35 to R43 come from a review of the restart of the sw
 the 90 degree list's third queue item, made on the requirements and the changed part of the Throughput section alone,
 with the late sweep-time cases as its failing inputs. Rows R44 to R51 come from a review of the rule that a gate of a
 group with a reset is open while the reset is low, made on the requirements and the section on clocks and resets
-alone, with the random-start runs that lost a flag record as its failing case. Each row names the test or run that
-covers it.
+alone, with the random-start runs that lost a flag record as its failing case. Rows R52 to R67 come from the line-length
+flag of the metal revision: a review of its interface text, made on the requirements and the changed part alone, the
+cases that the job's plan listed, and what building the change on spare cells and reading the release-1.2 reports
+showed. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +374,111 @@ covers it.
      - low
      - The term enters the gate's enable, ahead of its latch, which holds during the high phase.
      - equivalence of the final netlists
+   * - R52
+     - A short line ``B`` leaves the window of centre line ``B - 1`` without its bottom row beyond the short end, so
+       ``B - 1`` is measured on missing pixels, while ``B + 2``, which reads no pixel of ``B``, is named.
+     - high
+     - None in this change: the interface has named the bad line and the two after it since release 1.0, and the
+       job states that rule. Naming ``B - 1`` would need the flag of the band that holds it while that band can
+       already be reported. Listed as a known limit of the interface.
+     - ``length_lines``, ``length_frames`` (the naming as stated)
+   * - R53
+     - A pixel beat on the edge of an idle close has two readings: a start of line ending the open line first, or the
+       close ending the new one.
+     - medium
+     - The interface now says that such a beat changes nothing: an open line is bad once, and the close's band gets
+       ``length``. The close no longer ends the line at all.
+     - ``length_frames`` (short line before an idle close); reading of the pixel input's RTL
+   * - R54
+     - A full line that pauses for 8,720 clocks after beat 512 would be counted short by the close and its last
+       beats long, though it has 1,024 beats.
+     - medium
+     - The close leaves the line open and only flags its own band; the line is bad only if it turns out short or
+       long. The interface says that a line must not pause that long and what a pause does.
+     - none (no case pauses a line; stated in the interface)
+   * - R55
+     - A beat with ``pix_tuser[0]`` and without ``pix_tuser[1]`` was called outside the interface, which left every
+       later record undefined.
+     - low
+     - For the line count ``pix_tuser[0]`` is not read: such a beat is a pixel beat without start of line.
+     - reading of the pixel input's RTL
+   * - R56
+     - Spare flops with tied clocks and no chain stop the flow's timing check (unclocked pins), the stitcher and the
+       floorplan check (a scan flop in no chain), and the scan shift run.
+     - high
+     - Spare flops take ``clk_pix`` from the tree as ungated sinks, the pixel reset and a place in a chain; only their
+       data input is tied.
+     - floorplan check ``spare_pins`` and ``chains_cover``; scan shift on all three netlists
+   * - R57
+     - The ``frames`` run sends 1 to 6 pixel beats after the 1,024th of every third line, so it raises ``length``
+       under the change.
+     - medium
+     - Its stray beats moved into its stimulus, and its expectations come from the changed model: nine more flag
+       records, summary flag counts 3, 4 and 4.
+     - ``frames`` on the patched RTL (line-length tests record)
+   * - R58
+     - A last line that stops at beat 1,000 before a pause of over 8,720 clocks: the idle close sweeps its band with
+       no ``length``, and the next start of line then flags a line of a new band.
+     - high
+     - An idle close that finds a line open raises ``length`` in the band that it closes; the line is named where it
+       is processed, in the next band.
+     - ``length_frames``
+   * - R59
+     - A router that reroutes after a metal change moves neighbours and clock trunks, which moves arrivals at the bank
+       capture flops and hold, with nothing in ``base_layers`` to see it.
+     - high
+     - The change's nets are routed in a session in which every other net is held as special wiring, and spliced
+       into the base's DEF. Sign-off keeps ``clock_tree``.
+     - sign-off ``frozen`` (``nets_rerouted`` against the script's list); metal record
+   * - R60
+     - After the 1,024th beat the line count is at its reset state, so a detector of a beat with no open line fires
+       on beats before the first start of line after a reset.
+     - high
+     - ``line_seen`` gates the detector; it is set by a start of line and cleared only by a pixel reset.
+     - ``length_stray_start``
+   * - R61
+     - A ring of marks keyed by the low bits of the frame line loses the mark of a frame's last processed line when
+       the frame has ``4k + 3`` lines, since the next frame's first token takes the same entry before the line done.
+     - high
+     - The ring is gone: the chainer takes the mark when a line token reaches its head and carries it with the line
+       to its line done. A simulation assertion holds the mark at the head to the mark when the token was sent.
+     - ``length_mark_kept`` assertion in every bench run
+   * - R62
+     - If the line after ``B - 1`` is shorter than the time that the token of ``B - 1`` takes to reach the chainer,
+       the count moves first and ``B - 1`` is named too.
+     - low
+     - Accepted and stated in the interface. A flag is never lost this way, since the short line is itself bad.
+     - reading of the RTL; assertion ``length_mark_kept`` on every run
+   * - R63
+     - The pixel reset reached its flops through some 45 repair buffers in series, with 1.2 ns of recovery slack
+       left, and the spare flops add to its load.
+     - medium
+     - Each reset is a planned tree of clusters of at most eight below a root buffer beside the synchronizer's
+       select, kept from the repairs: four levels of buffers, recovery slack 5.4 ns at the worst pixel-domain flop.
+     - release record (reset trees); sign-off ``slack`` (recovery)
+   * - R64
+     - The base's worst transition, 1.00 ns, is a four-input NAND some 200 um from its one load.
+     - low
+     - None. Placement keeps the NAND beside its four input gates, which weigh more than its one output net, and the
+       repair at global route aims 20% under the 1.2 ns limit. A tighter aim would buffer nets for no limit's sake.
+     - sign-off ``electrical``
+   * - R65
+     - A spare gate's output has no net, so the router runs other wires over it, and a metal change that holds those
+       wires cannot reach it: the first routes found five outputs shut in.
+     - high
+     - Until the final stage each group's gate outputs are joined on two nets, one for outputs held high and one for
+       those held low, so that the router keeps a way into each; the final stage takes the nets out.
+     - metal route with no output shut in (metal record)
+   * - R66
+     - Spare groups lie 520 to 570 um apart, and a NOR, XOR or AND-OR-invert reaches the 1.2 ns transition at about
+       500 um, so a change spread over several groups needs repeaters that the nearby groups no longer hold.
+     - high
+     - None in the base: the rule was set before the change. The metal revision misses the transition limit on a few
+       nets, and the record says what the rule should have been.
+     - sign-off ``electrical`` on the metal revision; ``signoff/pending``
+   * - R67
+     - The list band and the extractor band meet only over the SRAM rows west of 1,610 um, where signals have Metal5
+       alone, so two groups on either side are far apart whatever their distance.
+     - medium
+     - The metal script counts a way across a macro row twice when it places the change.
+     - metal record

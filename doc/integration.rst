@@ -9,30 +9,41 @@ specification (*Width-and-gap checker specification*). Figures name the run that
 Revisions
 ---------
 
-Two revisions are delivered, built from the same RTL and the same placed and routed base.
+Three revisions are delivered, all on the same placed and routed base.
 
 .. list-table::
    :header-rows: 1
 
    * - revision
-     - grade
+     - grade and function
      - hold uncertainty
      - transition limit
      - views
    * - base
-     - the standard temperature grade
+     - the standard temperature grade, the frozen RTL
      - 40 ps
      - 1.2 ns
      - ``build/width_gap_checker/views/base``
    * - ECO
-     - the extended-temperature grade, whose qualification sets the tighter figures
+     - the extended-temperature grade, whose qualification sets the tighter figures; the frozen RTL
      - 60 ps
      - 0.9 ns
      - ``build/width_gap_checker/views/eco``
+   * - metal
+     - the standard grade, with the line-length flag (band flag cause ``length``, bit 59)
+     - 40 ps
+     - 1.2 ns
+     - ``build/width_gap_checker/views/metal``
 
 The ECO revision adds and resizes cells on the routed base and keeps its clock tree, macros, pins and the positions
 of every base cell, so its outline, pins and abstract are the base's. A chip that must meet the extended-temperature
-grade takes the ECO revision. Both have the same function and are proved equal to the RTL.
+grade takes the ECO revision, which does not carry the line-length flag in this release. The metal revision changes
+the metal layers alone: it rewires spare cells of the base into the line-length flag and keeps every cell, fill cell
+and other wire of the base, so it shares the base's masks below the metal, its outline, pins and clock tree. At the
+ports it differs only in the records: bit 59 of a band flag record, reserved and 0 in the base and ECO revisions, is
+the cause ``length``, and lines of another length than 1,024 beats raise flag records that the base does not send
+(the patched interface description, section *Line length*, in ``eco/line_length.patch``). The base and ECO revisions
+are proved equal to the frozen RTL, the metal revision to the patched RTL.
 
 Outline and pins
 ----------------
@@ -90,7 +101,8 @@ Clocks and resets
   revisions (run release-1.2). Most registers sit behind one or two clock gates, which the tree balances against the
   free branches.
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
-  may drive each from its own domain's reset controller at any time.
+  may drive each from its own domain's reset controller at any time. Inside the block each reset reaches its flops
+  through a planned buffer tree (specification, *Clocks and resets*).
 * ``pix_rst_n`` alone resets the whole pixel domain (configuration, extractor, chainer, bands, lists, rule check,
   counts and the pass-through valid bits). ``pix_tready`` and ``pt_out_valid`` are 0 until two ``clk_pix`` edges after
   release. The report side discards the FIFO's contents while it sees that reset, and a record already presented on

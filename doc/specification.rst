@@ -560,11 +560,12 @@ description.
 Each domain's reset reaches the reset pins of its flops through a buffer tree that the placement script plans, as the
 clock's is, rather than through the electrical and timing repairs, which had strung the pixel reset into a chain of
 some 45 buffers (6.4 ns at the slow corner). The reset pins are split by location into clusters of at most eight, each
-driven by a buffer at its centre, and the buffers are clustered the same way, level by level, until at most eight hang
-on the synchronizer's select. The leaves are ``buf_4``, the next level ``buf_8`` and the levels above ``buf_16``. The
-tree is then kept from every repair. The pixel reset drives 2,411 reset pins, spare flops included, through three
-levels of 345 buffers, and the report reset drives 9 pins through one level. The other loads of a reset (clock gate
-enables, ``pix_tready`` and the FIFO's read side) stay on the select's own net.
+driven by a buffer at its centre, and the buffers are clustered the same way, level by level, until at most eight are
+left, which hang on a root buffer (``buf_16``) beside the synchronizer's select. The leaves are ``buf_4``, the next
+level ``buf_8`` and the levels above ``buf_16``. The tree is then kept from every repair. The pixel reset drives 2,411
+reset pins, spare flops included, through the root and three levels, 346 buffers, and the report reset drives 9 pins
+through the root and one level. The other loads of a reset (clock gate enables, ``pix_tready`` and the FIFO's read
+side) stay on the select's own net, which the repairs buffer as any other.
 
 Every path between the clocks is one of these crossings, each bounded by ``set_max_delay -ignore_clock_latency`` of one
 ``clk_pix`` period with ``set_false_path -hold``:
@@ -706,12 +707,17 @@ it whole, clear of the macro halos and pin blockages, and every point of every r
 of a group's centre. The farthest lies 541 um away. The floorplan check holds the count, the reach and every spare pin
 to this plan.
 
-The reach comes from the wire that a new connection can take. It is driven by a spare's X1 output with no repeater.
-At the slow corner a ``nand2_1`` gives a 0.68 ns transition into 0.108 pF and 1.13 ns into 0.180 pF. At the flow's
-0.173 fF/um, 700 um of wire with a few pins is about 0.13 pF, so about 0.85 ns, inside the ECO grade's 0.9 ns as well
-as the base's 1.2 ns, for a delay of about 0.7 ns. A new path from a spare flop through two spare gates to a register
-of the design then takes about 3 ns of the 8.33 ns period. The period alone would allow far longer wires, so the
-transition sets the reach, and 600 um leaves about 100 um for detours of the route.
+The reach comes from the wire that a new connection can take within the 1.2 ns transition at the slow corner, behind
+a 0.33 ns input transition. An inverter, multiplexer or spare flop drives about 0.19 pF, some 1,000 um of the flow's
+0.173 fF/um, a NAND 0.13 pF (about 650 um), and a NOR, XOR or AND-OR-invert 0.095 pF (about 500 um). A group's
+reach of 600 um keeps a connection to the nearest group within what a NAND drives, and the stronger cells serve the
+longer ones. The delay of such a connection is under 1 ns, so a new path from a spare flop through two spare gates to
+a register of the design takes about 3 ns of the 8.33 ns period: the transition, not the period, sets the reach.
+
+A spare gate's output has no net, so the router would run other wires over it, and a metal change that holds every
+other wire could not reach it. From global routing to the final stage, the gate outputs of each group are joined on
+two nets, one for those held high and one for those held low, so that the router keeps a way into each. The final
+stage takes these nets out again, with their wires.
 
 Fifteen groups hold 30 flops and 135 gates in 3,484 um2 and take the starting utilization from 52.39% to 52.48%,
 inside the 52.5% that the outline allows. A sixteenth group would not fit.
