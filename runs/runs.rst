@@ -477,3 +477,73 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_2
+   * - spare-base
+     - 4790d51
+     - GDS of the base with fifteen spare groups and planned reset trees, before the release
+     - 0.552
+     - 0
+     - 0.097 (fast)
+     -
+     - 0
+     - 1,503,510
+     - metal_eco
+   * - length-tests-1
+     - frozen RTL, patched tests
+     - RTL simulation, the five length tests and ``frames`` fail on the RTL without the length cause, the other runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - line_length_tests
+   * - length-tests-2
+     - patched RTL and tests
+     - sign-off ``design`` and ``bench`` on the patched sources, 16 of 16 runs pass
+     -
+     -
+     -
+     -
+     -
+     -
+     - line_length_tests
+   * - metal-1
+     - spare-base
+     - metal change routed, the change as one module on the nearest spares
+     - -4.226
+     -
+     -
+     -
+     - 0
+     -
+     - metal_eco
+   * - metal-2
+     - spare-base
+     - metal change routed, four parts, repeaters group to group
+     - -1.452
+     - -3.195
+     - 0.232 (slow)
+     -
+     - 0
+     -
+     - metal_eco
+   * - metal-3
+     - spare-base
+     - metal change routed, reworked RTL and placement; 10 slew pins over
+     - 0.503
+     - 0
+     - 0.097 (fast)
+     -
+     - 0
+     -
+     - metal_eco
+   * - metal-3-signoff
+     - spare-base
+     - sign-off structure, crossings, equiv, parasitics, electrical of metal-3; electrical fails, 23 pins over
+     -
+     -
+     -
+     -
+     -
+     -
+     - metal_eco
