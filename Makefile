@@ -156,10 +156,13 @@ ROUTED_CHECK = openroad -no_splash -exit
 check-hold-buffers: $(BUILD_DIR)/final.def
 	CHECK_DEF=$< $(ROUTED_CHECK) checks/hold_buffers.tcl
 
+# Both corners run, and the check fails after them if either failed. Arguments: DEF, SPEF.
+clock_check = status=0; for corner in slow fast; do \
+	    CHECK_DEF=$(1) CHECK_SPEF=$(2) CHECK_CORNER=$$corner $(ROUTED_CHECK) checks/clock_tree.tcl || status=1; \
+	done; exit $$status
+
 check-clocks: $(BUILD_DIR)/final.def
-	for corner in slow fast; do \
-	    CHECK_DEF=$< CHECK_SPEF=$(BUILD_DIR)/final.spef CHECK_CORNER=$$corner $(ROUTED_CHECK) checks/clock_tree.tcl || exit 1; \
-	done
+	$(call clock_check,$<,$(BUILD_DIR)/final.spef)
 
 check-routed: check-hold-buffers check-clocks
 

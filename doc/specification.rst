@@ -632,7 +632,9 @@ The slow corner is 1.08 V and 125 C, with 5% OCV and 250 ps of setup uncertainty
      - 4.7
 
 The bank read leaves 0.4 ns only if the tree adds no skew between a bank and its capture flops, which is why they share
-the gated branch. SRAM input hold is up to 0.64 ns at the fast corner and about 1.05 ns (1.38 ns on addresses) at the
+the gated branch, and the routed clock check allows them 0.05 ns apart at each corner. Every buffer of a bank's branch
+that drives other buffers has the branch's largest size: sized for its placement-estimated load, one X4 among X8
+siblings left its leaves 0.064 ns after the macro once routed. SRAM input hold is up to 0.64 ns at the fast corner and about 1.05 ns (1.38 ns on addresses) at the
 slow corner. We budget two delay cells on each of about 550 macro inputs, 2.3% of cell area, against the 8% limit on
 hold buffers.
 

@@ -7,7 +7,8 @@ ECO_CONFIG = signoff/$(TOP)_eco.toml
 ECO_SIGNOFF_OUT = build/signoff-eco
 ECO_PARASITICS = $(ECO_DIR)/base-signoff/parasitics
 
-.PHONY: eco eco-parasitics eco-gds eco-equivalence eco-simulation eco-check-hold-buffers eco-check-constraints eco-signoff
+.PHONY: eco eco-parasitics eco-gds eco-equivalence eco-simulation eco-check-hold-buffers eco-check-clocks \
+    eco-check-constraints eco-signoff
 
 eco: $(ECO_DIR)/eco.odb
 eco-parasitics: $(ECO_PARASITICS)/slow_1p08V_125C.spef
@@ -68,11 +69,16 @@ eco-simulation: $(ECO_DIR)/eco.v
 eco-check-hold-buffers: $(ECO_DIR)/eco.def
 	CHECK_DEF=$< $(ROUTED_CHECK) checks/hold_buffers.tcl
 
+# The clock trees are frozen, but the ECO's cells and wires load and couple to them: the routed
+# clock check of the base, on the ECO layout and its extraction.
+eco-check-clocks: $(ECO_DIR)/eco.def
+	$(call clock_check,$<,$(ECO_DIR)/eco.spef)
+
 eco-check-constraints: $(ECO_DIR)/eco.def
 	for constraints in $(ECO_CONSTRAINTS); do \
 	    CHECK_DEF=$< CHECK_SDC=$$constraints $(ROUTED_CHECK) checks/eco_constraints.tcl || exit 1; \
 	done
 
 eco-signoff: $(ECO_DIR)/eco.def $(ECO_DIR)/eco.gds eco-equivalence eco-simulation eco-check-hold-buffers \
-    eco-check-constraints
+    eco-check-clocks eco-check-constraints
 	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) $(SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)

@@ -11,7 +11,8 @@ METAL_SIGNOFF_OUT = build/signoff-metal
 PATCHED_FILES = design.json $(shell find rtl tb model tests doc -type f -not -name '*.pyc' -not -name '*.png' | sort)
 metal_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_SOURCE)/design.json)
 
-.PHONY: metal metal-source metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-bench metal-signoff
+.PHONY: metal metal-source metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-check-clocks \
+    metal-bench metal-signoff
 
 metal: $(METAL_DIR)/metal.def
 metal-source: $(METAL_SOURCE)/design.json
@@ -85,8 +86,13 @@ metal-simulation: $(METAL_DIR)/metal.v
 metal-check-hold-buffers: $(METAL_DIR)/metal.def
 	CHECK_DEF=$< $(ROUTED_CHECK) checks/hold_buffers.tcl
 
+# The change's wires are routed beside held clock wires: the routed clock check of the base, on the
+# metal layout and its extraction, shows what their load and coupling moved.
+metal-check-clocks: $(METAL_DIR)/metal.def
+	$(call clock_check,$<,$(METAL_DIR)/metal.spef)
+
 # SIGN-OFF
 # The patched sources are read from the copy, whose path the configuration takes as a variable.
 metal-signoff: $(METAL_DIR)/metal.def $(METAL_DIR)/metal.gds $(METAL_DIR)/synth.v metal-equivalence metal-simulation \
-    metal-check-hold-buffers
+    metal-check-hold-buffers metal-check-clocks
 	signoff run $(METAL_CONFIG) -D build=$(BUILD_DIR) -D source=$(METAL_SOURCE) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)

@@ -23,6 +23,72 @@ clock_tree_synthesis \
     {*}$tool_options
 report_cts
 
+# SEGMENT BANK BRANCHES
+# A bank's macro and its read-data capture flops hang on the bank's gated branch, since the
+# bank read leaves 0.4 ns (Timing budget section of the specification), and the routed layout's
+# clock check allows them 0.05 ns apart. The tree builder sizes each buffer above the leaves for its load at the
+# placement's wire estimate, so a sub-branch with fewer leaves gets a smaller buffer. Routed,
+# that buffer's leaves lagged the macro: release 1.3's first build gave bank 2 one X4 among X8
+# siblings, and its flops came 0.052 and 0.064 ns after the macro, against at most 0.026 ns
+# for the rest. Every buffer of a bank branch that drives other buffers therefore takes the
+# largest size among them, so that routing loads them alike.
+proc bank_branch_buffers {net} {
+    set buffers {}
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set drives_buffers 0
+        set below {}
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                set below [bank_branch_buffers [$out getNet]]
+                foreach load [[$out getNet] getITerms] {
+                    if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                        set drives_buffers 1
+                    }
+                }
+            }
+        }
+        if {$drives_buffers} {
+            lappend buffers $inst
+        }
+        lappend buffers {*}$below
+    }
+    return $buffers
+}
+proc buffer_strength {master} {
+    regexp {_(\d+)$} $master -> strength
+    return $strength
+}
+set block [ord::get_db_block]
+foreach bank {0 1 2 3} {
+    set gate [$block findInst u_segment_store.u_bank_gate$bank.u_cell]
+    if {$gate eq "NULL"} {
+        error "no clock gate of segment bank $bank"
+    }
+    set buffers [bank_branch_buffers [[$gate findITerm GCLK] getNet]]
+    set largest ""
+    foreach inst $buffers {
+        set master [[$inst getMaster] getName]
+        if {$largest eq "" || [buffer_strength $master] > [buffer_strength $largest]} {
+            set largest $master
+        }
+    }
+    set resized {}
+    foreach inst $buffers {
+        if {[[$inst getMaster] getName] ne $largest} {
+            lappend resized "[$inst getName] [[$inst getMaster] getName]"
+            $inst swapMaster [[ord::get_db] findMaster $largest]
+        }
+    }
+    puts "bank $bank branch: [llength $buffers] buffers above the leaves, all $largest, [llength $resized] resized: $resized"
+}
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival of each tree at its registers.
 set ::clock_tree_built 1
