@@ -73,6 +73,12 @@ $(METAL_DIR)/metal.gds: $(METAL_DIR)/gds.sum
 	BUILD_DIR=$(METAL_DIR)/stream $(STREAM) > $(METAL_DIR)/gds.log 2>&1 || { tail -20 $(METAL_DIR)/gds.log; false; }
 	mv $(METAL_DIR)/stream/final.gds $@
 
+# PICTURE
+# The change's wires, coloured by layer, and the spare groups over the block's macros.
+doc/metal_change.png: $(METAL_DIR)/metal.def eco/metal_picture.py
+	klayout -zz -rd def=$< -rd changed=$(METAL_DIR)/changed_nets.txt -rd lefs="$(MACRO_LEF)" -rd out=$@ \
+	    -r eco/metal_picture.py
+
 # EQUIVALENCE
 # The metal netlist against the patched RTL, as the base's is against the frozen RTL.
 metal-equivalence: $(METAL_DIR)/metal.v $(METAL_SOURCE)/design.json
