@@ -429,7 +429,8 @@ showed. Each row names the test or run that covers it.
      - high
      - The change's nets are routed in a session in which every other net is held as special wiring, and spliced
        into the base's DEF. Sign-off keeps ``clock_tree``.
-     - sign-off ``frozen`` (``nets_rerouted`` against the script's list); metal record
+     - sign-off ``frozen`` (``nets_rerouted`` against the script's list); the routed clock check on the metal
+       layout (banks' capture flops against their macro); metal record
    * - R60
      - After the 1,024th beat the line count is at its reset state, so a detector of a beat with no open line fires
        on beats before the first start of line after a reset.

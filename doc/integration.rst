@@ -45,6 +45,11 @@ the cause ``length``, and lines of another length than 1,024 beats raise flag re
 (the patched interface description, section *Line length*, in ``eco/line_length.patch``). The base and ECO revisions
 are proved equal to the frozen RTL, the metal revision to the patched RTL.
 
+The base and ECO revisions are signed off. The metal revision is not: 22 pins on eight of its new or extended nets
+exceed the 1.2 ns transition limit at the slow corner, up to 1.916 ns, though setup and hold are met (run release-1.3,
+metal revision record). Until a metal revision meets it, the line-length flag is for evaluation, and a chip for
+production takes the base or the ECO revision.
+
 Outline and pins
 ----------------
 
@@ -80,12 +85,12 @@ Power
 * One supply, ``VDD`` and ``VSS``. The block's supply pins are its TopMetal2 straps, which run horizontally across the
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
-  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.91 mV
-  (0.076%) on its worse rail, about a fortieth of the limit (run release-1.2). The chip grid may take the remaining
-  2.9%.
-* Sign-off puts the block's power at 41.8 mW on the sustained workload at 120 MHz and the typical corner, 10.4 mW of
-  it in the clock network and 12.3 mW in the SRAMs (run release-1.2, against 42.3 mW at release 1.1 and 63.5 mW at
-  release 1.0). The group clock gates stop most registers between their loads. The gates of groups with a reset are
+  the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.90 mV
+  (0.075%) on its worse rail, about a fortieth of the limit, in each revision (run release-1.3). The chip grid may take
+  the remaining 2.9%.
+* Sign-off puts the block's power at 41.9 mW on the sustained workload at 120 MHz and the typical corner, 10.3 mW of
+  it in the clock network and 12.3 mW in the SRAMs, in each revision (run release-1.3, against 41.8 mW at release 1.2,
+  42.3 mW at release 1.1 and 63.5 mW at release 1.0). The group clock gates stop most registers between their loads. The gates of groups with a reset are
   open while that reset is low, so the block draws more clock power in reset than between loads. That was not
   measured. The figure rests on a run without cell delays, so glitch power is
   left out.
@@ -96,9 +101,9 @@ Clocks and resets
 * ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
   path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
-  with the block's insertion delay in mind. After routing it is 1.96 to 2.30 ns for ``clk_pix`` and 1.29 to 1.39 ns
-  for ``clk_rpt`` at the slow corner, and 0.88 to 1.02 ns and 0.56 to 0.60 ns at the fast corner, the same in both
-  revisions (run release-1.2). Most registers sit behind one or two clock gates, which the tree balances against the
+  with the block's insertion delay in mind. After routing it is 2.10 to 2.44 ns for ``clk_pix`` and 1.23 to 1.31 ns
+  for ``clk_rpt`` at the slow corner, and 0.91 to 1.05 ns and 0.54 to 0.57 ns at the fast corner, the same within
+  0.01 ns in all three revisions (run release-1.3, the routed clock check, derates off). Most registers sit behind one or two clock gates, which the tree balances against the
   free branches.
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
   may drive each from its own domain's reset controller at any time. Inside the block each reset reaches its flops
@@ -117,7 +122,8 @@ Scan
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
   up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 252 clock gates. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
-* Chains 0 to 7 hold 1,458 to 1,467 flops each and chain 8 holds 153. Chains never mix the two clocks, so the chip can
+* Chains 0 to 7 hold 1,470 to 1,474 flops each, the 30 spare flops among them, and chain 8 holds 153 (run
+  release-1.3). Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
   lockup latch.
 

@@ -214,3 +214,22 @@ Not checked
 * The bench runs took 73 s in all before the change, against 40 s allowed. The new cases add 455,000 pixel cycles
   (about 3.8 ms of simulated time). At the 300 to 440 us a second of sign-off's other runs that is about 10 s more,
   an estimate, since the failing runs stop at their first error.
+
+Release 1.2's other runs on the patched RTL (run patched-runs-1.3)
+------------------------------------------------------------------
+
+The sweep-time and random-start runs of release 1.2 are not part of a sign-off level. They were run on the patched
+RTL of the release, in a clean checkout of commit 2c80bbc with ``patch -p1 < eco/line_length.patch`` applied, by
+``make sweep-time random-start``:
+
+.. code-block:: text
+
+    12 cases, all pass                                        (sweep-time; least slack 96 cycles, fine_pitch_strips)
+    seed 1: BENCH PASS, exit 0, 0 failed assertions
+    seed 2: BENCH PASS, exit 0, 0 failed assertions
+    seed 3: BENCH PASS, exit 0, 0 failed assertions
+    seed 4: BENCH PASS, exit 0, 0 failed assertions
+    seed 11: BENCH PASS, exit 0, 0 failed assertions
+
+Every timed band has the bound, measured cycle and slack of release 1.2's RTL, since the change does not touch the
+sweep. The random-start runs compile the assertions in, ``length_mark_kept`` among them.

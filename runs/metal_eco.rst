@@ -108,10 +108,247 @@ All three were run on the same base layout (run spare-base, the commit of the sp
      - 1.51 ns
 
 metal-3 is what the release builds. Sign-off, which extracts the slow corner with about 12% more capacitance, finds
-more nets over the limit (run metal-3-signoff, 23 pins, worst ``spare_02_aoi/A1`` 1.698 ns); the release run's figures
-are in the release record. The misses are all on wires between groups: a NAND or NOR driving 520 to 1,100 um between
-neighbouring or diagonal groups, a spare flop whose chain already runs far, and the sweep's band gate enable, which the
-change reaches 1,100 um from its driver.
+more nets over the limit (run metal-3-signoff, 23 pins, worst ``spare_02_aoi/A1`` 1.698 ns). The release's base then
+changed once more: one clock buffer of a segment bank's branch went from X4 to X8, which moved a few cells and wires,
+and the same script on that base gives 22 pins, worst 1.916 ns (run release-1.3, below). The misses are all on wires
+between groups: a NAND or NOR driving 520 to 1,100 um between neighbouring or diagonal groups, a spare flop whose output
+runs 1,137 um, and the sweep's band gate enable, which the change reaches 1,100 um from its driver.
+
+Release 1.3
+-----------
+
+Run release-1.3 built the metal revision on the release's routed base (commit 2c80bbc). The script took the seed-4
+placement, 1,732 um over the signals' planned lengths in all, and used these spares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - part
+     - flops
+     - gates
+   * - ``spare_00``
+     - ``beats`` and one repeater
+     - 2
+     - 7
+   * - ``spare_01``
+     - ``lines`` and two repeaters
+     - 2
+     - 9
+   * - ``spare_02``
+     - ``lines``, one repeater and one of two inverters
+     - 1
+     - 7
+   * - ``spare_06``
+     - ``lines`` and two repeaters
+     - 1
+     - 8
+   * - ``spare_03``
+     - ``marks`` and one repeater
+     - 1
+     - 6
+   * - ``spare_04``
+     - ``marks`` and one repeater of two inverters
+     - 1
+     - 7
+   * - ``spare_09``
+     - ``marks``
+     - 2
+     - 3
+   * - ``spare_08``
+     - ``causes`` and one repeater
+     - 1
+     - 8
+   * - ``spare_05``
+     - one repeater of two inverters
+     - 0
+     - 2
+
+.. image:: ../doc/metal_change.png
+
+*The change of run release-1.3 (``make doc/metal_change.png``): spare groups red, SRAMs green, the changed nets' wires
+by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green). The parts' homes, the medians of the base pins
+that they read or drive: ``beats`` (273, 410) um, ``lines`` (815, 471), ``marks`` (1891, 501), ``causes``
+(2039, 784).*
+
+That is 11 of the 30 spare flops and 57 of the 135 spare gates; the ``lines`` and ``marks`` parts were also given
+``spare_07`` and ``spare_13`` and used neither. The script's own lines (``metal.log`` of the run) give, for each cell of
+the change, the spare that it takes and the lengths of its signals' wires, which decide the choice:
+
+.. code-block:: text
+
+    beats.u_short                            sg13g2_nor2_1    -> spare_00_nor1    its signals' wires 4, 14, 15 um
+    beats.u_closed                           sg13g2_inv_1     -> spare_00_aoi     its signals' wires 14, 7 um
+    beats.u_start                            sg13g2_nand2_1   -> spare_00_nand1   its signals' wires 4, 377, 123 um
+    beats.u_stray                            sg13g2_nor2_1    -> spare_00_nor0    its signals' wires 9, 4, 30 um
+    beats.u_seen                             sg13g2_nand2_1   -> spare_00_nand0   its signals' wires 4, 553, 123 um
+    beats.u_open_or_start                    sg13g2_mux2_1    -> spare_00_mux     its signals' wires 9, 377, 7 um
+    beats.short_beat$_DFF_PN0_               sg13g2_dfrbpq_1  -> spare_00_flop1   its signals' wires 15, 1120 um
+    beats.stray_beat$_DFF_PN0_               sg13g2_dfrbpq_1  -> spare_00_flop0   its signals' wires 30, 1205 um
+    lines.length_count[0]$_DFFE_PN0P_        sg13g2_dfrbpq_1  -> spare_01_flop1   its signals' wires 39, 540 um
+    lines.length_count[1]$_DFFE_PN0P_        sg13g2_dfrbpq_1  -> spare_02_flop0   its signals' wires 495, 40 um
+    lines.line_long$_DFFE_PN0P_              sg13g2_dfrbpq_1  -> spare_06_flop1   its signals' wires 29, 32 um
+    lines.line_seen$_DFF_PN0_                sg13g2_dfrbpq_1  -> spare_01_flop0   its signals' wires 553, 34 um
+    lines._17_                               sg13g2_inv_1     -> spare_01_inv1    its signals' wires 519, 39 um
+    lines._18_                               sg13g2_inv_1     -> spare_02_nor1    its signals' wires 6, 40 um
+    lines._19_                               sg13g2_nand2_1   -> spare_02_nand0   its signals' wires 534, 519, 6 um
+    lines._20_                               sg13g2_nand2_1   -> spare_01_nand1   its signals' wires 618, 519, 523 um
+    lines._21_                               sg13g2_nand2_1   -> spare_02_nand1   its signals' wires 523, 523, 40 um
+    lines._22_                               sg13g2_nor2_1    -> spare_02_nor0    its signals' wires 6, 523, 508 um
+    lines._23_                               sg13g2_nor2_1    -> spare_01_aoi     its signals' wires 618, 553, 12 um
+    lines._24_                               sg13g2_nor2_1    -> spare_06_nor0    its signals' wires 5, 32, 13 um
+    lines._25_                               sg13g2_inv_1     -> spare_06_inv1    its signals' wires 5, 7 um
+    lines._26_                               sg13g2_nor2_1    -> spare_01_nor0    its signals' wires 618, 519, 2 um
+    lines._27_                               sg13g2_nor2_1    -> spare_01_nor1    its signals' wires 2, 578, 11 um
+    lines._28_                               sg13g2_nand2_1   -> spare_06_nand1   its signals' wires 618, 7, 573 um
+    lines._29_                               sg13g2_nand2_1   -> spare_06_nand0   its signals' wires 573, 1112, 12 um
+    lines._30_                               sg13g2_nand2_1   -> spare_01_nand0   its signals' wires 523, 573, 495 um
+    lines._31_                               sg13g2_nor2_1    -> spare_06_nor1    its signals' wires 14, 32, 518 um
+    lines._32_                               sg13g2_nor2_1    -> spare_06_aoi     its signals' wires 618, 14, 29 um
+    lines._33_                               sg13g2_inv_1     -> spare_01_inv0    its signals' wires 12, 34 um
+    marks.done_length$_DFFE_PN0P_            sg13g2_dfrbpq_1  -> spare_04_flop1   its signals' wires 22, 41 um
+    marks.current_length$_DFFE_PN0P_         sg13g2_dfrbpq_1  -> spare_03_flop1   its signals' wires 22, 563 um
+    marks.band_flag_length$_DFFE_PN0P_       sg13g2_dfrbpq_1  -> spare_09_flop1   its signals' wires 520, 22 um
+    marks.flag_length$_DFF_PN0_              sg13g2_dfrbpq_1  -> spare_09_flop0   its signals' wires 30, 574 um
+    marks._13_                               sg13g2_nand2_1   -> spare_04_nand0   its signals' wires 645, 523, 41 um
+    marks._14_                               sg13g2_inv_1     -> spare_03_nor0    its signals' wires 545, 4 um
+    marks._15_                               sg13g2_nand2_1   -> spare_03_nand0   its signals' wires 561, 523, 4 um
+    marks._16_                               sg13g2_mux2_1    -> spare_04_mux     its signals' wires 447, 22, 563, 41 um
+    marks._17_                               sg13g2_mux2_1    -> spare_03_mux     its signals' wires 91, 534, 22, 563 um
+    marks._18_                               sg13g2_nand2_1   -> spare_03_nand1   its signals' wires 525, 441, 411 um
+    marks._19_                               sg13g2_inv_1     -> spare_03_inv1    its signals' wires 518, 518 um
+    marks._20_                               sg13g2_nor2_1    -> spare_04_nor1    its signals' wires 525, 518, 2 um
+    marks._21_                               sg13g2_nor2_1    -> spare_04_nor0    its signals' wires 2, 2, 574 um
+    marks._22_                               sg13g2_nand2_1   -> spare_04_nand1   its signals' wires 523, 2, 555 um
+    marks._23_                               sg13g2_mux2_1    -> spare_09_mux     its signals' wires 520, 555, 22, 556 um
+    marks._24_                               sg13g2_inv_1     -> spare_09_inv1    its signals' wires 555, 5 um
+    marks._25_                               sg13g2_nor2_1    -> spare_09_nor0    its signals' wires 5, 30, 556 um
+    causes.u_cause_next                      sg13g2_nand2_1   -> spare_08_nand0   its signals' wires 4, 318 um
+    causes.u_cause                           sg13g2_nor2_1    -> spare_08_nor0    its signals' wires 4, 27, 304 um
+    causes.u_next                            sg13g2_inv_2     -> spare_08_inv0    its signals' wires 12, 17 um
+    causes.u_load                            sg13g2_a21oi_1   -> spare_08_aoi     its signals' wires 632, 520, 14, 12 um
+    causes.u_keep                            sg13g2_nor2_1    -> spare_08_nor1    its signals' wires 632, 3, 14 um
+    causes.u_done_cleared                    sg13g2_inv_1     -> spare_08_inv1    its signals' wires 3, 27 um
+    causes.u_raise                           sg13g2_mux2_1    -> spare_08_mux     its signals' wires 27, 220, 244 um
+    causes.done_flag_length$_DFF_PN0_        sg13g2_dfrbpq_1  -> spare_08_flop1   its signals' wires 17, 27 um
+    repeater0                                buffer           -> spare_03_xor     its signals' wires 259, 524 um
+    repeater1_first                          inverter         -> spare_04_aoi     its signals' wires 524, 11 um
+    repeater1                                inverter         -> spare_04_inv1    its signals' wires 556, 11 um
+    repeater2                                buffer           -> spare_01_mux     its signals' wires 215, 1038 um
+    repeater3                                buffer           -> spare_02_mux     its signals' wires 1038, 518 um
+    repeater4                                buffer           -> spare_00_xor     its signals' wires 1038, 7 um
+    repeater5                                buffer           -> spare_08_xor     its signals' wires 561, 89 um
+    repeater6                                buffer           -> spare_01_xor     its signals' wires 508, 11 um
+    repeater7                                buffer           -> spare_06_mux     its signals' wires 578, 12 um
+    repeater8_first                          inverter         -> spare_02_aoi     its signals' wires 1112, 11 um
+    repeater8                                inverter         -> spare_02_inv1    its signals' wires 540, 11 um
+    repeater9                                buffer           -> spare_06_xor     its signals' wires 13, 1120 um
+    repeater10_first                         inverter         -> spare_05_nor0    its signals' wires 5, 1205 um
+    repeater10                               inverter         -> spare_05_inv1    its signals' wires 518, 5 um
+
+Sign-off's ``frozen`` check found no cell added, removed, resized or moved, no change to the base layers, clock tree,
+ports, pins or outline, and 107 nets rerouted, which are the 107 nets of the script's ``changed_nets.txt``. The routed
+clock check of the metal layout passed at both corners; its extraction puts the macro clocks of banks 0 and 2 0.011 ns
+later than the base's, from new wires beside them, and every bank's capture flops stay within 0.035 ns of their macro.
+
+Every new net at the flow's extraction, with its routed and planned length and the worst slack of the paths through it
+(``eco/metal_final.tcl``, ``final.log`` of the run; slack in ns, setup and hold at each corner):
+
+.. code-block:: text
+
+    net                                  signal                             um  planned  slow su  slow ho  fast su  fast ho
+    eco_beats__03_                       beats._03_                         22       15    3.042     0.49    4.069    0.149
+    eco_beats__02_                       beats._02_                         14       14    4.911    2.095    6.796    0.813
+    eco_beats__01_                       beats._01_                          4        4    3.042     0.49    4.069    0.149
+    eco_beats__06_                       beats._06_                         38       30    3.009    0.483     4.06    0.145
+    eco_beats__05_                       beats._05_                          5        4    3.009    0.483     4.06    0.145
+    eco_beats__04_                       beats._04_                         12        9    3.166    0.798    4.131    0.269
+    spare_00_flop1.scan_q                short_beat                       1137     1120    2.311    1.369    5.741    0.486
+    spare_00_flop0.scan_q                stray_beat                       1092     1205     5.74    1.007    7.114    0.341
+    spare_01_flop1.scan_q                lines.length_count[0]              34       39    1.303    0.367    5.351    0.122
+    spare_02_flop0.scan_q                lines.length_count[1]              35       40    2.305    0.498    5.795    0.177
+    spare_06_flop1.scan_q                lines.line_long                    42       32    3.749    0.551    6.341    0.202
+    spare_01_flop0.scan_q                line_seen                         558      553    6.152    1.005    7.303    0.354
+    eco_lines__01_                       lines._01_                        527      519    1.303    1.572    5.351    0.608
+    eco_lines__02_                       lines._02_                          8        6    2.305    1.235    5.795    0.446
+    eco_line_mark                        line_mark                         541      534    5.417    1.235    6.979    0.446
+    eco_lines__03_                       lines._03_                        538      523    0.851    3.321    5.176    1.295
+    eco_lines__04_                       lines._04_                        546      523     3.13     2.13    6.085    0.818
+    eco_lines__05_                       lines._05_                        516      508    0.851    3.978    5.176    1.524
+    eco_lines__06_                       lines._06_                         13       12    6.162    1.142    7.316    0.433
+    eco_lines__07_                       lines._07_                          5        5    2.311     1.98    5.741     0.75
+    eco_lines__08_                       lines._08_                          9        7    2.311     1.98    5.741     0.75
+    eco_lines__09_                       lines._09_                          2        2    2.697    3.292    5.938    1.292
+    eco_lines__10_                       lines._10_                        582      578    0.851    3.292    5.176    1.292
+    eco_lines__11_                       lines._11_                        575      573    2.311     1.98    5.741     0.75
+    eco_lines__12_                       lines._12_                       1112     1112    0.851    3.087    5.176    1.164
+    eco_lines__13_                       lines._13_                        495      495     3.13     1.98    6.085     0.75
+    eco_lines__14_                       lines._14_                         15       14     5.74     0.75    7.114    0.282
+    eco_lines__15_                       lines._15_                         38       29     5.74     0.75    7.114    0.282
+    eco_lines__16_                       lines._16_                         41       34    6.162    1.142    7.316    0.433
+    spare_04_flop1.scan_q                marks.done_length                  50       41     3.66     0.43    6.271    0.155
+    spare_03_flop1.scan_q                marks.current_length              557      563    6.549     0.82    7.449    0.285
+    spare_09_flop1.scan_q                band_flag_length                  522      520    6.644    0.738    7.499    0.259
+    spare_09_flop0.scan_q                marks.flag_length                 569      574    5.857    0.836    7.189    0.297
+    eco_marks__01_                       marks._01_                        527      523    2.979    1.836    6.007    0.705
+    eco_marks__02_                       marks._02_                          6        4    4.182    1.946    6.505    0.755
+    eco_line_overflow_changed            line_overflow_changed             559      561    2.979    1.946    6.007    0.755
+    eco_marks__03_                       marks._03_                         31       22    5.263    0.769    6.939    0.289
+    eco_marks__04_                       marks._04_                         31       22      3.3    1.187    6.123    0.446
+    eco_marks__05_                       marks._05_                        532      525    4.534    2.353    6.658    0.916
+    eco_marks__06_                       marks._06_                        524      518    3.232    3.659    6.098    1.458
+    eco_marks__07_                       marks._07_                          2        2    3.232    2.353    6.098    0.916
+    eco_marks__08_                       marks._08_                          2        2    3.232    1.561    6.098    0.607
+    eco_marks__09_                       marks._09_                        556      555    3.232    1.561    6.098    0.607
+    eco_marks__10_                       marks._10_                         31       22    3.232    1.052    6.098      0.4
+    eco_marks__11_                       marks._11_                          6        5    3.368    1.561    6.156    0.607
+    eco_marks__12_                       marks._12_                         37       30    3.368    1.561    6.156    0.607
+    eco_length_cause_next_changed        length_cause_next_changed         312      318    6.009     0.65     7.25    0.239
+    eco_causes__01_                      causes._01_                         5        4    6.009     0.65     7.25    0.239
+    eco_causes__05_                      causes._05_                        24       17    3.504     0.83    6.172    0.308
+    eco_causes__04_                      causes._04_                        15       12    3.504     0.83    6.172    0.308
+    eco_causes__03_                      causes._03_                        14       14    3.504     0.83    6.172    0.319
+    eco_causes__02_                      causes._02_                         4        3    6.833     0.83    7.578    0.319
+    eco_flag_raise_changed               flag_raise_changed                244      244    0.741    1.011    4.997    0.383
+    spare_08_flop1.scan_q                causes.done_flag_length            25       27    1.163     0.61    5.158    0.225
+    eco_repeater0                        repeater0                         529      524    4.327    1.961    6.573    0.748
+    eco_repeater1_inverted               repeater1_inverted                 12       11    4.327    1.961    6.573    0.748
+    eco_repeater1                        repeater1                         561      556    4.327    1.961    6.573    0.748
+    eco_repeater2                        repeater2                        1054     1038    3.232    2.095    6.098    0.813
+    eco_repeater3                        repeater3                         521      518    3.232    3.659    6.098    1.458
+    eco_repeater4                        repeater4                          13        7    4.762    2.095    6.741    0.813
+    eco_repeater5                        repeater5                          88       89    2.979    1.946    6.007    0.755
+    eco_repeater6                        repeater6                          14       11    0.851    3.978    5.176    1.524
+    eco_repeater7                        repeater7                          16       12    0.851    3.292    5.176    1.292
+    eco_repeater8_inverted               repeater8_inverted                 12       11    0.851    3.087    5.176    1.164
+    eco_repeater8                        repeater8                         564      540    0.851    3.087    5.176    1.164
+    eco_repeater9                        repeater9                          16       13    2.311    3.091    5.741    1.211
+    eco_repeater10_inverted              repeater10_inverted                 5        5     5.74    1.371    7.114    0.552
+    eco_repeater10                       repeater10                        521      518     5.74    1.371    7.114    0.552
+    corner slow: setup WNS 0.516 TNS 0.000, hold WNS 0.235 TNS 0.000 ns
+    corner fast: setup WNS 2.825 TNS 0.000, hold WNS 0.094 TNS 0.000 ns
+
+The longest new wire is 1,137 um (``short_beat``, the output of ``spare_00_flop1``). Sign-off's extraction, with 12%
+more capacitance at the slow corner and the transitions over the limit, puts the worst setup path of the revision at
++0.251 ns, from ``u_pixel_input.beat_start_of_line`` to ``spare_01_flop1/D``, and its worst hold at +0.106 ns at the
+fast corner. Twenty-two pins on eight nets exceed the 1.2 ns transition limit at the slow corner (sign-off's
+``max_slew.rpt``, nets from the metal netlist, lengths from the table above):
+
+.. code-block:: text
+
+    pins over                                                    up to       net (routed length)
+    spare_02_aoi/A1, A2; spare_06_nand0/Y                          1.92 ns   lines._12_: a NAND in spare_06, 1,112 um to an
+                                                                             inverter in spare_02
+    spare_06_xor/A; spare_00_flop1/Q;                              1.64 ns   short_beat: the spare flop's output, 1,137 um
+      u_edge_extractor.bottom_window[10]$_DFF_P_/SCD (its chain's next)      to a repeater in spare_06
+    spare_08_aoi/A1; spare_08_nor1/A;                              1.64 ns   the sweep's band gate enable, a base net that
+      u_sweep_engine.u_band_gate.u_cell/GATE; _068870_/Y                     the change extends to spare_08, 1,170 um east
+                                                                             of its X2 NAND
+    spare_06_mux/A0; spare_01_nor1/Y                               1.45 ns   lines._10_: a NOR, 582 um
+    spare_02_mux/A0; spare_00_xor/A; spare_01_mux/X                1.35 ns   repeater2: a multiplexer, 1,054 um
+    spare_01_xor/A; spare_02_nor0/Y                                1.33 ns   lines._05_: a NOR, 516 um
+    spare_01_nand0/B; spare_02_nand1/Y                             1.23 ns   lines._04_: a NAND, 546 um
+    spare_04_aoi/A1, A2; spare_03_xor/X                            1.21 ns   repeater0: an XOR as buffer, 529 um
 
 Why the spares fall short
 -------------------------

@@ -547,3 +547,66 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - metal_eco
+   * - release-1.3-first
+     - cfecc9f
+     - three levels to GDS; the base's routed clock check failed (bank 2 capture flops +0.064 ns, limit 0.05), so
+       the base sign-off did not start; ECO PASS and metal OPEN, not the release's record
+     -
+     -
+     -
+     - 86
+     - 0
+     - 1,503,510
+     - release_1_3
+   * - bank-branches
+     - f4d2b6b
+     - base from the clock tree stage with a bank branch's inner buffers sized alike, ECO and metal on it; every
+       routed clock check passes; metal ``electrical`` alone: 22 pins over, worst 1.916 ns
+     - 0.52 (flow)
+     - 0
+     - 0.09 (fast, flow)
+     -
+     - 0
+     - 1,503,998
+     - release_1_3
+   * - release-1.3
+     - 2c80bbc
+     - GDS, whole sign-off, SIGNOFF PASS
+     - 0.637
+     - 0
+     - 0.105 (fast)
+     - 86
+     - 0
+     - 1,503,998
+     - release_1_3
+   * - release-1.3-eco
+     - 2c80bbc
+     - ECO, whole sign-off, SIGNOFF PASS
+     - 0.637
+     - 0
+     - 0.085 (fast, 60 ps)
+     - 86
+     - 0
+     - 1,505,404
+     - release_1_3
+   * - release-1.3-metal
+     - 2c80bbc
+     - metal revision, whole sign-off, SIGNOFF OPEN: ``electrical`` 22 pins over 1.2 ns (pending)
+     - 0.251
+     - 0
+     - 0.106 (fast)
+     - 86
+     - 0
+     - 1,503,998
+     - metal_eco
+   * - patched-runs-1.3
+     - 2c80bbc
+     - sweep-time (12 cases pass, least slack 96 cycles) and random-start (seeds 1, 2, 3, 4, 11 pass) on the patched
+       RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - line_length_tests

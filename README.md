@@ -4,65 +4,105 @@ This block checks conductor widths and gaps in one 4,096-pixel swath of a bare-b
 pixels a clock on `clk_pix` (120 MHz), finds the copper edges to a sixteenth of a pixel, links them into straight
 segments of four orientations, sweeps each orientation with a sorted active list, and reports every width or gap below
 its rule as a 64-bit record on a stream clocked by `clk_rpt` (100 MHz). A 129-bit pass-through bus crosses the block
-in exactly two cycles. It is built in IHP SG13G2 with seven SRAM macros, in two revisions: the base, and an ECO
-revision for the extended-temperature grade (60 ps of hold uncertainty, 0.9 ns transitions).
+in exactly two cycles. It is built in IHP SG13G2 with seven SRAM macros, in three revisions: the base, an ECO
+revision for the extended-temperature grade (60 ps of hold uncertainty, 0.9 ns transitions), and a metal revision
+that adds a line-length flag to the base by rewiring its spare cells in the metal layers alone.
 
 ![Routed layout](doc/layout.png)
 
-*The routed base revision: segment banks top and middle left, line buffers and contour table below, the pass-through
-corridor across the middle, the four lists in the band between the bank rows.*
+*The routed base revision of release 1.3: segment banks top and middle left, line buffers and contour table below, the
+pass-through corridor across the middle, the four lists in the band between the bank rows.*
 
-## Release 1.2
+## Release 1.3
 
-This is release 1.2, built from commit 063a0f8. Release 1.1 was commit daf4b96 and release 1.0 commit 246cac4.
+This is release 1.3, built from commit 2c80bbc. Release 1.2 was commit 063a0f8, release 1.1 commit daf4b96 and release
+1.0 commit 246cac4.
 
-Release 1.2 meets the sweep-time bound of the specification's Throughput section on dense fine-pitch input, which
-release 1.1 missed by up to 1,102 cycles. After a word found its list's input queue full, the sweep's reads
-used to wait until that queue was empty before they started again, so the list sat idle for the read latency and the
-other lists of the pass waited with it. The reads now restart at once, and the 90 degree list, which takes most words
-of a dense band, keeps a third queue item. Twelve sweep-time cases hold the two inputs that first showed the miss, a
-family at the densest input of each kind that raises no flag, and cases that check every record of the dense shapes
-(`make sweep-time`, `runs/sweep_time.rst`). The bound itself is unchanged.
+Release 1.3 gives the block a way to change its function after tapeout, and uses it once:
 
-Two smaller items came with it. Every group clock gate whose group has a reset is now open while that reset is low,
-as the unit gates already were, so that a simulation from random register values passes through both resets, and
-the FIFO's `written_slot` assertion now holds from any start (`make random-start`, `runs/random_start.rst`). The ECO
-script now restores a moved cell's orientation as well as its place.
+* **Spare cells.** The base carries 15 groups of spare cells on a 5 x 3 grid, each with two scan flops of the design's
+  kind, two NAND, two NOR, two inverters, a multiplexer, an XOR and an AND-OR-invert, and three tie cells; every point
+  of the rows lies within 600 um of a group (541 um at the farthest). The spare flops are clocked by the tree, reset
+  with the pixel domain and stitched into the scan chains; spare gates have tied inputs and no output net. They take
+  3,484 um2, and the starting utilization is 52.48%. The rule and its reasons are in the specification's Floorplan
+  section (*Spare cells*), and the floorplan check holds the plan.
+* **Planned reset trees.** Each reset reaches its flops through a buffer tree of clusters of at most eight, kept
+  from the repairs: the pixel reset through 346 buffers in four levels, 1.17 to 1.76 ns from its synchronizer, with
+  5.44 ns of recovery slack at the worst flop, where release 1.2 had a chain of some 45 repair buffers and 1.2 ns.
+* **The line-length flag, as a metal-only revision.** A short or long line raises a new band flag cause, `length`,
+  in bit 59 of the band flag record, and names that line and the two after it. The frozen RTL, testbench, model and
+  documents stay as they are: the change with its RTL, interface (section *Line length*), model and tests is the patch
+  `eco/line_length.patch`, which make applies to a copy. `eco/metal.tcl` builds it from 11 spare flops and 57 spare
+  gates and new wires, and routes only the 107 changed nets with every other net held. The metal revision is proved
+  equal to the patched RTL, passes the patched testbench and meets setup and hold, but 22 pins on eight of its new
+  or extended nets miss the 1.2 ns transition limit at the slow corner, so it is **not signed off**
+  (`signoff/pending`; the metal revision record says why the spare rule falls short and what it should have been).
+* **The segment banks' clock branches.** Every buffer above the leaves of a bank's gated branch now has the branch's
+  largest size, after a first start of the release run found bank 2's capture flops 0.064 ns after their macro
+  (limit 0.05 ns). The routed clock check now runs on all three layouts.
 
-The release run (release-1.2) took a clean checkout of 063a0f8, standing beside the folder with the specification's
-lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. Both revisions gave SIGNOFF
-PASS with `lock` judged, and every own check passed, so both revisions are signed off and nothing is pending. After
-it, `make signoff-drc-extra` on the GDS of both revisions passed with no marker, and `make views` built the views of
-both revisions. The run's record is `runs/release_1_2.rst`
-and its figures are in `runs/signoff.csv`. Later commits change documents only.
+The release run (release-1.3) took a clean checkout of 2c80bbc, standing beside the folder with the specification's
+lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base and ECO revisions
+gave SIGNOFF PASS with `lock` judged, and every own check passed on all three layouts. The metal revision gave
+SIGNOFF OPEN: 29 checks passed and `electrical` is open on its two pending items. `make signoff-drc-extra` on the three GDS and `make views` come after it; until their results stand here they count as not run. The run's record is
+`runs/release_1_3.rst`, the metal revision's `runs/metal_eco.rst`, and the figures are in `runs/signoff.csv`. Later
+commits change documents only.
 
-| target | limit | measured (release-1.2) | status |
-|---|---|---|---|
-| line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | met |
-| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 96 cycles (`fine_pitch_strips`), run sweep-time-fix | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.552 ns (`func`), +7.032 ns (`shift`), ECO +0.550 ns | met |
-| hold slack, 40 ps (base), all corners | at least 0 | +0.098 ns (fast), +0.256 ns (slow) | met |
-| hold slack, 60 ps (ECO), all corners | at least 0 | +0.078 ns (fast), +0.237 ns (slow) | met |
-| maximum transition | 1.2 ns base, 0.9 ns ECO | sign-off `electrical` passed in both; base worst 1.00 ns, ECO worst 0.795 ns, and its constraints check passed | met |
-| port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed in both | met |
-| skew at port registers | sign-off `clocks` | port skew 0.130 ns (`clk_pix`), 0.059 ns (`clk_rpt`), slow corner, functional mode | met |
-| hold buffers | under 8% of cell area | 2.21% base, 2.22% ECO | met |
-| ECO instances touched | at most 5% | 51 added, 11 resized, 0.07% | met |
-| die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | met |
-| starting utilization | 52% +/- 0.5%, 1.6:1 | 52.39% at 1.600 (52.36% at release 1.1) | met |
-| power on the workload, typical corner | estimate 70 mW | 41.8 mW (42.3 mW at release 1.1) | below the estimate |
-| static IR drop | under 3% per rail | 0.91 mV, 0.076% of VDD | met |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | met |
-| DRC and LVS | clean, no waiver | 0 markers in the whole runs and on the kit's extra rule sets (4,134 s and 4,145 s); LVS passed | met |
-| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,424 logic cells at `LIST_ENTRIES` = 24 (61,972 cells, 252 clock gates) | met |
-| equivalence to the RTL | proved | final and ECO netlists; sign-off `equiv` and `rtl` | met |
-| RTL line and branch coverage | 90% | 97.5% and 95.8% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) with the sweep-time testbench, 90% (27) and 95% by the design's own testbench alone | met |
+| target | limit | base (release-1.3) | ECO | metal | status |
+|---|---|---|---|---|---|
+| line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
+| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | unchanged RTL; every band of the twelve sweep-time cases, least slack 96 cycles (run sweep-time-fix) | the same | the same on the patched RTL (run patched-runs-1.3) | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.637 ns (`func`), +6.791 ns (`shift`) | +0.637 ns | +0.251 ns | met |
+| hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.105 ns (fast), +0.283 ns (slow) | +0.085 ns, +0.263 ns | +0.106 ns, +0.284 ns | met |
+| maximum transition | 1.2 ns base and metal, 0.9 ns ECO | worst 0.945 ns | worst 0.807 ns, and its constraints check passed | 22 pins over, worst 1.916 ns | met (base, ECO); **open (metal)** |
+| port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed | passed | passed | met |
+| skew at port registers | sign-off `clocks` | 0.119 ns (`clk_pix`), 0.031 ns (`clk_rpt`), slow, `func` | the same | 0.116 and 0.031 ns | met |
+| bank capture flops against their macro | 0.05 ns (own clock check) | within 0.035 ns at both corners (bank 2 +0.026 ns, was +0.064 ns at the first start) | the same | within 0.035 ns | met |
+| hold buffers | under 8% of cell area | 2.28% | 2.37% | 2.28% | met |
+| ECO instances touched | at most 5% | | 193 added, 7 resized, 0.22% | no cell added, removed, resized or moved | met |
+| metal revision frozen | base layers, clock tree, ports, pins, outline | | | 0 changes; 107 nets rerouted, the 107 that the script changed | met |
+| die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | the same | the same | met |
+| starting utilization | 52% +/- 0.5%, 1.6:1, spares included | 52.48% at 1.600 (52.39% at release 1.2) | the base's | the base's | met |
+| power on the workload, typical corner | estimate 70 mW | 41.9 mW (41.8 mW at release 1.2) | 41.9 mW | 41.9 mW | below the estimate |
+| static IR drop | under 3% per rail | 0.90 mV, 0.075% of VDD | the same | the same | met |
+| signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole runs; the kit's extra rule sets not yet run on release 1.3's GDS | | | met |
+| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,424 logic cells at `LIST_ENTRIES` = 24 (61,972 cells, 252 clock gates), and 210 spare cells | the same | 62,140 cells in the patched RTL's synthesis | met |
+| equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` | ECO netlist | metal netlist to the patched RTL | met |
+| RTL line and branch coverage | 90% | 97.5% and 95.8% | the same | 97.5% and 96.3% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) with the sweep-time testbench, 90% (27) and 95% by the design's own testbench alone | the same | 28 and 19, drawn on the patched RTL | met |
 
-With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`). The
+With the tree, repair and hold cells, the final cells fill 58.9% of the core (sign-off's `utilisation_pct`). The
 power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
 typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through an SRAM
 are estimates.
+
+### Revisions
+
+| revision | grade and function | what it changes at the ports | signed off |
+|---|---|---|---|
+| base | standard temperature, the frozen RTL | | yes |
+| ECO | extended temperature, the frozen RTL, without the line-length flag | nothing; same outline, pins and abstract | yes |
+| metal | standard temperature, the frozen RTL with the line-length flag | bit 59 of a band flag record, `length`, and the flag records of lines that are not 1,024 beats long | no: transitions (pending) |
+
+The integration notes (`doc/integration.rst`) say which revision a chip takes.
+
+![Metal change](doc/metal_change.png)
+
+*The metal revision's change over the base (run release-1.3): spare groups red, SRAMs green, the 107 changed nets'
+wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green). Connections between groups run 500 to
+1,100 um, beyond what the spare gates drive within 1.2 ns.*
+
+### Pending
+
+Both items are the metal revision's, in `signoff/pending`, and neither is a tool's fault:
+
+* `electrical`, slew, `func` and `shift`, slow corner: 22 pins over 1.2 ns on new wires of the metal change, worst
+  `spare_02_aoi/A1` at 1.916 ns. The spare groups stand 520 to 570 um apart, further than an X1 NAND, NOR, XOR or
+  AND-OR-invert drives within the limit, and the groups near the pixel input hold too few spares for repeaters.
+  Three attempts are recorded (metal-1 to metal-3). The rule should have set groups some 350 um apart, 24 to 30 of
+  them with a multiplexer for each flop and an X4 buffer each, which needs some 7,000 um2 and so area recovered
+  first. A repair would add or resize cells, which a metal revision may not.
 
 ### What was not run
 
@@ -70,12 +110,12 @@ are estimates.
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
   specification states of it (queues and reads in flight cleared) rests on reading the code.
-* In sign-off's `rtl` check, 57 of 37,933 compare points rest on random cycles instead of a proof.
+* In sign-off's `rtl` check, 59 of 37,933 compare points (57 of 37,966 in the metal revision) rest on random cycles
+  instead of a proof.
 * Clock power while a reset is held was not measured.
-
 ### Known limits of the design
 
-Each is stated in the specification.
+Each is stated in the specification or in the patched interface.
 
 * Diagonal edges linger in their lists for 12 lines, so every corner and edge end holds an entry. A 45 degree bus of
   6-pixel traces fits the 24-entry lists at a 38-pixel pitch and is flagged at 32 (`review_diagonal_bus`).
@@ -88,8 +128,14 @@ Each is stated in the specification.
 * No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in its list is
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
-* Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 99 of the control draw.
-  Two change nothing that a port can show, and one only makes the sweep faster (`runs/release_1_2.rst`).
+* Three mutants survive in the release run, as it reports them, at every level: 0 and 2 of the full draw and 99 of
+  the control draw. Two change nothing that a port can show, and one only makes the sweep faster
+  (`runs/release_1_2.rst`).
+* Metal revision: the `length` flag names the bad line `B` and the two after it, as the interface has since release
+  1.0, although a short line leaves the window of `B - 1` short of its bottom row and `B + 2` reads no pixel of `B`
+  (design review R52). If the line after `B - 1` is shorter than the time that the token of `B - 1` takes to reach
+  the chainer, `B - 1` is named too (R62). A line that pauses for over 8,720 clocks is closed by the idle close,
+  whose band gets `length`.
 
 ### Weaknesses found by probes and reviews
 
@@ -100,8 +146,12 @@ Each is stated in the specification.
 * A variant of `tooth_rows` without its covering bar, whose second band carries 18 to 22 horizontal entries into
   every strip, met the bound by only 15 cycles on the RTL of release 1.2 (a probe run, not a case), because the
   bound's allowance for horizontal carry is fixed.
-* The RTL testbench takes 84 s for all runs (sign-off advises 40 s), since the gate models' latches make the simulator
+* The RTL testbench takes 97 s for all runs (sign-off advises 40 s), since the gate models' latches make the simulator
   evaluate enable logic on both clock edges.
+* The ECO added 193 cells on the new base against 51 at release 1.2, padding 199 endpoints that met hold narrowly at
+  60 ps; why more endpoints sit near that limit on this base was not traced.
+* The spare flops sit at their groups, so their scan hops are long: the base's worst hold path at the fast corner is
+  now the hop from `spare_00_flop1` to its chain's next flop (+0.105 ns).
 
 ## Building and testing
 
@@ -120,12 +170,13 @@ Other targets:
 |---|---|
 | `make gds` | the base revision from synthesis to the merged GDS |
 | `make eco eco-gds` | the ECO revision from the routed base database |
-| `make views` | hand-off views of both revisions in `views/base` and `views/eco`: GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode |
-| `make -k -j2 signoff` | both revisions from the checkout, the sign-off command whole on each, and the project's own checks |
+| `make metal metal-gds` | the metal revision: the patch applied to a copy of the sources, the change synthesized onto spare cells, placed and routed on the routed base with every other net held |
+| `make views` | hand-off views of the three revisions in `views/base`, `views/eco` and `views/metal`: GDS, LEF, Liberty at three corners (one session each), netlist, SPEF, SDC of each mode |
+| `make -k -j2 signoff` | the three revisions from the checkout, the sign-off command whole on each, and the project's own checks |
 | `make scan-shift four-state check-routed` | own checks on the latest netlist and routed layout |
 | `make random-start` | the RTL testbench's `overflow` run from random register values, one run for each seed in `RANDOM_START_SEEDS` |
 | `make sweep-time` | the sweep-time testbench on the RTL for every case in `tests/cases/sweep_time`, with the table of timed bands and a cycle trace of each strip |
-| `make signoff-drc-extra` | the kit's main and extra DRC rule sets alone on the base GDS (`DRC_LAYOUT=eco/eco` for the ECO) |
+| `make signoff-drc-extra` | the kit's main and extra DRC rule sets alone on the base GDS (`DRC_LAYOUT=eco/eco` for the ECO, `DRC_LAYOUT=metal/metal` for the metal revision) |
 | `make unit-sizes` | each unit's cells from a synthesis that keeps the units apart |
 
 The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
@@ -146,8 +197,8 @@ else uses SDC and OpenROAD commands.
 | `tests/` | gate-level scan shift and four-state testbenches, the sweep-time testbench and its case generator; `cases/` holds generated stimulus and expected records |
 | `constraints/` | SDC for the `func` and `shift` modes, the ECO's, and the flow's SDC |
 | `flow/` | layout scripts, one per stage |
-| `checks/` | the project's own checks (floorplan and scan targets, hold-buffer share, clock skew, ECO constraints) |
-| `eco/` | the ECO script and its make rules |
+| `checks/` | the project's own checks (floorplan, spare plan and scan targets, hold-buffer share, clock skew and bank branches, ECO constraints) |
+| `eco/` | the ECO script, the line-length patch, the metal revision's scripts, and their make rules |
 | `signoff/` | sign-off configuration and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | table of runs and a record of each run that decided something |
