@@ -165,7 +165,9 @@ path of the base at the fast corner is now the scan hop from ``spare_00_flop1`` 
 The ECO added 193 cells against 51 at release 1.2. On the new base its own timing found no hold miss at 60 ps but
 199 endpoints that met hold narrowly (worst +0.037 ns at the fast corner, at ``scan_out[3]``), and padded them with
 188 hold buffers and 7 resized cells, which lifted that figure to +0.072 ns; it also buffered 5 nets for transition.
-Why more endpoints sit near the hold limit on this base than on release 1.2's was not traced.
+A trace of the ECO's DEF puts most of the buffers whose loads it could name (46 of some 80) ahead of
+data inputs of the pixel input's registers. Why more endpoints sit near the hold limit on this base than on release
+1.2's was not traced further.
 
 Reset trees
 -----------

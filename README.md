@@ -46,7 +46,8 @@ lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--r
 gave SIGNOFF PASS with `lock` judged, and every own check passed on all three layouts. The metal revision gave
 SIGNOFF OPEN: 29 checks passed and `electrical` is open on its two pending items. `make signoff-drc-extra` on the three GDS and `make views` come after it; until their results stand here they count as not run. The run's record is
 `runs/release_1_3.rst`, the metal revision's `runs/metal_eco.rst`, and the figures are in `runs/signoff.csv`. Later
-commits change documents only.
+commits change documents, and add the script and rule of the metal change's picture (`make doc/metal_change.png`);
+none changes the design, the flow or a check.
 
 | target | limit | base (release-1.3) | ECO | metal | status |
 |---|---|---|---|---|---|
@@ -149,7 +150,8 @@ Each is stated in the specification or in the patched interface.
 * The RTL testbench takes 97 s for all runs (sign-off advises 40 s), since the gate models' latches make the simulator
   evaluate enable logic on both clock edges.
 * The ECO added 193 cells on the new base against 51 at release 1.2, padding 199 endpoints that met hold narrowly at
-  60 ps; why more endpoints sit near that limit on this base was not traced.
+  60 ps. A trace of the ECO's DEF puts most of the buffers whose loads it could name (46 of some 80) ahead of data
+  inputs of the pixel input's registers; why more endpoints sit near that limit on this base was not traced further.
 * The spare flops sit at their groups, so their scan hops are long: the base's worst hold path at the fast corner is
   now the hop from `spare_00_flop1` to its chain's next flop (+0.105 ns).
 
