@@ -235,14 +235,20 @@ main and extra sets alone on each GDS, two at a time (run drc-extra-1.3):
 
 .. code-block:: text
 
-    (not run yet)
+    PASS  drc          3 of 3 items passed, 4138 s      (base GDS, 862 rules, no marker)
+    PASS  drc          3 of 3 items passed, 4133 s      (ECO GDS, 862 rules, no marker)
+    PASS  drc          3 of 3 items passed, 4067 s      (metal GDS, run after the other two, no marker)
 
 The density rules were not run.
 
 Views
 -----
 
-Not run yet.
+``make views`` then wrote the three revisions' views (GDS, abstract LEF, Liberty at the three corners, netlist, SPEF
+and the SDC of each mode) into ``views/base``, ``views/eco`` and ``views/metal`` of the build folder, in 48 s. Each
+Liberty view was written in a session of its own. The fast view's clock-to-output arcs are its own: ``rpt_tvalid``
+rises 0.95 ns after the clock in the fast view against 2.25 ns in the slow one, for the smallest load and slew, in
+each revision (base and ECO 0.948 and 2.252 ns, metal 0.948 and 2.253 ns).
 
 Not run
 -------

@@ -610,3 +610,14 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - line_length_tests
+   * - drc-extra-1.3
+     - 2c80bbc
+     - DRC with the extra rule sets on the base and ECO GDS side by side, then on the metal GDS; views of all three
+       revisions
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_3

@@ -44,7 +44,7 @@ Release 1.3 gives the block a way to change its function after tapeout, and uses
 The release run (release-1.3) took a clean checkout of 2c80bbc, standing beside the folder with the specification's
 lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base and ECO revisions
 gave SIGNOFF PASS with `lock` judged, and every own check passed on all three layouts. The metal revision gave
-SIGNOFF OPEN: 29 checks passed and `electrical` is open on its two pending items. `make signoff-drc-extra` on the three GDS and `make views` come after it; until their results stand here they count as not run. The run's record is
+SIGNOFF OPEN: 29 checks passed and `electrical` is open on its two pending items. After it, `make signoff-drc-extra` on the base and ECO GDS side by side, then on the metal GDS, passed with no marker (862 rules each), and `make views` wrote the views of all three revisions. The run's record is
 `runs/release_1_3.rst`, the metal revision's `runs/metal_eco.rst`, and the figures are in `runs/signoff.csv`. Later
 commits change documents, and add the script and rule of the metal change's picture (`make doc/metal_change.png`);
 none changes the design, the flow or a check.
@@ -67,7 +67,7 @@ none changes the design, the flow or a check.
 | power on the workload, typical corner | estimate 70 mW | 41.9 mW (41.8 mW at release 1.2) | 41.9 mW | 41.9 mW | below the estimate |
 | static IR drop | under 3% per rail | 0.90 mV, 0.075% of VDD | the same | the same | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole runs; the kit's extra rule sets not yet run on release 1.3's GDS | | | met |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole runs; 0 markers on the kit's extra rule sets (4,138 s) | 0 and passed; extra sets 0 (4,133 s) | 0 and passed; extra sets 0 (4,067 s) | met |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,424 logic cells at `LIST_ENTRIES` = 24 (61,972 cells, 252 clock gates), and 210 spare cells | the same | 62,140 cells in the patched RTL's synthesis | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` | ECO netlist | metal netlist to the patched RTL | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | the same | 97.5% and 96.3% | met |
