@@ -92,7 +92,7 @@ The integration notes (`doc/integration.rst`) say which revision a chip takes.
 
 *The metal revision's change over the base (run release-1.3): spare groups red, SRAMs green, the 107 changed nets'
 wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green). Connections between groups run 500 to
-1,100 um, beyond what the spare gates drive within 1.2 ns.*
+1,140 um, and eight of the nets miss the 1.2 ns transition limit.*
 
 ### Pending
 
