@@ -210,6 +210,12 @@ signoff-drc-extra: $(BUILD_DIR)/$(DRC_LAYOUT).def $(BUILD_DIR)/$(DRC_LAYOUT).gds
 include eco/eco.mk
 include eco/metal.mk
 
+# Wire per micron in sign-off's extraction of the routed base, and how far each spare kind drives
+# within the transition limit (Floorplan section of the specification).
+.PHONY: spare-reach
+spare-reach: $(BUILD_DIR)/final.def $(ECO_PARASITICS)/slow_1p08V_125C.spef
+	python3 flow/spare_reach.py --def $< --spef $(ECO_PARASITICS)/slow_1p08V_125C.spef --liberty $(CELL_LIBERTY)
+
 # HAND-OFF VIEWS
 # Each revision from its own routed database: GDS, abstract LEF, Liberty at each corner, netlist,
 # SPEF and the SDC of each mode, into views/base, views/eco and views/metal under the build folder.

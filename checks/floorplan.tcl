@@ -362,30 +362,67 @@ dict for {group members} $groups {
     set box [[dict get $members flop0] getBBox]
     lappend spots [list [microns [$box xMin]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-set group_count [expr {$spare_columns * $spare_rows}]
+set group_count [llength [spare_targets]]
 check spare_groups [expr {[dict size $groups] == $group_count && [llength $incomplete] == 0}] \
     "[dict size $groups] groups, planned $group_count, incomplete: [lrange $incomplete 0 4]"
 
-# The group's centre lies within half its width of its first flop, which the reach allows for.
+# The group's centre lies half its width east of its first flop.
 set group_width 0.0
 foreach {member cell} $spare_group {
     set group_width [expr {$group_width + [microns [[[ord::get_db] findMaster $cell] getWidth]]}]
 }
-set farthest 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    for {set x [microns [$box xMin]]} {$x <= [microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
-        set nearest inf
-        foreach spot $spots {
-            lassign $spot left spot_y
-            set nearest [expr {min($nearest, abs($x - $left - $group_width / 2.0) + abs($y - $spot_y))}]
-        }
-        set farthest [expr {max($farthest, $nearest)}]
-    }
-}
+set centres [lmap spot $spots {list [expr {[lindex $spot 0] + $group_width / 2.0}] [lindex $spot 1]}]
+set farthest [spare_farthest $centres]
 check spare_reach [expr {[llength $spots] > 0 && $farthest <= $spare_reach}] \
-    [format "farthest row point %.0f um from a group, reach %.0f um" $farthest $spare_reach]
+    [format "farthest row point %.0f um from a group round the macros, reach %.0f um" $farthest $spare_reach]
+set longest_join [spare_longest_join $centres $group_width]
+check spare_joins [expr {[llength $spots] > 1 && $longest_join <= $spare_neighbour_reach}] \
+    [format "longest join to a neighbouring group %.0f um round the macros, strong drivers reach %.0f um" \
+        $longest_join $spare_neighbour_reach]
+
+# Once stitched, each group's first flop drives its second, and the second a flop of the design
+# within the hop allowed.
+if {$::env(CHECK_STAGE) eq "placed"} {
+    set hops {}
+    set longest_hop 0.0
+    dict for {group members} $groups {
+        foreach {member next} {flop0 flop1 flop1 ""} {
+            if {![dict exists $members $member]} {
+                continue
+            }
+            set q_net [[[dict get $members $member] findITerm Q] getNet]
+            set loads {}
+            if {$q_net ne "NULL"} {
+                set loads [lmap pin [$q_net getITerms] {expr {[[$pin getMTerm] getName] eq "SCD" ? [$pin getInst] : [continue]}}]
+            }
+            if {[llength $loads] != 1} {
+                lappend hops "${group}_$member drives [llength $loads] scan inputs"
+                continue
+            }
+            set load [lindex $loads 0]
+            if {$next ne ""} {
+                if {[$load getName] ne "${group}_$next"} {
+                    lappend hops "${group}_$member is followed by [$load getName]"
+                }
+                continue
+            }
+            if {[string match spare_* [$load getName]]} {
+                lappend hops "${group}_$member is followed by the spare [$load getName]"
+                continue
+            }
+            set from [[dict get $members $member] getBBox]
+            set to [$load getBBox]
+            set hop [microns [expr {abs(([$from xMin] + [$from xMax] - [$to xMin] - [$to xMax]) / 2)
+                + abs(([$from yMin] + [$from yMax] - [$to yMin] - [$to yMax]) / 2)}]]
+            set longest_hop [expr {max($longest_hop, $hop)}]
+            if {$hop > $spare_hop} {
+                lappend hops [format "%s_%s is followed by %s %.0f um away" $group $member [$load getName] $hop]
+            }
+        }
+    }
+    check spare_hops [expr {[llength $hops] == 0 && [dict size $groups] > 0}] \
+        [format "longest scan hop from a spare flop %.0f um (limit %.0f um) %s" $longest_hop $spare_hop [lrange $hops 0 3]]
+}
 
 # A pin's source through buffers and inverters: the driving cell or the port, and whether an
 # odd number of inverters lies between.

@@ -679,7 +679,7 @@ Spare cells
 ~~~~~~~~~~~
 
 A change after tapeout has to be made in the metal layers alone, so the base carries groups of spare cells. A group
-holds what a small logic change needs:
+holds what a small logic change needs near the logic that it touches, and strong drivers for the signals that leave it:
 
 .. list-table::
    :header-rows: 1
@@ -691,40 +691,89 @@ holds what a small logic change needs:
      - 2
      - ``D`` tied low, ``CLK`` an ungated sink of the ``clk_pix`` tree, ``RESET_B`` on the pixel reset tree, ``SCE``
        on ``scan_en``, ``SCD`` and ``Q`` in a scan chain
+   * - ``sg13g2_mux2_1``
+     - 2
+     - inputs tied low, output on no net; one for each flop, which has no enable, so that it can hold its value
    * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
      - 2 each
      - inputs tied low, output on no net
-   * - ``sg13g2_inv_1``, ``sg13g2_inv_2``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+   * - ``sg13g2_inv_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
      - 1 each
      - inputs tied low, output on no net
+   * - ``sg13g2_buf_4``
+     - 2
+     - inputs tied low, output on no net; the group's strong drivers
    * - ``sg13g2_tielo``
-     - 3
+     - 4
      - each ties at most eight inputs of its own group
 
 A spare flop is a register of the pixel domain in all but its data, so the flow's own checks (no unclocked register
 pin, chains that cover every scan flop, the scan shift and four-state runs) hold for it as for any other, and a metal
-change rewires only its ``D`` and ``Q``. Spare gates are kept out of every repair. A group takes 232 um2 in 61.4 um
+change rewires only its ``D`` and ``Q``. Spare gates are kept out of every repair. A group takes 279.5 um2 in 73.9 um
 of one row.
 
-The floorplan script sets the groups on a 5 x 3 grid over the core. Each takes the nearest stretch of row that holds
-it whole, clear of the macro halos and pin blockages, and every point of every row must lie within 600 um (Manhattan)
-of a group's centre. The farthest lies 541 um away. The floorplan check holds the count, the reach and every spare pin
-to this plan.
+The rule is set by how far each kind drives a wire within the 1.2 ns transition limit at the slow corner. We take the
+wire from sign-off's own extraction of the routed base, since the flow's estimate is 12% low in capacitance and half
+the resistance. Over the 1,237 routed nets longer than 500 um, the 90th percentile is 0.209 fF/um and 1.40 ohm/um
+(means 0.160 fF/um and 0.96 ohm/um). With a 0.33 ns input transition and 20 fF of pins at the far end, and the wire's
+Elmore delay added to the driver's own transition, the kinds reach:
 
-The reach comes from the wire that a new connection can take within the 1.2 ns transition at the slow corner, behind
-a 0.33 ns input transition. An inverter, multiplexer or spare flop drives about 0.19 pF, some 1,000 um of the flow's
-0.173 fF/um, a NAND 0.13 pF (about 650 um), and a NOR, XOR or AND-OR-invert 0.095 pF (about 500 um). A group's
-reach of 600 um keeps a connection to the nearest group within what a NAND drives, and the stronger cells serve the
-longer ones. The delay of such a connection is under 1 ns, so a new path from a spare flop through two spare gates to
-a register of the design takes about 3 ns of the 8.33 ns period: the transition, not the period, sets the reach.
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - reach at 1.2 ns
+     - reach at 1.0 ns
+   * - ``nor2_1``, ``xor2_1``, ``a21oi_1``
+     - 340 um
+     - 260 um
+   * - ``nand2_1``
+     - 530 um
+     - 420 um
+   * - ``inv_1``, ``mux2_1``, ``sdfrbpq_1``
+     - 790 um
+     - 640 um
+   * - ``buf_4``
+     - 1,700 um
+     - 1,520 um
+
+These figures come from ``make spare-reach`` on the routed base (run spare-reach-1.3). They agree with the metal
+revision of release 1.3, which was built on groups some 550 um apart with X1 gates driving between them: its NAND over
+546 um reached 1.23 ns and its NOR over 516 um 1.33 ns, while the ``inv_2`` that crossed 521 to 564 um met the limit.
+
+* **Only the buffers leave a group.** A gate, multiplexer or flop of a group drives cells of its own group alone,
+  and a flop also its scan successor (below). Every signal that goes to another group or to a pin of the design is
+  driven by one of the group's two ``buf_4``. A group has two flops and seldom sends more than their two outputs on,
+  and release 1.3's change, whose weak outputs crossed between groups, needed two repeaters in three of its groups and
+  one in five.
+* **Pitch.** The free regions of the core (the east third, the list band, and the extractor band west and east of the
+  contour table's column, each clear of halos and pin blockages) are cut into columns and rows of at most 400 um, with
+  a group at every centre, moved to the nearest stretch of row that holds it. Groups within one and a half pitches of
+  each other in x and in y are neighbours, and a ``buf_4`` must reach from its group to the far end of every
+  neighbour, diagonal neighbours included, within 1,520 um. That keeps 0.2 ns of the limit for coupling and a second
+  load. At 400 um the longest such join is 1,284 um, across the row of segment banks. At 450 um it is 1,924 um.
+* **Reach.** Distances are measured the way a wire must go, round the macros on a 10 um grid, since over an SRAM only
+  Metal5 is free and its straps share it. Every point of every row lies within 360 um of a group's centre.
+* **Base nets.** A change also reads base nets, whose drivers the rule does not choose. The new branch joins the net's
+  routing where it comes nearest the group, and its wire is at most the group's reach, 360 um or 75 fF. A base net may
+  take that only where its driver, at its transition in the base's sign-off, has the load to spare under 1.2 ns (an X1
+  NAND at 0.96 ns has some 27 fF, about 130 um). Where it has not, the change reads the same signal where it is
+  driven harder, for instance at its register, or buffers it in a group beside the driver. The metal revision's record
+  lists every base net that a change reads or extends, with its transition in the base and after the change.
+* **Scan hops.** A spare flop's scan hop is a load on its ``Q``, which a change then drives. The chain stitcher orders
+  flops by position, and takes each group as one unit: its first flop, its second, and then the design's flop nearest
+  the group, so that the first flop's successor is in its own group and the second's lies within 80 um.
+
+The floorplan check holds the count, the reach, the joins, the hops and every spare pin to this plan.
 
 A spare gate's output has no net, so the router would run other wires over it, and a metal change that holds every
 other wire could not reach it. From global routing to the final stage, the gate outputs of each group are joined on
 two nets, one for those held high and one for those held low, so that the router keeps a way into each. The final
 stage takes these nets out again, with their wires.
 
-Fifteen groups hold 30 flops and 135 gates in 3,484 um2 and take the starting utilization from 52.39% to 52.48%,
-inside the 52.5% that the outline allows. A sixteenth group would not fit.
+The count is set by the area. At a pitch of 400 um the core takes 31 groups: 62 flops, 341 gates and 124 tie
+cells in 8,662 um2, which add 0.20 points to the starting utilization. A pitch of 420 um would give 26 groups and
+joins of 1,354 um.
 
 Power
 -----

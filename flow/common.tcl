@@ -6,27 +6,31 @@ set scan_twins {
     sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
-# Spare cells of one group, in their order along the row, and the distance within which every
-# point of the rows must find a group (Floorplan section of the specification)
+# Spare cells of one group, in their order along the row, and the distances that the groups keep
+# (Floorplan section of the specification)
 set spare_group {
-    flop0 sg13g2_sdfrbpq_1
-    flop1 sg13g2_sdfrbpq_1
-    nand0 sg13g2_nand2_1
-    nand1 sg13g2_nand2_1
-    nor0  sg13g2_nor2_1
-    nor1  sg13g2_nor2_1
-    inv0  sg13g2_inv_1
-    inv1  sg13g2_inv_2
-    mux   sg13g2_mux2_1
-    xor   sg13g2_xor2_1
-    aoi   sg13g2_a21oi_1
-    tie0  sg13g2_tielo
-    tie1  sg13g2_tielo
-    tie2  sg13g2_tielo
+    flop0  sg13g2_sdfrbpq_1
+    flop1  sg13g2_sdfrbpq_1
+    mux0   sg13g2_mux2_1
+    mux1   sg13g2_mux2_1
+    nand0  sg13g2_nand2_1
+    nand1  sg13g2_nand2_1
+    nor0   sg13g2_nor2_1
+    nor1   sg13g2_nor2_1
+    inv0   sg13g2_inv_1
+    xor    sg13g2_xor2_1
+    aoi    sg13g2_a21oi_1
+    drive0 sg13g2_buf_4
+    drive1 sg13g2_buf_4
+    tie0   sg13g2_tielo
+    tie1   sg13g2_tielo
+    tie2   sg13g2_tielo
+    tie3   sg13g2_tielo
 }
-set spare_columns 5
-set spare_rows 3
-set spare_reach 600.0
+set spare_pitch 400.0
+set spare_reach 360.0
+set spare_neighbour_reach 1520.0
+set spare_hop 80.0
 
 # The domain reset behind a reset synchronizer: the net that its second stage selects in
 # functional mode, through any buffers that placement put between them. It also drives the
@@ -54,6 +58,79 @@ proc reset_root_net {sync} {
         }
     }
     error "no reset select behind $sync.second_stage"
+}
+
+# ROUTED DISTANCE
+# Shortest Manhattan way round the macros from a set of points to every point of a 10 um grid
+# over the core. A wire can cross an SRAM only on Metal5, which its straps share, so the spare
+# plan counts the way round. The field is a list: left, bottom, step, columns, distances (-1 where
+# a macro stands).
+proc routed_distances {points} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set step 10.0
+    set left [ord::dbu_to_microns [$core xMin]]
+    set bottom [ord::dbu_to_microns [$core yMin]]
+    set columns [expr {int(ceil(([ord::dbu_to_microns [$core xMax]] - $left) / $step))}]
+    set rows [expr {int(ceil(([ord::dbu_to_microns [$core yMax]] - $bottom) / $step))}]
+    set distances [lrepeat [expr {$columns * $rows}] ""]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set first_column [expr {max(0, int(ceil(([ord::dbu_to_microns [$box xMin]] - $left) / $step - 0.5)))}]
+        set last_column [expr {min($columns - 1, int(floor(([ord::dbu_to_microns [$box xMax]] - $left) / $step - 0.5)))}]
+        set first_row [expr {max(0, int(ceil(([ord::dbu_to_microns [$box yMin]] - $bottom) / $step - 0.5)))}]
+        set last_row [expr {min($rows - 1, int(floor(([ord::dbu_to_microns [$box yMax]] - $bottom) / $step - 0.5)))}]
+        for {set row $first_row} {$row <= $last_row} {incr row} {
+            for {set column $first_column} {$column <= $last_column} {incr column} {
+                lset distances [expr {$row * $columns + $column}] -1
+            }
+        }
+    }
+
+    set queue {}
+    foreach point $points {
+        lassign $point x y
+        set column [expr {min($columns - 1, max(0, int(($x - $left) / $step)))}]
+        set row [expr {min($rows - 1, max(0, int(($y - $bottom) / $step)))}]
+        set index [expr {$row * $columns + $column}]
+        lset distances $index 0.0
+        lappend queue $index
+    }
+    for {set head 0} {$head < [llength $queue]} {incr head} {
+        set index [lindex $queue $head]
+        set next_distance [expr {[lindex $distances $index] + $step}]
+        set column [expr {$index % $columns}]
+        set neighbours {}
+        if {$column > 0} {
+            lappend neighbours [expr {$index - 1}]
+        }
+        if {$column < $columns - 1} {
+            lappend neighbours [expr {$index + 1}]
+        }
+        if {$index >= $columns} {
+            lappend neighbours [expr {$index - $columns}]
+        }
+        if {$index + $columns < $columns * $rows} {
+            lappend neighbours [expr {$index + $columns}]
+        }
+        foreach neighbour $neighbours {
+            if {[lindex $distances $neighbour] eq ""} {
+                lset distances $neighbour $next_distance
+                lappend queue $neighbour
+            }
+        }
+    }
+    return [list $left $bottom $step $columns $distances]
+}
+
+proc routed_distance_at {field x y} {
+    lassign $field left bottom step columns distances
+    set column [expr {min($columns - 1, max(0, int(($x - $left) / $step)))}]
+    set row [expr {max(0, int(($y - $bottom) / $step))}]
+    return [lindex $distances [expr {$row * $columns + $column}]]
 }
 
 proc read_libraries {} {
@@ -155,6 +232,76 @@ proc find_macro {pattern} {
         error "[llength $found] macros match $pattern, expected one"
     }
     return [lindex $found 0]
+}
+
+# SPARE PLAN
+# The free regions of the core, from the placed macros: the east third, the list band, and the
+# extractor band west and east of the contour table's column, clear of halos and pin blockages.
+# Each region is cut into columns and rows of at most one pitch, with a group at every centre.
+proc spare_targets {} {
+    set halo 10.0
+    set pin_halo 20.0
+    lassign [ord::get_core_area] core_left core_bottom core_right core_top
+    foreach {name pattern} {line_buffer0 u_edge_extractor.u_line_buffer0.* line_buffer1 u_edge_extractor.u_line_buffer1.*
+            contour_table u_contour_chainer.u_contour_table.* bank0 u_segment_store.u_bank0.*
+            bank1 u_segment_store.u_bank1.* bank2 u_segment_store.u_bank2.*} {
+        set box [[find_macro $pattern] getBBox]
+        set edges($name) [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
+    }
+    set macro_east [expr {[lindex $edges(bank1) 2] + $halo}]
+    set table_west [expr {[lindex $edges(contour_table) 0] - $halo}]
+    set regions [list \
+        $macro_east $core_bottom $core_right $core_top \
+        $core_left [expr {[lindex $edges(bank0) 3] + $pin_halo}] $macro_east [expr {[lindex $edges(bank2) 1] - $pin_halo}] \
+        $core_left [expr {[lindex $edges(line_buffer0) 3] + $pin_halo}] $table_west [expr {[lindex $edges(line_buffer1) 1] - $pin_halo}] \
+        $table_west [expr {[lindex $edges(contour_table) 3] + $pin_halo}] $macro_east [expr {[lindex $edges(bank1) 1] - $halo}]]
+    set targets {}
+    foreach {left bottom right top} $regions {
+        set columns [expr {max(1, int(ceil(($right - $left) / $::spare_pitch)))}]
+        set rows [expr {max(1, int(ceil(($top - $bottom) / $::spare_pitch)))}]
+        for {set row 0} {$row < $rows} {incr row} {
+            for {set column 0} {$column < $columns} {incr column} {
+                lappend targets [list [expr {$left + ($column + 0.5) * ($right - $left) / $columns}] \
+                    [expr {$bottom + ($row + 0.5) * ($top - $bottom) / $rows}]]
+            }
+        }
+    }
+    return $targets
+}
+
+# The farthest point of any row from the nearest group, by the way round the macros, with the
+# rows sampled every 10 um.
+proc spare_farthest {spots} {
+    set field [routed_distances $spots]
+    set farthest 0.0
+    foreach row [[ord::get_db_block] getRows] {
+        set box [$row getBBox]
+        set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+        for {set x [ord::dbu_to_microns [$box xMin]]} {$x <= [ord::dbu_to_microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
+            set distance [routed_distance_at $field $x $y]
+            set farthest [expr {$distance eq "" || $distance < 0 ? inf : max($farthest, $distance)}]
+        }
+    }
+    return $farthest
+}
+
+# The longest way round the macros from a group to the far end of a neighbour, where neighbours
+# lie within one and a half pitches of each other in x and in y.
+proc spare_longest_join {spots group_width} {
+    set longest 0.0
+    foreach spot $spots {
+        lassign $spot x y
+        set field [routed_distances [list $spot]]
+        foreach other $spots {
+            lassign $other other_x other_y
+            if {$other eq $spot || abs($other_x - $x) > 1.5 * $::spare_pitch || abs($other_y - $y) > 1.5 * $::spare_pitch} {
+                continue
+            }
+            set distance [routed_distance_at $field $other_x $other_y]
+            set longest [expr {$distance eq "" || $distance < 0 ? inf : max($longest, $distance + $group_width)}]
+        }
+    }
+    return $longest
 }
 
 proc report_density {region} {

@@ -149,10 +149,12 @@ foreach inst $macros {
 }
 
 # SPARE CELLS
-# Groups of spare cells on a 5 x 3 grid over the core, each moved to the nearest stretch of row
-# that takes the whole group clear of the macro halos and pin blockages. Spare flops are clocked,
-# reset and scanned as any register of the pixel domain, with their data input tied low. Spare
-# gates have every input tied low, no output net, and are kept from every repair.
+# Groups of spare cells on a grid of at most one pitch in each free region of the core: the
+# east third, the list band, and the extractor band west and east of the contour table's column.
+# Each group goes to the nearest stretch of row that holds it whole, clear of the macro halos and
+# pin blockages. Spare flops are clocked, reset and scanned as any register of the pixel domain,
+# with their data input tied low. Spare gates have every input tied low, no output net, and are
+# kept from every repair.
 set group_width 0.0
 foreach {member cell} $spare_group {
     set group_width [expr {$group_width + [ord::dbu_to_microns [[$db findMaster $cell] getWidth]]}]
@@ -205,90 +207,85 @@ set pixel_reset [reset_root_net u_pix_reset_sync]
 set spare_area 0.0
 set spare_spots {}
 set spare_blockages {}
-for {set row_index 0} {$row_index < $spare_rows} {incr row_index} {
-    for {set column 0} {$column < $spare_columns} {incr column} {
-        set group [format "spare_%02d" [expr {$row_index * $spare_columns + $column}]]
-        set target_x [expr {$core_left + ($column + 0.5) * $core_width / $spare_columns}]
-        set target_y [expr {$core_bottom + ($row_index + 0.5) * $core_height / $spare_rows}]
-        lassign [spare_spot $target_x $target_y $group_width] x y orientation
+set group_index 0
+foreach target [spare_targets] {
+    lassign $target target_x target_y
+    set group [format "spare_%02d" $group_index]
+    incr group_index
+    lassign [spare_spot $target_x $target_y $group_width] x y orientation
 
-        # The group blocks its stretch of row, so that the next group finds another.
-        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
-            [ord::microns_to_dbu [expr {$x + $group_width}]] [ord::microns_to_dbu [expr {$y + $row_height}]]]
-        lappend spare_blockages $blockage
-        lappend spare_spots [list $group [expr {$x + $group_width / 2.0}] [expr {$y + $row_height / 2.0}]]
+    # The group blocks its stretch of row, so that the next group finds another.
+    set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] \
+        [ord::microns_to_dbu [expr {$x + $group_width}]] [ord::microns_to_dbu [expr {$y + $row_height}]]]
+    lappend spare_blockages $blockage
+    lappend spare_spots [list $group [expr {$x + $group_width / 2.0}] [expr {$y + $row_height / 2.0}]]
 
-        set instances {}
-        foreach {member cell} $spare_group {
-            set inst [odb::dbInst_create $block [$db findMaster $cell] ${group}_$member]
-            $inst setOrient $orientation
-            $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-            $inst setPlacementStatus FIRM
-            set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
-            set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
-            dict set instances $member $inst
+    set instances {}
+    foreach {member cell} $spare_group {
+        set inst [odb::dbInst_create $block [$db findMaster $cell] ${group}_$member]
+        $inst setOrient $orientation
+        $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + [ord::dbu_to_microns [[$inst getMaster] getWidth]]}]
+        set spare_area [expr {$spare_area + [ord::dbu_to_microns [[$inst getMaster] getWidth]] * $row_height}]
+        dict set instances $member $inst
+    }
+
+    # Tie nets of at most eight inputs each, filled in the order of the members.
+    set tied {}
+    foreach {member cell} $spare_group {
+        set inst [dict get $instances $member]
+        if {[string match tie* $member]} {
+            continue
         }
-
-        # Tie nets of at most eight inputs each, filled in the order of the members.
-        set tied {}
-        foreach {member cell} $spare_group {
-            set inst [dict get $instances $member]
-            if {[string match tie* $member]} {
+        foreach pin [$inst getITerms] {
+            set name [[$pin getMTerm] getName]
+            if {![$pin isInputSignal]} {
                 continue
             }
-            foreach pin [$inst getITerms] {
-                set name [[$pin getMTerm] getName]
-                if {![$pin isInputSignal]} {
-                    continue
-                }
-                switch -- $name {
-                    CLK     { $pin connect $clock }
-                    RESET_B { $pin connect $pixel_reset }
-                    SCE     { $pin connect $scan_enable }
-                    default { lappend tied $pin }
-                }
+            switch -- $name {
+                CLK     { $pin connect $clock }
+                RESET_B { $pin connect $pixel_reset }
+                SCE     { $pin connect $scan_enable }
+                default { lappend tied $pin }
             }
         }
-        set tie_index 0
-        for {set first 0} {$first < [llength $tied]} {incr first 8} {
-            set tie [dict get $instances tie$tie_index]
-            set net [odb::dbNet_create $block ${group}_tied$tie_index]
-            [$tie findITerm L_LO] connect $net
-            foreach pin [lrange $tied $first [expr {$first + 7}]] {
-                $pin connect $net
-            }
-            incr tie_index
+    }
+    set tie_index 0
+    for {set first 0} {$first < [llength $tied]} {incr first 8} {
+        set tie [dict get $instances tie$tie_index]
+        set net [odb::dbNet_create $block ${group}_tied$tie_index]
+        [$tie findITerm L_LO] connect $net
+        foreach pin [lrange $tied $first [expr {$first + 7}]] {
+            $pin connect $net
         }
-        if {$tie_index != 3} {
-            error "$group uses $tie_index of its 3 tie cells"
-        }
+        incr tie_index
+    }
+    set ties [llength [lsearch -all [dict keys $spare_group] tie*]]
+    if {$tie_index != $ties} {
+        error "$group uses $tie_index of its $ties tie cells"
     }
 }
 foreach blockage $spare_blockages {
     odb::dbBlockage_destroy $blockage
 }
 
-# Every point of every row must lie within the reach of a group. The rows are sampled every
-# 10 um along their length.
-set farthest 0.0
-foreach row [$block getRows] {
-    set box [$row getBBox]
-    set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-    for {set x [ord::dbu_to_microns [$box xMin]]} {$x <= [ord::dbu_to_microns [$box xMax]]} {set x [expr {$x + 10.0}]} {
-        set nearest inf
-        foreach spot $spare_spots {
-            lassign $spot group spot_x spot_y
-            set nearest [expr {min($nearest, abs($x - $spot_x) + abs($y - $spot_y))}]
-        }
-        set farthest [expr {max($farthest, $nearest)}]
-    }
-}
+# Every point of the rows must lie within reach of a group, and neighbouring groups within reach of
+# each other's strong drivers, both by the way round the macros.
+set spots [lmap spot $spare_spots {lrange $spot 1 2}]
+set farthest [spare_farthest $spots]
+set longest_join [spare_longest_join $spots $group_width]
 puts [format "spare cells: %d groups, %.0f um2, farthest row point %.0f um from a group (reach %.0f um)" \
     [llength $spare_spots] $spare_area $farthest $spare_reach]
+puts [format "longest join between neighbouring groups %.0f um (strong drivers reach %.0f um)" \
+    $longest_join $spare_neighbour_reach]
 puts [format "starting utilization with spare cells %.2f%%" \
     [expr {100 * ($cell_area + $spare_area + $macro_area) / ($core_width * $core_height)}]]
 if {$farthest > $spare_reach} {
     error "a row point lies [format %.0f $farthest] um from the nearest spare group"
+}
+if {$longest_join > $spare_neighbour_reach} {
+    error "neighbouring spare groups lie [format %.0f $longest_join] um apart"
 }
 
 # PINS

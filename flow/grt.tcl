@@ -35,10 +35,10 @@ check_placement
 set block [ord::get_db_block]
 set reach_nets {}
 foreach inst [$block getInsts] {
-    if {![regexp {^(spare_\d+)_(nand|nor|inv|mux|xor|aoi)\d?$} [$inst getName] -> group kind]} {
+    if {![regexp {^(spare_\d+)_(nand|nor|inv|mux|xor|aoi|drive)\d?$} [$inst getName] -> group kind]} {
         continue
     }
-    set level [expr {$kind in {mux xor} ? "low" : "high"}]
+    set level [expr {$kind in {mux xor drive} ? "low" : "high"}]
     set net [$block findNet ${group}_reach_$level]
     if {$net eq "NULL"} {
         set net [odb::dbNet_create $block ${group}_reach_$level]

@@ -108,6 +108,50 @@ dict for {clock count} $chain_counts {
         lappend units [list [flop_location $flop] $members]
     }
 
+    # A spare group's two flops follow each other, and the second is followed by the group's
+    # nearest flop of the design, so that a metal change that takes a spare flop's output takes
+    # only a short scan hop with it.
+    set spare_units [dict create]
+    set design_units {}
+    foreach unit $units {
+        lassign $unit location members
+        if {[regexp {^(spare_\d+)_flop\d$} [[lindex $members 0] getName] -> group]} {
+            dict lappend spare_units $group [lindex $members 0]
+        } else {
+            lappend design_units $unit
+        }
+    }
+    set longest_hop 0.0
+    dict for {group spare_flops} $spare_units {
+        set spare_flops [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spare_flops]
+        lassign [flop_location [lindex $spare_flops end]] x y
+        set nearest -1
+        set nearest_distance inf
+        for {set index 0} {$index < [llength $design_units]} {incr index} {
+            lassign [lindex $design_units $index] location members
+            if {[llength $members] != 1} {
+                continue
+            }
+            set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $index
+                set nearest_distance $distance
+            }
+        }
+        if {$nearest < 0} {
+            error "no flop of the design to follow $group"
+        }
+        set follower [lindex $design_units $nearest 1 0]
+        set design_units [lreplace $design_units $nearest $nearest]
+        lappend design_units [list [flop_location [lindex $spare_flops 0]] [concat $spare_flops [list $follower]]]
+        set longest_hop [expr {max($longest_hop, $nearest_distance)}]
+    }
+    if {[dict size $spare_units] > 0} {
+        puts [format "spare flops of %d groups each followed by the nearest flop, at most %.0f um away" \
+            [dict size $spare_units] $longest_hop]
+    }
+    set units $design_units
+
     # Columns of equal length from west to east, each split into its up and down halves.
     set units [lsort -real -index {0 0} $units]
     set per_chain [expr {int(ceil([llength $units] / double($count)))}]
