@@ -621,3 +621,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_3
+   * - spare-reach-1.3
+     - d8463f7
+     - base rebuilt to sign-off's extraction; ``make spare-reach``
+     - 0.524
+     - 0.000
+     - 0.095 (fast)
+     -
+     - 0
+     - 1,503,998
+     - spare_rule
+   * - spare-trial-1
+     - 6131806
+     - base with 31 spare groups, to GDS
+     - 0.485
+     - 0.000
+     - 0.080 (fast)
+     - 0
+     - 0
+     - 1,510,281
+     - spare_rule
