@@ -233,3 +233,282 @@ RTL of the release, in a clean checkout of commit 2c80bbc with ``patch -p1 < eco
 
 Every timed band has the bound, measured cycle and slack of release 1.2's RTL, since the change does not touch the
 sweep. The random-start runs compile the assertions in, ``length_mark_kept`` among them.
+
+The corrected rule (runs ll-corrected-13 and ll-corrected-rtl)
+--------------------------------------------------------------
+
+Design review R52 found that the release-1.3 rule names the wrong lines: a bad line ``B`` corrupts the windows of
+centre lines ``B - 1``, ``B`` and ``B + 1``, while the rule named ``B``, ``B + 1`` and ``B + 2``. The corrected
+interface (section *Line length*, with *Naming*, *Idle close* and *Resets and held records*) names those three lines,
+gives the cases at band starts, frame ends, idle closes and resets, and tells a host how to read a folded flag record.
+We changed the model and the cases from that text alone. The runs below took the cases of this branch on the
+release-1.3 patched RTL, where every test that expects the new naming or fold must fail, and then on the corrected
+RTL of branch ``corrected-rtl`` (commit 59e4c76), whose ``rtl/`` was put over a copy of this branch.
+
+Model
+~~~~~
+
+The extractor now decides every idle close before it names anything, since a close ends the watch for stray beats.
+A line is short when the next start of line finds it open, and long when a stray beat comes before both the next
+start of line and a close. A processed line ``c`` is named when ``c - 1``, ``c`` or ``c + 1`` is bad. Lines 0 and
+``N - 1`` of a frame are never centre lines, so the interface's frame-end table follows from this without a rule of
+its own, and no bad line names a line of another frame. The line done that a close makes is named when the line
+before the pause had a stray beat before the close or is still open, or when one of the two lines before it is bad.
+A close no longer raises ``length`` without a line.
+
+The generator now refuses a short line whose next start of line comes less than 320 cycles after its own start, the
+interface's inexact window, in an exact case. ``check_model.py`` has eight length checks worked out by hand from the
+interface's table, and all eight fail on the model of the release-1.3 patch.
+
+Testbench
+~~~~~~~~~
+
+* Every exact case lists in its ``.info`` file the processed lines that the model's flag records name (``named``).
+  At the end of each case the testbench reads the flag records that it received as the interface tells a host to.
+  An unfolded record names its band lines. A folded one, or the first after a report reset, names every processed
+  line from the base line of the flag record before it up to its own band's line 15, or from line 1 of the frame
+  after the last summary when no report reset came between and that is later. A listed line that no record names
+  fails the case (``[host]``). Band lines are counted on the lines that the testbench sent.
+* A flag record with ``length`` must name a line.
+* ``report_reset_after N LINE`` puts the report domain in reset as soon as ``N`` records have been taken and releases
+  it 512 cycles into stream line ``LINE``.
+* A defect record of a frame after that frame's summary is accepted when the case expects a second summary of the
+  frame, which an idle close inside the frame sends.
+
+New tests
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - bench run
+     - what it checks
+     - flags expected (base line: band lines)
+   * - ``length_band_edges``
+     - ``backpressure``
+     - line 17 short and line 49 long, each first in its band after a sparse band with four defect records; line 80
+       short and line 96 long, each last in its band; line 25 short and line 57 long inside bands
+     - 1: ``8000``, 17: ``0383``, 33: ``8000``, 49: ``0383``, 65: ``c000``, 81: ``c001``, 97: ``0001``
+   * - ``length_frame_ends``
+     - ``resets_pixel``
+     - six frames of 48 lines, one bad line at each boundary: frame 0 line 45 short, frame 1 line 46 long, frame 2
+       line 47 short, frame 4 line 0 long, frame 5 line 1 short
+     - frame 0 33: ``3800``, frame 1 35: ``0c00``, frame 2 37: ``0200``, frame 3 39: ``0100`` (frame 4 line 1),
+       frame 4 41: ``00c0`` (frame 5 lines 1, 2)
+   * - ``length_idle``
+     - ``backpressure``
+     - a whole line 20, a pause of 10,000 cycles, three stray beats, then line 21; long line 30 before a pause; long
+       line 0 of frame 1 before a pause, whose close ends the band of frame 0 line 46
+     - 20: ``0200`` (line 29, named by the close), 30: ``0003``, frame 1 1: ``0001``; frame 0 has three summaries
+   * - ``length_fold``
+     - ``resets_report``
+     - long line 8; short line 49, first in its band, names line 48 of the band from 33, whose four defect records
+       (strip 0) are read before the report reset starts at the ninth record; bars in strips 1 to 7 keep that band's
+       sweep going, so its flag record is held and the one of the band from 49 folds into it; release in line 70
+     - 1: ``01c0``, then folded 49: ``8003`` (causes ``101000``)
+   * - ``length_reset_held``
+     - ``resets_pixel``
+     - long line 46 of frame 0, whose mark the start of frame 1 holds for its line done; pixel reset 512 cycles into
+       frame 1 line 0, then the program again, whose line 1 must not take the held mark
+     - 33: ``3000``
+
+Expectations that moved
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Only control records changed. Every defect record of these cases is as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - flag record (base line)
+     - before
+     - after
+     - why
+   * - ``frames``
+     - frame 0 line 1
+     - ``fffe``
+     - ``ffff``
+     - the long stream line 2 (frame 0 line 2) now names line 1
+   * - ``frames``
+     - frame 2 line 35
+     - ``1fff``
+     - ``0fff``
+     - line 47 of frame 2 was named only as ``B + 2`` of the long line 45
+   * - ``length_lines``
+     - 1, 17, 33, 49
+     - ``0380``, ``0e07``, ``8078``, ``0003``
+     - ``81c0``, ``0703``, ``c03c``, ``0001``
+     - short 8 names 7 to 9; short 17, first in its band, names line 16 of the band before; long 48, last in its
+       band, names 47 and 48 and line 0 of the next band
+   * - ``length_frames``
+     - 1, 17, 30, 46
+     - ``0003``, ``0000``, ``0007``, ``0006``
+     - ``0001``, ``1000``, ``0003``, ``0002``
+     - a bad line 0 names line 1 alone; the close that finds line 30 open names line 29 instead of raising ``length``
+       without a line; the long line 0 of frame 1 names frame 1 line 1 alone
+   * - ``length_pixel_reset``
+     - 1
+     - ``001f``
+     - ``000f``
+     - short line 0 names line 1, long line 3 names 2 to 4
+   * - ``length_stray_start``
+     - 17
+     - ``0038``
+     - ``001c``
+     - long line 20 names 19 to 21
+   * - ``length_report_reset``
+     - 33 (folded), 49
+     - ``0078``, ``0070``
+     - ``003c``, ``0038``
+     - lines 19 to 21, 36 to 38 and 52 to 54; the stimulus's line 53 now ends at beat 400, not 100, which lay in the
+       inexact window
+
+``frames``, ``frame_numbers``, ``overflow`` and the length cases gained their ``named`` lines, and ``length_idle``'s
+band closed by the close after frame 1 line 0 is timed from the first line after that close. No other case changed,
+and the regenerated sweep-time cases are identical.
+
+Failing run on the release-1.3 patch (run ll-corrected-13)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each changed or new test ran alone on this branch's RTL, the release-1.3 patch, with ``make known-misses`` and the
+simulator (Poppy, one thread), which goes on after an error:
+
+.. list-table::
+   :header-rows: 1
+
+   * - test
+     - result
+     - misses
+   * - ``length_band_edges``
+     - BENCH FAIL 14 errors
+     - records 8, host 6
+   * - ``length_frame_ends``
+     - BENCH FAIL 8 errors
+     - records 5, host 3
+   * - ``length_idle``
+     - BENCH FAIL 4 errors
+     - records 3, host 1
+   * - ``length_fold``
+     - BENCH FAIL 3 errors
+     - records 3
+   * - ``length_lines``
+     - BENCH FAIL 9 errors
+     - records 4, host 5
+   * - ``length_frames``
+     - BENCH FAIL 6 errors
+     - records 4, host 1, format 1
+   * - ``length_pixel_reset``
+     - BENCH FAIL 1 errors
+     - records 1
+   * - ``length_stray_start``
+     - BENCH FAIL 2 errors
+     - records 1, host 1
+   * - ``length_report_reset``
+     - BENCH FAIL 3 errors
+     - records 2, host 1
+   * - ``frames``
+     - BENCH FAIL 3 errors
+     - records 2, host 1
+   * - ``resets_report``
+     - BENCH FAIL 2 errors
+     - records 2
+   * - ``length_summary_fold``
+     - BENCH FAIL 9 errors
+     - records 2, host 7
+   * - ``length_reset_held``
+     - BENCH FAIL 2 errors
+     - records 1, host 1
+
+Some of the lines, from the logs of ``length_band_edges``, ``length_idle``, ``length_fold`` and ``length_frames``:
+
+.. code-block:: text
+
+    [records] control record 0 missing: 4800800000010000 (flag: frame 0 base line 1 causes 001000 lines 8000 strips 00)
+    [records] control record 1 is 4800070700110000 (flag: frame 0 base line 17 causes 001000 lines 0707 strips 00),
+      expected 4800038300110000 (flag: frame 0 base line 17 causes 001000 lines 0383 strips 00)
+    [host] frame 0 line 16 is named by the model and by no flag record as a host reads them
+    [records] control record 1 is 4800000700140000 (flag: frame 0 base line 20 causes 001000 lines 0007 strips 00),
+      expected 4800020000140000 (flag: frame 0 base line 20 causes 001000 lines 0200 strips 00)
+    [records] control record 1 is 4800000700310000 (flag: frame 0 base line 49 causes 001000 lines 0007 strips 00),
+      expected 6800800300310000 (flag: frame 0 base line 49 causes 101000 lines 8003 strips 00)
+    [format] flagged lines disagree with the causes in 4800000000110000 (flag: frame 0 base line 17 causes 001000
+      lines 0000 strips 00)
+
+The release-1.3 RTL flags line 20 of ``length_idle`` as long from the beats after the pause, never names line 15 of
+the band before a bad first line, names frame 3 line 1 for the short last line of frame 2, and sends the flag record
+of the band from 49 unfolded in ``length_fold``, since the band from 33 raises nothing. Sign-off's ``bench`` group
+on the same sources gave 12 of 16 items: the four runs that hold a changed or new test failed at their first error
+and the other eight passed, the workload at 110.1 kHz.
+
+Results on the corrected RTL (run ll-corrected-rtl)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With ``rtl/`` of commit 59e4c76 over this branch, every test of the table above passed alone but
+``length_summary_fold`` (below), with no failed assertion in any log, ``length_mark_kept`` and ``length_mark_sent``
+among them. ``length_fold`` reset the report domain after the ninth record with no record on the port, and the
+folded record ``6800800300310000`` came 192.5 ns after the release. ``length_reset_held`` was also run on a scratch
+copy of the corrected RTL whose pixel reset leaves ``held_mark`` and ``mark_pending`` as they were: it failed there
+with ``control record not expected: 4800000100010000``, line 1 of the second pass taking the held mark. Sign-off's
+``bench`` group passed, 16 of 16 items:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.3 tests on the release-1.3 patch
+     - this branch on the corrected RTL
+   * - bench runs passing
+     - 12 of 12
+     - 12 of 12
+   * - workload line rate
+     - 110.1 kHz
+     - 110.1 kHz (167 line periods of 1,090 cycles)
+   * - all runs together
+     - 85 s
+     - 122 s
+   * - longest run
+     - 17 s (``frames,frame_numbers``)
+     - 24 s (``resets_pixel`` with four length cases), 23 s (``frames,frame_numbers``)
+
+The sweep-time run (12 cases, least slack 96 cycles in ``fine_pitch_strips``, as in release 1.3) and the five
+random-start runs (``BENCH PASS, exit 0, 0 failed assertions`` each) passed on the corrected RTL too.
+
+A listed miss: the host reading after an early summary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``length_summary_fold`` fails on the corrected RTL, and the fault lies in the interface's reading rule, not in the
+RTL. An idle close after line 8 of frame 0 sends frame 0's summary while the frame goes on. ``rpt_tready`` is then
+low from line 38 to line 78: eight defect records and the flag record of the band from 24 fill the FIFO and the port,
+the flag record of the band from 40 is held, and the one from 56 folds into it, with no report reset. The records
+match the model exactly. The interface lets the host start a folded record's lines at the first line of the frame
+after the last summary, here frame 1, so the folded record names nothing of frame 0:
+
+.. code-block:: text
+
+    [host] frame 0 line 47 is named by the model and by no flag record as a host reads them
+    ...
+    [host] frame 0 line 65 is named by the model and by no flag record as a host reads them
+    NOTE 9 named lines, 6 not named by the 2 flag records received
+
+The case stays in ``tests/cases`` and out of the bench runs, and is run with ``make known-misses
+KNOWN_MISSES=length_summary_fold`` on a tree with the change applied. The reading should take the frame after the last
+summary only when that summary ended its frame. The summary record does not say so, so the simplest fix is to drop that
+shortcut.
+
+Not checked
+~~~~~~~~~~~
+
+* The model leaves out resets, so the first pass of a pixel reset case is compared as a subset only. A pixel reset
+  with a held mark is tested only at a frame start, not at an idle close.
+* The same-edge rules of the close (a start of line or a stray beat on the edge between the deciding and the acting
+  edge, or on the acting edge) are not tested, nor is a line that a close finds open and that then goes on to its
+  1,024th beat.
+* No test is about the inexact window. The generator keeps every short line out of it, so the mark check in the
+  chainer would fail if the timing broke.
+* The host reading maps band lines through the testbench's own count of processed lines, where a host needs the
+  frame length. The first flag record after a report reset with no flag record before it is read from the first line
+  of the stream, which the interface does not state.
+* Mutants, coverage and the gate-level runs were not run on the corrected RTL. The bench runs now take 122 s in all,
+  against the 40 s that sign-off notes as slowing the mutant and gate-level groups.
