@@ -14,7 +14,9 @@ group with a reset is open while the reset is low, made on the requirements and 
 alone, with the random-start runs that lost a flag record as its failing case. Rows R52 to R67 come from the line-length
 flag of the metal revision: a review of its interface text, made on the requirements and the changed part alone, the
 cases that the job's plan listed, and what building the change on spare cells and reading the release-1.2 reports
-showed. Each row names the test or run that covers it.
+showed. Rows R68 to R78 come from a review of the corrected line-length change by one reviewer, made on its
+interface and specification text, its RTL and the cases that its tests ran on the release-1.3 patch and on that RTL.
+R52 is closed by the same tests. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -378,10 +380,11 @@ showed. Each row names the test or run that covers it.
      - A short line ``B`` leaves the window of centre line ``B - 1`` without its bottom row beyond the short end, so
        ``B - 1`` is measured on missing pixels, while ``B + 2``, which reads no pixel of ``B``, is named.
      - high
-     - None in this change: the interface has named the bad line and the two after it since release 1.0, and the
-       job states that rule. Naming ``B - 1`` would need the flag of the band that holds it while that band can
-       already be reported. Listed as a known limit of the interface.
-     - ``length_lines``, ``length_frames`` (the naming as stated)
+     - Closed in release 1.4. A bad line names ``B - 1``, ``B`` and ``B + 1``, the centre lines whose windows read
+       it. The flag of a line is taken at its line done, which waits for the token of the line after it, so
+       ``B - 1`` is still in an open band when ``B`` turns out bad.
+     - ``length_band_edges``, ``length_lines`` and ``length_frame_ends``, which fail on the release-1.3 patch and
+       pass on the corrected RTL
    * - R53
      - A pixel beat on the edge of an idle close has two readings: a start of line ending the open line first, or the
        close ending the new one.
@@ -474,12 +477,102 @@ showed. Each row names the test or run that covers it.
      - Spare groups lie 520 to 570 um apart, and a NOR, XOR or AND-OR-invert reaches the 1.2 ns transition at about
        500 um, so a change spread over several groups needs repeaters that the nearby groups no longer hold.
      - high
-     - None in the base: the rule was set before the change. The metal revision misses the transition limit on a few
-       nets, and the record says what the rule should have been.
-     - sign-off ``electrical`` on the metal revision; ``signoff/pending``
+     - Release 1.4 sets the rule again from drive: only the groups' X4 buffers drive out of a group, groups stand
+       at most 400 um apart in each free region, and a buffer reaches every neighbour round the macros (Floorplan
+       section).
+     - floorplan check (``spare_reach``, ``spare_joins``, ``spare_hops``); sign-off ``electrical`` on the metal
+       revision
    * - R67
      - The list band and the extractor band meet only over the SRAM rows west of 1,610 um, where signals have Metal5
        alone, so two groups on either side are far apart whatever their distance.
      - medium
-     - The metal script counts a way across a macro row twice when it places the change.
-     - metal record
+     - The spare rule measures every distance round the macros, and the floorplan check the same way.
+     - floorplan check (``spare_reach``, ``spare_joins``)
+   * - R68
+     - ``B`` is line 0 of a band after a sparse band, so ``B - 1`` is line 15 of that band. Taken when the token of
+       ``B - 1`` reaches the chainer's head, as in release 1.3, the flag would miss ``B``, and the band before would
+       close and send its records with ``B - 1`` unnamed.
+     - high
+     - The line done of ``B - 1`` closes its band and waits for the token of ``B``, which leaves with the first beats
+       of ``B + 1``, after the start of line that makes ``B`` short and every stray beat that makes it long.
+     - ``length_band_edges`` (line 16 in the band from 1 and line 48 in the band from 33, both ``8000``)
+   * - R69
+     - At a frame's end the line done of ``N - 2`` waits for the token of line 1 of the next frame, after the starts
+       of lines 0, 1 and 2. A mark taken from the count then belongs to lines ``N - 1``, 0 and 1: a bad line 0 or 1
+       of the next frame would name ``N - 2``, and a bad ``N - 3`` would not.
+     - high
+     - ``held_mark`` takes the mark of ``N - 2`` at the start of frame, and ``mark_pending`` selects it until that
+       line done. A pixel reset clears both.
+     - ``length_frame_ends`` (one bad line at each of ``N - 3`` to line 1 of the next frame); ``length_reset_held``
+       (a pixel reset while the mark is held)
+   * - R70
+     - Line 48 of a 49-line frame is whole, the stream pauses for over 8,720 cycles, then stray beats come. The idle
+       close has already sent the band of line 47 and the frame's summary, so the beats can no longer name line 47.
+     - high
+     - An idle close ends the watch for stray beats of the line before it. Beats after the close are discarded up to
+       the next start of line, and the interface says that such a repeated beat is not flagged.
+     - ``length_idle`` (line 20, no flag; the release-1.3 patch flags lines 20 to 22)
+   * - R71
+     - An idle close finds line ``L`` open. Release 1.3 raised ``length`` in the closing band without a band line,
+       which a host cannot place, and never named ``L - 1``, whose window reads ``L``.
+     - medium
+     - The close names ``L - 1`` in the band that it ends, with its band line, and ``L`` is named in the next band if
+       it turns out short. No flag record raises ``length`` without a line, and the testbench's format check fails one.
+     - ``length_frames`` (line 29); ``length_idle`` (line 29, a stray beat before the close)
+   * - R72
+     - A report reset spans the flag records of bands ``k`` and ``k + 1``. Band ``k``'s defect records were read
+       before the reset. Its flag record, which names line 15 for a short first line of band ``k + 1``, is held, and
+       band ``k + 1``'s folds into it with the newer base line. Read as an ordinary record it names line 15 of band
+       ``k + 1`` and leaves line 15 of band ``k`` unnamed.
+     - high
+     - The interface tells a host to read a folded record, and the first one after a report reset, from the base line
+       of the flag record received before it up to line 15 of its own band.
+     - ``length_fold`` (folded record ``6800800300310000`` and the testbench's host reading); ``length_report_reset``
+   * - R73
+     - An idle close inside frame 0 sends the frame's summary, and the frame goes on. ``rpt_tready`` is then low while
+       eight defect records and a flag record fill the FIFO and the port, so the next flag record is held and a third
+       folds into it, with no report reset. The interface lets a host start the folded record at the first line of
+       the frame after the last summary, which is frame 1, so six lines of frame 0 go unnamed.
+     - high
+     - The reading rule drops that shortcut: a folded record names every line from the base line of the flag record
+       received before it, whatever summaries came between.
+     - ``length_summary_fold``, which failed with the shortcut on frame 0 lines 47 to 49 and 63 to 65 and passes
+       without it
+   * - R74
+     - The stream pauses, and a start of line is taken on the edge between the close's deciding and acting edges. The
+       close finds the new line open and clears ``line_seen``, which wins over that start of line, so a repeated
+       beat after the new line's 1,024th beat is discarded. The line is long and names nothing, though its shifted
+       pixels reach the windows of three lines.
+     - medium
+     - Stated in the interface as a limit beside the rule that a line must not pause: such a line is bad only if it
+       turns out short.
+     - none; no case places a beat on a given edge of the close
+   * - R75
+     - Line ``N - 1`` is whole, the stream pauses, and a start of frame is taken on the edge between. The interface
+       names ``N - 2`` at the close because a line is open as the close acts, while the RTL leaves out of
+       ``held_mark`` an open line that a start of frame began.
+     - low
+     - The interface says that when that start of line also starts a frame, the line done of ``N - 2`` is named as
+       at a frame end, not for the open line, as the RTL does.
+     - none; reading of the pixel input's RTL
+   * - R76
+     - A report reset discards a flag record that waits in the FIFO behind defect records, and no flag record follows
+       in the stream. The interface counts it as dropped, but the summary's dropped field counts defect records, so
+       a host cannot tell a lost flag record from lost defects, and no record names its lines.
+     - medium
+     - Stated in the interface as the one loss that the reading rule leaves.
+     - none
+   * - R77
+     - A report reset comes before the host has received any flag record, and the next flag record is read as folded.
+       The interface does not say where its lines start.
+     - low
+     - The interface now says so: from the first line after the last pixel reset, as the testbench reads it.
+     - testbench host reading in every run
+   * - R78
+     - The specification clears ``mark_pending`` at the chainer's token finish and registers ``line_mark`` in the
+       chainer as ``done_length``. The RTL clears it at the line done, and the segment store reads ``line_mark`` on
+       ``line_done_valid``, so the register table does not describe the design that the metal script must build.
+     - low
+     - The specification's table now follows the RTL: ``mark_pending`` is cleared by a line done, and the segment
+       store reads ``line_mark`` at ``line_done_valid`` with no register in the chainer.
+     - assertions ``length_mark_kept`` and ``length_mark_sent`` held in every bench, random-start and per-test run

@@ -266,9 +266,8 @@ Testbench
 * Every exact case lists in its ``.info`` file the processed lines that the model's flag records name (``named``).
   At the end of each case the testbench reads the flag records that it received as the interface tells a host to.
   An unfolded record names its band lines. A folded one, or the first after a report reset, names every processed
-  line from the base line of the flag record before it up to its own band's line 15, or from line 1 of the frame
-  after the last summary when no report reset came between and that is later. A listed line that no record names
-  fails the case (``[host]``). Band lines are counted on the lines that the testbench sent.
+  line from the base line of the flag record before it up to its own band's line 15. A listed line that no record
+  names fails the case (``[host]``). Band lines are counted on the lines that the testbench sent.
 * A flag record with ``length`` must name a line.
 * ``report_reset_after N LINE`` puts the report domain in reset as soon as ``N`` records have been taken and releases
   it 512 cycles into stream line ``LINE``.
@@ -475,15 +474,15 @@ with ``control record not expected: 4800000100010000``, line 1 of the second pas
 The sweep-time run (12 cases, least slack 96 cycles in ``fine_pitch_strips``, as in release 1.3) and the five
 random-start runs (``BENCH PASS, exit 0, 0 failed assertions`` each) passed on the corrected RTL too.
 
-A listed miss: the host reading after an early summary
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+The host reading after an early summary (run ll-int-bench)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``length_summary_fold`` fails on the corrected RTL, and the fault lies in the interface's reading rule, not in the
+``length_summary_fold`` failed on the corrected RTL, and the fault lay in the interface's reading rule, not in the
 RTL. An idle close after line 8 of frame 0 sends frame 0's summary while the frame goes on. ``rpt_tready`` is then
 low from line 38 to line 78: eight defect records and the flag record of the band from 24 fill the FIFO and the port,
 the flag record of the band from 40 is held, and the one from 56 folds into it, with no report reset. The records
-match the model exactly. The interface lets the host start a folded record's lines at the first line of the frame
-after the last summary, here frame 1, so the folded record names nothing of frame 0:
+matched the model exactly. The interface then let the host start a folded record's lines at the first line of the
+frame after the last summary, here frame 1, so the folded record named nothing of frame 0:
 
 .. code-block:: text
 
@@ -492,10 +491,12 @@ after the last summary, here frame 1, so the folded record names nothing of fram
     [host] frame 0 line 65 is named by the model and by no flag record as a host reads them
     NOTE 9 named lines, 6 not named by the 2 flag records received
 
-The case stays in ``tests/cases`` and out of the bench runs, and is run with ``make known-misses
-KNOWN_MISSES=length_summary_fold`` on a tree with the change applied. The reading should take the frame after the last
-summary only when that summary ended its frame. The summary record does not say so, so the simplest fix is to drop that
-shortcut.
+A summary does not show whether it ended its frame, so the shortcut was dropped from the interface and from the
+testbench's host reading: a folded record now names every processed line from the base line of the flag record
+received before it. The interface also says that, with no flag record since the last pixel reset, the lines start
+at the first line after that reset. The case joined the report-reset run. Run ll-int-bench put the corrected RTL
+(with the later change that takes the idle close from ``token_idle_close`` alone), the cases and this reading
+together and ran sign-off's ``bench`` group: 16 of 16 items passed, the workload at 110.1 kHz, the runs 160 s in all.
 
 Not checked
 ~~~~~~~~~~~
@@ -508,7 +509,7 @@ Not checked
 * No test is about the inexact window. The generator keeps every short line out of it, so the mark check in the
   chainer would fail if the timing broke.
 * The host reading maps band lines through the testbench's own count of processed lines, where a host needs the
-  frame length. The first flag record after a report reset with no flag record before it is read from the first line
-  of the stream, which the interface does not state.
+  frame length.
 * Mutants, coverage and the gate-level runs were not run on the corrected RTL. The bench runs now take 122 s in all,
-  against the 40 s that sign-off notes as slowing the mutant and gate-level groups.
+  against the 40 s that sign-off notes as slowing the mutant and gate-level groups. The sweep-time and random-start
+  runs above were made on commit 59e4c76, before the idle close was taken from ``token_idle_close`` alone.
