@@ -45,6 +45,14 @@ the cause ``length``, and lines of another length than 1,024 beats raise flag re
 (the patched interface description, section *Line length*, in ``eco/line_length.patch``). The base and ECO revisions
 are proved equal to the frozen RTL, the metal revision to the patched RTL.
 
+A flag record held while the report side is in reset, or while the FIFO is full, folds into the next one in every
+revision: the folded record sets bit 61, takes the newer band's base line and ORs the two records' masks, so the older
+band's lines stand at the wrong place in it. The metal revision keeps that fold and its interface tells the host how
+to read it: a folded record, and the first flag record after a report reset, name every processed line from the base
+line of the flag record received before it up to line 15 of their own band. The base and ECO revisions keep their
+fold and their interface, which reads the masks against the newer base line. A chip with either of them whose host
+must see every flagged line reads folded records the metal revision's way.
+
 The base and ECO revisions are signed off. The metal revision is not: 22 pins on eight of its new or extended nets
 exceed the 1.2 ns transition limit at the slow corner, up to 1.916 ns, though setup and hold are met (run release-1.3,
 metal revision record). Until a metal revision meets it, the line-length flag is for evaluation, and a chip for
