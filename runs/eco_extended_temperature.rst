@@ -102,6 +102,68 @@ passed in both modes.
 A first configuration listed fill cells under ``[frozen] except``. Sign-off does not count fill
 in the placement, so the entry matched no change and failed ``frozen:listed``. It was removed.
 
+Padding on the release-1.3 base
+-------------------------------
+
+On the base of release 1.3 the ECO added 193 cells, where it had added 51 at release 1.2. Its hold repair found no
+end under 60 ps, so every cell padded an end that met hold narrowly. We rebuilt both bases and their ECOs
+(release-1.2 rebuild, commit 063a0f8; main rebuild, commit d8463f7, the release-1.3 design) and timed each base the way
+the ECO does, sign-off's extraction and both modes at the fast corner, listing every end within 0.12 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - base
+     - ends padded by the ECO
+     - cells the ECO added
+     - ends under 0.08 ns
+     - of them ``pt_out_data``
+     - ``pt_out_data`` hold slack
+     - cells on the ``pt_out_data`` paths
+   * - release-1.2 rebuild
+     - 38
+     - 51 (two rounds)
+     - 13
+     - 0
+     - all over 0.12 ns
+     - 128 ``dlygate4sd3_1``
+   * - main rebuild (release 1.3)
+     - 199
+     - 193
+     - 95
+     - 86
+     - 0.056 to 0.12 ns, median 0.075 ns
+     - 64 ``dlygate4sd2_1``, 4 ``dlygate4sd1_1``, 60 plain output buffers
+   * - spare-trial-1
+     - 37
+     - 37
+     - 38
+     - 0
+     - all over 0.12 ns
+     - output buffers and up to three ``buf_1`` hold buffers each
+
+The ECO's repair counts an end once in each mode and pads every end inside a band of about 0.08 ns, so the 199 ends
+of release 1.3 are some 100 registers and ports. Nearly all were the pass-through outputs. The path of
+``pt_out_data[1]`` at the fast corner, at 60 ps:
+
+.. code-block:: text
+
+                              launch out_data[1]/CLK   data at the port        capture reference /CLK   CRPR     slack
+    release-1.2 rebuild       0.873 ns                 1.305 (buf_1, dlygate4sd3)   1.036 (u_contour_chainer...entry[113])   -0.054   0.262
+    main rebuild (1.3)        0.896 ns                 1.182 (dlygate4sd2)          1.084 (u_sweep_engine.u_list2...entry_data[597])  -0.032   0.071
+    spare-trial-1             0.984 ns                 1.339 (buf_1 x 4)            1.165 (u_sweep_engine.u_list2...entry_data[692])  -0.028   0.141
+
+The port budgets count from the register nearest the tree's mean arrival, so a pass-through output's hold depends on
+how early its launching flop is clocked against that register, some 0.18 ns in every build, and on the delay that
+the base's own hold repairs put on the path. Those repairs aim at the flow's margin in the flow's extraction, which
+at the fast corner has 12% more capacitance than sign-off's. On the release-1.3 base they met it by turning each
+port's output buffer into a small delay cell, and left the ports 0.09 ns in sign-off's timing at 40 ps, 0.07 ns at
+60 ps, inside the ECO's band. At release 1.2 they had added a ``dlygate4sd3_1`` behind each port buffer, and on the
+trial of the new spare rule they added up to three buffers. The base met its own hold with 0.05 ns to spare in every
+case, so nothing in the base is wrong. The count follows the repair's choice on one group of 128 ports, which moves
+with the placement and the tree from one base to the next, and we did not change the base for it. The ECO on the
+base of release 1.4 is in that release's record.
+
 Not run
 -------
 
