@@ -747,11 +747,11 @@ revision of release 1.3, which was built on groups some 550 um apart with X1 gat
   and release 1.3's change, whose weak outputs crossed between groups, needed two repeaters in three of its groups and
   one in five.
 * **Pitch.** The free regions of the core (the east third, the list band, and the extractor band west and east of the
-  contour table's column, each clear of halos and pin blockages) are cut into columns and rows of at most 400 um, with
+  contour table's column, each clear of halos and pin blockages) are cut into columns and rows of at most 380 um, with
   a group at every centre, moved to the nearest stretch of row that holds it. Groups within one and a half pitches of
   each other in x and in y are neighbours, and a ``buf_4`` must reach from its group to the far end of every
   neighbour, diagonal neighbours included, within 1,520 um. That keeps 0.2 ns of the limit for coupling and a second
-  load. At 400 um the longest such join is 1,284 um, across the row of segment banks. At 450 um it is 1,924 um.
+  load. At 380 um the longest such join is 1,324 um, across the row of segment banks. At 450 um it is 1,924 um.
 * **Reach.** Distances are measured the way a wire must go, round the macros on a 10 um grid, since over an SRAM only
   Metal5 is free and its straps share it. Every point of every row lies within 360 um of a group's centre.
 * **Base nets.** A change also reads base nets, whose drivers the rule does not choose. The new branch joins the net's
@@ -771,9 +771,10 @@ other wire could not reach it. From global routing to the final stage, the gate 
 two nets, one for those held high and one for those held low, so that the router keeps a way into each. The final
 stage takes these nets out again, with their wires.
 
-The count is set by the area. At a pitch of 400 um the core takes 31 groups: 62 flops, 341 gates and 124 tie
-cells in 8,662 um2, which add 0.20 points to the starting utilization. A pitch of 420 um would give 26 groups and
-joins of 1,354 um.
+The count is set by the area. At a pitch of 380 um the core takes 34 groups: 68 flops, 374 gates and 136 tie
+cells in 9,500 um2, which add 0.22 points to the starting utilization. With the area recovered in release 1.4 the core
+starts at 52.40% with them, which leaves about 4,000 um2 below 52.5% for a synthesis draw. A pitch of 330 um would
+give 39 groups at 52.43%, and 400 um 31 groups.
 
 Power
 -----

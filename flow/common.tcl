@@ -27,7 +27,7 @@ set spare_group {
     tie2   sg13g2_tielo
     tie3   sg13g2_tielo
 }
-set spare_pitch 400.0
+set spare_pitch 380.0
 set spare_reach 360.0
 set spare_neighbour_reach 1520.0
 set spare_hop 80.0
