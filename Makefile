@@ -37,6 +37,7 @@ comma = ,
 include tools/tools.mk
 include tools/clock_tree.mk
 include tools/metal.mk
+include tools/unit_equivalence.mk
 
 PLACEMENT_STAGES = floorplan scan pdn place stitch dplace
 ROUTING_STAGES = cts grt drt hold final
