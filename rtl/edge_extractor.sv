@@ -176,9 +176,6 @@ module edge_extractor (
   // A pair completed on cycle P is pushed into the window as two groups on P+2 and P+3,
   // when both buffers' words are captured. Group 1023 is formed on P+4 after word 511.
   logic        pair_valid;
-  logic [8:0]  pair_word;
-  logic        pair_processed;
-  logic [7:0]  pair_threshold;
   logic [63:0] bottom_window;
   logic        slot_first_half;
   logic        slot_second_half;
@@ -202,12 +199,6 @@ module edge_extractor (
     end
   end
 
-  always_ff @(posedge odd_clock) begin
-    pair_word <= beat_index[9:1];
-    pair_processed <= line_processed;
-    pair_threshold <= line_threshold;
-  end
-
   clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (pair_valid),
@@ -215,11 +206,13 @@ module edge_extractor (
     .gated_clk   (pair_clock)
   );
 
+  // The slot takes the word and line of the odd beat one cycle late. The word address register
+  // still holds that beat's word, and the line registers its line, since a line starts on an even beat.
   always_ff @(posedge pair_clock) begin
     bottom_window <= {bottom_high, bottom_low};
-    slot_word <= pair_word;
-    slot_processed <= pair_processed;
-    slot_threshold <= pair_threshold;
+    slot_word <= buffer0_address;
+    slot_processed <= line_processed;
+    slot_threshold <= line_threshold;
   end
 
   // WINDOW
