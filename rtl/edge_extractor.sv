@@ -332,19 +332,16 @@ module edge_extractor (
   // can share its cycle with the push of the next line's group 0.
   logic        form_valid;
   logic [9:0]  form_group;
-  logic        form_first;
   logic        form_last;
 
   assign form_valid = flush_due | (push_valid & ~push_first);
   assign form_group = flush_due ? 10'd1023 : push_group - 10'd1;
-  assign form_first = ~flush_due & (push_group == 10'd1);
   assign form_last = flush_due;
 
   // GRADIENT STAGE
   logic        gradient_form_valid;
   logic        gradient_push_valid;
   logic [9:0]  gradient_form_group;
-  logic        gradient_form_first;
   logic        gradient_form_last;
   logic        gradient_processed;
   logic [7:0]  gradient_threshold;
@@ -371,7 +368,6 @@ module edge_extractor (
 
   always_ff @(posedge clk) begin
     gradient_form_group <= form_group;
-    gradient_form_first <= form_first;
     gradient_form_last <= form_last;
     gradient_processed <= history_processed;
     gradient_threshold <= history_threshold;
@@ -440,7 +436,7 @@ module edge_extractor (
   logic        class_form_valid;
   logic        class_push_valid;
   logic [9:0]  class_form_group;
-  logic        class_form_first;
+  logic        class_form_first;          // group 0, which the flush never forms
   logic        class_form_last;
   logic        class_processed;
   logic [1:0]  class_code [4];
@@ -464,7 +460,6 @@ module edge_extractor (
 
   always_ff @(posedge clk) begin
     class_form_group <= gradient_form_group;
-    class_form_first <= gradient_form_first;
     class_form_last <= gradient_form_last;
     class_processed <= gradient_processed;
     for (int u = 0; u < 4; u++) begin
@@ -478,6 +473,8 @@ module edge_extractor (
     class_crossing_polarity <= gradient_across_polarity;
     class_run_polarity <= gradient_down_polarity;
   end
+
+  assign class_form_first = class_form_group == 10'd0;
 
   // GROUP PIXELS
   // Pixel 0 of the group being formed is the last unit of the slot before, pixels 1 to 3 are
@@ -641,7 +638,8 @@ module edge_extractor (
   logic [1:0]  lane_run;
   logic [1:0]  lane_polarity;
   logic [1:0]  lane_class [2];
-  logic [11:0] lane_pixel [2];
+  logic [9:0]  lane_group;
+  logic [1:0]  lane_slot [2];
   logic [1:0][11:0] lane_first;
   logic [7:0]  lane_numerator [2];
   logic [7:0]  lane_denominator [2];
@@ -663,12 +661,13 @@ module edge_extractor (
   end
 
   always_ff @(posedge clk) begin
+    lane_group <= class_form_group;
     for (int l = 0; l < 2; l++) begin
       lane_run[l] <= run_ends[lane_pick[l]];
       lane_class[l] <= group_class[lane_pick[l]];
       lane_polarity[l] <= run_ends[lane_pick[l]] ? group_run_polarity[lane_pick[l]]
                                                  : group_crossing_polarity[lane_pick[l]];
-      lane_pixel[l] <= {class_form_group, lane_pick[l]};
+      lane_slot[l] <= lane_pick[l];
       lane_first[l] <= first_pixel[lane_pick[l]];
       lane_numerator[l] <= run_ends[lane_pick[l]] ? first_level[lane_pick[l]] : group_level[lane_pick[l]];
       lane_denominator[l] <= run_ends[lane_pick[l]] ? first_down[lane_pick[l]] : group_across[lane_pick[l]];
@@ -694,7 +693,8 @@ module edge_extractor (
   logic [1:0]  word_run;
   logic [1:0]  word_polarity;
   logic [1:0]  word_class [2];
-  logic [11:0] word_pixel [2];
+  logic [9:0]  word_group;
+  logic [1:0]  word_slot [2];
   logic [1:0][11:0] word_first;
   logic [1:0][31:0] word_data;
 
@@ -714,16 +714,17 @@ module edge_extractor (
     word_run <= lane_run;
     word_polarity <= lane_polarity;
     word_class <= lane_class;
-    word_pixel <= lane_pixel;
+    word_group <= lane_group;
+    word_slot <= lane_slot;
     word_first <= lane_first;
   end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       if (word_run[l]) begin
-        word_data[l] = {1'b1, 2'b00, word_polarity[l], fraction[l], word_first[l], word_pixel[l]};
+        word_data[l] = {1'b1, 2'b00, word_polarity[l], fraction[l], word_first[l], word_group, word_slot[l]};
       end else begin
-        word_data[l] = {1'b0, word_class[l], word_polarity[l], 12'd0, word_pixel[l], fraction[l]};
+        word_data[l] = {1'b0, word_class[l], word_polarity[l], 12'd0, word_group, word_slot[l], fraction[l]};
       end
     end
   end
