@@ -279,6 +279,11 @@ module edge_extractor (
   logic [3:0]  across_polarity;
   logic [3:0]  down_copper;
   logic [3:0]  down_polarity;
+  logic [9:0]  magnitude_x [4];
+  logic [9:0]  magnitude_y [4];
+  logic [12:0] five_y [4];
+  logic [12:0] five_x [4];
+  logic [1:0]  pixel_class [4];
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
@@ -327,6 +332,26 @@ module edge_extractor (
     end
   end
 
+  // CLASS
+  // Only the class of each pixel goes on, so it is found ahead of the gradient stage register.
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      magnitude_x[u] = gradient_x[u][10] ? 10'(-gradient_x[u]) : gradient_x[u][9:0];
+      magnitude_y[u] = gradient_y[u][10] ? 10'(-gradient_y[u]) : gradient_y[u][9:0];
+      five_y[u] = {1'b0, magnitude_y[u], 2'b00} + {3'b000, magnitude_y[u]};
+      five_x[u] = {1'b0, magnitude_x[u], 2'b00} + {3'b000, magnitude_x[u]};
+      if (five_y[u] <= {2'b00, magnitude_x[u], 1'b0}) begin
+        pixel_class[u] = 2'd2;
+      end else if (five_x[u] <= {2'b00, magnitude_y[u], 1'b0}) begin
+        pixel_class[u] = 2'd0;
+      end else if (gradient_x[u][10] == gradient_y[u][10]) begin
+        pixel_class[u] = 2'd3;
+      end else begin
+        pixel_class[u] = 2'd1;
+      end
+    end
+  end
+
   // FORMATION SCHEDULE
   // A slot forms group g-1 when group g is pushed, or group 1023 on the flush slot, which
   // can share its cycle with the push of the next line's group 0.
@@ -346,8 +371,7 @@ module edge_extractor (
   logic        gradient_processed;
   logic [7:0]  gradient_threshold;
   logic [7:0]  gradient_threshold_last;
-  logic signed [10:0] gradient_stage_x [4];
-  logic signed [10:0] gradient_stage_y [4];
+  logic [1:0]  gradient_class [4];
   logic [3:0]  gradient_across;
   logic [3:0]  gradient_across_polarity;
   logic [3:0]  gradient_down;
@@ -373,8 +397,7 @@ module edge_extractor (
     gradient_threshold <= history_threshold;
     gradient_threshold_last <= slot_threshold;
     for (int u = 0; u < 4; u++) begin
-      gradient_stage_x[u] <= gradient_x[u];
-      gradient_stage_y[u] <= gradient_y[u];
+      gradient_class[u] <= pixel_class[u];
       gradient_centre[u] <= middle_centre[u];
       gradient_bottom[u] <= middle_bottom[u];
     end
@@ -385,39 +408,15 @@ module edge_extractor (
     gradient_right <= right_centre[3];
   end
 
-  // CLASS
-  logic [9:0]  magnitude_x [4];
-  logic [9:0]  magnitude_y [4];
-  logic [12:0] five_y [4];
-  logic [12:0] five_x [4];
-  logic [1:0]  pixel_class [4];
+  // CROSSING DISTANCES
+  // The fraction of a crossing from a to b is |T - a| / |b - a|. Both distances are taken for
+  // every pixel beside its class, and the kept events pick theirs.
   logic [7:0]  pixel_threshold [4];
   logic [7:0]  pixel_right [4];
   logic [7:0]  level_distance [4];
   logic [7:0]  across_distance [4];
   logic [7:0]  down_distance [4];
 
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      magnitude_x[u] = gradient_stage_x[u][10] ? 10'(-gradient_stage_x[u]) : gradient_stage_x[u][9:0];
-      magnitude_y[u] = gradient_stage_y[u][10] ? 10'(-gradient_stage_y[u]) : gradient_stage_y[u][9:0];
-      five_y[u] = {1'b0, magnitude_y[u], 2'b00} + {3'b000, magnitude_y[u]};
-      five_x[u] = {1'b0, magnitude_x[u], 2'b00} + {3'b000, magnitude_x[u]};
-      if (five_y[u] <= {2'b00, magnitude_x[u], 1'b0}) begin
-        pixel_class[u] = 2'd2;
-      end else if (five_x[u] <= {2'b00, magnitude_y[u], 1'b0}) begin
-        pixel_class[u] = 2'd0;
-      end else if (gradient_stage_x[u][10] == gradient_stage_y[u][10]) begin
-        pixel_class[u] = 2'd3;
-      end else begin
-        pixel_class[u] = 2'd1;
-      end
-    end
-  end
-
-  // CROSSING DISTANCES
-  // The fraction of a crossing from a to b is |T - a| / |b - a|. Both distances are taken for
-  // every pixel beside its class, and the kept events pick theirs.
   function automatic logic [7:0] distance(input logic [7:0] first, input logic [7:0] second);
     return (first >= second) ? first - second : second - first;
   endfunction
@@ -463,9 +462,9 @@ module edge_extractor (
     class_form_last <= gradient_form_last;
     class_processed <= gradient_processed;
     for (int u = 0; u < 4; u++) begin
-      class_code[u] <= pixel_class[u];
-      class_crossing[u] <= gradient_across[u] & (pixel_class[u] != 2'd0);
-      class_run[u] <= gradient_down[u] & (pixel_class[u] == 2'd0);
+      class_code[u] <= gradient_class[u];
+      class_crossing[u] <= gradient_across[u] & (gradient_class[u] != 2'd0);
+      class_run[u] <= gradient_down[u] & (gradient_class[u] == 2'd0);
       class_level[u] <= level_distance[u];
       class_across[u] <= across_distance[u];
       class_down[u] <= down_distance[u];
