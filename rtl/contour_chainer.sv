@@ -332,7 +332,6 @@ module contour_chainer (
   logic [28:0]                      read_payload;
   logic [3:0]                       read_band_line;
   logic                             read_parity;
-  logic [15:0]                      read_key;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -349,8 +348,6 @@ module contour_chainer (
     read_band_line <= issue_band_line;
     read_parity <= issue_parity;
   end
-
-  assign read_key = segment_key(read_payload[27:26], read_payload[15:0], read_band_line);
 
   // CONTOUR TABLE
   logic                             table_read;
@@ -387,7 +384,6 @@ module contour_chainer (
   logic [28:0]                      data_payload;
   logic [3:0]                       data_band_line;
   logic                             data_parity;
-  logic [15:0]                      data_key;
 
   // younger write-backs that the table does not yet return for this read
   logic                             older_valid [2];
@@ -416,7 +412,6 @@ module contour_chainer (
     data_payload <= read_payload;
     data_band_line <= read_band_line;
     data_parity <= read_parity;
-    data_key <= read_key;
   end
 
   // COMBINE STAGE
@@ -444,7 +439,6 @@ module contour_chainer (
     combine_payload <= data_payload;
     combine_band_line <= data_band_line;
     combine_parity <= data_parity;
-    combine_key <= data_key;
     combine_match[0] <= data_address == decide_address;
     combine_match[1] <= data_address == write_back_address;
     combine_match[2] <= data_address == older_address[0];
@@ -462,6 +456,8 @@ module contour_chainer (
     end
   end
 
+  // keys of the crossing and of the entry as read
+  assign combine_key = segment_key(combine_payload[27:26], combine_payload[15:0], combine_band_line);
   assign combine_first_key = segment_key(combine_contour[26:25], combine_contour[24:9], combine_contour[8:5]);
 
   // DECIDE STAGE
@@ -597,6 +593,7 @@ module contour_chainer (
   // SEGMENT WORD
   logic                             segment_next;
   logic [63:0]                      segment_next_word;
+  logic [62:7]                      segment_body;       // bits 63 and 6:0 are always 0
   logic [3:0]                       close_last_line;
 
   assign close_last_line = (decide_kind == OPERATION_CLOSE) ? decide_band_line : decide_band_line - 4'd1;
@@ -634,7 +631,7 @@ module contour_chainer (
   end
 
   always_ff @(posedge clk) begin
-    segment_word <= segment_next_word;
+    segment_body <= segment_next_word[62:7];
     line_done_band_line <= done_band_line;
     line_done_frame_number <= done_frame_number;
     line_done_frame_line <= done_frame_line;
@@ -642,5 +639,7 @@ module contour_chainer (
     band_close_idle <= closing_idle;
     band_close_frame_end <= closing_frame_end;
   end
+
+  assign segment_word = {1'b0, segment_body, 7'd0};
 
 endmodule
