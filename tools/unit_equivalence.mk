@@ -14,6 +14,7 @@ UNIT_SOURCES ?= .
 UNIT_CLOCKS ?= clk
 UNIT_CONSTANTS ?= {scan_en: 0}
 UNIT_RESET ?= {rst_n: 0}
+UNIT_RESET_CYCLES ?= 2
 UNIT_PROOF_SECONDS ?= 1200
 UNIT_LIBERTY = $(foreach lib,$(CELL_LIBERTY) $(MACRO_LIBERTY),--lib $(lib))
 
@@ -32,7 +33,7 @@ define unit_job
 	    "clock: [$(subst $() ,$(comma) ,$(foreach clock,$(UNIT_CLOCKS),'$(clock)'))]" \
 	    "constants: $(UNIT_CONSTANTS)" \
 	    "reset: $(UNIT_RESET)" \
-	    "reset_cycles: 2" \
+	    "reset_cycles: $(UNIT_RESET_CYCLES)" \
 	    "hints: ['in/stages']" \
 	    "report_json: $(2).json" \
 	    "log_file: $(2)_eqcheck.log" \
