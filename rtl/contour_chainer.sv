@@ -325,11 +325,24 @@ module contour_chainer (
     end
   end
 
+  // PAYLOAD FIELDS
+  // An event's operation has the address {x16[15:9], polarity}, which are payload bits 15:9 and 28,
+  // so the stages keep only the other payload bits. Other operations do not read the payload.
+  localparam int FIELD_BITS = 21;
+
+  function automatic logic [FIELD_BITS-1:0] payload_fields(input logic [28:0] payload);
+    return {payload[27:16], payload[8:0]};
+  endfunction
+
+  function automatic logic [28:0] full_payload(input logic [7:0] address, input logic [FIELD_BITS-1:0] fields);
+    return {address[0], fields[20:9], address[7:1], fields[8:0]};
+  endfunction
+
   // READ STAGE
   logic                             read_valid;
   logic [2:0]                       read_kind;
   logic [7:0]                       read_address;
-  logic [28:0]                      read_payload;
+  logic [FIELD_BITS-1:0]            read_fields;
   logic [3:0]                       read_band_line;
   logic                             read_parity;
 
@@ -344,7 +357,7 @@ module contour_chainer (
   always_ff @(posedge clk) begin
     read_kind <= issue_kind;
     read_address <= issue_address;
-    read_payload <= head_data[28:0];
+    read_fields <= payload_fields(head_data[28:0]);
     read_band_line <= issue_band_line;
     read_parity <= issue_parity;
   end
@@ -381,7 +394,7 @@ module contour_chainer (
   logic                             data_valid;
   logic [2:0]                       data_kind;
   logic [7:0]                       data_address;
-  logic [28:0]                      data_payload;
+  logic [FIELD_BITS-1:0]            data_fields;
   logic [3:0]                       data_band_line;
   logic                             data_parity;
 
@@ -409,7 +422,7 @@ module contour_chainer (
   always_ff @(posedge clk) begin
     data_kind <= read_kind;
     data_address <= read_address;
-    data_payload <= read_payload;
+    data_fields <= read_fields;
     data_band_line <= read_band_line;
     data_parity <= read_parity;
   end
@@ -418,6 +431,7 @@ module contour_chainer (
   // The write-backs of the three decisions before the last one had not reached the table when
   // this entry was read, so a matching one replaces the read data.
   logic [2:0]                       combine_match;
+  logic [FIELD_BITS-1:0]            combine_fields;
   logic [28:0]                      combine_payload;
   logic [3:0]                       combine_band_line;
   logic                             combine_parity;
@@ -436,13 +450,15 @@ module contour_chainer (
   always_ff @(posedge clk) begin
     combine_kind <= data_kind;
     combine_address <= data_address;
-    combine_payload <= data_payload;
+    combine_fields <= data_fields;
     combine_band_line <= data_band_line;
     combine_parity <= data_parity;
     combine_match[0] <= data_address == decide_address;
     combine_match[1] <= data_address == write_back_address;
     combine_match[2] <= data_address == older_address[0];
   end
+
+  assign combine_payload = full_payload(combine_address, combine_fields);
 
   always_comb begin
     if (combine_match[0] && write_back_valid) begin
@@ -461,6 +477,7 @@ module contour_chainer (
   assign combine_first_key = segment_key(combine_contour[26:25], combine_contour[24:9], combine_contour[8:5]);
 
   // DECIDE STAGE
+  logic [FIELD_BITS-1:0]            decide_fields;
   logic [28:0]                      decide_payload;
   logic [3:0]                       decide_band_line;
   logic                             decide_parity;
@@ -483,7 +500,7 @@ module contour_chainer (
   always_ff @(posedge clk) begin
     decide_kind <= combine_kind;
     decide_address <= combine_address;
-    decide_payload <= combine_payload;
+    decide_fields <= combine_fields;
     decide_band_line <= combine_band_line;
     decide_parity <= combine_parity;
     decide_key <= combine_key;
@@ -511,6 +528,7 @@ module contour_chainer (
   logic                             start_new;
   logic                             close_old;
 
+  assign decide_payload = full_payload(decide_address, decide_fields);
   assign crossing = decide_valid & (decide_kind == OPERATION_CROSSING);
   assign entry_open = decide_open_before | decide_after_same;
   assign entry_touched = decide_touched_before | decide_after_same;
