@@ -407,7 +407,10 @@ cells from 1,222,410 to 1,053,635 um2 in synthesis (run release-1.1). The 90 deg
 open-in-reset gates brought release 1.2 to 59,424 logic cells, 11,888 registers, 252 clock gates and 1,054,455 um2
 (run release-1.2). Release 1.3 synthesizes the same RTL, and its floorplan adds the spare groups after synthesis: 30
 scan flops, 135 gates and 45 tie cells, 3,484 um2 (*Spare cells*). The line-length change of the metal revision adds
-11 registers in its patched RTL and takes them from the spare flops.
+11 registers in its patched RTL and takes them from the spare flops. After release 1.3 the edge extractor and the
+contour chainer dropped 192 registers that held more than later stages read, or what other registers already held
+(the area record), which
+brought the synthesis to 59,617 logic cells, 11,696 registers and 1,047,875 um2 of standard cells (run area-end).
 
 The estimate was low because the kit has no flop with an enable, a list entry came to about 190 cells with its
 neighbour reads and 16-bit compare, a diagonal entry to about 440 with its continuation and overlap compares, and the
@@ -723,8 +726,9 @@ other wire could not reach it. From global routing to the final stage, the gate 
 two nets, one for those held high and one for those held low, so that the router keeps a way into each. The final
 stage takes these nets out again, with their wires.
 
-Fifteen groups hold 30 flops and 135 gates in 3,484 um2 and take the starting utilization from 52.39% to 52.48%,
-inside the 52.5% that the outline allows. A sixteenth group would not fit.
+Fifteen groups hold 30 flops and 135 gates in 3,484 um2 and took the starting utilization of release 1.3 from 52.39%
+to 52.48%, inside the 52.5% that the outline allows, where a sixteenth group would not fit. The narrower extractor
+and chainer brought it to 52.25% with the same groups (run area-end).
 
 Power
 -----

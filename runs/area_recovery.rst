@@ -180,3 +180,116 @@ Before the release the whole sign-off ran on the layout of attempt 2 with the ne
 23e9c75): both levels passed every check but ``record``, which fails by design in a run without ``--record`` after a
 design change. Hold came to 0.096 ns at the fast corner in the base and 0.076 ns in the ECO, and the power on the
 workload to 41.6 mW.
+
+Attempt 4: narrower extractor and chainer
+-----------------------------------------
+
+Release 1.3 starts at 52.48% with its 15 spare groups (3,484 um2), which leaves about 1,000 um2 below the 52.5% that
+the outline allows. A denser spare rule needs some 4,000 to 8,000 um2 more, so we looked for registers that hold
+more than their values need. Each register costs a 49 um2 flop before the scan swap, and the extractor and
+chainer held several such fields: values carried down a pipeline that a later stage can find again,
+bits that are always 0, and copies of a field that another register of the same stage already holds. Five changes
+took out 192 registers. Each kept every output of its unit, cycle by cycle, and was proved against the unit at the
+commit before it with ``make unit-equivalence`` (*Tools*, section *Unit proofs*), which compares the SRAM pins as
+ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - commit
+     - change
+     - registers
+     - unit area change (um2)
+   * - 907a1e4
+     - the extractor's slot loads the odd beat's word from buffer 0's address register and its threshold and
+       processed flag from the line registers, which still hold them one cycle later, in place of a pair stage
+     - -18
+     - -886
+   * - b64cefc
+     - one group number for both extractor lanes in the lane and word stages, and the first-group flag found from
+       the class stage's group number
+     - -22
+     - -314
+   * - cbfe905
+     - the pixel class found ahead of the gradient stage register, which held both 11-bit gradients of each unit
+       for a class stage that read only the class
+     - -80
+     - -2,985
+   * - 4b75e7f
+     - the crossing key found in the chainer's combine stage in place of the read stage, so that the data and
+       combine stages no longer carry it, and bits 63 and 6:0 of the segment word register tied to 0
+     - -40
+     - -1,482
+   * - 0b94081
+     - the chainer's read, data, combine and decide stages keep 21 payload bits, and take x16[15:9] and the
+       polarity from the operation's address, which for an event holds exactly these
+     - -32
+     - -2,273
+
+The unit figures come from ``make unit-sizes`` after each commit. Its draw moves a unit by a few hundred um2 between
+runs of the same RTL (the extractor came out at 399,331 to 399,746 um2 with the macros), which is why the second
+row gained less than its registers. By unit, standard cells without macros (runs area-start and area-end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - registers before
+     - registers after
+     - area before (um2)
+     - area after (um2)
+   * - edge extractor
+     - 1,244
+     - 1,124
+     - 103,676
+     - 99,126
+   * - contour chainer
+     - 2,106
+     - 2,034
+     - 155,932
+     - 152,339
+
+The flat synthesis (``make synth``) fell from 2,051,336 to 2,044,756 um2 with the macros, 6,580 um2, and from 11,888
+to 11,696 registers. The clock is still met by the estimate, with 0.02 ns against 0.010 ns before, and the latest
+path stays in a list. The class now follows the Sobel sums in the same cycle, and a timing report of the units kept
+apart puts that path among the longest of the design, so the extractor is the first place to look if setup
+tightens after routing. A flat synthesis after the three extractor commits alone (run area-extractor) came out at
+2,052,406 um2 with
+120 fewer registers: the four draws of the high-effort synthesis moved the lists by more than the extractor gained,
+so only the unit figures tell the gain of each step.
+
+The floorplan check of the final netlist passes:
+
+.. code-block:: text
+
+    PASS utilization: 52.25% (cells 1221603 um2, macros 996881 um2, core 2605.9 x 1629.2 um), target 52%
+
+The starting utilization falls from 52.48% (release-1.3, cells 1,230,965 um2) to 52.25%, spare groups included,
+which leaves 10,397 um2 below 52.5%. The floorplan check gains more than the flat synthesis, since each register
+that goes takes its scan flop with it.
+
+Two further changes were dropped:
+
+* The class stage keeps the down and across distances of every pixel, though an event divides by only one of them.
+  Keeping one (except for pixel 3, whose data an empty lane sends) would save 32 registers, but its proof ended
+  ``INCONCLUSIVE`` after 971 s at two reset cycles and was not retried, so the change is out.
+* The chainer's decide stage holds the key of the entry as read and of the last write-back (32 registers), which are
+  functions of the contours beside them. Finding them in the decide stage would put the key's multiplication in
+  series with the drift compare that decides a crossing, so it was not tried.
+
+The proofs, the function run and the extra runs were these (run area-end at 0b94081):
+
+* Each change: ``EQUIVALENT`` in mode ``replace`` against the unit before it and against its own netlist. The
+  payload change needed the reset held for five clocks (``UNIT_RESET_CYCLES=5``), until the chainer's pipeline had
+  filled. A copy of the chainer that took x16[14:8] from the address in place of x16[15:9] failed its proof in
+  27 s (``NOT-EQUIVALENT (exit 1)``, first difference at ``segment_word[33]``).
+* ``signoff run signoff/width_gap_checker.toml --only lock,design,bench,coverage,mutants``: all five passed. The twelve
+  bench runs passed, coverage stays 97.5% of lines and 95.8% of branches, and the mutants 90.0% of the full draw and
+  95.0% of the control draw by the design's own testbench, with the same three survivors as at release 1.2 (the
+  full draw now numbers the rewind one 1, and redrew 6 and 19 by rule).
+* ``make sweep-time``: the twelve cases pass, least slack 96 cycles (``fine_pitch_strips``), as before.
+* ``make random-start``: seeds 1, 2, 3, 4 and 11 pass, with no failed assertion.
+
+Routing, the ECO and metal revisions, the gate-level runs and the whole sign-off were not run on this RTL. The
+line-length patch, which also changes the chainer, still applies to it (``git apply --check``), but the patched
+RTL was neither simulated nor proved.

@@ -621,3 +621,34 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_3
+   * - area-start
+     - d8463f7
+     - synthesis and unit sizes of release 1.3's RTL
+     - 0.010 (estimate)
+     -
+     -
+     -
+     -
+     - 1,054,455
+     - area_recovery
+   * - area-extractor
+     - cbfe905
+     - synthesis after three extractor changes
+     - 0.02 (estimate)
+     -
+     -
+     -
+     -
+     - 1,055,525
+     - area_recovery
+   * - area-end
+     - 0b94081
+     - synthesis, unit sizes, floorplan check (52.25%), sign-off lock, design, bench, coverage and mutants,
+       sweep-time and random-start on the narrower extractor and chainer
+     - 0.02 (estimate)
+     -
+     -
+     -
+     -
+     - 1,047,875
+     - area_recovery

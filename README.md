@@ -46,8 +46,13 @@ lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--r
 gave SIGNOFF PASS with `lock` judged, and every own check passed on all three layouts. The metal revision gave
 SIGNOFF OPEN: 29 checks passed and `electrical` is open on its two pending items. After it, `make signoff-drc-extra` on the base and ECO GDS side by side, then on the metal GDS, passed with no marker (862 rules each), and `make views` wrote the views of all three revisions. The run's record is
 `runs/release_1_3.rst`, the metal revision's `runs/metal_eco.rst`, and the figures are in `runs/signoff.csv`. Later
-commits change documents, and add the script and rule of the metal change's picture (`make doc/metal_change.png`);
-none changes the design, the flow or a check.
+commits change documents, and add the script and rule of the metal change's picture (`make doc/metal_change.png`).
+
+Since the release, five commits (907a1e4 to 0b94081) take 192 registers out of the edge extractor and the contour
+chainer to make room for a denser spare rule. Each keeps every output of its unit and was proved against the unit
+before it (`make unit-equivalence`). Synthesis falls by 6,580 um2 and the starting utilization from 52.48% to
+52.25%, spare groups included, and the testbench, coverage and mutant figures are unchanged (run area-end, in the
+area record). The table below is still the release's, since this RTL has not been routed or signed off.
 
 | target | limit | base (release-1.3) | ECO | metal | status |
 |---|---|---|---|---|---|
@@ -180,6 +185,7 @@ Other targets:
 | `make sweep-time` | the sweep-time testbench on the RTL for every case in `tests/cases/sweep_time`, with the table of timed bands and a cycle trace of each strip |
 | `make signoff-drc-extra` | the kit's main and extra DRC rule sets alone on the base GDS (`DRC_LAYOUT=eco/eco` for the ECO, `DRC_LAYOUT=metal/metal` for the metal revision) |
 | `make unit-sizes` | each unit's cells from a synthesis that keeps the units apart |
+| `make unit-equivalence UNIT=NAME BASELINE=COMMIT` | proves a unit of the RTL equal to the same unit at an earlier commit, SRAM pins compared as ports |
 
 The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
 release of over 10,000 cells, because on this die they take close to two hours; `make signoff-drc-extra` runs them
