@@ -176,9 +176,6 @@ module edge_extractor (
   // A pair completed on cycle P is pushed into the window as two groups on P+2 and P+3,
   // when both buffers' words are captured. Group 1023 is formed on P+4 after word 511.
   logic        pair_valid;
-  logic [8:0]  pair_word;
-  logic        pair_processed;
-  logic [7:0]  pair_threshold;
   logic [63:0] bottom_window;
   logic        slot_first_half;
   logic        slot_second_half;
@@ -202,12 +199,6 @@ module edge_extractor (
     end
   end
 
-  always_ff @(posedge odd_clock) begin
-    pair_word <= beat_index[9:1];
-    pair_processed <= line_processed;
-    pair_threshold <= line_threshold;
-  end
-
   clock_gate u_pair_gate (
     .clk         (clk),
     .enable      (pair_valid),
@@ -215,11 +206,13 @@ module edge_extractor (
     .gated_clk   (pair_clock)
   );
 
+  // The slot takes the word and line of the odd beat one cycle late. The word address register
+  // still holds that beat's word, and the line registers its line, since a line starts on an even beat.
   always_ff @(posedge pair_clock) begin
     bottom_window <= {bottom_high, bottom_low};
-    slot_word <= pair_word;
-    slot_processed <= pair_processed;
-    slot_threshold <= pair_threshold;
+    slot_word <= buffer0_address;
+    slot_processed <= line_processed;
+    slot_threshold <= line_threshold;
   end
 
   // WINDOW
@@ -286,6 +279,11 @@ module edge_extractor (
   logic [3:0]  across_polarity;
   logic [3:0]  down_copper;
   logic [3:0]  down_polarity;
+  logic [9:0]  magnitude_x [4];
+  logic [9:0]  magnitude_y [4];
+  logic [12:0] five_y [4];
+  logic [12:0] five_x [4];
+  logic [1:0]  pixel_class [4];
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
@@ -334,30 +332,46 @@ module edge_extractor (
     end
   end
 
+  // CLASS
+  // Only the class of each pixel goes on, so it is found ahead of the gradient stage register.
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      magnitude_x[u] = gradient_x[u][10] ? 10'(-gradient_x[u]) : gradient_x[u][9:0];
+      magnitude_y[u] = gradient_y[u][10] ? 10'(-gradient_y[u]) : gradient_y[u][9:0];
+      five_y[u] = {1'b0, magnitude_y[u], 2'b00} + {3'b000, magnitude_y[u]};
+      five_x[u] = {1'b0, magnitude_x[u], 2'b00} + {3'b000, magnitude_x[u]};
+      if (five_y[u] <= {2'b00, magnitude_x[u], 1'b0}) begin
+        pixel_class[u] = 2'd2;
+      end else if (five_x[u] <= {2'b00, magnitude_y[u], 1'b0}) begin
+        pixel_class[u] = 2'd0;
+      end else if (gradient_x[u][10] == gradient_y[u][10]) begin
+        pixel_class[u] = 2'd3;
+      end else begin
+        pixel_class[u] = 2'd1;
+      end
+    end
+  end
+
   // FORMATION SCHEDULE
   // A slot forms group g-1 when group g is pushed, or group 1023 on the flush slot, which
   // can share its cycle with the push of the next line's group 0.
   logic        form_valid;
   logic [9:0]  form_group;
-  logic        form_first;
   logic        form_last;
 
   assign form_valid = flush_due | (push_valid & ~push_first);
   assign form_group = flush_due ? 10'd1023 : push_group - 10'd1;
-  assign form_first = ~flush_due & (push_group == 10'd1);
   assign form_last = flush_due;
 
   // GRADIENT STAGE
   logic        gradient_form_valid;
   logic        gradient_push_valid;
   logic [9:0]  gradient_form_group;
-  logic        gradient_form_first;
   logic        gradient_form_last;
   logic        gradient_processed;
   logic [7:0]  gradient_threshold;
   logic [7:0]  gradient_threshold_last;
-  logic signed [10:0] gradient_stage_x [4];
-  logic signed [10:0] gradient_stage_y [4];
+  logic [1:0]  gradient_class [4];
   logic [3:0]  gradient_across;
   logic [3:0]  gradient_across_polarity;
   logic [3:0]  gradient_down;
@@ -378,14 +392,12 @@ module edge_extractor (
 
   always_ff @(posedge clk) begin
     gradient_form_group <= form_group;
-    gradient_form_first <= form_first;
     gradient_form_last <= form_last;
     gradient_processed <= history_processed;
     gradient_threshold <= history_threshold;
     gradient_threshold_last <= slot_threshold;
     for (int u = 0; u < 4; u++) begin
-      gradient_stage_x[u] <= gradient_x[u];
-      gradient_stage_y[u] <= gradient_y[u];
+      gradient_class[u] <= pixel_class[u];
       gradient_centre[u] <= middle_centre[u];
       gradient_bottom[u] <= middle_bottom[u];
     end
@@ -396,39 +408,15 @@ module edge_extractor (
     gradient_right <= right_centre[3];
   end
 
-  // CLASS
-  logic [9:0]  magnitude_x [4];
-  logic [9:0]  magnitude_y [4];
-  logic [12:0] five_y [4];
-  logic [12:0] five_x [4];
-  logic [1:0]  pixel_class [4];
+  // CROSSING DISTANCES
+  // The fraction of a crossing from a to b is |T - a| / |b - a|. Both distances are taken for
+  // every pixel beside its class, and the kept events pick theirs.
   logic [7:0]  pixel_threshold [4];
   logic [7:0]  pixel_right [4];
   logic [7:0]  level_distance [4];
   logic [7:0]  across_distance [4];
   logic [7:0]  down_distance [4];
 
-  always_comb begin
-    for (int u = 0; u < 4; u++) begin
-      magnitude_x[u] = gradient_stage_x[u][10] ? 10'(-gradient_stage_x[u]) : gradient_stage_x[u][9:0];
-      magnitude_y[u] = gradient_stage_y[u][10] ? 10'(-gradient_stage_y[u]) : gradient_stage_y[u][9:0];
-      five_y[u] = {1'b0, magnitude_y[u], 2'b00} + {3'b000, magnitude_y[u]};
-      five_x[u] = {1'b0, magnitude_x[u], 2'b00} + {3'b000, magnitude_x[u]};
-      if (five_y[u] <= {2'b00, magnitude_x[u], 1'b0}) begin
-        pixel_class[u] = 2'd2;
-      end else if (five_x[u] <= {2'b00, magnitude_y[u], 1'b0}) begin
-        pixel_class[u] = 2'd0;
-      end else if (gradient_stage_x[u][10] == gradient_stage_y[u][10]) begin
-        pixel_class[u] = 2'd3;
-      end else begin
-        pixel_class[u] = 2'd1;
-      end
-    end
-  end
-
-  // CROSSING DISTANCES
-  // The fraction of a crossing from a to b is |T - a| / |b - a|. Both distances are taken for
-  // every pixel beside its class, and the kept events pick theirs.
   function automatic logic [7:0] distance(input logic [7:0] first, input logic [7:0] second);
     return (first >= second) ? first - second : second - first;
   endfunction
@@ -447,7 +435,7 @@ module edge_extractor (
   logic        class_form_valid;
   logic        class_push_valid;
   logic [9:0]  class_form_group;
-  logic        class_form_first;
+  logic        class_form_first;          // group 0, which the flush never forms
   logic        class_form_last;
   logic        class_processed;
   logic [1:0]  class_code [4];
@@ -471,13 +459,12 @@ module edge_extractor (
 
   always_ff @(posedge clk) begin
     class_form_group <= gradient_form_group;
-    class_form_first <= gradient_form_first;
     class_form_last <= gradient_form_last;
     class_processed <= gradient_processed;
     for (int u = 0; u < 4; u++) begin
-      class_code[u] <= pixel_class[u];
-      class_crossing[u] <= gradient_across[u] & (pixel_class[u] != 2'd0);
-      class_run[u] <= gradient_down[u] & (pixel_class[u] == 2'd0);
+      class_code[u] <= gradient_class[u];
+      class_crossing[u] <= gradient_across[u] & (gradient_class[u] != 2'd0);
+      class_run[u] <= gradient_down[u] & (gradient_class[u] == 2'd0);
       class_level[u] <= level_distance[u];
       class_across[u] <= across_distance[u];
       class_down[u] <= down_distance[u];
@@ -485,6 +472,8 @@ module edge_extractor (
     class_crossing_polarity <= gradient_across_polarity;
     class_run_polarity <= gradient_down_polarity;
   end
+
+  assign class_form_first = class_form_group == 10'd0;
 
   // GROUP PIXELS
   // Pixel 0 of the group being formed is the last unit of the slot before, pixels 1 to 3 are
@@ -648,7 +637,8 @@ module edge_extractor (
   logic [1:0]  lane_run;
   logic [1:0]  lane_polarity;
   logic [1:0]  lane_class [2];
-  logic [11:0] lane_pixel [2];
+  logic [9:0]  lane_group;
+  logic [1:0]  lane_slot [2];
   logic [1:0][11:0] lane_first;
   logic [7:0]  lane_numerator [2];
   logic [7:0]  lane_denominator [2];
@@ -670,12 +660,13 @@ module edge_extractor (
   end
 
   always_ff @(posedge clk) begin
+    lane_group <= class_form_group;
     for (int l = 0; l < 2; l++) begin
       lane_run[l] <= run_ends[lane_pick[l]];
       lane_class[l] <= group_class[lane_pick[l]];
       lane_polarity[l] <= run_ends[lane_pick[l]] ? group_run_polarity[lane_pick[l]]
                                                  : group_crossing_polarity[lane_pick[l]];
-      lane_pixel[l] <= {class_form_group, lane_pick[l]};
+      lane_slot[l] <= lane_pick[l];
       lane_first[l] <= first_pixel[lane_pick[l]];
       lane_numerator[l] <= run_ends[lane_pick[l]] ? first_level[lane_pick[l]] : group_level[lane_pick[l]];
       lane_denominator[l] <= run_ends[lane_pick[l]] ? first_down[lane_pick[l]] : group_across[lane_pick[l]];
@@ -701,7 +692,8 @@ module edge_extractor (
   logic [1:0]  word_run;
   logic [1:0]  word_polarity;
   logic [1:0]  word_class [2];
-  logic [11:0] word_pixel [2];
+  logic [9:0]  word_group;
+  logic [1:0]  word_slot [2];
   logic [1:0][11:0] word_first;
   logic [1:0][31:0] word_data;
 
@@ -721,16 +713,17 @@ module edge_extractor (
     word_run <= lane_run;
     word_polarity <= lane_polarity;
     word_class <= lane_class;
-    word_pixel <= lane_pixel;
+    word_group <= lane_group;
+    word_slot <= lane_slot;
     word_first <= lane_first;
   end
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       if (word_run[l]) begin
-        word_data[l] = {1'b1, 2'b00, word_polarity[l], fraction[l], word_first[l], word_pixel[l]};
+        word_data[l] = {1'b1, 2'b00, word_polarity[l], fraction[l], word_first[l], word_group, word_slot[l]};
       end else begin
-        word_data[l] = {1'b0, word_class[l], word_polarity[l], 12'd0, word_pixel[l], fraction[l]};
+        word_data[l] = {1'b0, word_class[l], word_polarity[l], 12'd0, word_group, word_slot[l], fraction[l]};
       end
     end
   end
