@@ -405,12 +405,12 @@ with 11,851 registers. The group clock gates, the narrower diagonal lists and a 
 record) took the design to 59,195 logic cells with the same 11,851 registers and 251 clock gates, and its standard
 cells from 1,222,410 to 1,053,635 um2 in synthesis (run release-1.1). The 90 degree list's third queue item and the
 open-in-reset gates brought release 1.2 to 59,424 logic cells, 11,888 registers, 252 clock gates and 1,054,455 um2
-(run release-1.2). Release 1.3 synthesizes the same RTL, and its floorplan adds the spare groups after synthesis: 30
-scan flops, 135 gates and 45 tie cells, 3,484 um2 (*Spare cells*). The line-length change of the metal revision adds
-11 registers in its patched RTL and takes them from the spare flops. After release 1.3 the edge extractor and the
-contour chainer dropped 192 registers that held more than later stages read, or what other registers already held
-(the area record), which
-brought the synthesis to 59,617 logic cells, 11,696 registers and 1,047,875 um2 of standard cells (run area-end).
+(run release-1.2). Release 1.3 synthesized the same RTL, and its floorplan added 15 spare groups after synthesis.
+In release 1.4 the edge extractor and the contour chainer dropped 192 registers that held more than later stages
+read, or what other registers already held (the area record), which brought the synthesis to 59,617 logic cells,
+11,696 registers and 1,047,875 um2 of standard cells (run area-end). The floorplan adds 34 spare groups: 68 scan
+flops, 374 gates and 136 tie cells, 9,500 um2 (*Spare cells*). The line-length change of the metal revision adds 10
+registers in its patched RTL and takes them from the spare flops.
 
 The estimate was low because the kit has no flop with an enable, a list entry came to about 190 cells with its
 neighbour reads and 16-bit compare, a diagonal entry to about 440 with its continuation and overlap compares, and the
