@@ -497,6 +497,8 @@ received before it. The interface also says that, with no flag record since the 
 at the first line after that reset. The case joined the report-reset run. Run ll-int-bench put the corrected RTL
 (with the later change that takes the idle close from ``token_idle_close`` alone), the cases and this reading
 together and ran sign-off's ``bench`` group: 16 of 16 items passed, the workload at 110.1 kHz, the runs 160 s in all.
+Run ll-int-bench-2 did the same once the change had been carried onto the narrower extractor and chainer: 16 of 16
+items, 110.1 kHz, 128 s.
 
 Not checked
 ~~~~~~~~~~~

@@ -82,7 +82,36 @@ The floorplan stage alone, at several pitches (commit 6131806 with the pitch cha
      - 52.55%
 
 At 450 um the neighbours across the segment bank row take the way round the banks' east end, and the join passes
-what a buffer drives. 400 um was taken: 31 groups, a reach of 360 um, the longest join 1,284 um.
+what a buffer drives. The trial below took 400 um. Once the narrower extractor and chainer had given back 9,362 um2
+of the scan netlist (area record), the floorplan stage of the merged RTL gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pitch (um)
+     - groups
+     - farthest row point (um)
+     - longest join (um)
+     - starting utilization
+   * - 330
+     - 39
+     - 340
+     - 1,274
+     - 52.43%
+   * - 340 to 380
+     - 34
+     - 360
+     - 1,274 to 1,324
+     - 52.40%
+   * - 400
+     - 31
+     - 360
+     - 1,284
+     - 52.38%
+
+We took 380 um: 34 groups, 9,500 um2, 52.40%, which leaves about 4,000 um2 under 52.5% for the draw of a later
+synthesis, since one draw moves the netlist by 1,000 to 2,000 um2. The three groups over release 1.3's count of 31
+went to the extractor band and the list band.
 
 Trial
 -----
