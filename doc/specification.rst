@@ -765,7 +765,8 @@ revision of release 1.3, which was built on groups some 550 um apart with X1 gat
   lists every base net that a change reads or extends, with its transition in the base and after the change.
 * **Scan hops.** A spare flop's scan hop is a load on its ``Q``, which a change then drives. The chain stitcher orders
   flops by position, and takes each group as one unit: its first flop, its second, and then the design's flop nearest
-  the group, so that the first flop's successor is in its own group and the second's lies within 80 um.
+  the group, so that the first flop's successor is in its own group and the second's lies within 100 um. That hop
+  is 21 fF, a ninth of what the flop drives within the limit.
 
 The floorplan check holds the count, the reach, the joins, the hops and every spare pin to this plan.
 

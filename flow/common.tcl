@@ -30,7 +30,7 @@ set spare_group {
 set spare_pitch 380.0
 set spare_reach 360.0
 set spare_neighbour_reach 1520.0
-set spare_hop 80.0
+set spare_hop 100.0
 
 # The domain reset behind a reset synchronizer: the net that its second stage selects in
 # functional mode, through any buffers that placement put between them. It also drives the

@@ -130,3 +130,18 @@ spare flop moved 400 um from its successor, and on the trial with a join limit o
     FAIL spare_reach: farthest row point 550 um from a group round the macros, reach 360 um
     FAIL spare_hops: longest scan hop from a spare flop 374 um (limit 80 um) {spare_05_flop1 is followed by ...}
     FAIL spare_joins: longest join to a neighbouring group 1284 um round the macros, strong drivers reach 1000 um
+
+Scan hops
+---------
+
+The limit on a spare flop's scan hop was first 80 um, from the 61 um of the trial. On the merged RTL the stitcher
+found successors up to 83 um away, and the floorplan check failed (run preview-1.4):
+
+.. code-block:: text
+
+    FAIL spare_hops: longest scan hop from a spare flop 82 um (limit 80 um) {spare_05_flop1 is followed by
+      u_passthrough_pipe.out_data\[97\]$_DFF_P_ 82 um away} {spare_25_flop1 is followed by ...}
+
+The limit had no reason beyond the first trial, so it now follows from the flop's drive: a hop of 100 um is 21 fF, a
+ninth of the 0.19 pF that an ``sdfrbpq_1`` drives within 1.2 ns, and leaves the rest for the wire that a change gives
+its output.
