@@ -25,7 +25,8 @@ METAL_SETTINGS_synth = $(SETTINGS_synth)
 METAL_INPUTS_spares = eco/line_length_spares.sv
 METAL_SETTINGS_spares = $(SYNTHESIZE_SPARES)
 METAL_INPUTS_metal = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(foreach part,$(METAL_PARTS),$(METAL_DIR)/spares_$(part).v) \
-    eco/metal.tcl eco/metal_route.tcl eco/metal_final.tcl eco/held_wires.py flow/common.tcl $(CONSTRAINTS)
+    eco/metal.tcl eco/metal_route.tcl eco/metal_final.tcl eco/held_wires.py eco/base_drive.py flow/spare_reach.py \
+    flow/common.tcl $(CONSTRAINTS)
 METAL_SETTINGS_metal = $(SETTINGS_final)
 METAL_INPUTS_gds = $(METAL_DIR)/metal.def flow/stream.py
 METAL_SETTINGS_gds = $(SETTINGS_gds)
