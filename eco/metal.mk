@@ -11,7 +11,7 @@ METAL_SIGNOFF_OUT = build/signoff-metal
 PATCHED_FILES = design.json $(shell find rtl tb model tests doc -type f -not -name '*.pyc' -not -name '*.png' | sort)
 metal_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_SOURCE)/design.json)
 
-.PHONY: metal metal-source metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-check-clocks \
+.PHONY: metal metal-source metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-check-clocks metal-nets \
     metal-bench metal-signoff
 
 metal: $(METAL_DIR)/metal.def
@@ -25,8 +25,8 @@ METAL_SETTINGS_synth = $(SETTINGS_synth)
 METAL_INPUTS_spares = eco/line_length_spares.sv
 METAL_SETTINGS_spares = $(SYNTHESIZE_SPARES)
 METAL_INPUTS_metal = $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(foreach part,$(METAL_PARTS),$(METAL_DIR)/spares_$(part).v) \
-    eco/metal.tcl eco/metal_route.tcl eco/metal_final.tcl eco/held_wires.py eco/base_drive.py flow/spare_reach.py \
-    flow/common.tcl $(CONSTRAINTS)
+    eco/metal.tcl eco/metal_route.tcl eco/metal_final.tcl eco/metal_nets.tcl eco/held_wires.py eco/base_drive.py \
+    flow/spare_reach.py flow/common.tcl $(CONSTRAINTS)
 METAL_SETTINGS_metal = $(SETTINGS_final)
 METAL_INPUTS_gds = $(METAL_DIR)/metal.def flow/stream.py
 METAL_SETTINGS_gds = $(SETTINGS_gds)
@@ -103,3 +103,13 @@ metal-check-clocks: $(METAL_DIR)/metal.def
 metal-signoff: $(METAL_DIR)/metal.def $(METAL_DIR)/metal.gds $(METAL_DIR)/synth.v metal-equivalence metal-simulation \
     metal-check-hold-buffers metal-check-clocks
 	signoff run $(METAL_CONFIG) -D build=$(BUILD_DIR) -D source=$(METAL_SOURCE) $(SIGNOFF_FLAGS) --out $(METAL_SIGNOFF_OUT)
+
+# NETS IN SIGN-OFF'S EXTRACTION
+# The change's nets and the base nets that it reads, timed on sign-off's own extraction of a
+# layout: the metal layout after make metal-signoff, or the base after a sign-off of its own.
+NETS_LAYOUT ?= $(METAL_DIR)/metal.odb
+NETS_SIGNOFF ?= $(METAL_SIGNOFF_OUT)
+metal-nets:
+	METAL_DIR=$(METAL_DIR) NETS_LAYOUT=$(NETS_LAYOUT) SPEF_SLOW=$(NETS_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	    SPEF_FAST=$(NETS_SIGNOFF)/parasitics/fast_1p32V_m40C.spef \
+	    $(LAYOUT) -log $(METAL_DIR)/nets_$(notdir $(basename $(NETS_LAYOUT))).log eco/metal_nets_signoff.tcl
