@@ -370,3 +370,357 @@ a multiplexer for each flop and an X4 buffer or inverter for long connections, a
 macro row. That is some 7,000 um2, against the 4,500 um2 that the outline leaves at 52.5% utilization, so the base would
 first have to recover area, for instance with the narrower extractor and chainer found after release 1.1 (3,930 um2).
 Spare outputs kept reachable through routing, which release 1.3 adds, belong in the rule from the start.
+
+
+On the spare groups of release 1.4
+==================================
+
+The base now carries 31 spare groups on a grid of at most 400 um in each free region, each with two flops, two
+multiplexers, two NAND, two NOR, one inverter, an XOR, an AND-OR-invert and two ``buf_4`` (specification, *Spare
+cells*). Only the buffers may drive out of a group. We built the release-1.3 change (the present
+``eco/line_length_spares.sv`` and patch) on a routed trial of that base, as the rule's acceptance test.
+
+What the script does now
+------------------------
+
+* Each change cell takes a spare of its kind or one that stands in for it: an AND-OR-invert for a NAND (its OR input
+  left tied low) or a NOR, a NAND, NOR or AND-OR-invert with joined inputs for an inverter. Repeaters are the groups'
+  buffers alone, and the group's members are checked against their masters.
+* A signal whose driver is not a buffer serves its own group and its scan successor only. Whatever lies beyond (reads
+  in other groups, moved base pins) is taken by a buffer of the driver's group. The annealing counts this: the wire
+  from the group's buffer is costed against the buffer's reach, and each group that would send out more signals than
+  it has buffers pays 5,000 um a signal.
+* Wires are measured round the macros on the spare plan's 10 um grid (``routed_distances``), and the drive lengths are
+  the 1.0 ns reaches of the specification's table: 260 um for NOR, XOR and AND-OR-invert, 420 um for NAND, 640 um for
+  inverter, multiplexer and flop, 1,520 um for ``buf_4``.
+* A base net that the change reads may take new branches only as long as its far end stays under 1.1 ns
+  (``eco/base_drive.py``: the driver's table at its input transition, the base wire's measured degradation, the
+  branch joined behind all of the base wire at 0.209 fF/um and 1.40 ohm/um, the flow's capacitance raised by 12%).
+  Past that, or past eight loads, a buffer near the net and its driver takes every read.
+* A base net that only gains loads keeps its wires. In the routing session they are held like every other net, with
+  a gap cut nearest the new loads and a pin in the gap, and the router joins the new loads to that pin. A base net
+  that loses pins (the overflow flag, the OR of the band causes, the length cause's data) is routed anew as before.
+* The final stage, and ``make metal-nets`` on sign-off's SPEF, list every new net and every base net that the change
+  reads or takes pins from, with its driver, its length and transition in the base and after the change.
+
+Runs
+----
+
+Run spare-base-1.4 built the base of commit 6131806 here (``make final gds``, four layout threads) and timed it with
+``make signoff-timing``. Run metal-spare-1 is ``make metal`` at commit 8369cea on that base, then
+``make metal-signoff`` and ``make metal-nets``. Run metal-spare-2 is ``make metal`` at commit fe8cb44, which picks a
+tap by its branch from the net, in the flow's extraction only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off's extraction)
+     - base, spare-base-1.4
+     - metal, metal-spare-1
+     - metal, release-1.3
+   * - setup WNS, slow, ``clk_pix`` (func)
+     - +0.617 ns
+     - +0.621 ns
+     - +0.251 ns
+   * - hold WNS, fast, ``clk_pix`` (func and shift)
+     - +0.096 ns
+     - +0.098 ns
+     - +0.106 ns
+   * - pins over 1.2 ns
+     - 0
+     - 0
+     - 22
+   * - worst transition
+     - 1.045 ns, ``rebuffer26795/A``
+     - 1.045 ns, ``rebuffer26795/A``
+     - 1.916 ns, ``spare_02_aoi/A1``
+
+The worst pin of the metal layout is a base pin that the base shows alike. The worst new net is at 0.504 ns. The
+router left no marker, antenna or wiring fault (``metal change: 0 markers, 0 antenna violations, 0 wiring faults``),
+and 127 nets were changed. Sign-off ran every group up to ``frozen``, all of which passed but ``electrical``:
+
+.. code-block:: text
+
+    FAIL  electrical   19 of 21 items passed, 1105 s
+            fail pending/slew/func/slow_1p08V_125C: nothing fails under the pending row ... remove the row
+    PASS  slack        42 of 42 items passed, 1139 s
+    PASS  equiv        6 of 6 items passed, 1283 s
+    PASS  frozen       5 of 5 items passed, 1504 s
+
+The transition rows of release 1.3 have left the pending list since. The run was then killed, with another sign-off
+running beside it on the machine's 48 GB, so the groups after ``frozen`` (layout, DRC and LVS among them) are unchecked
+for this change. Equivalence to the patched RTL, the scan shift run and the four-state run passed in the same make.
+
+Spare use
+---------
+
+The annealing took seed 1 (152 um over the planned lengths, every signal out of a group on a buffer). Of 31 groups,
+13 are used: 11 of 62 flops, 43 of 279 logic gates and 21 of 62 buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - part
+     - spares
+   * - ``spare_23``
+     - ``beats``
+     - flop0 flop1 mux1 nand1 nor0 nor1 inv0 aoi drive0 drive1
+   * - ``spare_24``
+     - ``lines``
+     - flop1 nand0 nand1 nor0 drive0 drive1
+   * - ``spare_25``
+     - ``lines``
+     - flop1 nand0 nand1 nor0 nor1 aoi drive0 drive1
+   * - ``spare_28``
+     - ``lines``
+     - flop1 nand0 nand1 nor0 nor1 inv0 aoi drive0 drive1
+   * - ``spare_29``
+     - ``lines``
+     - flop1 nand1 nor1 aoi drive0 drive1
+   * - ``spare_03``
+     - ``marks``
+     - flop0 flop1 mux0 mux1 nand0 nand1 nor0 nor1 drive0 drive1
+   * - ``spare_04``
+     - ``marks``
+     - flop0 flop1 mux0 nand0 nand1 nor0 nor1 drive0
+   * - ``spare_06``
+     - ``marks``
+     - nand1 aoi drive0
+   * - ``spare_07``
+     - ``causes``
+     - flop1 mux1 nand0 nand1 nor0 nor1 inv0 aoi drive0 drive1
+   * - ``spare_16``, ``spare_18``
+     - taps and repeaters of the band gate enable
+     - drive0
+   * - ``spare_27``
+     - taps of ``token_idle_close``, a repeater of ``line_open``
+     - drive0 drive1
+   * - ``spare_30``
+     - tap of ``token_valid``
+     - drive0
+
+Fourteen buffers take a signal out of its group (``short_beat``, ``stray_beat``, ``line_seen``, ``line_mark``,
+``band_flag_length``, four signals between the groups of ``lines`` and two of ``marks``, and the three outputs to base
+pins). Five tap base nets: the band gate enable (1,017 um of branches, from its X2 NAND), ``line_open`` (1,752 um,
+read by ``beats``, ``lines`` and ``marks``), ``token_valid``, ``token_idle_close`` and, in metal-spare-1 only, the
+start-of-line port. Two repeat the taps of the band gate enable and ``line_open`` on their way east.
+
+The longest new wire is 1,341 um, the ``buf_4`` in ``spare_25`` that taps ``line_open``, at 0.504 ns.
+
+The rule left unused 18 groups, every XOR, and both multiplexers of five of the nine groups that hold logic. The
+change's logic needed no more than one group each for ``beats`` and ``causes``. ``lines`` spreads over four groups for
+its four flops and 17 gates, since a group holds at most six NAND, NOR and inverter functions, and ``marks`` over
+three.
+
+New nets
+--------
+
+Every new net of metal-spare-1 on sign-off's extraction (``make metal-nets``): routed and planned length in um, worst
+transition at the slow corner in ns, and the worst setup and hold slack through the net at each corner in ns, with
+the flow's constraints, which time the functional and shift paths together.
+
+.. code-block:: text
+
+    net                            signal                         um planned   slew slow su slow ho fast su fast ho
+    eco_beats__03_                 beats._03_                     50      53  0.156   2.358   0.446   3.895   0.108
+    eco_beats__02_                 beats._02_                      4       3  0.105   6.024   1.388   7.292   0.496
+    eco_beats__01_                 beats._01_                     10       3  0.142   2.358   0.446   3.895   0.108
+    eco_beats__06_                 beats._06_                     33      26  0.164   2.413   0.356   3.911   0.075
+    eco_beats__05_                 beats._05_                      5      11  0.119   3.056   0.356   4.119   0.075
+    eco_beats__04_                 beats._04_                      8      11  0.084   2.413   1.316   3.911   0.408
+    spare_23_flop0.scan_q          short_beat                     49      95  0.128   5.934   0.561   7.255   0.199
+    spare_23_flop1.scan_q          stray_beat                     46      77  0.105    6.49   0.534   7.468   0.192
+    spare_28_flop1.scan_q          lines.length_count[0]          56      81  0.118   5.994   0.526   7.244   0.185
+    spare_24_flop1.scan_q          lines.length_count[1]          27      71  0.140    5.68   0.563   7.129   0.204
+    spare_25_flop1.scan_q          lines.line_long                29      55  0.117   6.361   0.543   7.413   0.195
+    spare_29_flop1.scan_q          line_seen                      51      96  0.166   6.234    0.58   7.364   0.206
+    eco_lines__01_                 lines._01_                     18      15  0.108   5.994   0.891   7.244   0.329
+    eco_lines__02_                 lines._02_                     14       9  0.140    5.68   1.063   7.129   0.381
+    eco_line_mark                  line_mark                      16      19  0.120    5.68   1.222   7.129   0.433
+    eco_lines__03_                 lines._03_                     23      30  0.233   5.772   1.004   7.217    0.37
+    eco_lines__04_                 lines._04_                      3       7  0.075   5.772   0.749   7.217   0.274
+    eco_lines__05_                 lines._05_                     10       3  0.137   6.018   1.004    7.31    0.37
+    eco_lines__06_                 lines._06_                      9       1  0.250   6.165   0.712    7.34   0.259
+    eco_lines__07_                 lines._07_                      6       5  0.144   5.934    1.01   7.255   0.355
+    eco_lines__08_                 lines._08_                      3      17  0.077   5.934    1.01   7.255   0.355
+    eco_lines__09_                 lines._09_                      4       3  0.184   6.256   0.891   7.403   0.329
+    eco_lines__10_                 lines._10_                      5      17  0.097   6.018   0.891    7.31   0.329
+    eco_lines__11_                 lines._11_                     18      19  0.217   5.934    1.01   7.255   0.355
+    eco_lines__12_                 lines._12_                     26      36  0.099   5.952   0.891    7.27   0.329
+    eco_lines__13_                 lines._13_                     27      26  0.131   5.772   0.749   7.217   0.274
+    eco_lines__14_                 lines._14_                      9      16  0.114    6.49   0.735   7.468   0.268
+    eco_lines__15_                 lines._15_                     39      26  0.266   6.099   0.735   7.348   0.268
+    eco_lines__16_                 lines._16_                     32      36  0.152   6.165   0.712    7.34   0.259
+    spare_03_flop1.scan_q          marks.done_length              21      89  0.101   5.122   0.492   6.881   0.191
+    spare_03_flop0.scan_q          marks.current_length           26     121  0.118   7.068   0.547   7.685   0.197
+    spare_04_flop1.scan_q          band_flag_length               42      84  0.135   6.615   0.483   7.499    0.17
+    spare_04_flop0.scan_q          marks.flag_length              34      67  0.110   6.715   0.557    7.54   0.194
+    eco_marks__01_                 marks._01_                     18      19  0.117   4.813   1.048   6.774   0.377
+    eco_marks__02_                 marks._02_                     12       5  0.115    5.34   1.056   6.962   0.392
+    eco_line_overflow_changed      line_overflow_changed          16      19  0.114   4.813   1.056   6.774   0.392
+    eco_marks__03_                 marks._03_                     20      46  0.076    5.56   0.715   7.112   0.262
+    eco_marks__04_                 marks._04_                     43      53  0.115   2.528   0.777   5.955   0.282
+    eco_marks__05_                 marks._05_                      3      13  0.074   5.578   1.268   7.099   0.444
+    eco_marks__06_                 marks._06_                      3      13  0.093   4.751   1.961   6.803   0.696
+    eco_marks__07_                 marks._07_                     18      23  0.134   4.751   1.268   6.803   0.444
+    eco_marks__08_                 marks._08_                      7       7  0.099   4.751   0.896   6.803   0.326
+    eco_marks__09_                 marks._09_                     12      30  0.140   4.751   0.896   6.803   0.326
+    eco_marks__10_                 marks._10_                     20      36  0.073   4.865   0.759   6.837   0.277
+    eco_marks__11_                 marks._11_                      3       3  0.072   4.751   0.902   6.803   0.331
+    eco_marks__12_                 marks._12_                     48      43  0.209   4.751   0.864   6.803     0.3
+    eco_length_cause_next_changed  length_cause_next_changed      23      23  0.116   5.549   0.609   7.079   0.218
+    eco_causes__01_                causes._01_                     5       7  0.135   5.549   0.609   7.079   0.218
+    eco_causes__05_                causes._05_                    31      26  0.138   2.951   0.859   6.121   0.319
+    eco_causes__04_                causes._04_                    12      15  0.157   2.951   0.859   6.121   0.319
+    eco_causes__03_                causes._03_                     8       6  0.108   2.951   0.859   6.121   0.319
+    eco_causes__02_                causes._02_                     2       1  0.057   6.748   0.859    7.56   0.319
+    eco_flag_raise_changed         flag_raise_changed             20      19  0.080   0.496   1.111   4.994   0.405
+    spare_07_flop1.scan_q          causes.done_flag_length        45      74  0.171   0.979   0.597   5.156   0.205
+    eco_repeater0                  repeater0                     327     346  0.105   6.615   0.928   7.499   0.346
+    eco_repeater1                  repeater1                     154     149  0.081   0.496   1.111   4.994   0.405
+    eco_repeater2                  repeater2                      67      63  0.051   5.549   0.609   7.079   0.218
+    eco_repeater3                  repeater3                     564     590  0.141    5.68   1.222   7.129   0.433
+    eco_repeater4                  repeater4                      43      49  0.041   4.813   1.056   6.774   0.392
+    eco_repeater5                  repeater5                    1222    1205  0.446   6.234   1.128   7.364   0.404
+    eco_repeater6                  repeater6                     257     265  0.110   5.994   1.222   7.244   0.433
+    eco_repeater7                  repeater7                     789     801  0.275    5.68   1.063   7.129   0.381
+    eco_repeater8                  repeater8                     540     545  0.176   5.772   1.157   7.217   0.421
+    eco_repeater9                  repeater9                     588     644  0.214   5.934    1.01   7.255   0.355
+    eco_repeater10                 repeater10                    664     672  0.184   4.813   1.048   6.774   0.377
+    eco_repeater11                 repeater11                    326     321  0.105   4.751   1.268   6.803   0.444
+    eco_repeater12                 repeater12                    767     761  0.274   5.934   1.463   7.255   0.524
+    eco_repeater13                 repeater13                    760     763  0.301    6.49   1.051   7.468   0.374
+    eco_repeater14                 repeater14                    809     799  0.289   2.951   3.233   6.121   1.229
+    eco_repeater15                 repeater15                   1341    1324  0.504   4.751   1.388   6.803   0.496
+    eco_repeater16                 repeater16                    433     427  0.202   2.358   1.182   3.895   0.355
+    eco_repeater17                 repeater17                    509     515  0.144   5.627   1.268   7.123   0.444
+    eco_repeater18                 repeater18                    298     325  0.110   5.578   1.298   7.099    0.46
+    eco_repeater19                 repeater19                    877     867  0.234   2.951   3.233   6.121   1.229
+    eco_repeater20                 repeater20                    511     501  0.142   4.751   1.961   6.803   0.696
+
+Base nets
+---------
+
+The base nets that the change reads or takes pins from, on sign-off's extraction of the base (spare-base-1.4) and
+of the metal layout (metal-spare-1). All keep their base wires but the three that lose pins and the pixel beat,
+whose 2 um of wire leave no run for a pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - base net (signal)
+     - driver
+     - wire added
+     - transition, base
+     - transition, metal
+   * - ``_018060_`` (pixel beat)
+     - ``sg13g2_nor2_1``
+     - 120 um
+     - 0.092 ns
+     - 0.389 ns
+   * - ``net28135`` (``pix_tuser[1]`` behind its port buffer)
+     - ``sg13g2_buf_1``, 834 um of base wire
+     - 102 um
+     - 0.727 ns
+     - 0.911 ns
+   * - ``u_pixel_input.line_open``
+     - ``sg13g2_sdfrbpq_1``
+     - 371 um
+     - 0.107 ns
+     - 0.404 ns
+   * - ``u_pixel_input.beat_start_of_line``
+     - ``sg13g2_sdfrbpq_1``
+     - 692 um
+     - 0.077 ns
+     - 0.879 ns
+   * - ``u_edge_extractor.token_valid``
+     - ``sg13g2_sdfrbpq_1``
+     - 112 um
+     - 0.157 ns
+     - 0.261 ns
+   * - ``u_edge_extractor.token_idle_close``
+     - ``sg13g2_sdfrbpq_1``
+     - 114 um
+     - 0.099 ns
+     - 0.206 ns
+   * - ``_034940_`` (current-line gate enable)
+     - ``sg13g2_nand2_1``
+     - 347 um
+     - 0.103 ns
+     - 0.683 ns
+   * - ``_006512_`` (line-done gate enable)
+     - ``sg13g2_nor2b_2``
+     - 122 um
+     - 0.398 ns
+     - 0.532 ns
+   * - ``u_contour_chainer.line_done_valid``
+     - ``sg13g2_sdfrbpq_2``
+     - 58 um
+     - 0.274 ns
+     - 0.319 ns
+   * - ``u_contour_chainer.band_close_valid``
+     - ``sg13g2_sdfrbpq_1``
+     - 237 um
+     - 0.135 ns
+     - 0.410 ns
+   * - ``_019047_`` (band gate enable)
+     - ``sg13g2_nand2_2``
+     - 106 um
+     - 0.465 ns
+     - 0.568 ns
+   * - ``u_segment_store.line_overflow`` (gives its loads)
+     - ``sg13g2_sdfrbpq_1``
+     - 0 um
+     - 0.094 ns
+     - 0.115 ns
+   * - ``_010433_`` (OR of the band causes, gives its loads)
+     - ``sg13g2_or4_1``
+     - 117 um
+     - 0.090 ns
+     - 0.191 ns
+   * - ``_002412_`` (length cause's data, gives its pin)
+     - ``sg13g2_and2_1``
+     - 22 um
+     - 0.069 ns
+     - 0.083 ns
+
+Attempts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what changed
+     - result (flow's extraction)
+   * - 1
+     - the new kinds and fits, buffers out of each group, distances round the macros, taps placed before the buffers
+       out of each group
+     - one NOR out of its group unbuffered (``lines._03_``, 285 um, 0.63 ns): a tap had taken its group's second
+       buffer
+   * - 2
+     - buffers out of each group first, taps from what is left
+     - every signal out of a group on a buffer, but the start-of-line port at 1.21 ns: the whole 834 um net was routed
+       anew
+   * - 3
+     - base branches bounded by the far-end model of ``eco/base_drive.py``
+     - the port net tapped 643 um from its driver and routed anew at 1.38 ns: beside the held wires its coupling went
+       from 53 to 169 fF
+   * - 4 (metal-spare-1)
+     - base nets that only gain loads keep their wires, and the new loads join a pin cut into them
+     - the port net at 0.82 ns (0.91 ns in sign-off's extraction), every pin under 1.2 ns
+   * - 5 (metal-spare-2)
+     - a tap is the buffer with the shortest branch from the net, and none where no buffer lies nearer than the reads
+     - the port net untapped with a 122 um branch at 0.80 ns, setup +0.485 ns and hold +0.080 ns as in attempt 4
+
+Left open
+---------
+
+* The sign-off of metal-spare-1 stopped after ``frozen``, so its layout, DRC and LVS groups are unchecked, and
+  metal-spare-2 was not signed off.
+* This is the release-1.3 change, not the corrected one.
+* ``line_open`` and the start-of-line port still pass their planned branch lengths (363 um against 360 um, 257 um
+  against 250 um), and the start-of-line beat takes 692 um of branches from an X1 flop (0.879 ns).
+* The base trial was built with four layout threads, the release with eight; the spare groups and base nets are the
+  same, but routed wires may differ.
