@@ -5,34 +5,37 @@ module line_length_beats (
   input  logic pixel_beat,             // a pixel beat accepted on this edge
   input  logic pix_start_of_line,      // pix_tuser[1]
   input  logic line_open,
-  input  logic line_seen,
-  output logic short_beat,
-  output logic stray_beat
+  input  logic beat_start_of_line,     // a start of line was accepted on the edge before
+  input  logic token_idle_close,       // the idle close, which the extractor sets with its token
+  output logic bad_beat
 );
 
-  // Only these two registers see the pixel ports, and their logic is written as the cells of one
-  // spare group, so that it fits in the group beside the pixel beat's net.
-  logic start_refused;                 // no pixel beat with start of line
-  logic line_closed;
-  logic short_next;
-  logic open_or_start;                 // a line open, or a start of line
-  logic seen_refused;                  // no pixel beat after a start of line
-  logic stray_next;
+  // Only bad_beat sees the pixel ports, and its logic is written as the cells of one spare group,
+  // so that it fits in the group beside the pixel beat's net.
+  logic line_seen;
+  logic unseen;                        // neither line_seen nor a start of line
+  logic seen_next;
+  logic seen_refused;                  // seen_next low
+  logic stray;                         // no line open, and a line seen
+  logic bad_select;
+  logic bad_refused;                   // not a bad beat
+  logic bad_next;
 
-  sg13g2_nand2_1 u_start (.A(pixel_beat), .B(pix_start_of_line), .Y(start_refused));
-  sg13g2_inv_1 u_closed (.A(line_open), .Y(line_closed));
-  sg13g2_nor2_1 u_short (.A(start_refused), .B(line_closed), .Y(short_next));
-  sg13g2_mux2_1 u_open_or_start (.A0(pix_start_of_line), .A1(line_open), .S(line_open), .X(open_or_start));
-  sg13g2_nand2_1 u_seen (.A(pixel_beat), .B(line_seen), .Y(seen_refused));
-  sg13g2_nor2_1 u_stray (.A(open_or_start), .B(seen_refused), .Y(stray_next));
+  sg13g2_nor2_1 u_unseen (.A(line_seen), .B(beat_start_of_line), .Y(unseen));
+  sg13g2_nor2_1 u_seen (.A(unseen), .B(token_idle_close), .Y(seen_next));
+  sg13g2_inv_1 u_seen_refused (.A(seen_next), .Y(seen_refused));
+  sg13g2_nor2_1 u_stray (.A(line_open), .B(seen_refused), .Y(stray));
+  sg13g2_mux2_1 u_select (.A0(stray), .A1(line_open), .S(pix_start_of_line), .X(bad_select));
+  sg13g2_nand2_1 u_bad (.A(pixel_beat), .B(bad_select), .Y(bad_refused));
+  sg13g2_inv_1 u_bad_next (.A(bad_refused), .Y(bad_next));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      short_beat <= 1'b0;
-      stray_beat <= 1'b0;
+      bad_beat <= 1'b0;
+      line_seen <= 1'b0;
     end else begin
-      short_beat <= short_next;
-      stray_beat <= stray_next;
+      bad_beat <= bad_next;
+      line_seen <= seen_next;
     end
   end
 
@@ -42,34 +45,49 @@ module line_length_lines (
   input  logic clk,
   input  logic rst_n,
   input  logic beat_start_of_line,     // a start of line was accepted on the edge before
-  input  logic short_beat,
-  input  logic stray_beat,
-  output logic line_seen,
+  input  logic beat_start_of_frame,
+  input  logic bad_beat,
+  input  logic line_open,
+  input  logic current_valid,          // the chainer holds a line whose line done is to come
+  input  logic token_idle_close,
+  input  logic line_done_valid,
   output logic line_mark
 );
 
   logic line_long;
   logic [1:0] length_count;
+  logic held_mark;
+  logic mark_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      line_seen <= 1'b0;
       line_long <= 1'b0;
       length_count <= 2'd0;
     end else if (beat_start_of_line) begin
-      line_seen <= 1'b1;
       line_long <= 1'b0;
-      if (short_beat || line_long) begin
+      if (bad_beat || line_long) begin
         length_count <= 2'd3;
       end else if (length_count != 2'd0) begin
         length_count <= length_count - 2'd1;
       end
-    end else if (stray_beat) begin
+    end else if (bad_beat) begin
       line_long <= 1'b1;
     end
   end
 
-  assign line_mark = (length_count != 2'd0);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_mark <= 1'b0;
+      mark_pending <= 1'b0;
+    end else begin
+      if (!mark_pending) begin
+        held_mark <= length_count[1] | line_long | bad_beat | (line_open & ~beat_start_of_frame);
+      end
+      mark_pending <= (beat_start_of_frame & current_valid) | token_idle_close | (mark_pending & ~line_done_valid);
+    end
+  end
+
+  assign line_mark = mark_pending ? held_mark : (length_count != 2'd0);
 
 endmodule
 
@@ -77,11 +95,6 @@ module line_length_marks (
   input  logic clk,
   input  logic rst_n,
   input  logic line_mark,
-  input  logic token_valid,
-  input  logic token_idle_close,
-  input  logic line_open,
-  input  logic current_enable,         // enable of the chainer's current-line gate, token_finish or reset
-  input  logic done_enable,            // enable of the chainer's line-done gate
   input  logic line_done_valid,
   input  logic line_overflow,
   input  logic band_close_valid,
@@ -89,30 +102,10 @@ module line_length_marks (
   output logic band_flag_length
 );
 
-  logic idle_open;                     // an idle close finds a line open
-  logic current_length;
-  logic done_length;
   logic flag_length;
   logic flag_length_next;
 
-  assign idle_open = token_valid & token_idle_close & line_open;
-
-  // The current-line gate's enable also holds while the reset is low, when the register is held anyway.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      current_length <= 1'b0;
-      done_length <= 1'b0;
-    end else begin
-      if (current_enable) begin
-        current_length <= line_mark;
-      end
-      if (done_enable) begin
-        done_length <= current_length;
-      end
-    end
-  end
-
-  assign flag_length_next = flag_length | (line_done_valid & done_length) | idle_open;
+  assign flag_length_next = flag_length | (line_done_valid & line_mark);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,7 +121,7 @@ module line_length_marks (
 
   // A marked line done sets its band line as an overflowing line does. The overflow flag is
   // read only with a line done, and cleared by it, so the two can share its loads.
-  assign line_overflow_changed = line_overflow | (line_done_valid & done_length);
+  assign line_overflow_changed = line_overflow | (line_done_valid & line_mark);
 
 endmodule
 
