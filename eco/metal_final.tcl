@@ -31,23 +31,7 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $metal_dir/metal.spef
 read_spef $metal_dir/metal.spef
 
-# NEW PATHS
-# Worst setup and hold slack through each net of the change at each corner, its routed length
-# and the length that the placement of the change planned.
-puts [format "%-36s %-28s %8s %8s %8s %8s %8s %8s" net signal "um" "planned" "slow su" "slow ho" "fast su" "fast ho"]
-foreach line [split [string trim [read [open $metal_dir/signals.txt]]] "\n"] {
-    lassign $line name signal planned
-    set net [[ord::get_db_block] findNet $name]
-    set slacks {}
-    foreach scene {slow fast} {
-        foreach side {max min} {
-            set path [lindex [find_timing_paths -through [get_nets $name] -path_delay $side -scenes $scene] 0]
-            lappend slacks [expr {$path eq "" ? "-" : [format %.3f [get_property $path slack]]}]
-        }
-    }
-    set length [expr {[$net getWire] eq "NULL" ? 0 : [ord::dbu_to_microns [[$net getWire] getLength]]}]
-    puts [format "%-36s %-28s %8.0f %8s %8s %8s %8s %8s" $name $signal $length $planned {*}$slacks]
-}
+source eco/metal_nets.tcl
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -fields {slew cap} -digits 3 -group_path_count 2
