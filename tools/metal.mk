@@ -15,7 +15,6 @@ define route_metal_change
 	for attempt in 1 2 3 4 5 6; do \
 	    METAL_DIR=$(METAL_DIR) $(LAYOUT) -log $(METAL_DIR)/metal.log eco/metal.tcl || exit 1; \
 	    python3 eco/held_wires.py hold $(METAL_DIR)/metal_edit.def --changed $(METAL_DIR)/changed_nets.txt \
-	        --extended $(METAL_DIR)/extended_nets.txt \
 	        --lef $(TECH_LEF) -o $(METAL_DIR)/held.def || exit 1; \
 	    if METAL_DIR=$(METAL_DIR) $(LAYOUT) -log $(METAL_DIR)/route.log eco/metal_route.tcl; then exit 0; fi; \
 	    shut=$$(sed -n 's/.*DRT-007[34]\] No access point for \([^/]*\)\/.*/\1/p' $(METAL_DIR)/route.log | sort -u); \
