@@ -117,108 +117,6 @@ def special_wiring(statement, widths, rules, dbu):
     return head.rstrip() + wiring_text
 
 
-# The wiring of a regular net as pieces: layer, absolute points with their extensions, and the rest
-# of the piece (a via or a rectangle) as text.
-def wiring_pieces(statement):
-    _, _, wiring = statement.partition("+ ROUTED")
-    pieces = []
-    for segment in re.split(r"\bNEW\b", wiring):
-        tokens = segment.replace("(", " ( ").replace(")", " ) ").split()
-        if not tokens:
-            continue
-        points = []
-        rest = []
-        last_x = last_y = None
-        position = 1
-        while position < len(tokens):
-            if tokens[position] == "(" and not rest:
-                close = tokens.index(")", position)
-                values = tokens[position + 1:close]
-                x = last_x if values[0] == "*" else int(values[0])
-                y = last_y if values[1] == "*" else int(values[1])
-                points.append((x, y, values[2] if len(values) > 2 else None))
-                last_x, last_y = x, y
-                position = close + 1
-            else:
-                rest.append(tokens[position])
-                position += 1
-        pieces.append((tokens[0], points, " ".join(rest)))
-    return pieces
-
-
-def piece_text(layer, points, rest):
-    text = " ".join(f"( {x} {y} {extension} )" if extension is not None else f"( {x} {y} )" for x, y, extension in points)
-    return f"{layer} {text} {rest}".strip()
-
-
-def on_grid(value, grid=10):
-    return int(round(value / grid)) * grid
-
-
-# The point of the net's wire on Metal2 to Metal5 nearest the target, at least a micron from the
-# ends of its straight run, with the run's piece and index.
-def tap_point(pieces, target, dbu):
-    best = None
-    margin = dbu
-    for number, (layer, points, rest) in enumerate(pieces):
-        if layer not in ("Metal2", "Metal3", "Metal4", "Metal5") or rest:
-            continue
-        for index in range(len(points) - 1):
-            (x1, y1, _), (x2, y2, _) = points[index], points[index + 1]
-            if x1 != x2 and y1 != y2:
-                continue
-            if abs(x2 - x1) + abs(y2 - y1) < 4 * margin:
-                continue
-            if x1 == x2:
-                low, high = sorted((y1, y2))
-                point = (x1, on_grid(min(max(target[1], low + 2 * margin), high - 2 * margin)))
-            else:
-                low, high = sorted((x1, x2))
-                point = (on_grid(min(max(target[0], low + 2 * margin), high - 2 * margin)), y1)
-            distance = abs(point[0] - target[0]) + abs(point[1] - target[1])
-            if best is None or distance < best[0]:
-                best = (distance, number, index, point, x1 == x2)
-    return best
-
-
-def hold_with_tap(statement, target, widths, rules, dbu):
-    """The net's base wiring as a held net with a gap at the tap, the net to route from a pin in
-    that gap to its new loads, and the pin."""
-    name = net_name(statement)
-    pieces = wiring_pieces(statement)
-    found = tap_point(pieces, target, dbu)
-    if found is None:
-        return None
-    _, number, index, (x, y), vertical = found
-    layer, points, rest = pieces[number]
-    half = dbu // 2
-    gap = dbu * 6 // 5
-
-    # The held copy is cut a little wider than the pin, so that the two do not touch.
-    if vertical:
-        first, second = (x, y - gap), (x, y + gap)
-        if points[index][1] > points[index + 1][1]:
-            first, second = second, first
-    else:
-        first, second = (x - gap, y), (x + gap, y)
-        if points[index][0] > points[index + 1][0]:
-            first, second = second, first
-    cut = [(layer, points[:index + 1] + [(first[0], first[1], None)], ""),
-           (layer, [(second[0], second[1], None)] + points[index + 1:], "")]
-    held_pieces = pieces[:number] + cut + pieces[number + 1:]
-    held = special_wiring(f"- held_{name} + USE SIGNAL + ROUTED "
-                          + "\n      NEW ".join(piece_text(*piece) for piece in held_pieces), widths, rules, dbu)
-
-    new_pins = re.findall(r"\(\s*(spare_\S+)\s+(\S+)\s*\)", statement.partition("+")[0])
-    routed = (f"- {name} ( PIN {name}_tap ) " + " ".join(f"( {instance} {pin} )" for instance, pin in new_pins)
-              + " + USE SIGNAL")
-    width = int(round(float(widths[layer]) * dbu)) // 2
-    shape = f"( {-width} {-half} ) ( {width} {half} )" if vertical else f"( {-half} {-width} ) ( {half} {width} )"
-    pin = (f"- {name}_tap + NET {name} + DIRECTION INPUT + USE SIGNAL\n      + PORT\n"
-           f"        + LAYER {layer} {shape}\n        + FIXED ( {x} {y} ) N")
-    return held, routed, pin
-
-
 def hold(arguments):
     text = open(arguments.def_file).read()
     changed = set(open(arguments.changed).read().split())
@@ -232,31 +130,6 @@ def hold(arguments):
     missing = changed - {net_name(statement) for statement in routed}
     if missing:
         raise SystemExit(f"changed nets not in the DEF: {sorted(missing)[:5]}")
-
-    # A base net that only gains loads keeps its wires, held, and the router joins the new loads to
-    # a pin in a gap cut into them; where the wires offer no run for the pin, the net is routed anew.
-    targets = {}
-    if arguments.extended:
-        for line in open(arguments.extended):
-            if line.strip():
-                name, x, y = line.split()
-                targets[name] = (int(round(float(x) * dbu)), int(round(float(y) * dbu)))
-    pins = []
-    for number, statement in enumerate(routed):
-        name = net_name(statement)
-        tapped = hold_with_tap(statement, targets[name], widths, rules, dbu) if name in targets else None
-        if tapped:
-            held_statement, routed[number], pin = tapped
-            held.append(held_statement)
-            pins.append(pin)
-            print(f"{name}: base wires held, new loads joined at {pin.split('FIXED')[1].strip()}")
-        else:
-            routed[number] = statement.partition("+ ROUTED")[0].rstrip()
-    if pins:
-        pin_section = re.search(r"^PINS (\d+) ;\n", before, re.M)
-        end_pins = before.index("END PINS", pin_section.end())
-        before = (before[:pin_section.start()] + f"PINS {int(pin_section.group(1)) + len(pins)} ;\n"
-                  + before[pin_section.end():end_pins] + "".join(f"    {pin} ;\n" for pin in pins) + before[end_pins:])
 
     # Held nets join the special nets, which the router takes as they are.
     nets = f"NETS {len(routed)} ;\n" + "".join(f"    {statement} ;\n" for statement in routed) + "END NETS\n"
@@ -282,16 +155,7 @@ def splice(arguments):
     changed = set(open(arguments.changed).read().split())
     if set(routed_by_name) != changed:
         raise SystemExit("the routed DEF holds other nets than the changed ones")
-    result = []
-    for statement in statements:
-        name = net_name(statement)
-        if name not in routed_by_name:
-            result.append(statement)
-        elif f"( PIN {name}_tap )" in routed_by_name[name]:
-            branch = routed_by_name[name].partition("+ ROUTED")[2].strip()
-            result.append(statement + ("\n      NEW " + branch if branch else ""))
-        else:
-            result.append(routed_by_name[name])
+    result = [routed_by_name.get(net_name(statement), statement) for statement in statements]
     nets = f"NETS {len(result)} ;\n" + "".join(f"    {statement} ;\n" for statement in result) + "END NETS\n"
     with open(arguments.output, "w") as output:
         output.write(before + nets + after)
@@ -305,8 +169,6 @@ def main():
     hold_parser.add_argument("def_file")
     hold_parser.add_argument("--changed", required=True)
     hold_parser.add_argument("--lef", required=True)
-    hold_parser.add_argument("--extended", help="lines of a base net that only gains loads and the point, in um, "
-                                                "nearest which its new loads join it")
     hold_parser.add_argument("-o", "--output", required=True)
     splice_parser = commands.add_parser("splice", help="put the changed nets' routing into the DEF")
     splice_parser.add_argument("def_file")
