@@ -42,7 +42,8 @@ the metal layers alone: it rewires spare cells of the base into the line-length 
 and other wire of the base, so it shares the base's masks below the metal, its outline, pins and clock tree. At the
 ports it differs only in the records: bit 59 of a band flag record, reserved and 0 in the base and ECO revisions, is
 the cause ``length``, and lines of another length than 1,024 beats raise flag records that the base does not send
-(the patched interface description, section *Line length*, in ``eco/line_length.patch``). The base and ECO revisions
+(the patched interface description, section *Line length*, in ``eco/line_length.patch``), and they name the lines
+around such a line. The base and ECO revisions
 are proved equal to the frozen RTL, the metal revision to the patched RTL.
 
 A flag record held while the report side is in reset, or while the FIFO is full, folds into the next one in every
@@ -53,10 +54,8 @@ line of the flag record received before it up to line 15 of their own band. The 
 fold and their interface, which reads the masks against the newer base line. A chip with either of them whose host
 must see every flagged line reads folded records the metal revision's way.
 
-The base and ECO revisions are signed off. The metal revision is not: 22 pins on eight of its new or extended nets
-exceed the 1.2 ns transition limit at the slow corner, up to 1.916 ns, though setup and hold are met (run release-1.3,
-metal revision record). Until a metal revision meets it, the line-length flag is for evaluation, and a chip for
-production takes the base or the ECO revision.
+All three revisions are signed off (run release-1.4). The metal revision of release 1.3 was not, and release 1.4 is
+the first whose line-length flag may go to production.
 
 Outline and pins
 ----------------
@@ -94,11 +93,11 @@ Power
   whole block. The chip grid joins them from above.
 * The requirements give 3% static drop for each rail. The drop inside the block and the drop in the chip grid add, so
   the chip shares the 3% out between the two levels. With its TopMetal2 pins as ideal sources the block drops 0.90 mV
-  (0.075%) on its worse rail, about a fortieth of the limit, in each revision (run release-1.3). The chip grid may take
-  the remaining 2.9%.
-* Sign-off puts the block's power at 41.9 mW on the sustained workload at 120 MHz and the typical corner, 10.3 mW of
-  it in the clock network and 12.3 mW in the SRAMs, in each revision (run release-1.3, against 41.8 mW at release 1.2,
-  42.3 mW at release 1.1 and 63.5 mW at release 1.0). The group clock gates stop most registers between their loads. The gates of groups with a reset are
+  (0.075%) on its worse rail at release 1.3 and 1.38 mV (0.115%) at release 1.4 (run release-1.4), about a
+  twenty-sixth of the limit. The chip grid may take the remaining 2.8%.
+* Sign-off puts the block's power at 41.0 mW on the sustained workload at 120 MHz and the typical corner in the base
+  and ECO revisions (run release-1.4, against 41.9 mW at release 1.3, 41.8 mW at release 1.2, 42.3 mW at release 1.1
+  and 63.5 mW at release 1.0). The group clock gates stop most registers between their loads. The gates of groups with a reset are
   open while that reset is low, so the block draws more clock power in reset than between loads. That was not
   measured. The figure rests on a run without cell delays, so glitch power is
   left out.
@@ -109,9 +108,9 @@ Clocks and resets
 * ``clk_pix`` (8.333 ns) and ``clk_rpt`` (10.0 ns) are asynchronous to each other. The block's constraints bound every
   path between them, so the chip needs no exception for paths inside the block. In shift mode both run at 40 ns.
 * Port budgets count from the mean clock arrival at the block's registers. The chip's tree must deliver each clock
-  with the block's insertion delay in mind. After routing it is 2.10 to 2.44 ns for ``clk_pix`` and 1.23 to 1.31 ns
-  for ``clk_rpt`` at the slow corner, and 0.91 to 1.05 ns and 0.54 to 0.57 ns at the fast corner, the same within
-  0.01 ns in all three revisions (run release-1.3, the routed clock check, derates off). Most registers sit behind one or two clock gates, which the tree balances against the
+  with the block's insertion delay in mind. After routing it is 2.19 to 2.53 ns for ``clk_pix`` and 1.25 to 1.33 ns
+  for ``clk_rpt`` at the slow corner, and 0.96 to 1.09 ns and 0.54 to 0.57 ns at the fast corner, in the base and
+  ECO revisions (run release-1.4, the routed clock check, derates off). Most registers sit behind one or two clock gates, which the tree balances against the
   free branches.
 * Each reset is asserted asynchronously and released through a two-stage synchronizer inside the block, and the chip
   may drive each from its own domain's reset controller at any time. Inside the block each reset reaches its flops
@@ -130,8 +129,8 @@ Scan
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
   up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 252 clock gates. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
-* Chains 0 to 7 hold 1,470 to 1,474 flops each, the 30 spare flops among them, and chain 8 holds 153 (run
-  release-1.3). Chains never mix the two clocks, so the chip can
+* Chains 0 to 7 hold 1,443 to 1,457 flops each, the 68 spare flops among them, and chain 8 holds 153 (run
+  release-1.4). Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
   lockup latch.
 

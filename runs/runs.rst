@@ -672,3 +672,73 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      - 1,047,875
      - area_recovery
+   * - ll-corrected-13
+     - 71c7a70
+     - the corrected cases on the release-1.3 patched RTL: every changed or new test fails
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - line_length_tests
+   * - ll-corrected-rtl
+     - 59e4c76
+     - the corrected cases on the corrected RTL; sign-off ``bench`` 16 of 16
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - line_length_tests
+   * - ll-int-bench, ll-int-bench-2
+     - b686ce3, 9fb7bfc
+     - the patched bench of the integrated change, before and after the area merge: 16 of 16, 110.1 kHz
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - line_length_tests
+   * - preview-1.4
+     - 9fb7bfc
+     - base and ECO to sign-off, stopped in DRC; every group it reached passed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - release_1_4
+   * - release-1.4
+     - dcdf314
+     - ``make -k -j2 signoff --record``: base SIGNOFF PASS; ECO killed for memory; metal stopped
+     - 0.825
+     - 0.000
+     - 0.097 (fast)
+     - 0
+     - 0
+     - 1,491,713
+     - release_1_4
+   * - release-1.4-eco
+     - dcdf314
+     - the ECO level again in the same folder: SIGNOFF PASS
+     - 0.825
+     - 0.000
+     - 0.079 (fast, 60 ps)
+     - 0
+     - 0
+     - 1,491,789
+     - release_1_4
+   * - release-1.4-metal
+     - 73d7b45, 37fdbe8
+     - the metal level on the release base: first start not equivalent, second SIGNOFF PASS
+     - 0.827
+     - 0.000
+     - 0.098 (fast)
+     - 0
+     - 0
+     - 1,491,713
+     - metal_eco
