@@ -94,10 +94,12 @@ $(foreach stage,$(LAYOUT_STAGES),$(eval INPUTS_$(stage) += flow/common.tcl $$(CO
 
 $(foreach stage,synth $(LAYOUT_STAGES) gds picture final_picture,$(eval $(BUILD_DIR)/$(stage).sum: $$(INPUTS_$(stage))))
 
+# The new sums go to a file named by the shell's process number, since two runs of make may check
+# one build folder at once (the extra DRC runs, side by side).
 $(BUILD_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(INPUTS_$*); echo '$(SETTINGS_$*)'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # SYNTHESIS
 $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.sum

@@ -35,8 +35,8 @@ $(ECO_DIR)/gds.sum: $(ECO_INPUTS_gds)
 
 $(ECO_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(ECO_INPUTS_$*); echo '$(ECO_SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(ECO_INPUTS_$*); echo '$(ECO_SETTINGS_$*)'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # ECO LAYOUT
 $(ECO_DIR)/eco.odb $(ECO_DIR)/eco.def $(ECO_DIR)/eco.v &: $(ECO_DIR)/eco.sum

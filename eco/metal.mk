@@ -35,8 +35,8 @@ $(foreach stage,source synth spares metal gds,$(eval $(METAL_DIR)/$(stage).sum: 
 
 $(METAL_DIR)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(METAL_INPUTS_$*); echo '$(METAL_SETTINGS_$*)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(METAL_INPUTS_$*); echo '$(METAL_SETTINGS_$*)'; } > $@.new.$$$$ && \
+	if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 
 # PATCHED SOURCES
 $(METAL_SOURCE)/design.json: $(METAL_DIR)/source.sum
