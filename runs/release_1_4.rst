@@ -11,11 +11,28 @@ metal revision's build in the metal revision record.
 Runs
 ----
 
-Run release-1.4 took a clean checkout of commit dcdf314, which stood beside the folder with the specification's lock,
-with an empty build folder, and ran ``make -k -j2 signoff SIGNOFF_FLAGS=--record``. Its base level ran whole. Its
-metal level stopped at once, since the metal script of that commit could not find the pixel beat's gates in the new
-netlist (``no pixel beat found behind pix_tvalid and pix_tuser[2]``), and its ECO level's sign-off was killed by the
-kernel for memory after 21 of its groups had passed, while other sign-off runs shared the machine.
+The release's figures come from run release-1.4-whole. It took a clean checkout of commit 9b3b28e, whose commits
+after the release commit 37fdbe8 change documents only, standing beside the folder with the specification's lock,
+with an empty build folder, and ran in one go:
+
+* ``make -k -j2 signoff SIGNOFF_FLAGS=--record``: the three revisions from synthesis, the sign-off command whole on
+  each and every own check, in 1 h 32 min; SIGNOFF PASS at all three levels, with ``lock`` judged. Its record equals
+  ``runs/signoff.csv`` to the six digits that the file keeps, so the file stands as this run's record.
+* ``make signoff-drc-extra`` on the base GDS and with ``DRC_LAYOUT=eco/eco`` on the ECO's, side by side, then with
+  ``DRC_LAYOUT=metal/metal`` on the metal revision's (section *Extra DRC rule sets*);
+* ``make views`` (section *Views*).
+
+Two of the three extra DRC runs stopped at once in their first start: the three makes, started together on one build
+folder, each wrote the stage sums to the same temporary file and moved it away under the others (``mv: cannot stat
+'build/width_gap_checker/floorplan.sum.new'``). The ECO's ran on. Commit 0ebae95 names the temporary file by
+process and changes nothing else; the same checkout, pulled to it, ran the base's and then the metal revision's again,
+and no stage's sums had changed, so nothing was rebuilt.
+
+The same figures came first from a run split in three (run release-1.4 and the two after it), which this run
+replaces. It took a clean checkout of commit dcdf314. Its base level ran whole. Its metal level stopped at once,
+since the metal script of that commit could not find the pixel beat's gates in the new netlist (``no pixel beat found
+behind pix_tvalid and pix_tuser[2]``), and its ECO level's sign-off was killed by the kernel for memory after 21 of
+its groups had passed, while other sign-off runs shared the machine.
 
 * The ECO level was run again in the same checkout and build folder, ``make eco-signoff SIGNOFF_FLAGS=--record``
   (run release-1.4-eco).
@@ -27,7 +44,8 @@ kernel for memory after 21 of its groups had passed, while other sign-off runs s
   same checkout, pulled to 37fdbe8, ran ``make -k metal-signoff doc/metal_change.png SIGNOFF_FLAGS=--record``, which
   rebuilt only the metal stages.
 
-The extra DRC rule sets (``make signoff-drc-extra``) and ``make views`` were not run for this release.
+Every figure that sign-off reports at the three levels is the same in both runs, but for the testbench's run time
+(``rtl_simulation_s``).
 
 Verdicts
 --------
@@ -134,9 +152,47 @@ and the payload address bits taken from the operation's address. Each was proved
 (``make unit-equivalence``), and the testbench, coverage and mutant figures did not move (area record, run
 area-end). The scan netlist on the floorplan lost 9,362 um2, and 34 spare groups of 279.5 um2 took 9,500 um2 of it.
 
+Extra DRC rule sets
+-------------------
+
+The whole runs leave out the kit's extra rule sets. After the sign-off run, ``make signoff-drc-extra`` ran the main
+and extra sets alone on each GDS of run release-1.4-whole, two at a time (run drc-extra-1.4):
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 6708 s      (base GDS, no marker)
+    PASS  drc          3 of 3 items passed, 6273 s      (ECO GDS, no marker)
+    PASS  drc          3 of 3 items passed, 8070 s      (metal GDS, after the ECO's, no marker)
+
+Each line is the command's own, with the verdict ``SIGNOFF PARTIAL``, since ``--only drc`` leaves the other checks
+out. The runs took over half as long again as release 1.3's (4,067 to 4,138 s), most of it in one single-threaded deck
+of the extra rules (98 to 120 minutes), which ran in two of them at once. The density rules were not run.
+
+Views
+-----
+
+``make views`` then wrote the three revisions' views (GDS, abstract LEF, Liberty at the three corners, netlist, SPEF
+and the SDC of each mode) into ``views/base``, ``views/eco`` and ``views/metal`` of the build folder, in 81 s. Each
+Liberty view was written in a session of its own, and the fast view's clock-to-output arcs are its own:
+``rpt_tvalid`` rises after the clock, for the smallest load and slew, in
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - fast
+     - typical
+     - slow
+   * - base and ECO
+     - 0.932 ns
+     - 1.396 ns
+     - 2.217 ns
+   * - metal
+     - 0.933 ns
+     - 1.397 ns
+     - 2.218 ns
+
 Not run
 -------
 
-* The kit's extra DRC rule sets (``make signoff-drc-extra``) on the three GDS, and ``make views``. Release 1.3 ran
-  both; the whole runs here left the extra sets out, as the sign-off command does at this size.
 * The density rules, and the SRAMs' insides in DRC and LVS, as in every release.

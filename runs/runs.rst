@@ -742,3 +742,23 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,491,713
      - metal_eco
+   * - release-1.4-whole
+     - 9b3b28e
+     - ``make -k -j2 signoff --record`` from a clean checkout: SIGNOFF PASS at all three levels
+     - 0.825 (metal 0.827)
+     - 0.000
+     - 0.097 (fast); ECO 0.079 (fast, 60 ps)
+     - 0
+     - 0
+     - 1,491,713 (ECO 1,491,789)
+     - release_1_4
+   * - drc-extra-1.4
+     - 9b3b28e, 0ebae95
+     - the kit's main and extra DRC sets on the three GDS of release-1.4-whole, then ``make views``
+     -
+     -
+     -
+     -
+     - 0 (base, ECO, metal)
+     -
+     - release_1_4

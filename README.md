@@ -15,7 +15,8 @@ pass-through corridor across the middle, the four lists in the band between the 
 
 ## Release 1.4
 
-This is release 1.4, built from commit 37fdbe8. Release 1.3 was commit 2c80bbc, release 1.2 commit 063a0f8,
+This is release 1.4, commit 37fdbe8. Its figures come from run release-1.4-whole, a clean checkout of 9b3b28e,
+whose commits after 37fdbe8 change documents only. Release 1.3 was commit 2c80bbc, release 1.2 commit 063a0f8,
 release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
 
 Release 1.4 gives the base a spare rule that a metal change can close on, pays for it with area that the RTL gives
@@ -44,19 +45,18 @@ back, and corrects the line-length flag:
   base's hold repairs had left inside the ECO's band; nothing in the base was wrong (`runs/eco_extended_temperature.rst`).
   On this release's base the ECO adds 8 cells and resizes 6.
 
-The release run (release-1.4) took a clean checkout of dcdf314, standing beside the folder with the specification's
-lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base level gave SIGNOFF
-PASS with `lock` judged and every own check passing. The ECO level's sign-off was killed by the kernel for memory, with
-other sign-off runs beside it, and ran again in the same folder: SIGNOFF PASS. The metal level stopped at once on a
-query of the metal script, which a new synthesis draw had outgrown. It then ran from a clean checkout of 37fdbe8,
-whose commits after dcdf314 change only the metal revision's scripts, their records and `signoff/pending`, on hard
-links to the run's base files, since no base stage's inputs differ. Its first start built a change that was not
-equal to the patched RTL (the band causes are joined by a NOR in this synthesis), which 37fdbe8 fixes; the second
-gave SIGNOFF PASS. The kit's extra DRC rule sets and `make views` were not run for this release. The record is
-`runs/release_1_4.rst`, the metal revision's is `runs/metal_eco.rst`, and `runs/signoff.csv` holds the command's
-record of the three levels. Later commits change documents only.
+The release run (release-1.4-whole) took a clean checkout of 9b3b28e, standing beside the folder with the
+specification's lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`: all three
+levels gave SIGNOFF PASS with `lock` judged and every own check passing. It then ran `make signoff-drc-extra` on the
+three GDS, two at a time, and `make views`. Two of the extra DRC runs stopped at once when three makes raced on one
+build folder's stage sums; commit 0ebae95 fixes that in the make rules alone, and they ran again in the same checkout
+with nothing rebuilt. The extra sets found no marker on any of the three GDS (6,708, 6,273 and 8,070 s), and the
+views' fast Liberty holds the fast corner's own arcs. A first run split in three (from dcdf314, then 37fdbe8 for the
+metal level, after a metal script fix) had given the same figures. The record is `runs/release_1_4.rst`, the metal
+revision's is `runs/metal_eco.rst`, and `runs/signoff.csv` holds the command's record of the three levels. Later
+commits change documents and that make rule only.
 
-| target | limit | base (release-1.4) | ECO | metal | status |
+| target | limit | base (release-1.4-whole) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
 | sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 96 cycles (run area-end) | the same | the same on the corrected RTL (run ll-corrected-rtl) | met |
@@ -66,7 +66,7 @@ record of the three levels. Later commits change documents only.
 | port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed | passed | passed | met |
 | skew at port registers | sign-off `clocks` | 0.141 ns (`clk_pix`), 0.027 ns (`clk_rpt`), slow, `func` | the same | the same | met |
 | bank capture flops against their macro | 0.05 ns (own clock check) | -0.025 to +0.034 ns at both corners | the same tree | the same | met |
-| hold buffers | under 8% of cell area | 1.55% | +0.079 ns, +0.238 nsBUF | +0.098 ns, +0.258 nsBUF | metBUF |
+| hold buffers | under 8% of cell area | 1.55% (2,102 cells) | 1.55% (2,110 cells) | 1.55% (no cell added) | met |
 | ECO instances touched | at most 5% | | 8 added, 6 resized, 0.02% | | met |
 | metal revision frozen | base layers, clock tree, ports, pins, outline | | | 0 changes to base layers, clock tree, ports, pins and outline; no cell added, removed, resized or moved | met |
 | die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | the same | the same | met |
@@ -74,7 +74,7 @@ record of the three levels. Later commits change documents only.
 | power on the workload, typical corner | estimate 70 mW | 41.0 mW (41.9 mW at release 1.3) | 41.0 mW | 41.0 mW | below the estimate |
 | static IR drop | under 3% per rail | 1.38 mV, 0.115% of VDD | the same | 1.38 mV | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run; the kit's extra rule sets not run | 0 and passed; extra sets not run | 0 and passed; extra sets not run | met (the extra sets not run) |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run; 0 markers under the kit's extra rule sets | 0 and passed; 0 under the extra sets | 0 and passed; 0 under the extra sets | met |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,617 logic cells at `LIST_ENTRIES` = 24, and 578 spare cells | the same | 10 registers more in the patched RTL | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` | ECO netlist | metal netlist to the patched RTL | met |
 | RTL line and branch coverage | 90% | 97.5% and 95.8% | the same | 97.5% and 96.3% | met |
@@ -107,7 +107,6 @@ Nothing is pending: `signoff/pending` is empty.
 
 ### What was not run
 
-* The kit's extra DRC rule sets and `make views`, for this release; they ran for release 1.3.
 * The kit's density rules.
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
