@@ -155,7 +155,7 @@ Known limits
 Each is stated in the specification.
 
 * Diagonal edges linger in their lists for 12 lines, so every corner and edge end holds a list entry. A 45 degree bus
-  of 6-pixel traces fits the 24-entry lists at a 38-pixel pitch and is flagged at 32.
+  of 6-pixel traces fits the 24-entry lists at a 38-pixel pitch across the traces and is flagged at 32.
 * At 24 list entries a strip holds the upright edges of conductors down to a pitch of about 46 pixels. A row of pads
   at a 40-pixel pitch overflows the 90 degree list and is flagged.
 * A band holds 448 segments. A contour table entry serves one polarity in a 32-pixel bin, so finer pitches fall back

@@ -120,7 +120,8 @@ Pixel stream
 ------------
 
 A line is exactly 1,024 beats. Its first beat has ``pix_tuser[1]`` set, and the first line of a frame also has
-``pix_tuser[0]``. A beat with ``pix_tuser[2]`` set is a configuration word, never a pixel beat, and may come anywhere.
+``pix_tuser[0]``. A beat with ``pix_tuser[0]`` and without ``pix_tuser[1]`` is not allowed. A beat with
+``pix_tuser[2]`` set is a configuration word, never a pixel beat, and may come anywhere.
 Beats after the 1,024th of a line, and pixel beats before the first start of line, are discarded. A line of another
 length gives undefined measurements in that line and the two after it, and has no other effect. Lines may follow
 back to back. A frame must have at least 48 lines.
@@ -212,26 +213,31 @@ Every record is 64 bits. Bits 63:62 give its type. Unused bits are 0.
    * - 15:0
      - band flag records raised in the frame's bands
 
-A summary is sent for a frame when its last band has been swept: the band where the next frame starts, or a band closed
-by an idle close. ``rpt_tlast`` is high on summaries only. Within one frame the order of defect records between the four
-orientation classes is free. A band's defect records come before its flag record, which comes before the summaries of
-the frames that end in it. Counts saturate at 65,535.
+A summary is sent for a frame when the band that holds its last processed line has been swept. A band closed by an idle
+close also sends one for the frame of its last line. A summary counts the frame's records since its previous summary,
+so a frame that an idle close interrupts gets more than one. ``rpt_tlast`` is high on summaries only. Within one frame
+the order of defect records between the four orientation classes is free. A band's defect records come before its flag
+record, which comes before the summaries of the frames that end in it. A held flag record leaves before a held summary,
+so a folded flag record that holds a later band can come ahead of an older band's summary. Counts saturate at 65,535.
 
 Resets
 ------
 
 ``pix_rst_n`` low alone resets the whole pixel domain: configuration (to the values above), extractor, chainer, bands,
 lists, rule check and counts, and the pass-through valid bits. ``pix_tready`` and ``pt_out_valid`` are 0 from the
-assertion until two ``clk_pix`` edges after release. The FIFO's write pointer is kept. The report domain sees the
-pixel domain's reset through a synchronizer and discards the FIFO's contents (its read pointer takes the synchronized
-write pointer) for as long as it sees it. A record already presented on ``rpt_*`` stays until it is taken.
+assertion until two ``clk_pix`` edges after release, and ``pt_in_*`` beats at those two edges are not passed. Lines that
+arrive before the first start of frame after release belong to frame 255 and use the reset values. The FIFO's write
+pointer is kept. The report domain sees the pixel domain's reset through a synchronizer and discards the FIFO's
+contents (its read pointer takes the synchronized write pointer) for as long as it sees it. A record already presented
+on ``rpt_*`` stays until it is taken.
 
 ``rpt_rst_n`` low alone resets ``report_output`` and the FIFO's read side, except the read pointer, which is kept.
 ``rpt_tvalid`` is 0 from the assertion until two ``clk_rpt`` edges after release, and a record that was presented is lost.
-The pixel domain sees the report domain's reset through a synchronizer. It counts the records left in the FIFO as
-dropped, writes nothing into the FIFO while it sees the reset, counts every defect record in that time as dropped, and
-holds and folds its control records. When the report domain leaves reset its read pointer takes the synchronized write
-pointer, which discards what was left.
+The pixel domain sees the report domain's reset through a synchronizer. It counts the records left
+in the FIFO as dropped, whatever their frames, in the summary of the frame after the one it summarized last (frame 0
+if it has sent no summary since a pixel reset). While it sees the reset it writes nothing into the FIFO, counts every
+defect record as dropped, and holds and folds its control records. When the report domain leaves reset its read
+pointer takes the synchronized write pointer, which discards what was left.
 
 The FIFO's pointers are cleared only while both domains are in reset. Configuration, measurements and the pass-through
 bus are not affected by a reset of the report domain.
@@ -268,7 +274,7 @@ Where requests meet
      - the events that do not fit are dropped, in order of ``x``, and flag the line
    * - band
      - a segment beyond the band's limit (448 at 24 list entries)
-     - dropped, flags the line and the band
+     - dropped, flags the line being processed and the band
    * - defect FIFO
      - write when full, read when empty
      - never happens: writes wait for room and reads wait for data

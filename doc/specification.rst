@@ -96,10 +96,11 @@ For a crossing at pixel ``x = x16 >> 4`` with class ``k`` and polarity ``p``, th
 * Open and already touched in this line: the crossing becomes a segment of one line, and the entry is kept.
 * Not open: a new contour starts at the crossing.
 
-At the end of every line, each open contour that was not touched is closed, in order of table address. At the end of a band, at a change of frame
-and at an idle close (see *Bands*), every open contour is closed, also in order of address. The segments of one line are
-therefore written in a fixed order: one segment for each event in turn (a run's segment, a closed contour, or a segment of
-one line), then the closing scan. The key drift limit of a quarter pixel closes a segment
+At the end of every line, each open contour that was not touched is closed, in order of table address (the closing
+scan). At the end of a band, at a change of frame and at an idle close (see *Bands*), after the line's closing scan, a
+second scan (the flush) closes every contour still open, also in order of address. The segments of one line are
+therefore written in a fixed order: one segment for each event in turn (a run's segment, a closed contour, or a segment
+of one line), then the closing scan, then the flush where there is one. The key drift limit of a quarter pixel closes a segment
 when an edge bends, so each segment's key holds within a quarter pixel along its whole length. A contour that moves into
 the next bin also starts a new segment.
 
@@ -468,7 +469,8 @@ Macros are left out of the logic cells. The registers are those of synthesis; sc
 
 ``LIST_ENTRIES`` is 24, the end of the accepted range nearest the plan. At 24 entries a strip's 544-pixel window holds
 the vertical edges of conductors down to a pitch of about 46 pixels. A row of pads at a 40-pixel pitch overflows the
-90 degree list, which flags its lines. The diagonal lists hold a 45 degree bus of 6-pixel traces at a 38-pixel pitch.
+90 degree list, which flags its lines. The diagonal lists hold a 45 degree bus of 6-pixel traces at a 38-pixel pitch
+across the traces.
 
 Throughput
 ----------
