@@ -120,8 +120,9 @@ Clocks and resets
   release. The report side discards the FIFO's contents while it sees that reset, and a record already presented on
   ``rpt_*`` stays until it is taken.
 * ``rpt_rst_n`` alone resets the report port and the FIFO's read side. ``rpt_tvalid`` is 0 until two ``clk_rpt`` edges
-  after release, and a record that was presented is lost. The pixel side counts the records lost in that time as
-  dropped and folds its control records, and configuration, measurements and the pass-through bus go on.
+  after release, and a record that was presented is lost and is not counted. The pixel side counts the records left
+  in the FIFO and the defect records of that time as dropped, and holds and folds its control records.
+  Configuration, measurements and the pass-through bus go on.
 
 Scan
 ----
@@ -155,7 +156,8 @@ Known limits
 Each is stated in the specification.
 
 * Diagonal edges linger in their lists for 12 lines, so every corner and edge end holds a list entry. A 45 degree bus
-  of 6-pixel traces fits the 24-entry lists at a 38-pixel pitch across the traces and is flagged at 32.
+  of 6-pixel traces fits the 24-entry lists at a 38-pixel pitch across the traces and is flagged at 32. The band where
+  a frame starts and the band after it also hold the older frame's entries, so that bus flags some of their lines at 38.
 * At 24 list entries a strip holds the upright edges of conductors down to a pitch of about 46 pixels. A row of pads
   at a 40-pixel pitch overflows the 90 degree list and is flagged.
 * A band holds 448 segments. A contour table entry serves one polarity in a 32-pixel bin, so finer pitches fall back
@@ -166,6 +168,6 @@ Each is stated in the specification.
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
 
-Beyond these, two cases built to probe the sweep, closely spaced 2-pixel traces with and without a 135 degree bus,
-leave their last records 28 to 297 cycles after the sweep-time bound of the specification's Throughput section. Only
-the bound was checked on them.
+The sweep-time bound of the specification's *Throughput* section is checked on twelve cases built to load the sweep.
+Every band of them meets it, the closest by 96 cycles, on the RTL of the base and ECO revisions (run area-end) and on
+the metal revision's (run ll-corrected-rtl).

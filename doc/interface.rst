@@ -232,8 +232,8 @@ contents (its read pointer takes the synchronized write pointer) for as long as 
 on ``rpt_*`` stays until it is taken.
 
 ``rpt_rst_n`` low alone resets ``report_output`` and the FIFO's read side, except the read pointer, which is kept.
-``rpt_tvalid`` is 0 from the assertion until two ``clk_rpt`` edges after release, and a record that was presented is lost.
-The pixel domain sees the report domain's reset through a synchronizer. It counts the records left
+``rpt_tvalid`` is 0 from the assertion until two ``clk_rpt`` edges after release, and a record that was presented is lost
+and is not counted. The pixel domain sees the report domain's reset through a synchronizer. It counts the records left
 in the FIFO as dropped, whatever their frames, in the summary of the frame after the one it summarized last (frame 0
 if it has sent no summary since a pixel reset). While it sees the reset it writes nothing into the FIFO, counts every
 defect record as dropped, and holds and folds its control records. When the report domain leaves reset its read

@@ -470,7 +470,9 @@ Macros are left out of the logic cells. The registers are those of synthesis; sc
 ``LIST_ENTRIES`` is 24, the end of the accepted range nearest the plan. At 24 entries a strip's 544-pixel window holds
 the vertical edges of conductors down to a pitch of about 46 pixels. A row of pads at a 40-pixel pitch overflows the
 90 degree list, which flags its lines. The diagonal lists hold a 45 degree bus of 6-pixel traces at a 38-pixel pitch
-across the traces.
+across the traces, except in the band where a frame starts and the band after it. There the older frame's entries
+linger beside the new frame's for 12 lines and are carried into the next band with them, so the lists overflow and
+flag some lines.
 
 Throughput
 ----------

@@ -120,7 +120,8 @@ Each is stated in the specification or in the patched interface.
 
 * Diagonal edges linger in their lists for 12 lines, so every corner and edge end holds an entry. A 45 degree bus of
   6-pixel traces fits the 24-entry lists at a 38-pixel pitch across the traces and is flagged at 32
-  (`review_diagonal_bus`).
+  (`review_diagonal_bus`). The band where a frame starts and the band after it also hold the older frame's entries,
+  so that bus flags some of their lines at 38.
 * At 24 list entries a strip holds the upright edges of conductors down to a pitch of about 46 pixels. A row of pads
   at a 40-pixel pitch overflows the 90 degree list and is flagged (`review_pads`).
 * A band holds 448 segments. A contour table entry serves one polarity in a 32-pixel bin, so finer pitches fall back
