@@ -8,7 +8,7 @@ from edge_extractor import crossing_fraction, sobel_class
 from pixel_input import rule_word
 from reference import ModelRun
 from rule_check import defect_record
-from stimulus import Config, Line
+from stimulus import Config, Line, short_line_pixels
 from sweep import Measurement
 
 LINES = 48
@@ -20,12 +20,16 @@ def check(function):
     return function
 
 
-def frame_program(pixel_of, rules=()):
-    """A one-frame program whose pixel (x, y) is pixel_of(x, y)."""
+def frame_program(pixel_of, rules=(), short=None):
+    """A one-frame program whose pixel (x, y) is pixel_of(x, y); short maps a line to its beats."""
     x = np.arange(4096)
     items = [Config(word) for word in rules]
+    previous = None
     for y in range(LINES):
-        items.append(Line(pixel_of(x, y).astype(np.uint8), start_of_frame=(y == 0)))
+        beats = (short or {}).get(y, 1024)
+        pixels = short_line_pixels(pixel_of(x, y).astype(np.uint8), beats, previous)
+        items.append(Line(pixels, start_of_frame=(y == 0), beats=beats))
+        previous = pixels
     return items
 
 
@@ -104,6 +108,65 @@ def horizontal_width_of_eight_rows():
     run = ModelRun(frame_program(pixel))
     widths = [(value, x) for kind, value, x, line in measurements_of(run, 0) if kind == 0]
     assert widths == [(127, 1001)], widths
+
+
+@check
+def short_line_keeps_band_lines():
+    # Pixels 1000..1005 at 255 on every line but line 22, which is one beat of background. Crossings at 999 + 8/16
+    # and 1005 + 7/16 give 95. Every line counts as processed, so the bands start on lines 1, 17 and 33 and the
+    # widths come on their last lines 16, 32 and 46.
+    def pixel(x, y):
+        return np.where((x >= 1000) & (x <= 1005) & (y != 22), 255, 0)
+    run = ModelRun(frame_program(pixel, [rule_word(0, True, 0, 0x4, 200)], short={22: 1}))
+    assert [band.base_line for band in run.bands] == [1, 17, 33], [band.base_line for band in run.bands]
+    widths = [(value, x, line) for kind, value, x, line in measurements_of(run, 2) if kind == 0]
+    assert sorted(set(widths)) == [(95, 999, 16), (95, 999, 32), (95, 999, 46)], widths
+
+
+@check
+def horizontal_width_of_one_row():
+    # Row 20 alone at 255: top crossing at line 19 + 8/16, bottom at 20 + 7/16, width 15 sixteenths.
+    def pixel(x, y):
+        return np.where((y == 20) & (x >= 1000) & (x < 1400), 255, 0) + 0 * x
+    run = ModelRun(frame_program(pixel))
+    widths = [(value, line) for kind, value, x, line in measurements_of(run, 0) if kind == 0 and 1000 <= x <= 1002]
+    assert widths == [(15, 19)], widths
+
+
+@check
+def horizontal_gap_of_one_row():
+    # Rows 14..19 and 21..26 at 255: falling crossing at line 19 + 7/16, rising at 20 + 8/16, gap 17 sixteenths.
+    def pixel(x, y):
+        return np.where((y >= 14) & (y <= 26) & (y != 20) & (x >= 1000) & (x < 1400), 255, 0) + 0 * x
+    run = ModelRun(frame_program(pixel))
+    gaps = [(value, line) for kind, value, x, line in measurements_of(run, 0) if kind == 1 and 1000 <= x <= 1002]
+    assert gaps == [(17, 19)], gaps
+
+
+@check
+def diagonal_width_of_one_pixel():
+    # Copper where x - y = 20: crossings at x - y = 19 + 8/16 and 20 + 7/16. In a band from line y0 the keys
+    # are (16 (19 + y0) + 8 + 256) * 181 >> 8 and (16 (20 + y0) + 7 + 256) * 181 >> 8, 412 and 423 in the band
+    # from line 1, 593 and 604 from line 17, 774 and 785 from line 33: 11 sixteenths in each band.
+    def pixel(x, y):
+        return np.where(x - y == 20, 255, 0)
+    run = ModelRun(frame_program(pixel))
+    lines = {line for kind, value, x, line in measurements_of(run, 1) if kind == 0 and value == 11}
+    for first, last in ((1, 16), (17, 32), (33, 46)):
+        assert any(first <= line <= last for line in lines), "no width of 11 in lines %d to %d: %s" % (
+            first, last, measurements_of(run, 1))
+
+
+@check
+def diagonal_widths_once():
+    # The conductor of diagonal_width_of_known_perpendicular at 45 degrees, and its mirror at 135 degrees: each
+    # edge continues across both band boundaries, and no measurement may come twice.
+    conductors = [(1, lambda x, y: np.where((x - y >= 20) & (x - y <= 27), 255, 0)),
+                  (3, lambda x, y: np.where((x + y >= 1020) & (x + y <= 1027), 255, 0))]
+    for class_code, pixel in conductors:
+        measurements = measurements_of(ModelRun(frame_program(pixel)), class_code)
+        repeated = sorted({m for m in measurements if measurements.count(m) > 1})
+        assert not repeated, "class %d measured more than once: %s" % (class_code, repeated)
 
 
 # RECORD FORMAT

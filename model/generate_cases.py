@@ -10,7 +10,8 @@ from pixel_input import origin_word, rule_word, threshold_word
 from reference import ModelRun
 from sweep import DEFAULT_LIST_ENTRIES, sweep_bands
 from shapes import Disc, Polygon, Rectangle, render, trace
-from stimulus import LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, write_program
+from stimulus import (DEFAULT_BLANK, LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, short_line_pixels,
+                      write_program)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -997,16 +998,445 @@ def frame_numbers_windows(run):
     return []
 
 
+# BOARD CASES
+# Boards of dark 40 on copper 210 at the reset threshold of 128. Bands start at frame line 1 of the first frame
+# and hold 16 processed lines each, so with lines of any length the band ends are fixed by counting lines.
+
+BOARD_DARK = 40
+BOARD_COPPER = 210
+
+
+def board_items(shapes, lines, short=None, back_to_back=()):
+    """Lines of one frame; short maps a frame line to its beats, and the start of line after a line in
+    back_to_back comes on the next clock."""
+    pixels = render(shapes, lines, background=BOARD_DARK, copper=BOARD_COPPER)
+    items = []
+    gapless = False
+    for line in range(lines):
+        if (line in back_to_back) != gapless:
+            gapless = not gapless
+            items.append(Blank(0 if gapless else DEFAULT_BLANK))
+        beats = (short or {}).get(line, LINE_BEATS)
+        items.append(Line(pixels[line], start_of_frame=(line == 0), beats=beats))
+    if gapless:
+        items.append(Blank(DEFAULT_BLANK))
+    return items
+
+
+def held_lines(items):
+    """Short lines as the line buffers hold them, and as the stimulus file reads back."""
+    previous = None
+    for item in items:
+        if isinstance(item, Line):
+            item.pixels = short_line_pixels(item.pixels, item.beats, previous)
+            previous = item.pixels
+    return items
+
+
+def band_ends(first_line, last_line):
+    """(first, last) frame lines of the bands of a frame whose processed lines start a band at first_line."""
+    return [(start, min(start + 15, last_line)) for start in range(first_line, last_line + 1, 16)]
+
+
+def assert_bands(run, frame, expected):
+    """The model's bands of one frame are those counted by hand."""
+    found = []
+    for band in run.bands:
+        lines = [band.position(band_line) for band_line in range(band.lines)]
+        lines = [line for number, line in lines if number == frame]
+        if lines:
+            found.append((lines[0], lines[-1]))
+    assert found == expected, "frame %d bands %s, expected %s" % (frame, found, expected)
+
+
+class Once:
+    """No defect record of the case repeats an earlier one, so no measurement is reported twice."""
+
+    label = "once"
+
+    def problem(self, records):
+        defects = [record for record in records if record >> 62 == 0]
+        repeats = len(defects) - len(set(defects))
+        if repeats:
+            return "once: %d of %d defect records repeat an earlier one" % (repeats, len(defects))
+        return None
+
+    def info_line(self):
+        return "unique_defects 1"
+
+
+class Unflagged:
+    """No flag record for the band whose line 0 is a given frame line, or with lines, none that names a line
+    outside them (a mask of band lines)."""
+
+    def __init__(self, frame, base_line, lines=None):
+        self.label = "unflagged_%d_%d" % (frame, base_line)
+        self.frame = frame
+        self.base_line = base_line
+        self.lines = lines
+
+    def problem(self, records):
+        for record in records:
+            if (record >> 62 == 1 and (record >> 8 & 0xFF) == self.frame and (record >> 16 & 0xFFFF) == self.base_line
+                    and (self.lines is None or record >> 32 & 0xFFFF & ~self.lines)):
+                return "%s: flag record %016x" % (self.label, record)
+        return None
+
+    def info_line(self):
+        if self.lines is None:
+            return "unflagged %d %d" % (self.frame, self.base_line)
+        return "flag_lines %d %d %d" % (self.frame, self.base_line, self.lines)
+
+
+# a line of one beat inside a band
+# Copper rows 0 to 18 and 26 to 47 leave a gap of 113 sixteenths, from line 18 + 7/16 to line 25 + 8/16, against
+# a gap rule of 100. Lines 19 to 25 are dark, so no edge lies in a line whose window reads line 22.
+TOKEN_SHORT_LINE = 22
+TOKEN_CONDUCTOR = (1000, 1005)
+TOKEN_COPPER_ROWS = ((0, 18), (26, 47))
+TOKEN_LINES = 48
+
+
+@case(exact=True)
+def short_line_token():
+    """An upright conductor at columns 1000 to 1005 with copper on rows 0 to 18 and 26 to 47, against a width rule
+    of 200 and a gap rule of 100. Line 22 is its start-of-line beat alone, then 66 clocks without a beat. Every
+    line before it is processed, so the gap between rows 18 and 26, 113 sixteenths, is not reported, and the
+    widths of each band come on the band's last line."""
+    first, last = TOKEN_CONDUCTOR
+    shapes = [Rectangle(first - 0.5, top - 0.5, last + 0.5, bottom + 0.5) for top, bottom in TOKEN_COPPER_ROWS]
+    items = configure(rules=[(0, True, WIDTH, ALL_CLASSES, 200), (1, True, GAP, ALL_CLASSES, 100)])
+    items += board_items(shapes, TOKEN_LINES, short={TOKEN_SHORT_LINE: 1})
+    return items
+
+
+@expectation("short_line_token")
+def short_line_token_windows(run):
+    ends = band_ends(1, TOKEN_LINES - 2)
+    assert_bands(run, 0, ends)
+    x = TOKEN_CONDUCTOR[0] - 1
+    value = 16 * (TOKEN_CONDUCTOR[1] - TOKEN_CONDUCTOR[0] + 1)
+    windows = [Window("no_gap", GAP, 0, (0, 0xFFFF), (0, 0xFFFF), (0, 1023), 0, 0)]
+    windows += [Window("width_%d" % last, WIDTH, 0, (last, last), (x, x + 1), (value - 8, value + 8), 1, 1)
+                for first, last in ends]
+    return windows
+
+
+# two beats, then the next line at once
+# Upright conductors 8 pixels wide, one every 64 pixels. Each band measures every conductor once, on its last line.
+IDENTITY_CONDUCTORS = 64
+IDENTITY_PITCH = 64
+IDENTITY_FIRST = 10
+IDENTITY_WIDTH = 8
+IDENTITY_RULES = [(0, True, WIDTH, ALL_CLASSES, 200)]
+
+
+def identity_conductors():
+    return [Rectangle(IDENTITY_FIRST + IDENTITY_PITCH * index - 0.5, -8.0,
+                      IDENTITY_FIRST + IDENTITY_PITCH * index + IDENTITY_WIDTH - 0.5, 300.0)
+            for index in range(IDENTITY_CONDUCTORS)]
+
+
+def conductor_windows(label, frame, first, last, count=IDENTITY_CONDUCTORS):
+    """Every conductor measured once on line last, and on none of the band's lines from first before it."""
+    value = 16 * IDENTITY_WIDTH
+    xs = (IDENTITY_FIRST - 1, IDENTITY_FIRST + IDENTITY_PITCH * (IDENTITY_CONDUCTORS - 1))
+    windows = [Window(label, WIDTH, frame, (last, last), xs, (value - 8, value + 8), count, count)]
+    if first < last:
+        windows.append(Window(label + "_before", WIDTH, frame, (first, last - 1), xs, (value - 8, value + 8), 0, 0))
+    return windows
+
+
+IDENTITY_SHORT_LINE = 18
+IDENTITY_LINES = 64
+
+
+@case(exact=True)
+def short_line_identity():
+    """Upright conductors 8 pixels wide at columns 10 + 64k in a frame of 64 lines, against a width rule of 200.
+    Line 18 has two beats, and the start of line 19 comes on the next clock. The band from line 17 holds lines 17
+    to 32, so its widths come on line 32."""
+    items = configure(rules=IDENTITY_RULES)
+    items += board_items(identity_conductors(), IDENTITY_LINES, short={IDENTITY_SHORT_LINE: 2},
+                         back_to_back=(IDENTITY_SHORT_LINE,))
+    return items
+
+
+@expectation("short_line_identity")
+def short_line_identity_windows(run):
+    ends = band_ends(1, IDENTITY_LINES - 2)
+    assert_bands(run, 0, ends)
+    windows = []
+    for first, last in ends:
+        windows += conductor_windows("band_%d" % first, 0, first, last)
+    return windows
+
+
+# a short last line, and the next frame at once
+# The band from frame 0 line 33 holds lines 33 to 46 and frame 1 lines 1 and 2. Line 46 reads the short line 47,
+# so frame 0's widths in that band may come on line 45 as well.
+FRAME_END_LINES = 48
+
+
+@case(exact=False)
+def short_line_frame_end():
+    """The conductors of short_line_identity in two frames of 48 lines. Line 47 of frame 0 has two beats, and frame
+    1's first beat, with start of frame and start of line, comes on the next clock. The band from frame 0 line 33
+    holds frame 1's lines 1 and 2, so frame 1's widths in it come on its line 2."""
+    items = configure(rules=IDENTITY_RULES)
+    items += board_items(identity_conductors(), FRAME_END_LINES, short={FRAME_END_LINES - 1: 2},
+                         back_to_back=(FRAME_END_LINES - 1,))
+    items += board_items(identity_conductors(), FRAME_END_LINES)
+    return items
+
+
+@expectation("short_line_frame_end")
+def short_line_frame_end_windows(run):
+    last = FRAME_END_LINES - 2
+    assert_bands(run, 0, band_ends(1, last))
+    assert_bands(run, 1, [(1, 2)] + band_ends(3, last))
+    windows = []
+    for first, end in band_ends(1, 32):
+        windows += conductor_windows("frame_0_band_%d" % first, 0, first, end)
+    windows.append(Window("frame_0_band_33", WIDTH, 0, (33, last), (0, 0xFFFF), (0, 1023), IDENTITY_CONDUCTORS,
+                          IDENTITY_CONDUCTORS))
+    for first, end in [(1, 2)] + band_ends(3, last):
+        windows += conductor_windows("frame_1_band_%d" % first, 1, first, end)
+    return windows
+
+
+# forty short lines back to back
+# The lines whose windows read a short line, 40 to 82 by either reading of the interface, have undefined
+# measurements and may be flagged. The bands' last lines 48, 64 and 80 are among them, so only the bands before
+# line 40 and from line 81 on are measured, and only lines 81 and 82 of them may be flagged. The bars fall on band
+# lines 2, 9, 0 and 7.
+BURST_LINES = 200
+BURST_SHORT = range(41, 81)
+BURST_OPEN = (40, 82)
+BURST_BAR_TOPS = (100, 123, 146, 169)
+BURST_BAR_COLUMNS = (40, 60)
+BURST_BAR_ROWS = 6
+
+
+@case(exact=False)
+def short_line_burst():
+    """The conductors of short_line_identity in a frame of 200 lines, with four bars at columns 40 to 60 on rows
+    t to t + 5 for t = 100, 123, 146 and 169. Lines 41 to 80 have two beats each, back to back. The bands go on
+    from line 1 every 16 lines, so each band after line 81 measures the conductors on its last line, and each bar
+    is measured on line t - 1."""
+    first, last = BURST_BAR_COLUMNS
+    shapes = identity_conductors()
+    shapes += [Rectangle(first - 0.5, top - 0.5, last + 0.5, top + BURST_BAR_ROWS - 0.5) for top in BURST_BAR_TOPS]
+    items = configure(rules=IDENTITY_RULES)
+    items += board_items(shapes, BURST_LINES, short={line: 2 for line in BURST_SHORT}, back_to_back=BURST_SHORT)
+    return items
+
+
+@expectation("short_line_burst")
+def short_line_burst_windows(run):
+    ends = band_ends(1, BURST_LINES - 2)
+    assert_bands(run, 0, ends)
+    windows = []
+    for first, last in ends:
+        if last < BURST_OPEN[0] or last > BURST_OPEN[1]:
+            windows += conductor_windows("band_%d" % first, 0, max(first, BURST_OPEN[1] + 1), last)
+
+    # flags only for lines left open
+    for first, last in ends:
+        mask = sum(1 << (line - first) for line in range(first, last + 1)
+                   if BURST_OPEN[0] <= line <= BURST_OPEN[1])
+        windows.append(Unflagged(0, first, mask if mask else None))
+    value = 16 * BURST_BAR_ROWS
+    for top in BURST_BAR_TOPS:
+        windows.append(Window("bar_%d" % top, WIDTH, 0, (top - 1, top - 1), (BURST_BAR_COLUMNS[0] - 1,
+                              BURST_BAR_COLUMNS[0] + 1), (value - 8, value + 8), 1, 1))
+    return windows
+
+
+# one-pixel features
+# A width or gap of one pixel reads 15 to 17 sixteenths.
+THIN_RULES = [(0, True, WIDTH, ALL_CLASSES, 64), (1, True, GAP, ALL_CLASSES, 64)]
+THIN_VALUES = (1, 40)
+THIN_HORIZONTAL = (2000, 2099, 20)          # first and last column, row
+THIN_HORIZONTAL_GAP = (2500, 2599, 30)      # between copper rows 24 to 29 and 31 to 35
+THIN_UPRIGHT = 3000
+THIN_UPRIGHT_GAP = 3520                     # between copper columns 3512 to 3519 and 3521 to 3528
+THIN_LINES = 48
+
+
+@case(exact=True)
+def thin_features():
+    """A frame of 48 lines against width and gap rules of 64: a horizontal conductor on row 20 alone, columns 2000
+    to 2099, and a horizontal gap on row 30 between copper rows 24 to 29 and 31 to 35, columns 2500 to 2599. For
+    comparison, an upright conductor of column 3000 alone, and an upright gap of column 3520 alone."""
+    first, last, row = THIN_HORIZONTAL
+    shapes = [Rectangle(first - 0.5, row - 0.5, last + 0.5, row + 0.5)]
+    first, last, row = THIN_HORIZONTAL_GAP
+    shapes += [Rectangle(first - 0.5, row - 6.5, last + 0.5, row - 0.5),
+               Rectangle(first - 0.5, row + 0.5, last + 0.5, row + 5.5)]
+    shapes.append(Rectangle(THIN_UPRIGHT - 0.5, -8.0, THIN_UPRIGHT + 0.5, 60.0))
+    shapes += [Rectangle(THIN_UPRIGHT_GAP - 8.5, -8.0, THIN_UPRIGHT_GAP - 0.5, 60.0),
+               Rectangle(THIN_UPRIGHT_GAP + 0.5, -8.0, THIN_UPRIGHT_GAP + 8.5, 60.0)]
+    items = configure(rules=THIN_RULES)
+    items += board_items(shapes, THIN_LINES)
+    return items
+
+
+@expectation("thin_features", known_miss=True)
+def thin_features_windows(run):
+    ends = band_ends(1, THIN_LINES - 2)
+    assert_bands(run, 0, ends)
+    first, last, row = THIN_HORIZONTAL
+    windows = [Window("horizontal_conductor", WIDTH, 0, (row - 1, row), (first - 2, first + 8), THIN_VALUES, 1, 99)]
+    first, last, row = THIN_HORIZONTAL_GAP
+    windows.append(Window("horizontal_gap", GAP, 0, (row - 1, row), (first - 2, first + 8), THIN_VALUES, 1, 99))
+    for first, last in ends:
+        windows.append(Window("upright_conductor_%d" % first, WIDTH, 0, (first, last),
+                              (THIN_UPRIGHT - 1, THIN_UPRIGHT), THIN_VALUES, 1, 99))
+        windows.append(Window("upright_gap_%d" % first, GAP, 0, (first, last),
+                              (THIN_UPRIGHT_GAP - 1, THIN_UPRIGHT_GAP), THIN_VALUES, 1, 99))
+    return windows
+
+
+# one-pixel diagonals
+# (label, direction, start column on line -5, width across the trace); the 1.5-pixel trace is the comparison.
+THIN_DIAGONALS = [("diagonal_45", 1, 500, 1.0), ("diagonal_135", -1, 1600, 1.0), ("diagonal_45_wide", 1, 1000, 1.5)]
+THIN_DIAGONAL_TOP = -5
+THIN_DIAGONAL_LINES = 64
+
+
+@case(exact=True)
+def thin_diagonals():
+    """A frame of 64 lines against width and gap rules of 64: a 45 degree conductor 1.0 pixel across the trace
+    from (500, -5) running down and right, a 135 degree conductor 1.0 pixel across from (1600, -5) running down
+    and left, and for comparison a 45 degree conductor 1.5 pixels across from (1000, -5)."""
+    length = THIN_DIAGONAL_LINES + 20
+    shapes = [trace(start, THIN_DIAGONAL_TOP, start + direction * length, THIN_DIAGONAL_TOP + length, width)
+              for label, direction, start, width in THIN_DIAGONALS]
+    items = configure(rules=THIN_RULES)
+    items += board_items(shapes, THIN_DIAGONAL_LINES)
+    return items
+
+
+@expectation("thin_diagonals", known_miss=True)
+def thin_diagonals_windows(run):
+    ends = band_ends(1, THIN_DIAGONAL_LINES - 2)
+    assert_bands(run, 0, ends)
+    windows = []
+    for label, direction, start, width in THIN_DIAGONALS:
+        # centre column on a line, and the conductor's columns over a band with a margin for the reference pixel
+        centre = [start + direction * (line - THIN_DIAGONAL_TOP) for line in range(THIN_DIAGONAL_LINES)]
+        for first, last in ends:
+            xs = (min(centre[first], centre[last]) - 12, max(centre[first], centre[last]) + 12)
+            windows.append(Window("%s_%d" % (label, first), WIDTH, 0, (first, last), xs, THIN_VALUES, 1, 99))
+    return windows
+
+
+# diagonal conductors across several bands
+# Each band measures each conductor once along its lines. One measurement twice is one defect record twice.
+ONCE_CONDUCTORS = [(1200, -1), (1000, 1)]  # start column on line -5 and direction, one conductor a frame
+ONCE_TOP = -5
+ONCE_LENGTH = 150
+ONCE_WIDTH = 6.0
+ONCE_LINES = 96
+
+
+@case(exact=True)
+def diagonal_pairs_once():
+    """A conductor 6 pixels across against a width rule of 200 in each of two frames of 96 lines: at 135 degrees
+    from (1200, -5) running down and left for 150 pixels, then at 45 degrees from (1000, -5) running down and
+    right. Both edges of each continue across every band boundary, and each measurement must come once."""
+    span = ONCE_LENGTH / math.sqrt(2.0)
+    items = configure(rules=[(0, True, WIDTH, ALL_CLASSES, 200)])
+    for start, direction in ONCE_CONDUCTORS:
+        shapes = [trace(start, ONCE_TOP, start + direction * span, ONCE_TOP + span, ONCE_WIDTH)]
+        items += board_items(shapes, ONCE_LINES)
+    return items
+
+
+@expectation("diagonal_pairs_once", known_miss=True)
+def diagonal_pairs_once_windows(run):
+    assert_bands(run, 0, band_ends(1, ONCE_LINES - 2))
+    windows = [Once()]
+    value = round(16 * ONCE_WIDTH)
+    for frame, (start, direction) in enumerate(ONCE_CONDUCTORS):
+        for band in run.bands:
+            lines = [line for number, line in (band.position(band_line) for band_line in range(band.lines))
+                     if number == frame]
+            if len(lines) < 8:
+                continue
+            first, last = lines[0], lines[-1]
+            centre = [start + direction * (line - ONCE_TOP) for line in (first, last)]
+            windows.append(Window("frame_%d_band_%d" % (frame, first), WIDTH, frame, (first, last),
+                                  (min(centre) - 16, max(centre) + 16), (value - 16, value + 16), 1, 99))
+    return windows
+
+
+# a band's horizontal carry filled
+# Bars with teeth every 8 lines leave 23 or 24 horizontal edges in every strip's 0 degree list: the remnants of each
+# bar's lower edge between the teeth and the teeth's lower edges. The next bar's upper edge finds 23 or more and is
+# dropped (cause list). The last bar lies in the band from line 33, whose strips 2 and 5 carry 24 edges into the
+# band from line 49, which holds no edge.
+CARRY_BARS = range(2, 35, 8)
+CARRY_BAR_COLUMNS = (4.0, 4090.0)
+CARRY_BAR_HEIGHT = 2.5
+CARRY_TOOTH_FIRST = 8.0
+CARRY_TOOTH_PITCH = 48.0
+CARRY_TOOTH_WIDTH = 12.0
+CARRY_TOOTH_HEIGHT = 4.0
+CARRY_LINES = 58
+CARRY_EMPTY_BAND = 49
+CARRY_FULL_STRIPS = (2, 5)
+
+
+@case(exact=False)
+def full_horizontal_carry():
+    """A frame of 58 lines against width and gap rules of 256. Every 8 lines from line 2 to line 34, a bar on rows
+    y to y + 2.5, columns 4 to 4090, with teeth 12 pixels wide every 48 pixels on rows y + 2.5 to y + 6.5. Strips 2
+    and 5 carry 24 horizontal edges, as many as their slots hold, out of the band from line 33 into the band
+    from line 49, which holds no edge and must send no flag record."""
+    left, right = CARRY_BAR_COLUMNS
+    shapes = []
+    for top in CARRY_BARS:
+        shapes.append(Rectangle(left, top, right, top + CARRY_BAR_HEIGHT))
+        tooth = CARRY_TOOTH_FIRST
+        while tooth + CARRY_TOOTH_WIDTH <= right:
+            shapes.append(Rectangle(tooth, top + CARRY_BAR_HEIGHT, tooth + CARRY_TOOTH_WIDTH,
+                                    top + CARRY_BAR_HEIGHT + CARRY_TOOTH_HEIGHT))
+            tooth += CARRY_TOOTH_PITCH
+    items = configure(rules=[(0, True, WIDTH, ALL_CLASSES, 256), (1, True, GAP, ALL_CLASSES, 256)])
+    items += board_items(shapes, CARRY_LINES)
+    return items
+
+
+@expectation("full_horizontal_carry")
+def full_horizontal_carry_windows(run):
+    empty = band_of(run, 0, CARRY_EMPTY_BAND)
+    assert run.bands[empty].base_line == CARRY_EMPTY_BAND and not run.bands[empty].segments
+    carried = run.sweeps[empty - 1].carry_out
+    full = tuple(strip for strip in range(STRIPS) if len(carried[strip]) == DEFAULT_LIST_ENTRIES)
+    assert full == CARRY_FULL_STRIPS, "strips %s carry %d edges" % (full, DEFAULT_LIST_ENTRIES)
+    # list overflows do not depend on timing, so every strip's flags must match
+    CASE_FACTS["full_horizontal_carry"] = [("stable_strips", 0xFF)]
+    return [Unflagged(0, CARRY_EMPTY_BAND)]
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
     "dense": [("stable_strips", strips_clear_of(PATTERN_FIRST_X, PATTERN_LAST_X))],
 }
 
+# Lines whose measurements are undefined, as (frame, first line, last line), left out of the bands compared.
+OPEN_LINES = {
+    "short_line_burst": [(0,) + BURST_OPEN],
+}
+
 CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dense", "overflow", "burst",
               "review_edges", "review_chamfer", "review_chamfer_band", "review_lingering", "review_partial",
               "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
-              "continued_diagonal"]
+              "continued_diagonal", "short_line_token", "short_line_identity", "short_line_frame_end",
+              "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry"]
 
 
 # SWEEP TIME
@@ -1043,6 +1473,14 @@ def sweep_bounds(run):
 
 # WRITING
 
+def reads_open_lines(name, band):
+    """Whether a band holds a line whose measurements the case leaves open."""
+    frame, first = band.position(0)
+    last = band.position(band.lines - 1)[1]
+    return any(frame == open_frame and first <= open_last and last >= open_first
+               for open_frame, open_first, open_last in OPEN_LINES.get(name, []))
+
+
 def exactness_problems(run, exact):
     problems = []
     if exact:
@@ -1058,6 +1496,7 @@ def exactness_problems(run, exact):
 
 
 def write_case(name, items, exact, description, directory):
+    items = held_lines(items)
     run = ModelRun(items)
     records = run.records()
     # The band's segment limit falls as LIST_ENTRIES grows, so a size at which a band fills is not compared.
@@ -1116,7 +1555,7 @@ def write_case(name, items, exact, description, directory):
         # an inexact review case names its bands, so that the bench compares those that nothing flags
         if not exact and name in WINDOWS:
             for band in run.bands:
-                if band.lines and not band.change_valid:
+                if band.lines and not band.change_valid and not reads_open_lines(name, band):
                     frame, first = band.position(0)
                     handle.write("band %d %d %d\n" % (frame, first, band.position(band.lines - 1)[1]))
     return dict(facts)

@@ -17,10 +17,14 @@ WORD_STALL = 0x7
 # PROGRAM ITEMS
 
 class Line:
-    def __init__(self, pixels, start_of_frame=False):
+    """A line of LINE_BEATS beats, or a short line of its first beats only."""
+
+    def __init__(self, pixels, start_of_frame=False, beats=LINE_BEATS):
         self.pixels = np.asarray(pixels, dtype=np.uint8)
         assert self.pixels.shape == (LINE_PIXELS,)
+        assert 0 < beats <= LINE_BEATS
         self.start_of_frame = start_of_frame
+        self.beats = beats
 
 
 class Config:
@@ -50,6 +54,15 @@ class Stall:
         self.cycles = cycles
 
 
+def short_line_pixels(pixels, beats, previous):
+    """What the line buffers hold after a short line: its own beats, and the line before where it sent none."""
+    if beats == LINE_BEATS:
+        return np.asarray(pixels, dtype=np.uint8)
+    held = np.zeros(LINE_PIXELS, dtype=np.uint8) if previous is None else np.array(previous, dtype=np.uint8)
+    held[:4 * beats] = np.asarray(pixels, dtype=np.uint8)[:4 * beats]
+    return held
+
+
 # WRITING
 
 def line_runs(pixels):
@@ -64,8 +77,9 @@ def program_words(items):
     words = []
     for item in items:
         if isinstance(item, Line):
-            words.append((WORD_LINE << 28) | (int(item.start_of_frame) << 27))
-            for value, length in line_runs(item.pixels):
+            short = item.beats if item.beats < LINE_BEATS else 0
+            words.append((WORD_LINE << 28) | (int(item.start_of_frame) << 27) | short)
+            for value, length in line_runs(item.pixels[:4 * item.beats]):
                 words.append((WORD_RUN << 28) | (value << 12) | (length - 1))
         elif isinstance(item, Config):
             words.append(WORD_CONFIG << 28)
@@ -112,6 +126,7 @@ def read_program(path):
     words = hex_words(path)
     items = []
     index = 0
+    previous = None
     while index < len(words):
         word = words[index]
         index += 1
@@ -119,9 +134,10 @@ def read_program(path):
         if kind == WORD_END:
             break
         if kind == WORD_LINE:
-            pixels = np.zeros(LINE_PIXELS, dtype=np.uint8)
+            beats = (word & 0x7FF) or LINE_BEATS
+            pixels = short_line_pixels(np.zeros(LINE_PIXELS, dtype=np.uint8), beats, previous)
             filled = 0
-            while filled < LINE_PIXELS:
+            while filled < 4 * beats:
                 run = words[index]
                 index += 1
                 if run >> 28 != WORD_RUN:
@@ -129,9 +145,10 @@ def read_program(path):
                 length = (run & 0xFFF) + 1
                 pixels[filled:filled + length] = (run >> 12) & 0xFF
                 filled += length
-            if filled != LINE_PIXELS:
+            if filled != 4 * beats:
                 raise ValueError("run crosses the end of a line")
-            items.append(Line(pixels, bool(word & (1 << 27))))
+            items.append(Line(pixels, bool(word & (1 << 27)), beats))
+            previous = pixels
         elif kind == WORD_CONFIG:
             items.append(Config(words[index]))
             index += 1

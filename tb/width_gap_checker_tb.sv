@@ -210,6 +210,13 @@ module width_gap_checker_tb;
 
   band_t bands [$];
 
+  // Bands, by frame and base line, that must send no flag record, or none
+  // that names a band line outside a mask, and whether a defect record may
+  // come only once.
+  band_t unflagged_bands [$];
+  band_t flag_masks [$];
+  bit unique_defects = 1'b0;
+
   // Sweep time bounds. Without back-pressure, the records of a band (count
   // records from position first of the expected list) must all have left
   // within bound cycles of the start of the given line, by which the band
@@ -243,8 +250,11 @@ module width_gap_checker_tb;
     sweep_t sweep;
     case_exact = 1'b1;
     stable_strips = '0;
+    unique_defects = 1'b0;
     windows.delete();
     bands.delete();
+    unflagged_bands.delete();
+    flag_masks.delete();
     sweeps.delete();
     handle = $fopen(path, "r");
     if (handle == 0) begin
@@ -266,15 +276,28 @@ module width_gap_checker_tb;
       end else if ($sscanf(line, "%s %d %d %d", key, band.frame, band.first_line, band.last_line) == 4 &&
                    key == "band") begin
         bands.push_back(band);
+      end else if ($sscanf(line, "%s %d %d", key, band.frame, band.first_line) == 3 && key == "unflagged") begin
+        band.last_line = band.first_line;
+        unflagged_bands.push_back(band);
+      end else if ($sscanf(line, "%s %d %d %d", key, band.frame, band.first_line, band.last_line) == 4 &&
+                   key == "flag_lines") begin
+        flag_masks.push_back(band);
       end else if ($sscanf(line, "%s %d", key, value) == 2) begin
         if (key == "exact") begin
           case_exact = (value != 0);
         end else if (key == "stable_strips") begin
           stable_strips = 8'(value);
+        end else if (key == "unique_defects") begin
+          unique_defects = (value != 0);
         end
       end
     end
     $fclose(handle);
+  endfunction
+
+  // A short line gives its beats in its line word, a whole line 0.
+  function automatic int line_beats(logic [31:0] word);
+    return (word[10:0] == 0) ? BEATS_PER_LINE : int'(word[10:0]);
   endfunction
 
   // Walks the program once to check its structure and to size the watchdog.
@@ -300,25 +323,27 @@ module width_gap_checker_tb;
         4'h0: return 1'b1;
         4'h1: begin
           int pixels = 0;
+          int beats;
+          beats = line_beats(word);
           if (word[27]) begin
             program_frames++;
           end
-          while (pixels < 4 * BEATS_PER_LINE) begin
+          while (pixels < 4 * beats) begin
             word = stim_words[pc];
             if (word[31:28] != 4'h2) begin
-              fail("case", $sformatf("%s.stim.hex word %0d: line covers %0d pixels, not 4096",
-                                     case_name, pc, pixels));
+              fail("case", $sformatf("%s.stim.hex word %0d: line covers %0d pixels, not %0d",
+                                     case_name, pc, pixels, 4 * beats));
               return 1'b0;
             end
             pixels += int'(word[11:0]) + 1;
             pc++;
           end
-          if (pixels != 4 * BEATS_PER_LINE) begin
+          if (pixels != 4 * beats) begin
             fail("case", $sformatf("%s.stim.hex word %0d: a run crosses the line end", case_name, pc - 1));
             return 1'b0;
           end
           program_lines++;
-          program_cycles += longint'(BEATS_PER_LINE + blank);
+          program_cycles += longint'(beats + blank);
         end
         4'h3: begin
           pc++;
@@ -473,6 +498,7 @@ module width_gap_checker_tb;
   int piled_group = -1;            // control record last held back by a pile-up stall
   logic [63:0] flags_received [$];
   logic [63:0] defects_kept [$];
+  bit defects_seen [bit [63:0]];
   longint arrival_cycles [bit [63:0]];              // pixel cycle of each record's first arrival
   bit report_waited = 1'b0;                         // a presented record was held back
 
@@ -497,6 +523,7 @@ module width_gap_checker_tb;
     piled_group = -1;
     flags_received.delete();
     defects_kept.delete();
+    defects_seen.delete();
     arrival_cycles.delete();
     report_waited = 1'b0;
     foreach (windows[i]) begin
@@ -591,6 +618,10 @@ module width_gap_checker_tb;
     received_per_frame[frame]++;
     defects_kept.push_back(record);
     count_in_windows(record);
+    if (unique_defects && defects_seen.exists(record)) begin
+      fail("geometry", $sformatf("defect record repeated, one measurement reported twice: %s", describe(record)));
+    end
+    defects_seen[record] = 1'b1;
     if (summary_seen && frame_step(last_summary_frame, frame) <= 0) begin
       fail("order", $sformatf("defect record after the summary of frame %0d: %s",
                               last_summary_frame, describe(record)));
@@ -759,6 +790,19 @@ module width_gap_checker_tb;
     end
     controls_received++;
     if (record[63:62] == FLAG) begin
+      foreach (unflagged_bands[i]) begin
+        if (int'(record[15:8]) == unflagged_bands[i].frame &&
+            int'(record[31:16]) == unflagged_bands[i].first_line) begin
+          fail("geometry", $sformatf("flag record for a band that must raise none: %s", describe(record)));
+        end
+      end
+      foreach (flag_masks[i]) begin
+        if (int'(record[15:8]) == flag_masks[i].frame && int'(record[31:16]) == flag_masks[i].first_line &&
+            (int'(record[47:32]) & ~flag_masks[i].last_line) != 0) begin
+          fail("geometry", $sformatf("flag record names band lines outside %h: %s", 16'(flag_masks[i].last_line),
+                                     describe(record)));
+        end
+      end
       flags_received.push_back(record);
       causes_seen |= record[61:56];
       if (record[56 + CAUSE_OVERRUN]) begin
@@ -1239,7 +1283,7 @@ module width_gap_checker_tb;
     end
   endtask
 
-  task automatic send_line(input bit start_of_frame, input int blank);
+  task automatic send_line(input bit start_of_frame, input int beats, input int blank);
     int run_left;
     logic [7:0] run_value;
     logic [31:0] data;
@@ -1249,7 +1293,7 @@ module width_gap_checker_tb;
     run_left = 0;
     run_value = '0;
     in_line = 1'b1;
-    for (int beat = 0; beat < BEATS_PER_LINE; beat++) begin
+    for (int beat = 0; beat < beats; beat++) begin
       if (line_gaps && beat > 0 && $urandom_range(0, 63) == 0) begin
         send_line_gap();
       end
@@ -1263,7 +1307,7 @@ module width_gap_checker_tb;
         data[8 * pixel +: 8] = run_value;
         run_left--;
       end
-      drive_beat(data, {1'b0, beat == 0, beat == 0 && start_of_frame}, beat == BEATS_PER_LINE - 1, accepted);
+      drive_beat(data, {1'b0, beat == 0, beat == 0 && start_of_frame}, beat == beats - 1, accepted);
       if (!accepted) begin
         in_line = 1'b0;
         return;
@@ -1273,7 +1317,7 @@ module width_gap_checker_tb;
       end
     end
     in_line = 1'b0;
-    planned_gap += longint'(BEATS_PER_LINE + blank);
+    planned_gap += longint'(beats + blank);
 
     // Beats after the 1,024th are discarded. None follow the last line, so
     // that they cannot move the idle close.
@@ -1304,8 +1348,8 @@ module width_gap_checker_tb;
       case (word[31:28])
         4'h0: done = 1'b1;
         4'h1: begin
-          line_period = BEATS_PER_LINE + blank;
-          send_line(word[27], blank);
+          line_period = line_beats(word) + blank;
+          send_line(word[27], line_beats(word), blank);
         end
         4'h3: begin
           drive_beat(stim_words[program_counter], 3'b100, 1'b1, accepted);
