@@ -63,11 +63,11 @@
       "+test=workload",
       "+test=geometry,review_edges,review_frames",
       "+test=frames,frame_numbers",
-      "+test=config,review_chamfer,review_chamfer_band",
-      "+test=dense,review_pads,review_conductors",
-      "+test=overflow,review_partial,review_diagonal_bus,continued_diagonal",
-      "+test=burst,review_lingering",
-      "+test=backpressure",
+      "+test=config,review_chamfer,review_chamfer_band,thin_features,thin_diagonals",
+      "+test=dense,review_pads,review_conductors,short_line_burst",
+      "+test=overflow,review_partial,review_diagonal_bus,continued_diagonal,full_horizontal_carry",
+      "+test=burst,review_lingering,short_line_token,short_line_identity,short_line_frame_end",
+      "+test=backpressure,diagonal_pairs_once",
       "+test=stall_frame,review_stall",
       "+test=resets_pixel",
       "+test=resets_report",
