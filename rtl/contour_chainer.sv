@@ -12,7 +12,6 @@ module contour_chainer (
   input  logic             token_idle_close,
   input  logic [7:0]       token_frame_number,
   input  logic [15:0]      token_frame_line,
-  input  logic [3:0]       token_band_line,
 
   // SEGMENTS
   output logic             segment_valid,
@@ -33,37 +32,60 @@ module contour_chainer (
 
   // Queue entry: [30] token. Event: [29] run, [28] polarity, then the run's fraction, first and
   // last pixel in [27:0], or the crossing's class in [27:26] and x16 in [15:0]. Token: [29] idle
-  // close, [28] events of the line before were lost, [27:24] band line, [23:16] frame, [15:0] line.
+  // close, [28] events of the line before the entry's first line were lost, [27] events of one of
+  // its other lines were lost, [26] its first line is line 1, [23:16] frame, [15:0] last line.
   localparam int ENTRY_BITS = 31;
 
+  // Events take entries only while the queue holds fewer than this, and at most one token waits
+  // behind the head.
+  localparam logic [5:0] EVENT_LIMIT = 6'd20;
+
   // Pipeline operations
-  localparam logic [2:0] OPERATION_CROSSING = 3'd1;
-  localparam logic [2:0] OPERATION_RUN = 3'd2;
-  localparam logic [2:0] OPERATION_CLOSE = 3'd3;
-  localparam logic [2:0] OPERATION_LINE_DONE = 3'd4;
-  localparam logic [2:0] OPERATION_BAND_CLOSE = 3'd5;
+  localparam logic [1:0] OPERATION_CROSSING = 2'd1;
+  localparam logic [1:0] OPERATION_RUN = 2'd2;
+  localparam logic [1:0] OPERATION_CLOSE = 2'd3;
 
   // Contour table entry: [26:25] class, [24:9] first x16, [8:5] first band line, [4:0] last column
   localparam int CONTOUR_BITS = 27;
 
   // QUEUE INPUT
   logic [5:0]                       queue_count;
+  logic [5:0]                       token_count;       // tokens and idle closes in the queue
   logic [1:0]                       event_taken;
+  logic                             event_room;
   logic                             event_lost;
   logic                             line_lost;
   logic [1:0]                       queue_write;
+  logic                             queue_replace;
   logic [1:0][ENTRY_BITS-1:0]       queue_data;
   logic [1:0][ENTRY_BITS-1:0]       event_entry;
   logic                             queue_pop;
   logic                             head_valid;
   logic [ENTRY_BITS-1:0]            head_data;
+  logic                             token_restart;
+  logic                             token_lost;
+  logic                             token_merge;
+  logic                             token_entry;
+  logic                             token_popped;
+  logic                             tail_open;         // the last entry is a token that the next may extend
+  logic                             tail_lost;
+  logic                             tail_lost_inside;
+  logic                             tail_restart;
+  logic                             after_close;       // no line token since reset or the last idle close
 
-  // An event must leave one entry free, which keeps room for the next token. A token finds the
-  // queue full only if two tokens came with no event served between them, which the line rate
-  // rules out. Such a token is dropped rather than overwrite the oldest entry.
-  assign event_taken[0] = event_valid[0] & (queue_count <= 6'd30);
-  assign event_taken[1] = event_valid[1] & event_valid[0] & (queue_count <= 6'd29);
+  assign event_room = token_count <= {5'd0, head_valid & head_data[30]} + 6'd1;
+  assign event_taken[0] = event_valid[0] & event_room & (queue_count <= EVENT_LIMIT - 6'd1);
+  assign event_taken[1] = event_valid[1] & event_valid[0] & event_room & (queue_count <= EVENT_LIMIT - 6'd2);
   assign event_lost = (event_valid[0] & ~event_taken[0]) | (event_valid[1] & ~event_taken[1]);
+
+  // A token of the next line of the same frame, with no event queued since the last token, extends
+  // that entry in place, so a run of lines without events takes one entry. The head is never
+  // extended, since it may leave in this cycle, nor the first token after an idle close, whose
+  // line the chainer cannot count on from the line before.
+  assign token_restart = token_frame_line == 16'd1;
+  assign token_lost = line_lost | event_overflow;
+  assign token_merge = token_valid & ~token_idle_close & ~token_restart & tail_open & (queue_count >= 6'd2);
+  assign token_entry = token_valid & ~token_merge;
 
   always_comb begin
     for (int l = 0; l < 2; l++) begin
@@ -73,15 +95,18 @@ module contour_chainer (
         event_entry[l] = {2'b00, event_data[l][28], event_data[l][30:29], 10'd0, event_data[l][15:0]};
       end
     end
+    queue_replace = token_merge;
     if (token_valid) begin
-      queue_write = {1'b0, queue_count != 6'd32};
-      queue_data[0] = {1'b1, token_idle_close, line_lost | event_overflow, token_band_line, token_frame_number,
+      queue_write = {1'b0, token_entry & (queue_count != 6'd32)};
+      queue_data[0] = {1'b1, token_idle_close, token_lost, 1'b0, token_restart, 2'b00, token_frame_number,
                        token_frame_line};
+      queue_data[1] = {1'b1, 1'b0, tail_lost, tail_lost_inside | token_lost, tail_restart, 2'b00,
+                       token_frame_number, token_frame_line};
     end else begin
       queue_write = event_taken;
       queue_data[0] = event_entry[0];
+      queue_data[1] = event_entry[1];
     end
-    queue_data[1] = event_entry[1];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -94,6 +119,30 @@ module contour_chainer (
     end
   end
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_count <= 6'd0;
+      tail_open <= 1'b0;
+      tail_lost <= 1'b0;
+      tail_lost_inside <= 1'b0;
+      tail_restart <= 1'b0;
+      after_close <= 1'b1;
+    end else begin
+      token_count <= token_count + {5'd0, queue_write[0] & token_valid} - {5'd0, token_popped};
+      if (token_merge) begin
+        tail_lost_inside <= tail_lost_inside | token_lost;
+      end else if (token_valid) begin
+        tail_open <= ~token_idle_close & ~after_close;
+        tail_lost <= token_lost;
+        tail_lost_inside <= 1'b0;
+        tail_restart <= token_restart;
+        after_close <= token_idle_close;
+      end else if (event_taken[0]) begin
+        tail_open <= 1'b0;
+      end
+    end
+  end
+
   event_queue #(
     .WIDTH (ENTRY_BITS)
   ) u_event_queue (
@@ -101,6 +150,7 @@ module contour_chainer (
     .rst_n       (rst_n),
     .scan_en     (scan_en),
     .write_valid (queue_write),
+    .replace     (queue_replace),
     .write_data  (queue_data),
     .pop         (queue_pop),
     .head_valid  (head_valid),
@@ -108,26 +158,41 @@ module contour_chainer (
     .count       (queue_count)
   );
 
+  // The event limit keeps room for every token that cannot extend an entry.
+  token_kept: assert property (@(posedge clk) disable iff (!width_gap_checker.pix_rst_n || !rst_n)
+      token_entry |-> queue_count != 6'd32);
+
   // HEAD DECODE
   logic                             head_token;
   logic                             head_idle;
   logic                             head_lost;
-  logic [3:0]                       head_band_line;
+  logic                             head_lost_inside;
+  logic                             head_restart;
   logic [7:0]                       head_frame_number;
   logic [15:0]                      head_frame_line;
 
   assign head_token = head_data[30];
   assign head_idle = head_data[29];
   assign head_lost = head_data[28];
-  assign head_band_line = head_data[27:24];
+  assign head_lost_inside = head_data[27];
+  assign head_restart = head_data[26];
   assign head_frame_number = head_data[23:16];
   assign head_frame_line = head_data[15:0];
 
   // CURRENT LINE
+  // A token entry can stand for several lines. Its first line follows the current line, or is line 1
+  // of its frame, and each line done inside the entry moves the current line on by one until it
+  // reaches the entry's last line, which leaves the queue.
   logic                             current_valid;
   logic [3:0]                       current_band_line;
   logic [7:0]                       current_frame_number;
   logic [15:0]                      current_frame_line;
+  logic                             expanding;          // the head entry's first line has been entered
+  logic [15:0]                      next_line;
+  logic                             head_done;
+
+  assign next_line = (head_restart & ~expanding) ? 16'd1 : current_frame_line + 16'd1;
+  assign head_done = head_idle | ~current_valid | (next_line == head_frame_line);
 
   // OPEN AND TOUCHED
   logic [255:0]                     contour_open;
@@ -145,8 +210,7 @@ module contour_chainer (
     STEP_DRAIN,
     STEP_SCAN,
     STEP_FLUSH,
-    STEP_LINE_DONE,
-    STEP_BAND_CLOSE
+    STEP_LINE_DONE
   } step_t;
 
   step_t                            step;
@@ -155,6 +219,8 @@ module contour_chainer (
   logic                             frame_end;
   logic                             flush_needed;
   logic                             token_finish;
+  logic                             line_done_now;
+  logic                             line_done_quick;
 
   assign band_end = (current_band_line == 4'd15) | head_idle;
   assign frame_end = head_idle | (head_frame_number != current_frame_number);
@@ -183,9 +249,16 @@ module contour_chainer (
     scan_address = {group_chosen, group_first[group_chosen]};
   end
 
+  // A line done leaves once the pipeline is empty, so it follows every segment of its line. With
+  // no contour open the scans would close nothing, and the line done leaves at once, one a clock
+  // through a run of lines without events.
+  assign line_done_quick = (step == STEP_EVENTS) & head_valid & head_token & current_valid & ~pipeline_busy
+                         & ~scan_found;
+  assign line_done_now = line_done_quick | ((step == STEP_LINE_DONE) & ~pipeline_busy);
+
   // ISSUE
   logic                             issue_valid;
-  logic [2:0]                       issue_kind;
+  logic [1:0]                       issue_kind;
   logic [7:0]                       issue_address;
   logic [3:0]                       issue_band_line;
   logic                             issue_parity;
@@ -199,7 +272,7 @@ module contour_chainer (
     issue_parity = current_frame_number[0];
     issue_clear = 1'b0;
     queue_pop = 1'b0;
-    token_finish = 1'b0;
+    token_finish = line_done_now;
     case (step)
       STEP_EVENTS: begin
         if (head_valid && !head_token) begin
@@ -223,23 +296,15 @@ module contour_chainer (
         issue_valid = scan_found;
         issue_clear = scan_found;
       end
-      STEP_LINE_DONE: begin
-        issue_kind = OPERATION_LINE_DONE;
-        issue_valid = 1'b1;
-        token_finish = !band_end;
-      end
-      STEP_BAND_CLOSE: begin
-        issue_kind = OPERATION_BAND_CLOSE;
-        issue_valid = 1'b1;
-        token_finish = 1'b1;
-      end
       default: begin
       end
     endcase
-    if (token_finish) begin
+    if (token_finish && head_done) begin
       queue_pop = 1'b1;
     end
   end
+
+  assign token_popped = token_finish & head_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -247,7 +312,7 @@ module contour_chainer (
     end else begin
       case (step)
         STEP_EVENTS: begin
-          if (head_valid && head_token && current_valid) begin
+          if (head_valid && head_token && current_valid && !line_done_quick) begin
             step <= STEP_DRAIN;
           end
         end
@@ -267,7 +332,9 @@ module contour_chainer (
           end
         end
         STEP_LINE_DONE: begin
-          step <= band_end ? STEP_BAND_CLOSE : STEP_EVENTS;
+          if (!pipeline_busy) begin
+            step <= STEP_EVENTS;
+          end
         end
         default: begin
           step <= STEP_EVENTS;
@@ -277,30 +344,7 @@ module contour_chainer (
   end
 
   // LINE AND BAND RESULTS
-  logic [3:0]                       done_band_line;
-  logic [7:0]                       done_frame_number;
-  logic [15:0]                      done_frame_line;
-  logic                             done_events;
-  logic                             closing_idle;
-  logic                             closing_frame_end;
-  logic                             done_clock;
   logic                             current_clock;
-
-  clock_gate u_done_gate (
-    .clk         (clk),
-    .enable      (step == STEP_LINE_DONE),
-    .test_enable (scan_en),
-    .gated_clk   (done_clock)
-  );
-
-  always_ff @(posedge done_clock) begin
-    done_band_line <= current_band_line;
-    done_frame_number <= current_frame_number;
-    done_frame_line <= current_frame_line;
-    done_events <= head_lost;
-    closing_idle <= head_idle;
-    closing_frame_end <= frame_end;
-  end
 
   // The gate also opens while rst_n is low. In simulation a reset that is low from the start has
   // no falling edge, and these flops then clear only at a clock edge.
@@ -317,11 +361,13 @@ module contour_chainer (
       current_band_line <= 4'd0;
       current_frame_number <= 8'd0;
       current_frame_line <= 16'd0;
+      expanding <= 1'b0;
     end else begin
       current_valid <= !head_idle;
-      current_band_line <= head_band_line;
+      current_band_line <= current_valid ? current_band_line + 4'd1 : 4'd0;
       current_frame_number <= head_frame_number;
-      current_frame_line <= head_frame_line;
+      current_frame_line <= current_valid ? next_line : head_frame_line;
+      expanding <= !head_done;
     end
   end
 
@@ -340,7 +386,7 @@ module contour_chainer (
 
   // READ STAGE
   logic                             read_valid;
-  logic [2:0]                       read_kind;
+  logic [1:0]                       read_kind;
   logic [7:0]                       read_address;
   logic [FIELD_BITS-1:0]            read_fields;
   logic [3:0]                       read_band_line;
@@ -392,7 +438,7 @@ module contour_chainer (
 
   // DATA STAGE
   logic                             data_valid;
-  logic [2:0]                       data_kind;
+  logic [1:0]                       data_kind;
   logic [7:0]                       data_address;
   logic [FIELD_BITS-1:0]            data_fields;
   logic [3:0]                       data_band_line;
@@ -405,10 +451,10 @@ module contour_chainer (
 
   // later stages, declared ahead of the forwarding compare
   logic                             combine_valid;
-  logic [2:0]                       combine_kind;
+  logic [1:0]                       combine_kind;
   logic [7:0]                       combine_address;
   logic                             decide_valid;
-  logic [2:0]                       decide_kind;
+  logic [1:0]                       decide_kind;
   logic [7:0]                       decide_address;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -643,19 +689,20 @@ module contour_chainer (
       band_close_valid <= 1'b0;
     end else begin
       segment_valid <= segment_next;
-      line_done_valid <= decide_valid & (decide_kind == OPERATION_LINE_DONE);
-      band_close_valid <= decide_valid & (decide_kind == OPERATION_BAND_CLOSE);
+      line_done_valid <= line_done_now;
+      band_close_valid <= line_done_now & band_end;
     end
   end
 
+  // The line fields are read only with line_done_valid, so they follow the current line.
   always_ff @(posedge clk) begin
     segment_body <= segment_next_word[62:7];
-    line_done_band_line <= done_band_line;
-    line_done_frame_number <= done_frame_number;
-    line_done_frame_line <= done_frame_line;
-    line_done_events <= done_events;
-    band_close_idle <= closing_idle;
-    band_close_frame_end <= closing_frame_end;
+    line_done_band_line <= current_band_line;
+    line_done_frame_number <= current_frame_number;
+    line_done_frame_line <= current_frame_line;
+    line_done_events <= expanding ? head_lost_inside : head_lost;
+    band_close_idle <= head_idle;
+    band_close_frame_end <= frame_end;
   end
 
   assign segment_word = {1'b0, segment_body, 7'd0};

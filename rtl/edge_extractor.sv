@@ -22,8 +22,7 @@ module edge_extractor (
   output logic             token_valid,
   output logic             token_idle_close,
   output logic [7:0]       token_frame_number,
-  output logic [15:0]      token_frame_line,
-  output logic [3:0]       token_band_line
+  output logic [15:0]      token_frame_line
 );
 
   localparam logic [13:0] IDLE_LIMIT = 14'd8719;    // the 8,720th cycle without a beat closes the band
@@ -80,6 +79,24 @@ module edge_extractor (
       line_number <= next_line_number;
       line_processed <= next_line_number >= 16'd2;
       line_threshold <= set_threshold[frame_number[0]];
+    end
+  end
+
+  // TOKEN DELAY
+  // The token of centre line c leaves with the start of line c + 1, however long that line is. It
+  // is delayed to the class stage of group 0 of line c + 1, which forms six clocks after the start
+  // when the second beat follows at once, so it comes after every group of line c and never after
+  // group 0 of its own line. The first token of a frame starts the frame line count again.
+  logic [5:0]  token_delay;
+  logic [5:0]  restart_delay;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      token_delay <= 6'd0;
+      restart_delay <= 6'd0;
+    end else begin
+      token_delay <= {token_delay[4:0], line_start & (next_line_number >= 16'd2)};
+      restart_delay <= {restart_delay[4:0], line_start & (next_line_number == 16'd2)};
     end
   end
 
@@ -632,6 +649,7 @@ module edge_extractor (
 
   // LANE STAGE
   logic        lane_token;
+  logic        lane_restart;
   logic        lane_overflow;
   logic [1:0]  lane_valid;
   logic [1:0]  lane_run;
@@ -650,10 +668,12 @@ module edge_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_token <= 1'b0;
+      lane_restart <= 1'b0;
       lane_overflow <= 1'b0;
       lane_valid <= 2'b00;
     end else begin
-      lane_token <= active & class_form_first;
+      lane_token <= token_delay[5];
+      lane_restart <= restart_delay[5];
       lane_overflow <= group_overflow;
       lane_valid <= {lane1_found, lane0_found};
     end
@@ -687,6 +707,7 @@ module edge_extractor (
 
   // WORD STAGE
   logic        word_token;
+  logic        word_restart;
   logic        word_overflow;
   logic [1:0]  word_valid;
   logic [1:0]  word_run;
@@ -700,10 +721,12 @@ module edge_extractor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       word_token <= 1'b0;
+      word_restart <= 1'b0;
       word_overflow <= 1'b0;
       word_valid <= 2'b00;
     end else begin
       word_token <= lane_token;
+      word_restart <= lane_restart;
       word_overflow <= lane_overflow;
       word_valid <= lane_valid;
     end
@@ -732,7 +755,6 @@ module edge_extractor (
   logic [13:0] idle_count;
   logic        idle_due;
   logic        band_open;
-  logic [3:0]  band_line;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -747,20 +769,24 @@ module edge_extractor (
   // OUTPUT
   // A line token needs a cycle of its own, so the events that arrive with it wait one cycle
   // in the skid register. Lines that follow back to back with events in every group keep the
-  // skid full, and a token that meets a full skid drops the first group of its line and flags it.
+  // skid full, and a token that meets a full skid, or a token still waiting, drops the first
+  // group of its line and flags it. Tokens themselves are never dropped.
   logic [1:0]       skid_valid;
   logic [1:0][31:0] skid_data;
   logic             skid_overflow;
   logic             skid_full;
   logic             token_waiting;
+  logic             waiting_restart;
   logic             token_dropped;
   logic             word_busy;
   logic             emit_token;
+  logic             emit_restart;
   logic             emit_idle;
 
   assign skid_full = (|skid_valid) | skid_overflow;
   assign word_busy = (|word_valid) | word_overflow;
   assign emit_token = token_waiting | (word_token & ~skid_full);
+  assign emit_restart = token_waiting ? waiting_restart : word_restart;
   assign emit_idle = idle_due & ~emit_token & ~word_token & ~word_busy & ~skid_full & ~token_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -772,15 +798,20 @@ module edge_extractor (
       skid_valid <= 2'b00;
       skid_overflow <= 1'b0;
       token_waiting <= 1'b0;
+      waiting_restart <= 1'b0;
       token_dropped <= 1'b0;
       idle_due <= 1'b0;
       band_open <= 1'b0;
-      band_line <= 4'd0;
     end else begin
       token_valid <= emit_token | emit_idle;
       token_idle_close <= emit_idle;
 
-      if (emit_token) begin
+      if (emit_token && token_waiting && word_token) begin
+        event_valid <= 2'b00;
+        event_overflow <= 1'b0;
+        waiting_restart <= word_restart;
+        token_dropped <= word_busy;
+      end else if (emit_token) begin
         event_valid <= 2'b00;
         event_overflow <= 1'b0;
         skid_valid <= word_valid;
@@ -793,6 +824,7 @@ module edge_extractor (
         skid_valid <= 2'b00;
         skid_overflow <= 1'b0;
         token_waiting <= 1'b1;
+        waiting_restart <= word_restart;
         token_dropped <= word_busy;
       end else if (skid_full) begin
         event_valid <= skid_valid;
@@ -813,22 +845,38 @@ module edge_extractor (
 
       if (emit_idle) begin
         band_open <= 1'b0;
-        band_line <= 4'd0;
       end else if (emit_token) begin
         band_open <= 1'b1;
-        band_line <= band_line + 4'd1;
       end
     end
   end
 
-  // The skid is read whenever it is full, so it can follow the word stage every cycle. A line
-  // token leaves while its bottom line still arrives, so the frame and line come from the beats.
+  // The skid is read whenever it is full, so it can follow the word stage every cycle.
   always_ff @(posedge clk) begin
     skid_data <= word_data;
     event_data <= skid_full ? skid_data : word_data;
-    token_frame_number <= frame_number;
-    token_frame_line <= line_number - 16'd1;
-    token_band_line <= band_line;
+  end
+
+  // TOKEN LINE
+  // Tokens leave in line order, one for each processed line, so the frame line is counted here.
+  // The frame number is read at the first token of a frame, at least 46 lines before the next
+  // frame can start.
+  logic token_clock;
+
+  clock_gate u_token_gate (
+    .clk         (clk),
+    .enable      (emit_token),
+    .test_enable (scan_en),
+    .gated_clk   (token_clock)
+  );
+
+  always_ff @(posedge token_clock) begin
+    if (emit_restart) begin
+      token_frame_number <= frame_number;
+      token_frame_line <= 16'd1;
+    end else begin
+      token_frame_line <= token_frame_line + 16'd1;
+    end
   end
 
 endmodule

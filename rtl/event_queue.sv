@@ -6,6 +6,7 @@ module event_queue #(
   input  logic                  rst_n,
   input  logic                  scan_en,
   input  logic [1:0]            write_valid,    // lane 1 only with lane 0
+  input  logic                  replace,        // lane 1 rewrites the last entry, without a write
   input  logic [1:0][WIDTH-1:0] write_data,
   input  logic                  pop,
   output logic                  head_valid,
@@ -21,7 +22,8 @@ module event_queue #(
   logic [WIDTH-1:0] odd_data;
 
   // Consecutive entries alternate between even and odd places, so each place takes one
-  // of the two lanes in a clock and needs a single load select.
+  // of the two lanes in a clock and needs a single load select. The last entry lies in the
+  // place of the other parity from the write pointer, where lane 1 goes.
   assign second_pointer = write_pointer + 5'd1;
   assign even_data = write_pointer[0] ? write_data[1] : write_data[0];
   assign odd_data = write_pointer[0] ? write_data[0] : write_data[1];
@@ -31,7 +33,8 @@ module event_queue #(
   logic [31:0] entry_clock;
 
   for (genvar i = 0; i < 32; i++) begin : g_entry
-    assign entry_load[i] = (write_valid[0] && write_pointer == 5'(i)) || (write_valid[1] && second_pointer == 5'(i));
+    assign entry_load[i] = (write_valid[0] && write_pointer == 5'(i)) || (write_valid[1] && second_pointer == 5'(i))
+                         || (replace && write_pointer == 5'(i + 1));
 
     clock_gate u_gate (
       .clk         (clk),

@@ -91,7 +91,6 @@ module width_gap_checker #(
   logic             token_idle_close;
   logic [7:0]       token_frame_number;
   logic [15:0]      token_frame_line;
-  logic [3:0]       token_band_line;
 
   edge_extractor u_edge_extractor (
     .clk                 (clk_pix),
@@ -110,8 +109,7 @@ module width_gap_checker #(
     .token_valid         (token_valid),
     .token_idle_close    (token_idle_close),
     .token_frame_number  (token_frame_number),
-    .token_frame_line    (token_frame_line),
-    .token_band_line     (token_band_line)
+    .token_frame_line    (token_frame_line)
   );
 
   // CONTOUR CHAINER
@@ -137,7 +135,6 @@ module width_gap_checker #(
     .token_idle_close       (token_idle_close),
     .token_frame_number     (token_frame_number),
     .token_frame_line       (token_frame_line),
-    .token_band_line        (token_band_line),
     .segment_valid          (segment_valid),
     .segment_word           (segment_word),
     .line_done_valid        (line_done_valid),
