@@ -122,8 +122,10 @@ Pixel stream
 A line is exactly 1,024 beats. Its first beat has ``pix_tuser[1]`` set, and the first line of a frame also has
 ``pix_tuser[0]``. A beat with ``pix_tuser[2]`` set is a configuration word, never a pixel beat, and may come anywhere.
 Beats after the 1,024th of a line, and pixel beats before the first start of line, are discarded. A line of another
-length gives undefined measurements in that line and the two after it, and has no other effect. Lines may follow
-back to back. A frame must have at least 48 lines.
+length gives undefined measurements in the line before it, in itself and in the line after it. It still counts as a
+line of its frame and of its band, so every other line keeps its place. Lines may follow back to back. Many short
+lines in a row can close bands faster than they are swept, and such bands are flagged (``overrun``). A frame must have
+at least 48 lines.
 
 Configuration words
 -------------------
@@ -264,8 +266,8 @@ Where requests meet
      - chainer fills the pair still being swept (overrun)
      - the sweep stops and flags ``overrun``, the chainer writes
    * - chainer queue
-     - more events than free entries
-     - the events that do not fit are dropped, in order of ``x``, and flag the line
+     - an event while the queue holds 20 entries, or while two line tokens wait behind its head
+     - the event is dropped, in order of ``x``, and flags the line; line tokens are never dropped
    * - band
      - a segment beyond the band's limit (448 at 24 list entries)
      - dropped, flags the line and the band

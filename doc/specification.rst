@@ -113,13 +113,33 @@ The key of a point in class ``k`` at ``x16`` and band line ``b`` is
 The diagonal keys are the perpendicular offset, since ``181/256`` is ``1/sqrt(2)`` within 0.02%. They fit 16 bits
 (at most 46,504), and ``y`` counts from the band's first line, so they never wrap. A segment's key is its first point's key.
 
-The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. An event that finds the
-queue full (an event must leave one entry free, which keeps room for the line token) is dropped and flags the line
-(cause ``events``). The queue never stalls the input. Its closing scan and flushes take one clock for each contour they
-close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels. At a
+The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. Line tokens go through
+the same queue, so that each line's events stay between its own token and the next. An event takes an entry only while
+the queue holds fewer than 20 entries and at most one token waits behind the head. Otherwise it is dropped and flags the
+line (cause ``events``). The queue never stalls the input. Its closing scan and flushes take one clock for each contour
+they close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels. At a
 band's end the flush closes every open contour ahead of the next line's events. About 240 open contours, as 300 edges a
 line give, hold those events back long enough for the queue to fill, so some are dropped and flag the new band's line 0
 (cause ``events``).
+
+The extractor sends the token of centre line ``c`` with the start of line ``c + 1``, however short that line is, and
+lines of one beat bring a token every clock. A token is never dropped:
+
+* A token of the next line of the same frame, with no event queued since the last token, extends that token's entry,
+  which then stands for a run of lines. Events dropped inside such a run flag every line of the run but its last.
+  The head entry and the first token after an idle close are never extended.
+* The chainer's line-done step steps through the lines of an entry. With no contour open and no event in its pipeline
+  the scans would close nothing, so the line done leaves at once, with its band close, one line a clock.
+* An entry is therefore needed only by a token that follows an event, an idle close or the start of a frame. When the
+  last event is taken the queue holds at most 20 entries. Behind them come at most one token that follows events and
+  one entry for each frame that starts while the chainer works through what is queued. That work is at most
+  ``2 x 20`` clocks for events, 4 x 12 for the steps of tokens with contours open and 256 for contours that the
+  events or earlier lines left open, some 350 clocks. A frame has at least 48 lines of at least one clock, so at most
+  9 frames start in that time, and the queue holds at most 30 entries. The chainer then takes lines at least as fast
+  as they come, and takes events again only when at most one token waits.
+
+The segment store takes a line done and a band close in any clock, together or apart. Such bursts close bands faster
+than they can be swept, and each band whose sweep is cut short is flagged (cause ``overrun``).
 
 Chaining has a tighter limit than the queue. Each table entry holds one contour, so two edges of the same polarity in one
 32-pixel bin leave the second as segments of one line, one on every line. The table therefore chains at most 256 open
@@ -525,11 +545,11 @@ condition, and 244 group gates stand beside the eight unit gates:
      - the start, stop and upper fields of every entry, head, second, each pair slot, partner, carry word
      - 80
    * - contour chainer
-     - every event queue entry, the current line, the line-done record
-     - 34
+     - every event queue entry, the current line
+     - 33
    * - edge extractor
-     - line, count, run and window registers
-     - 8
+     - line, count, run and window registers, the token line
+     - 9
    * - pixel input
      - each frame set
      - 2
