@@ -164,8 +164,7 @@ For each strip the band is read twice, two words a clock.
 
 A list for class 1, 2 or 3 keeps its entries sorted by key. Each entry holds the key, the polarity, the first band line,
 the frame parity, whether it lies in the core, and the reference pixel. An entry of a diagonal list (class 1 or 3) also
-holds its last band line and whether it was carried from the band before. The list keeps a sweep line, which starts at
-15. For each segment, in the order read:
+holds its last band line. The list keeps a sweep line, which starts at 15. For each segment, in the order read:
 
 1. The target line is the lower of the sweep line and the segment's last band line.
 2. While an entry is due, the due entry with the lowest key is retired. Its two neighbours become adjacent and are
@@ -201,8 +200,7 @@ Each segment is taken to cover half a line beyond its first and last lines. Alon
 * class 3: ``R(hi.first - lo.last - 1) <= D <= R(hi.last - lo.first + 1)``
 
 where ``R(n) = (362 n) >> 4`` is ``sqrt(2) n`` pixels in sixteenths (an arithmetic shift, so ``R`` of a negative ``n`` is
-negative). A pair of diagonal entries that do not overlap is neither measured nor flagged. A pair of two carried entries
-is not reported, since the band before reported it.
+negative). A pair of diagonal entries that do not overlap is neither measured nor flagged.
 
 Entries that linger sit between live entries in key order. At an insert, a diagonal neighbour that does not overlap the
 new segment, or lies in the other frame, is looked past: the segment is paired with the entry beyond it instead, on
@@ -213,22 +211,32 @@ One edge often arrives as several segments, split where it moves into the next 3
 segments of one line. A diagonal segment continues an entry when both have the same polarity and frame parity, their
 keys differ by at most 4 sixteenths (the chainer's drift limit), and the entry's first band line is the line below the
 segment's last. Such an entry is due at once in step 2, and the segment takes its last band line, so that one entry
-stands for the edge. The merged entry counts as carried only when both parts were carried.
+stands for the edge. The continued entry retires without pairing its neighbours, since the segment takes its place.
 
 A diagonal pair can span two bands, and only entries whose last band line is 4 or more can face the next band. When a
 diagonal list meets its first segment whose last band line is 2 or less, or the end of its own segments, it writes its
 entries whose last band line is 4 or more to its own carry slots for the strip in the pair being filled, in order of
-key, and the pass waits until they are written. Segments of one line can follow segments that close one line higher,
-so the list waits for line 2. No entry has retired by then, since an entry lingers 12 lines and the target is still
-3 or more, so the list holds every diagonal segment of those lines. Each list has ``LIST_ENTRIES`` slots a strip, so
-this carry never overflows. The slot counts of a pair are cleared when the pair starts to fill, so a band that follows
-an idle close reads no carried entries.
+key (the 135 degree list from the highest key down), and the pass waits until they are written. Segments of one line
+can follow segments that close one line higher, so the list waits for line 2. No entry has retired by then, since an
+entry lingers 12 lines and the target is still 3 or more, so the list holds every diagonal segment of those lines. Each
+list has ``LIST_ENTRIES`` slots a strip, so this carry never overflows. The slot counts of a pair are cleared when the
+pair starts to fill, so a band that follows an idle close reads no carried entries.
 
 After the strip's own segments, the backward pass reads the strip's carried entries from the band before, once for each
 last band line from 15 down to 4, and feeds the entries with that last line to their lists as carried segments whose
 band lines are 16 lower (-16 to -1). The lists go on sweeping into those lines, so a carried segment is inserted, paired
-and continued like any other. A pair made at a negative sweep line is reported at that line of the band before, as a
-carried horizontal edge is. A carried segment that is dropped flags line 0.
+and continued like any other. A carried segment with last band line -1 can continue an entry of this band that starts on
+line 0, and the merged entry then has a part on each side of the boundary. A pair made at a negative sweep line is
+reported at that line of the band before, as a carried horizontal edge is. A carried segment that is dropped flags
+line 0.
+
+A pair made at a negative sweep line is reported only when its edges face each other across the band boundary alone.
+It is not reported when the parts of its two entries on lines -16 to -1 overlap, since the band before reported it,
+nor when their parts on lines 0 to 15 overlap, since this band's own segments measured it. Overlap is tested as above,
+on the parts. Along a 45 degree edge the entry with the lower key faces lines further down, and along a 135 degree edge
+the entry with the higher key does. Reading the 45 degree slots from the lowest key up and the 135 degree slots from
+the highest key down therefore leaves every entry of this band that a later carried segment continues on the side of
+the segment being inserted where it can face only lines of this band, so no pair is judged before its continuation.
 
 A diagonal key depends on the band line of the segment's first point, and 16 lines move it by exactly 181. All keys of
 a list must refer to the same band. The 135 degree list therefore adds 181 to the keys of the band's own segments, and a
@@ -256,9 +264,9 @@ parity. It holds, for each stretch of ``x``, the last horizontal edge above the 
 At the end of the forward pass the entries with ``y16 >= 0`` (edges of this band), in order of ``x``, are written into
 the strip's horizontal carry slots of the pair being filled, with 256 subtracted from ``y16``. These include the remnants of this
 band's edges. A strip has ``LIST_ENTRIES`` horizontal carry slots, as many as its list can hold, so this carry never
-overflows. A
-horizontal conductor whose two edges lie in two bands is therefore always measured, up to the 16-pixel rule limit. Carried entries are loaded without pairing, so a pair of two carried
-entries is not reported again. A band closed by an idle close carries nothing.
+overflows. A horizontal conductor whose two edges lie in two bands is therefore always measured, up to the 16-pixel rule
+limit. Carried entries are loaded without pairing and are never dropped, so a pair of two carried entries is not
+reported again. A band closed by an idle close carries nothing.
 
 Rule check and report
 ~~~~~~~~~~~~~~~~~~~~~

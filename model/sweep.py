@@ -59,7 +59,7 @@ class SweepResult:
 # DIAGONAL AND VERTICAL LISTS
 
 class ListEntry:
-    def __init__(self, key, polarity, first_line, parity, core, reference, last_line=None, carried=False):
+    def __init__(self, key, polarity, first_line, parity, core, reference, last_line=None):
         self.key = key
         self.polarity = polarity
         self.first_line = first_line
@@ -67,7 +67,6 @@ class ListEntry:
         self.core = core
         self.reference = reference
         self.last_line = last_line
-        self.carried = carried
 
 
 def root_two(lines):
@@ -87,6 +86,21 @@ def diagonal_overlap(class_code, low, high):
     return root_two(lower) <= distance <= root_two(upper)
 
 
+def line_part(entry, first_line, last_line):
+    """The lines of a diagonal entry between first_line and last_line, or None."""
+    first = max(entry.first_line, first_line)
+    last = min(entry.last_line, last_line)
+    if first > last:
+        return None
+    return ListEntry(entry.key, entry.polarity, first, entry.parity, entry.core, entry.reference, last)
+
+
+def parts_overlap(class_code, low, high, first_line, last_line):
+    low_part = line_part(low, first_line, last_line)
+    high_part = line_part(high, first_line, last_line)
+    return low_part is not None and high_part is not None and diagonal_overlap(class_code, low_part, high_part)
+
+
 class SortedList:
     def __init__(self, class_code, capacity, strip, band, result):
         self.class_code = class_code
@@ -103,9 +117,11 @@ class SortedList:
         if low.polarity == high.polarity or low.parity != high.parity or not low.core:
             return
         if self.diagonal:
-            if low.carried and high.carried:
-                return
             if not diagonal_overlap(self.class_code, low, high):
+                return
+            # below line 0 only edges that face each other across the band boundary alone are reported
+            if band_line < 0 and (parts_overlap(self.class_code, low, high, -16, -1)
+                                  or parts_overlap(self.class_code, low, high, 0, 15)):
                 return
         kind = KIND_WIDTH if low.polarity == 1 else KIND_GAP
         frame_number, frame_line = self.band.position(band_line)
@@ -130,8 +146,9 @@ class SortedList:
             index = min(due, key=lambda position: (self.entries[position].key, position))
             retired = self.entries.pop(index)
             if segment and self.continues(retired, segment):
+                # the segment takes the continued entry's place, so its neighbours do not meet
                 segment.extend_to = retired.last_line
-                segment.carried = segment.carried and retired.carried
+                continue
             if 0 < index < len(self.entries):
                 self.pair(self.entries[index - 1], self.entries[index], self.sweep_line)
 
@@ -232,11 +249,13 @@ class DiagonalSlot:
 
 
 def carry_diagonal(sorted_list, band, strip, result):
-    """A diagonal list writes its entries, in order of key, to its own slots of the strip."""
+    """A diagonal list writes its entries to its own slots of the strip, in order of key, the 135 degree list
+    from the highest key down."""
     if band.idle_closed:
         return
-    for entry in sorted_list.entries:
-        assert not entry.carried
+    entries = sorted_list.entries if sorted_list.class_code == 1 else list(reversed(sorted_list.entries))
+    for entry in entries:
+        assert entry.first_line >= 0
         if entry.last_line >= DIAGONAL_CARRY_LINE:
             result.diagonal_carry_out[strip].append(DiagonalSlot(sorted_list.class_code, entry))
 
@@ -293,7 +312,7 @@ def sweep_band(band, carried_in, list_entries=DEFAULT_LIST_ENTRIES, diagonal_in=
                 if slot.last_line != last_line:
                     continue
                 entry = ListEntry(slot.key, slot.polarity, slot.first_line - 16, slot.parity,
-                                  core_first <= slot.reference <= core_last, slot.reference, slot.last_line - 16, True)
+                                  core_first <= slot.reference <= core_last, slot.reference, slot.last_line - 16)
                 lists[slot.class_code].segment(entry, slot.last_line - 16)
 
         # forward pass
