@@ -62,7 +62,6 @@ module sweep_list
 
   // ITEM BITS
   // Only the item bits that the list reads are stored, so that no queue register stays constant.
-  // A diagonal head keeps its carried bit beside the head, where continued entries clear it.
   function automatic logic [ITEM_BITS-1:0] item_field(input int msb, input int lsb);
     logic [ITEM_BITS-1:0] mask;
 
@@ -77,11 +76,11 @@ module sweep_list
   localparam logic [ITEM_BITS-1:0] VERTICAL_ITEM = item_field(KEYED_FIRST_LSB + 3, KEYED_KEY_LSB)
       | item_field(KEYED_LAST_LSB + 3, KEYED_LAST_LSB) | item_field(KEYED_REFERENCE_MSB, KEYED_CORE)
       | item_field(ITEM_END, ITEM_END);
-  localparam logic [ITEM_BITS-1:0] DIAGONAL_ITEM = item_field(ITEM_BITS - 1, 0);
+  localparam logic [ITEM_BITS-1:0] DIAGONAL_ITEM = item_field(KEYED_REFERENCE_MSB, KEYED_KEY_LSB)
+      | item_field(ITEM_END, ITEM_DUMP);
   localparam logic [ITEM_BITS-1:0] SECOND_KEPT = (HORIZONTAL != 0) ? RANGE_ITEM
       : (DIAGONAL != 0) ? DIAGONAL_ITEM : VERTICAL_ITEM;
-  localparam logic [ITEM_BITS-1:0] HEAD_KEPT = SECOND_KEPT
-      & ~((DIAGONAL != 0) ? item_field(KEYED_CARRIED, KEYED_CARRIED) : '0);
+  localparam logic [ITEM_BITS-1:0] HEAD_KEPT = SECOND_KEPT;
 
   // DIAGONAL DISTANCES
   // sqrt(2) times a line count up to 32, in sixteenths of a pixel, rounded down
@@ -238,8 +237,9 @@ module sweep_list
   if (HORIZONTAL == 0) begin : keyed
 
     // KEYED ENTRIES
-    // entry word: carried, reference, core, last line, first line, parity, polarity, key
-    // The 90 degree list keeps no last line and no carried bit, and its lines are 4 bits.
+    // entry word: reference, core, last line, first line, parity, polarity, key
+    // The 90 degree list keeps no last line, and its lines are 4 bits. A diagonal entry's lines are
+    // negative where it came from the band before.
     localparam int LINE_BITS = (DIAGONAL != 0) ? 5 : 4;
     localparam int FIRST_LSB = 18;
     localparam int FIRST_MSB = FIRST_LSB + LINE_BITS - 1;
@@ -248,8 +248,7 @@ module sweep_list
     localparam int CORE = (DIAGONAL != 0) ? LAST_MSB + 1 : FIRST_MSB + 1;
     localparam int REFERENCE_LSB = CORE + 1;
     localparam int REFERENCE_MSB = CORE + 9;
-    localparam int CARRIED = REFERENCE_MSB + 1;
-    localparam int DATA_BITS = (DIAGONAL != 0) ? CARRIED + 1 : REFERENCE_MSB + 1;
+    localparam int DATA_BITS = REFERENCE_MSB + 1;
 
     typedef enum logic [1:0] {
       HOLD = 2'd0,
@@ -280,6 +279,7 @@ module sweep_list
     logic                              dump_start;
     logic                              dump_step;
     logic                              dump_done;
+    logic                              merge;          // the head continues the retiring entry
 
     assign head_dump = head[ITEM_DUMP];
 
@@ -450,13 +450,14 @@ module sweep_list
     assign operation_onehot = retire ? first_due : load_edge;
     assign right_onehot = retire ? operation_onehot : {operation_onehot[ENTRIES-2:0], 1'b0};
 
+    // A continued entry retires without pairing, since the head takes its place.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         read_valid <= 1'b0;
       end else if (clear) begin
         read_valid <= 1'b0;
       end else begin
-        read_valid <= retire | insert;
+        read_valid <= (retire & ~merge) | insert;
       end
     end
 
@@ -479,13 +480,20 @@ module sweep_list
       read_line <= retire ? sweep : target;
     end
 
+    // The 135 degree list walks a dump from its highest key down.
+    localparam bit DUMP_DOWN = (DIAGONAL != 0) && (DIAGONAL_CLASS == 3);
+
+    logic [INDEX_BITS-1:0] dump_first;
+
+    assign dump_first = DUMP_DOWN ? encode(entry_valid & ~{1'b0, entry_valid[ENTRIES-1:1]}) : '0;
+
     always_ff @(posedge clk) begin
       if (retire || insert) begin
         read_left <= encode({1'b0, operation_onehot[ENTRIES-1:1]});
       end else if (dump_start) begin
-        read_left <= '0;
+        read_left <= dump_first;
       end else if (dump_step) begin
-        read_left <= read_left + 1'b1;
+        read_left <= DUMP_DOWN ? read_left - 1'b1 : read_left + 1'b1;
       end
     end
 
@@ -588,6 +596,7 @@ module sweep_list
         end
       end
 
+      assign merge = 1'b0;
       assign dump_start = 1'b0;
       assign dump_step = 1'b0;
       assign dump_done = 1'b0;
@@ -604,7 +613,6 @@ module sweep_list
       logic [15:0]        head_key;
       logic [4:0]         head_last;
       logic [4:0]         merged_last;      // last line after continued entries retired
-      logic               merged_carried;
       logic [5:0]         reach;            // first lines above this have lingered too long
       logic [5:0]         continue_line;
       logic [16:0]        key_floor;
@@ -613,8 +621,7 @@ module sweep_list
 
       assign head_key = head[KEYED_KEY_MSB:KEYED_KEY_LSB];
       assign head_last = head[KEYED_LAST_MSB:KEYED_LAST_LSB];
-      assign head_data = {merged_carried, head[KEYED_REFERENCE_MSB:KEYED_CORE], merged_last,
-                          head[KEYED_FIRST_MSB:KEYED_KEY_LSB]};
+      assign head_data = {head[KEYED_REFERENCE_MSB:KEYED_CORE], merged_last, head[KEYED_FIRST_MSB:KEYED_KEY_LSB]};
       assign target = ($signed(head_last) < $signed(sweep)) ? head_last : sweep;
 
       // DUE
@@ -658,29 +665,23 @@ module sweep_list
       // CONTINUATION
       // A retiring entry that the head continues hands the head its last line.
       logic [ENTRIES-1:0] merge_onehot;
-      logic               merge;
       logic [4:0]         retired_last;
-      logic               retired_carried;
 
       assign merge_onehot = first_due & continued;
       assign merge = retire & (merge_onehot != '0);
 
       always_comb begin
         retired_last = 5'd0;
-        retired_carried = 1'b0;
         for (int index = 0; index < ENTRIES; index++) begin
           retired_last = retired_last | (entry_data[index][LAST_MSB:LAST_LSB] & {5{merge_onehot[index]}});
-          retired_carried = retired_carried | (entry_data[index][CARRIED] & merge_onehot[index]);
         end
       end
 
       always_ff @(posedge clk) begin
         if (head_load) begin
           merged_last <= head_next[KEYED_LAST_MSB:KEYED_LAST_LSB];
-          merged_carried <= head_next[KEYED_CARRIED];
         end else if (merge) begin
           merged_last <= retired_last;
-          merged_carried <= merged_carried & retired_carried;
         end
       end
 
@@ -812,6 +813,46 @@ module sweep_list
                          & ((left_near[17] != read_new[17]) | ~overlap_left_near);
       assign skip_right = right_far_exists & ((read_new[17] != right_near[17]) | ~overlap_right_near);
 
+      // ACROSS THE BAND BOUNDARY
+      // Below line 0 a pair is reported only when its edges face each other across the boundary
+      // alone. The entry whose facing lines lie lower is the higher key at 135 degrees and the
+      // lower key at 45 degrees. Given that the whole entries overlap, their parts above line 0
+      // overlap unless the lower entry reaches into this band and the upper one's part above is too
+      // short, and their parts in this band overlap unless the upper entry reaches above and the
+      // lower one's part is too short.
+      function automatic logic within_lines(input logic [15:0] distance, input logic [4:0] lines);
+        return (distance[15:10] == 6'd0) && (distance[9:0] <= ROOT_TWO[{1'b0, lines}]);
+      endfunction
+
+      // verilator lint_off UNUSEDSIGNAL
+      function automatic logic across_only(
+        input logic [DATA_BITS-1:0] low,
+        input logic [DATA_BITS-1:0] high,
+        input logic [15:0]          distance
+      );
+        logic [DATA_BITS-1:0] lower_entry;
+        logic [DATA_BITS-1:0] upper_entry;
+        logic [4:0]           lower_first;
+        logic [4:0]           lower_last;
+        logic [4:0]           upper_first;
+        logic [4:0]           upper_last;
+        logic                 before_overlap;
+        logic                 band_overlap;
+
+        lower_entry = (DIAGONAL_CLASS == 3) ? high : low;
+        upper_entry = (DIAGONAL_CLASS == 3) ? low : high;
+        lower_first = lower_entry[FIRST_MSB:FIRST_LSB];
+        lower_last = lower_entry[LAST_MSB:LAST_LSB];
+        upper_first = upper_entry[FIRST_MSB:FIRST_LSB];
+        upper_last = upper_entry[LAST_MSB:LAST_LSB];
+        before_overlap = lower_first[4] && upper_first[4]
+                         && (lower_last[4] || within_lines(distance, 5'd0 - upper_first));
+        band_overlap = !lower_last[4] && !upper_last[4]
+                       && (!upper_first[4] || within_lines(distance, lower_last + 5'd1));
+        return !before_overlap && !band_overlap;
+      endfunction
+      // verilator lint_on UNUSEDSIGNAL
+
       // PAIRS
       // pair word: line, strip, reference, value, kind
       function automatic logic [PAIR_BITS:0] form_pair(
@@ -824,8 +865,8 @@ module sweep_list
       );
         logic reported;
 
-        reported = (low[16] != high[16]) && (low[17] == high[17]) && low[CORE]
-                   && !(low[CARRIED] && high[CARRIED]) && overlap;
+        reported = (low[16] != high[16]) && (low[17] == high[17]) && low[CORE] && overlap
+                   && (!line[4] || across_only(low, high, value));
         return {reported, line, strip_number, low[REFERENCE_MSB:REFERENCE_LSB], value, ~low[16]};
       endfunction
 
@@ -870,7 +911,9 @@ module sweep_list
       // CARRY OUT
       // At a dump token the entries that reach line 4 are offered in order of key, one carry
       // slot each, with the key that the next band's list uses. The walk waits on each offered
-      // entry until it is taken, so the offer is read straight from the list.
+      // entry until it is taken, so the offer is read straight from the list. The 135 degree
+      // list offers its highest key first, so that the next band reads its carried entries from
+      // the side that can face only lines of that band.
       logic dumping;
       logic dump_present;
       logic dump_wanted;
@@ -880,7 +923,7 @@ module sweep_list
       assign dump_wanted = ~left_near[LAST_MSB] & (left_near[LAST_MSB-1:LAST_MSB-2] != 2'd0);
       assign dump_step = (dump_present & ~dump_wanted) | (carry_valid & carry_pop);
       assign dump_done = dumping & ((~dump_present & ~carry_valid)
-                                    | (dump_step & (read_left == INDEX_BITS'(ENTRIES - 1))));
+                                    | (dump_step & (read_left == (DUMP_DOWN ? '0 : INDEX_BITS'(ENTRIES - 1)))));
 
       always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -994,10 +1037,11 @@ module sweep_list
     end
 
     // OPERATION
+    // A carried edge is never dropped, since the carry holds at most as many edges as the list.
     logic scan_item;
 
     assign scan_item = (state == SCAN) & head_valid & ~head_end;
-    assign drop = scan_item & ~started & entry_valid[ENTRIES-2];
+    assign drop = scan_item & ~started & ~head_carried & entry_valid[ENTRIES-2];
     assign lookup = scan_item & ~drop & ~head_carried & overlap;
     assign insert = scan_item & ~drop & (head_carried | ~overlap);
     assign modify = (state == MODIFY) & (pair_count != 3'(PAIR_DEPTH));
