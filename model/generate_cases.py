@@ -1354,7 +1354,7 @@ def diagonal_pairs_once():
     return items
 
 
-@expectation("diagonal_pairs_once", known_miss=True)
+@expectation("diagonal_pairs_once")
 def diagonal_pairs_once_windows(run):
     assert_bands(run, 0, band_ends(1, ONCE_LINES - 2))
     windows = [Once()]
