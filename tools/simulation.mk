@@ -39,7 +39,8 @@ four-state: $(NETLIST) tests/four_state_tb.sv
 
 # KNOWN MISSES
 # The RTL testbench on the cases that the design is known to fail, each with its row in
-# signoff/pending. The target fails while any of them fails.
+# signoff/pending. The target fails while any of them fails, exits with an error or fails an
+# assertion.
 KNOWN_MISSES =
 KNOWN_MISSES_DIR = $(SIMULATION_DIR)/known_misses
 
@@ -53,9 +54,11 @@ known-misses: $(RTL_FILES) tb/width_gap_checker_tb.sv
 	        --timescale 1ns/1ps -nospecify -DFUNCTIONAL $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
 	        tb/width_gap_checker_tb.sv --top width_gap_checker_tb +test=$$test +period_ns=8.333 \
 	        > $(KNOWN_MISSES_DIR)/$$test.log 2>&1; \
+	    exit_code=$$?; \
 	    result=$$(grep -h "^BENCH" $(KNOWN_MISSES_DIR)/$$test.log | tail -1); \
-	    echo "$$test: $${result:-no result line}"; \
-	    test "$$result" = "BENCH PASS" || status=1; \
+	    assertions=$$(grep -c "assertion failed" $(KNOWN_MISSES_DIR)/$$test.log); \
+	    echo "$$test: $${result:-no result line}, exit $$exit_code, $$assertions failed assertions"; \
+	    test "$$result" = "BENCH PASS" -a $$exit_code -eq 0 -a $$assertions -eq 0 || status=1; \
 	done; exit $$status
 
 # SWEEP TIME
