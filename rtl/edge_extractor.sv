@@ -296,11 +296,14 @@ module edge_extractor (
   logic [3:0]  across_polarity;
   logic [3:0]  down_copper;
   logic [3:0]  down_polarity;
+  logic [3:0]  left_differs;
+  logic [3:0]  row_mark;
   logic [9:0]  magnitude_x [4];
   logic [9:0]  magnitude_y [4];
   logic [12:0] five_y [4];
   logic [12:0] five_x [4];
   logic [1:0]  pixel_class [4];
+  logic [3:0]  level;
 
   always_comb begin
     for (int u = 0; u < 3; u++) begin
@@ -346,26 +349,33 @@ module edge_extractor (
       across_polarity[u] = right_centre[u] >= unit_threshold[u];
       down_copper[u] = (middle_centre[u] >= unit_threshold[u]) ^ (middle_bottom[u] >= unit_threshold[u]);
       down_polarity[u] = middle_bottom[u] >= unit_threshold[u];
+      left_differs[u] = (left_centre[u] >= unit_threshold[u]) ^ (middle_centre[u] >= unit_threshold[u]);
     end
   end
 
   // CLASS
-  // Only the class of each pixel goes on, so it is found ahead of the gradient stage register.
+  // Only the class of each pixel and its row mark go on, so both are found ahead of the gradient
+  // stage register. With a horizontal crossing the mark says that the pixel is thin (both row
+  // neighbours differ from it). Without one it says that the pixel matches both row neighbours
+  // and meets the 0 degree test, which with class 2 means both tests and gx = gy = 0 (flat). The
+  // mark takes one gate after the comparisons, as the class does.
   always_comb begin
     for (int u = 0; u < 4; u++) begin
       magnitude_x[u] = gradient_x[u][10] ? 10'(-gradient_x[u]) : gradient_x[u][9:0];
       magnitude_y[u] = gradient_y[u][10] ? 10'(-gradient_y[u]) : gradient_y[u][9:0];
       five_y[u] = {1'b0, magnitude_y[u], 2'b00} + {3'b000, magnitude_y[u]};
       five_x[u] = {1'b0, magnitude_x[u], 2'b00} + {3'b000, magnitude_x[u]};
+      level[u] = five_x[u] <= {2'b00, magnitude_y[u], 1'b0};
       if (five_y[u] <= {2'b00, magnitude_x[u], 1'b0}) begin
         pixel_class[u] = 2'd2;
-      end else if (five_x[u] <= {2'b00, magnitude_y[u], 1'b0}) begin
+      end else if (level[u]) begin
         pixel_class[u] = 2'd0;
       end else if (gradient_x[u][10] == gradient_y[u][10]) begin
         pixel_class[u] = 2'd3;
       end else begin
         pixel_class[u] = 2'd1;
       end
+      row_mark[u] = across_copper[u] ? left_differs[u] : ~left_differs[u] & level[u];
     end
   end
 
@@ -393,6 +403,7 @@ module edge_extractor (
   logic [3:0]  gradient_across_polarity;
   logic [3:0]  gradient_down;
   logic [3:0]  gradient_down_polarity;
+  logic [3:0]  gradient_mark;
   logic [7:0]  gradient_centre [4];
   logic [7:0]  gradient_bottom [4];
   logic [7:0]  gradient_right;
@@ -422,6 +433,7 @@ module edge_extractor (
     gradient_across_polarity <= across_polarity;
     gradient_down <= down_copper;
     gradient_down_polarity <= down_polarity;
+    gradient_mark <= row_mark;
     gradient_right <= right_centre[3];
   end
 
@@ -460,9 +472,20 @@ module edge_extractor (
   logic [3:0]  class_crossing_polarity;
   logic [3:0]  class_run;
   logic [3:0]  class_run_polarity;
+  logic [3:0]  class_thin;
   logic [7:0]  class_level [4];
   logic [7:0]  class_across [4];
   logic [7:0]  class_down [4];
+  logic [3:0]  joins_run;
+
+  // A vertical crossing joins a run at class 0, or at a flat pixel that matches its row neighbours,
+  // as below a line or gap one pixel high.
+  always_comb begin
+    for (int u = 0; u < 4; u++) begin
+      joins_run[u] = gradient_down[u] & ((gradient_class[u] == 2'd0)
+                                         | ((gradient_class[u] == 2'd2) & gradient_mark[u] & ~gradient_across[u]));
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -480,14 +503,15 @@ module edge_extractor (
     class_processed <= gradient_processed;
     for (int u = 0; u < 4; u++) begin
       class_code[u] <= gradient_class[u];
-      class_crossing[u] <= gradient_across[u] & (gradient_class[u] != 2'd0);
-      class_run[u] <= gradient_down[u] & (gradient_class[u] == 2'd0);
+      class_crossing[u] <= gradient_across[u];
+      class_run[u] <= joins_run[u];
       class_level[u] <= level_distance[u];
       class_across[u] <= across_distance[u];
       class_down[u] <= down_distance[u];
     end
     class_crossing_polarity <= gradient_across_polarity;
     class_run_polarity <= gradient_down_polarity;
+    class_thin <= gradient_mark & gradient_across;
   end
 
   assign class_form_first = class_form_group == 10'd0;
@@ -495,6 +519,7 @@ module edge_extractor (
   // GROUP PIXELS
   // Pixel 0 of the group being formed is the last unit of the slot before, pixels 1 to 3 are
   // units 0 to 2, and unit 3 is the next pixel, which tells whether a run goes on.
+  logic        earlier_thin;
   logic        earlier_crossing;
   logic        earlier_crossing_polarity;
   logic        earlier_run;
@@ -527,6 +552,7 @@ module edge_extractor (
     earlier_crossing_polarity <= class_crossing_polarity[3];
     earlier_run_polarity <= class_run_polarity[3];
     earlier_class <= class_code[3];
+    earlier_thin <= class_thin[3];
     earlier_level <= class_level[3];
     earlier_across <= class_across[3];
     earlier_down <= class_down[3];
@@ -543,17 +569,23 @@ module edge_extractor (
   logic        next_run;
   logic        next_run_polarity;
 
+  // A pixel alone in its row, on a ridge or valley one pixel across, has a window too symmetric
+  // to give a direction. Its crossing to the right takes the class of the pixel beyond it, so
+  // both edges of a thin diagonal take the classes of the pixels beside the ridge, which agree.
+  // A pixel sends one event. Where its horizontal crossing meets a run, a vertical crossing at the
+  // pixel beyond has the other polarity, so the run ends there and is sent in place of the crossing.
   always_comb begin
-    group_crossing = {class_crossing[2:0], earlier_crossing};
     group_crossing_polarity = {class_crossing_polarity[2:0], earlier_crossing_polarity};
     group_run = {class_run[2:0], earlier_run};
     group_run_polarity = {class_run_polarity[2:0], earlier_run_polarity};
-    group_class[0] = earlier_class;
+    group_class[0] = earlier_thin ? class_code[0] : earlier_class;
+    group_crossing[0] = earlier_crossing & (group_class[0] != 2'd0);
     group_level[0] = earlier_level;
     group_across[0] = earlier_across;
     group_down[0] = earlier_down;
     for (int j = 1; j < 4; j++) begin
-      group_class[j] = class_code[j - 1];
+      group_class[j] = class_thin[j - 1] ? class_code[j] : class_code[j - 1];
+      group_crossing[j] = class_crossing[j - 1] & (group_class[j] != 2'd0);
       group_level[j] = class_level[j - 1];
       group_across[j] = class_across[j - 1];
       group_down[j] = class_down[j - 1];
