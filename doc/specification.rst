@@ -60,19 +60,33 @@ and, with ``ax = |gx|`` and ``ay = |gy|``, its class is
 * else 3 (135 degrees) if ``gx`` and ``gy`` are both non-negative or both negative,
 * else 1 (45 degrees).
 
-The limits 2/5 stand for tan 22.5 degrees (0.414) and keep the classifier free of multipliers.
+The limits 2/5 stand for tan 22.5 degrees (0.414) and keep the classifier free of multipliers. A pixel is flat when
+both limits hold, which happens only at ``gx = gy = 0``.
 
 A horizontal crossing ``H(x)`` lies between ``centre[x]`` and ``centre[x+1]`` (``x`` from 0 to 4,094) when exactly one of
 them is copper. A vertical crossing ``V(x)`` lies between ``centre[x]`` and ``bottom[x]`` on the same condition. The
 fraction of a crossing from value ``a`` to value ``b`` is ``floor(16 |T - a| / |b - a|)``, limited to 15, and is computed
 by a pipelined four-bit restoring divider. The polarity is 1 when ``b`` is copper.
 
-* ``H(x)`` with class 1, 2 or 3 at ``x`` becomes a crossing event at ``x16 = 16x + fraction``.
-* ``H(x)`` with class 0 is dropped, since that edge is found by the vertical crossings.
-* ``V(x)`` with class 0 joins a run. A run is a maximal set of consecutive pixels with such a crossing and the same
+A pixel on a ridge or valley one pixel across sees a nearly symmetric window, so its class says nothing about the edges
+beside it. With ``s(x)`` true when ``centre[x] >= T``, pixel ``x`` is thin when ``s(x - 1)`` and ``s(x + 1)`` both
+differ from ``s(x)``. The edge pixels of the swath repeat themselves and are never thin. Crossings are classified as
+follows:
+
+* ``H(x)`` takes the class of ``x + 1`` when ``x`` is thin, and the class of ``x`` otherwise. The two edges of a thin
+  diagonal then take the classes of the pixels on either side of the ridge, which mirror each other.
+* ``V(x)`` is horizontal when ``x`` has class 0, or when ``x`` is flat and ``s(x - 1) = s(x) = s(x + 1)``, as below a
+  line or gap one pixel high. The flat ridge pixel of a thin diagonal has its row neighbours on the other side, so its
+  ``V(x)`` is not horizontal.
+
+The crossings then become events, at most one for each pixel.
+
+* ``H(x)`` of class 1, 2 or 3 becomes a crossing event at ``x16 = 16x + fraction``, unless ``V(x)`` joins a run.
+* ``H(x)`` of class 0 is dropped, since that edge is found by the vertical crossings.
+* A horizontal ``V(x)`` joins a run. A run is a maximal set of consecutive pixels with such a crossing and the same
   polarity. It becomes one run event with its first and last pixel, its polarity and the fraction of its first pixel.
   A long horizontal edge therefore costs one event.
-* ``V(x)`` with another class is dropped, since that edge is found by the horizontal crossings.
+* Any other ``V(x)`` is dropped, since that edge is found by the horizontal crossings.
 
 Events leave in order of ``x``, with a run counted at its last pixel. The extractor takes pixels ``4g`` to ``4g + 3`` in
 one clock (group ``g``). The extractor handles four pixels a clock and

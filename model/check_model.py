@@ -4,7 +4,7 @@ import sys
 import numpy as np
 
 from contour_chainer import segment_key
-from edge_extractor import crossing_fraction, sobel_class
+from edge_extractor import crossing_classes, crossing_fraction, event_pixel, line_events, sobel_class
 from pixel_input import rule_word
 from reference import ModelRun
 from rule_check import defect_record
@@ -61,6 +61,24 @@ def sobel_classes():
     for (top, centre, bottom), expected in windows:
         got = int(sobel_class(top, centre, bottom)[1])
         assert got == expected, "class of %s is %d, expected %d" % ((top, centre, bottom), got, expected)
+
+
+@check
+def crossing_classes_of_thin_lines():
+    # Rows of five pixels as (top, centre, bottom), threshold 5.
+    # Ridge of a 45 degree line on pixel 2: H(1) takes the class of pixel 1 and H(2) that of pixel 3, both 1.
+    # Pixel 2 has gx = gy = 0 and its row neighbours are dark, so V(2) joins no run.
+    horizontal_class, joins_run = crossing_classes([0, 9, 0, 0, 0], [0, 0, 9, 0, 0], [0, 0, 0, 9, 0], 5)
+    assert list(horizontal_class[1:3]) == [1, 1], "H(1), H(2) on a thin diagonal: %s" % horizontal_class[1:3]
+    assert not joins_run[2], "V(2) on the ridge of a thin diagonal joins a run"
+    # Lower edge of a line one pixel high: gx = gy = 0 and the row is copper throughout, so V(2) joins a run.
+    _, joins_run = crossing_classes([0] * 5, [9] * 5, [0] * 5, 5)
+    assert joins_run[2], "V(2) below a line one pixel high joins no run"
+    # Pixel 2 alone in its row under a copper row: V(2) is class 0 and joins a run, H(2) takes class 3 from pixel 3
+    # and is dropped, since a pixel sends one event. H(1) stays.
+    events = line_events([9] * 5, [0, 0, 9, 0, 0], [0] * 5, 5)
+    pixels = [event_pixel(word) for word in events]
+    assert pixels == [1, 2] and events[1] >> 31, "events of a stub: %s" % ["%08x" % word for word in events]
 
 
 @check

@@ -39,8 +39,8 @@ def event_pixel(word):
 
 # WINDOW ARITHMETIC
 
-def sobel_class(top, centre, bottom):
-    """Class code per pixel, with the edge columns repeated."""
+def sobel_tests(top, centre, bottom):
+    """Class code per pixel and whether both class tests hold, with the edge columns repeated."""
     top = np.pad(np.asarray(top, dtype=np.int32), 1, mode="edge")
     centre = np.pad(np.asarray(centre, dtype=np.int32), 1, mode="edge")
     bottom = np.pad(np.asarray(bottom, dtype=np.int32), 1, mode="edge")
@@ -48,10 +48,30 @@ def sobel_class(top, centre, bottom):
     gy = (bottom[:-2] + 2 * bottom[1:-1] + bottom[2:]) - (top[:-2] + 2 * top[1:-1] + top[2:])
     ax = np.abs(gx)
     ay = np.abs(gy)
+    upright = 5 * ay <= 2 * ax
+    level = 5 * ax <= 2 * ay
     same_sign = (gx >= 0) == (gy >= 0)
-    return np.where(5 * ay <= 2 * ax, 2,
-                    np.where(5 * ax <= 2 * ay, 0,
-                             np.where(same_sign, 3, 1))).astype(np.int32)
+    class_code = np.where(upright, 2, np.where(level, 0, np.where(same_sign, 3, 1))).astype(np.int32)
+    return class_code, upright & level
+
+
+def sobel_class(top, centre, bottom):
+    """Class code per pixel, with the edge columns repeated."""
+    return sobel_tests(top, centre, bottom)[0]
+
+
+def crossing_classes(top, centre, bottom, threshold):
+    """Class of each horizontal crossing H(x), and whether a vertical crossing V(x) may join a run."""
+    class_code, flat = sobel_tests(top, centre, bottom)
+    copper = np.pad(np.asarray(centre, dtype=np.int32) >= threshold, 1, mode="edge")
+    left_differs = copper[:-2] != copper[1:-1]
+    right_differs = copper[2:] != copper[1:-1]
+    thin = left_differs & right_differs
+
+    horizontal_class = class_code.copy()
+    horizontal_class[:-1] = np.where(thin[:-1], class_code[1:], class_code[:-1])
+    joins_run = (class_code == 0) | (flat & ~left_differs & ~right_differs)
+    return horizontal_class, joins_run
 
 
 def crossing_fraction(a, b, threshold):
@@ -69,7 +89,7 @@ def line_events(top, centre, bottom, threshold):
     """Events of one centre line in order of x, before the group limit."""
     centre = np.asarray(centre, dtype=np.int32)
     bottom = np.asarray(bottom, dtype=np.int32)
-    class_code = sobel_class(top, centre, bottom)
+    class_code, joins_run = crossing_classes(top, centre, bottom, threshold)
     copper = centre >= threshold
     copper_below = bottom >= threshold
 
@@ -80,8 +100,9 @@ def line_events(top, centre, bottom, threshold):
     vertical = copper != copper_below
     vertical_fraction = crossing_fraction(centre, bottom, threshold)
 
-    crossing_at = horizontal & (class_code != 0)
-    run_at = vertical & (class_code == 0)
+    # one event a pixel, and a run takes the place of a crossing
+    run_at = vertical & joins_run
+    crossing_at = horizontal & (class_code != 0) & ~run_at
 
     events = []
     run_start = None

@@ -1282,7 +1282,7 @@ def thin_features():
     return items
 
 
-@expectation("thin_features", known_miss=True)
+@expectation("thin_features")
 def thin_features_windows(run):
     ends = band_ends(1, THIN_LINES - 2)
     assert_bands(run, 0, ends)
@@ -1318,7 +1318,7 @@ def thin_diagonals():
     return items
 
 
-@expectation("thin_diagonals", known_miss=True)
+@expectation("thin_diagonals")
 def thin_diagonals_windows(run):
     ends = band_ends(1, THIN_DIAGONAL_LINES - 2)
     assert_bands(run, 0, ends)
