@@ -16,7 +16,9 @@ flag of the metal revision: a review of its interface text, made on the requirem
 cases that the job's plan listed, and what building the change on spare cells and reading the release-1.2 reports
 showed. Rows R68 to R78 come from a review of the corrected line-length change by one reviewer, made on its
 interface and specification text, its RTL and the cases that its tests ran on the release-1.3 patch and on that RTL.
-R52 is closed by the same tests. Each row names the test or run that covers it.
+R52 is closed by the same tests. Rows R79 to R88 come from directed tests at the ports of the release-1.4 RTL, the
+base's and the patched, at 24 and 40 list entries, and from a reading of its flow and CI against the requirements.
+Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +447,8 @@ R52 is closed by the same tests. Each row names the test or run that covers it.
        the frame has ``4k + 3`` lines, since the next frame's first token takes the same entry before the line done.
      - high
      - The ring is gone: the chainer takes the mark when a line token reaches its head and carries it with the line
-       to its line done. A simulation assertion holds the mark at the head to the mark when the token was sent.
+       to its line done. A simulation assertion holds the mark at each line done to the mark when its token was
+       written, gained only through a line ``c + 2`` shorter than the naming bound (R82).
      - ``length_mark_kept`` assertion in every bench run
    * - R62
      - If the line after ``B - 1`` is shorter than the time that the token of ``B - 1`` takes to reach the chainer,
@@ -576,3 +579,57 @@ R52 is closed by the same tests. Each row names the test or run that covers it.
      - The specification's table now follows the RTL: ``mark_pending`` is cleared by a line done, and the segment
        store reads ``line_mark`` at ``line_done_valid`` with no register in the chainer.
      - assertions ``length_mark_kept`` and ``length_mark_sent`` held in every bench, random-start and per-test run
+   * - R79
+     - A line of one beat never completes a pair of beats, so the token of the line before it, which waited for group
+       0 of the next line, was never sent. The band counted one line less, and every later line of the band took a
+       band line one too low.
+     - high
+     - The token of centre line ``c`` starts with the start-of-line beat of ``c + 1``, whatever that line's length,
+       and leaves after every group of ``c``.
+     - bench ``short_line_token``; patched bench ``length_short_token``
+   * - R80
+     - A token's frame line and frame number were read from the line counters as it left the extractor, some ten
+       clocks after the next line started. After lines shorter than that the counters had moved on, and a token at
+       a frame's end took the next frame.
+     - high
+     - The extractor counts the frame line at its output, from 1 at the first token of a frame, and reads the frame
+       number at that token.
+     - bench ``short_line_identity``, ``short_line_frame_end``
+   * - R81
+     - A token that found the chainer's event queue full was dropped. Lines of a few beats bring tokens faster than
+       the line work serves them, so a band never closed and two bands went out as one flag record.
+     - high
+     - Events leave room for tokens, and a token of the next line with no event queued since the last token joins
+       that token's entry as a line count. The line done walks the entry a line a clock. The assertion
+       ``token_kept`` fails if a token finds the queue full.
+     - bench ``short_line_burst``; ``token_kept`` in every run
+   * - R82
+     - ``length_mark_kept`` failed on legal input: after a line ``c + 2`` shorter than the naming bound, the mark was
+       0 when the token of ``c + 1`` was written and 1 at the line done of ``c``, which the interface allows.
+     - medium
+     - The check keeps each token's mark at its write and lets it be gained only through a first start of line that
+       ended a line under the bound. It follows tokens, not queue entries, since tokens now share entries.
+     - patched bench ``length_spaced_lines``; the check fails on copies whose count moves late or whose line dones
+       are held
+   * - R83
+     - A conductor or gap one pixel across was lost when horizontal or diagonal. The class was taken at the crossing's
+       own pixel, whose window is symmetric on a one-pixel ridge or valley: a down crossing took class 2 and was
+       dropped, and a thin diagonal's two edges took classes 1 and 2 and never paired.
+     - high
+     - An across crossing at a pixel that is thin in its row takes the class of the pixel after it. A down crossing
+       at a flat pixel whose row neighbours are on its side joins a run.
+     - bench ``thin_features``, ``thin_diagonals``; model check ``crossing_classes_on_thin_lines``
+   * - R84
+     - A pair of diagonal edges that both continue across the band boundary was reported two or three times, since a
+       merged entry counted as carried only when both its parts were, and the retirement and the insert paired the
+       same neighbours at a negative sweep line that the band before had reported.
+     - medium
+     - A pair at a negative sweep line is reported only when its edges face each other across the boundary alone.
+       A continued entry retires without pairing, and the 135 degree list carries its highest key first.
+     - bench ``diagonal_pairs_once``
+   * - R85
+     - A full horizontal carry of ``LIST_ENTRIES`` entries dropped its last entry, because the new edge's limit of
+       ``LIST_ENTRIES - 1`` applied to carried items too, and flagged a band that held no edge.
+     - medium
+     - Carried edges are never dropped.
+     - bench ``full_horizontal_carry``
