@@ -618,7 +618,7 @@ Each row names the test or run that covers it.
      - high
      - An across crossing at a pixel that is thin in its row takes the class of the pixel after it. A down crossing
        at a flat pixel whose row neighbours are on its side joins a run.
-     - bench ``thin_features``, ``thin_diagonals``; model check ``crossing_classes_on_thin_lines``
+     - bench ``thin_features``, ``thin_diagonals``; model check ``crossing_classes_of_thin_lines``
    * - R84
      - A pair of diagonal edges that both continue across the band boundary was reported two or three times, since a
        merged entry counted as carried only when both its parts were, and the retirement and the insert paired the
