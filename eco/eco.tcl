@@ -96,13 +96,8 @@ set_dont_touch [get_cells $clock_cells]
 puts "clock tree: [llength $clock_nets] nets and [llength $clock_cells] cells held"
 
 # GLOBAL ROUTING SESSION
-# The layer adjustments of the base routing, so that new routes take the same layers.
 remove_fillers
-set_global_routing_layer_adjustment Metal1 1.0
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_route_adjustments
 global_route -start_incremental
 
 # REPAIRS

@@ -1,3 +1,5 @@
+source flow/common.tcl
+
 # The changed nets alone, with every other net held as special wiring. Antenna diodes would be
 # cells, so the router may only bridge to a higher layer.
 read_lef $::env(TECH_LEF)
@@ -7,12 +9,8 @@ foreach lef $::env(MACRO_LEF) {
 }
 set metal_dir $::env(METAL_DIR)
 read_def $metal_dir/held.def
-set_routing_layers -signal Metal1-Metal5
-set_global_routing_layer_adjustment Metal1 1.0
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.15
+set_layers
+set_route_adjustments
 global_route -verbose
 detailed_route -no_timing -skip_antennas -output_drc $metal_dir/route_violations.rpt \
     -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1

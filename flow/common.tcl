@@ -188,6 +188,22 @@ proc set_layers {} {
     set_routing_layers -signal Metal1-Metal5
 }
 
+# GLOBAL ROUTING CAPACITY
+# Every global routing session takes these, the base's stages and both revisions alike, so that
+# a change is routed with exactly the capacity that the base was closed with. Metal1 holds the
+# cells' pins and rails, so global routes keep off it. Metal2 keeps room for pin access and Metal3
+# for the short turns between the cells. Metal4 keeps all its tracks, because the nets that pass
+# segment bank 1 on its west side run up the 20 um channel between banks 0 and 1 on Metal2 and
+# Metal4 alone. With 0.15 on Metal4 and 0.65 on Metal2, two to four gcell edges there ended one
+# track over.
+proc set_route_adjustments {} {
+    set_global_routing_layer_adjustment Metal1 1.0
+    set_global_routing_layer_adjustment Metal2 0.3
+    set_global_routing_layer_adjustment Metal3 0.5
+    set_global_routing_layer_adjustment Metal4 0.0
+    set_global_routing_layer_adjustment Metal5 0.15
+}
+
 proc open_stage {stage} {
     read_libraries
     read_db $::env(BUILD_DIR)/$stage.odb

@@ -2,16 +2,7 @@ source flow/common.tcl
 open_clocked_stage cts
 
 # GLOBAL ROUTING
-# Metal1 holds the cells' pins and rails, so global routes keep off it. Metal2 keeps room for
-# pin access and Metal3 for the short turns between the cells. Metal4 keeps all its tracks,
-# because the nets that pass segment bank 1 on its west side run up the 20 um channel between
-# banks 0 and 1 on Metal2 and Metal4 alone. With 0.15 on Metal4 and 0.65 on Metal2, two to
-# four gcell edges there ended one track over.
-set_global_routing_layer_adjustment Metal1 1.0
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.15
+set_route_adjustments
 global_route -congestion_report_file $::env(BUILD_DIR)/grt_congestion.rpt -verbose
 
 # TIMING ON THE GLOBAL ROUTES

@@ -54,11 +54,7 @@ foreach inst [$block getInsts] {
 # hold-correlation), so hold is repaired to 50 ps above the uncertainty. Resizing and cloning
 # would move routed cells, so the repair only adds buffers.
 remove_fillers
-set_global_routing_layer_adjustment Metal1 1.0
-set_global_routing_layer_adjustment Metal2 0.3
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.0
-set_global_routing_layer_adjustment Metal5 0.15
+set_route_adjustments
 global_route -start_incremental
 repair_timing -hold -hold_margin 0.05 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 report_corners
