@@ -8,7 +8,7 @@ ECO_SIGNOFF_OUT = build/signoff-eco
 ECO_PARASITICS = $(ECO_DIR)/base-signoff/parasitics
 
 .PHONY: eco eco-parasitics eco-gds eco-equivalence eco-simulation eco-check-hold-buffers eco-check-clocks \
-    eco-check-constraints eco-signoff
+    eco-check-constraints eco-early eco-signoff
 
 eco: $(ECO_DIR)/eco.odb
 eco-parasitics: $(ECO_PARASITICS)/slow_1p08V_125C.spef
@@ -78,6 +78,11 @@ eco-check-constraints: $(ECO_DIR)/eco.def
 	for constraints in $(ECO_CONSTRAINTS); do \
 	    CHECK_DEF=$< CHECK_SDC=$$constraints $(ROUTED_CHECK) checks/eco_constraints.tcl || exit 1; \
 	done
+
+# EARLY SIGN-OFF
+# The ECO keeps the base's placement, so its own constraints are judged on the base's placed DEF.
+eco-early: $(BUILD_DIR)/dplace.def
+	signoff run $(ECO_CONFIG) -D build=$(BUILD_DIR) --early $< --out $(SIGNOFF_OUT)/early-eco
 
 eco-signoff: $(ECO_DIR)/eco.def $(ECO_DIR)/eco.gds eco-equivalence eco-simulation eco-check-hold-buffers \
     eco-check-clocks eco-check-constraints

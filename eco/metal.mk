@@ -11,8 +11,8 @@ METAL_SIGNOFF_OUT = build/signoff-metal
 PATCHED_FILES = design.json $(shell find rtl tb model tests doc -type f -not -name '*.pyc' -not -name '*.png' | sort)
 metal_rtl = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(METAL_SOURCE)/design.json)
 
-.PHONY: metal metal-source metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-check-clocks metal-nets \
-    metal-bench metal-signoff
+.PHONY: metal metal-source metal-synth metal-gds metal-equivalence metal-simulation metal-check-hold-buffers metal-check-clocks \
+    metal-nets metal-bench metal-early metal-signoff
 
 metal: $(METAL_DIR)/metal.def
 metal-source: $(METAL_SOURCE)/design.json
@@ -97,6 +97,14 @@ metal-check-hold-buffers: $(METAL_DIR)/metal.def
 # metal layout and its extraction, shows what their load and coupling moved.
 metal-check-clocks: $(METAL_DIR)/metal.def
 	$(call clock_check,$<,$(METAL_DIR)/metal.spef)
+
+# EARLY SIGN-OFF
+# The metal revision is not placed before the routed base exists, so its constraints are judged
+# on the synthesis of the patched RTL, where no taps are judged.
+metal-synth: $(METAL_DIR)/synth.v
+
+metal-early: $(METAL_DIR)/synth.v $(METAL_SOURCE)/design.json
+	signoff run $(METAL_CONFIG) -D build=$(BUILD_DIR) -D source=$(METAL_SOURCE) --early $< --out $(SIGNOFF_OUT)/early-metal
 
 # SIGN-OFF
 # The patched sources are read from the copy, whose path the configuration takes as a variable.
