@@ -13,8 +13,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SHIFT MODE
-# Scan enable held high, so every flop loads from its chain and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable is left free, so that its tree to every scan flop's select and every clock gate's
+# test enable is timed under the tester's budget below, for the change into capture and back.
+# Shift and capture paths are then both timed at the tester's period.
 # Test mode held high, so the tester drives every flop's reset straight from the reset ports.
 set_case_analysis 1 [get_ports test_mode]
 
