@@ -633,3 +633,25 @@ Each row names the test or run that covers it.
      - medium
      - Carried edges are never dropped.
      - bench ``full_horizontal_carry``
+   * - R86
+     - The ECO script routed with global-route adjustments of 0.65 on Metal2 and 0.15 on Metal4, which had left gcell
+       edges over capacity in the channel between banks 0 and 1, while the base was routed and closed with 0.3 and
+       0.0.
+     - medium
+     - Every routing session, the ECO's and the metal change's included, takes its adjustments from one procedure
+       of the flow.
+     - ECO and metal routing of the release run, 0 router markers
+   * - R87
+     - CI ran sign-off's early check on the base level's placed DEF alone, while the ECO level has its own
+       constraints and the metal level its own patched synthesis.
+     - medium
+     - CI runs the early check of every level: the base and the ECO on the DEF that CI placed, each with its own
+       configuration, and the metal level on its patched synthesized netlist.
+     - ``make ci``; an unmatched name put into the ECO's SDC failed its ``sdc`` check
+   * - R88
+     - ``scan_en`` was a constant in both signed-off modes, so its tree to every scan flop's select and every clock
+       gate's test enable, into capture and back, was timed by no run after global routing.
+     - medium
+     - The shift mode leaves ``scan_en`` free under the tester's budget of a quarter period, and the flow repairs
+       its hold at the launching edge.
+     - sign-off ``slack`` in the shift mode of all three levels
