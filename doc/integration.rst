@@ -130,6 +130,8 @@ Scan
 * Nine chains, ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 7 shift on ``clk_pix`` and chain 8 on ``clk_rpt``, all at
   up to 25 MHz. ``scan_en`` high shifts and also opens every one of the 252 clock gates. ``test_mode`` high selects the raw reset ports
   in place of the synchronized resets, so the tester controls reset directly.
+* ``scan_en`` may change at a tester clock edge, within the quarter-period input budget, into capture and back. The
+  shift mode's timing checks its tree to every scan flop and clock gate at both corners, setup and hold.
 * Chains 0 to 7 hold 1,443 to 1,457 flops each, the 68 spare flops among them, and chain 8 holds 153 (run
   release-1.4). Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
