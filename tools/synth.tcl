@@ -27,9 +27,12 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # found by their gated clock pin, since before synthesis every register's ref_name is 'register'.
 set_dont_touch [get_cells -of_objects [get_pins */GCLK]]
 
-# High effort with four seeds took 13,900 um2 (1.3%) off the cells of the gated design against the
-# default effort, with the clock still met by the estimate (run synthesis-effort).
-synthesize -effort high -tries 4
+# The most effort, built for area, with four seeds. High effort for the balanced goal had taken
+# 13,900 um2 off the gated design against the default (run synthesis-effort). On the RTL of
+# release 1.5 it left the starting utilization at 52.51%, over the floorplan's 52.5%; this build
+# takes 2,370 um2 more off (52.45%) with the clock still met by the estimate, in five times the
+# time (run synthesis-area).
+synthesize -effort max -goal area -tries 4
 report_results
 report_checks -path_count 5
 
