@@ -185,10 +185,11 @@ function:
 # What every landing runs: the RTL checks, the flow through detailed placement, equivalence of
 # the placed netlist, the early sign-off run of every level, the floorplan check and the gate-level
 # scan shift and four-state reset runs. The base and the ECO are judged early on the placed DEF,
-# the metal revision on the synthesis of its patched RTL, which runs beside the base's synthesis
-# and placement. The gate-level runs take the placed netlist, so CI stops short of routing.
-ci: function
-	$(MAKE) -j2 dplace metal-synth
+# the metal revision on the synthesis of its patched RTL. The RTL checks and both syntheses run
+# side by side, since synthesis for area takes some 20 minutes. The gate-level runs take the placed
+# netlist, so CI stops short of routing.
+ci:
+	$(MAKE) -j3 function dplace metal-synth
 	$(MAKE) -j5 equivalence early eco-early metal-early check-floorplan
 	$(MAKE) scan-shift four-state NETLIST=$(BUILD_DIR)/dplace.v
 
