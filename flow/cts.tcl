@@ -31,7 +31,11 @@ report_cts
 # that buffer's leaves lagged the macro: release 1.3's first build gave bank 2 one X4 among X8
 # siblings, and its flops came 0.052 and 0.064 ns after the macro, against at most 0.026 ns
 # for the rest. Every buffer of a bank branch that drives other buffers therefore takes the
-# largest size among them, so that routing loads them alike.
+# largest size among them, so that routing loads them alike. The leaves differ too: release 1.5's
+# first build hung four or five flops on X2 leaves and eight on X4 ones, which came 0.04 ns later,
+# and bank 2's flops trailed its macro by 0.053 ns. Every leaf of a bank branch, the macro's
+# included, therefore takes an X8, which left the flops of that build within 0.018 ns of their
+# macro at the slow corner.
 proc bank_branch_buffers {net} {
     set buffers {}
     foreach pin [$net getITerms] {
@@ -61,6 +65,31 @@ proc bank_branch_buffers {net} {
     }
     return $buffers
 }
+proc bank_branch_leaves {net} {
+    set leaves {}
+    foreach pin [$net getITerms] {
+        set inst [$pin getInst]
+        if {![$pin isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set below {}
+        foreach out [$inst getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                set below [bank_branch_leaves [$out getNet]]
+                foreach load [[$out getNet] getITerms] {
+                    if {[$load isInputSignal] && [string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+                        set inst ""
+                    }
+                }
+            }
+        }
+        if {$inst ne ""} {
+            lappend leaves $inst
+        }
+        lappend leaves {*}$below
+    }
+    return $leaves
+}
 proc buffer_strength {master} {
     regexp {_(\d+)$} $master -> strength
     return $strength
@@ -87,6 +116,16 @@ foreach bank {0 1 2 3} {
         }
     }
     puts "bank $bank branch: [llength $buffers] buffers above the leaves, all $largest, [llength $resized] resized: $resized"
+
+    set leaves [bank_branch_leaves [[$gate findITerm GCLK] getNet]]
+    set resized 0
+    foreach inst $leaves {
+        if {[[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+            $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+            incr resized
+        }
+    }
+    puts "bank $bank branch: [llength $leaves] leaves, all sg13g2_buf_8, $resized resized"
 }
 
 # CONSTRAINTS AFTER THE TREE
