@@ -9,7 +9,7 @@ from pixel_input import rule_word
 from reference import ModelRun
 from rule_check import defect_record
 from stimulus import Config, Line, short_line_pixels
-from sweep import Measurement
+from sweep import Measurement, sweep_band
 
 LINES = 48
 CHECKS = []
@@ -186,6 +186,23 @@ def diagonal_widths_once():
         repeated = sorted({m for m in measurements if measurements.count(m) > 1})
         assert not repeated, "class %d measured more than once: %s" % (class_code, repeated)
 
+
+
+@check
+def diagonal_width_across_band_boundary():
+    # Copper where 1020 <= x + y <= 1027 on rows 14 to 19, three lines in the band from line 1 and three in the band
+    # from line 17. Three lines of the two edges do not face each other, since R(3) = 67 is below the 90 of
+    # diagonal_width_of_known_perpendicular, but six do. The width comes once, reported on line 16 by the second
+    # band from the 135 degree entries carried from the first, and not at all without them.
+    def pixel(x, y):
+        return np.where((x + y >= 1020) & (x + y <= 1027) & (y >= 14) & (y <= 19), 255, 0)
+    run = ModelRun(frame_program(pixel))
+    assert [band.base_line for band in run.bands[:2]] == [1, 17], [band.base_line for band in run.bands]
+    widths = [(value, x, line) for kind, value, x, line in measurements_of(run, 3) if kind == 0]
+    assert widths == [(90, 1005, 16)], widths
+    assert any(m.class_code == 3 for m in run.sweeps[1].measurements), "the width is not the second band's"
+    alone = sweep_band(run.bands[1], run.sweeps[0].carry_out)
+    assert not any(m.class_code == 3 for m in alone.measurements), "measured without the carry"
 
 # RECORD FORMAT
 

@@ -8,7 +8,8 @@ import numpy as np
 
 from pixel_input import origin_word, rule_word, threshold_word
 from reference import ModelRun
-from sweep import DEFAULT_LIST_ENTRIES, sweep_bands
+import sweep
+from sweep import DEFAULT_LIST_ENTRIES, sweep_band, sweep_bands
 from shapes import Disc, Polygon, Rectangle, render, trace
 from stimulus import (DEFAULT_BLANK, LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, short_line_pixels,
                       write_program)
@@ -1421,6 +1422,98 @@ def full_horizontal_carry_windows(run):
     return [Unflagged(0, CARRY_EMPTY_BAND)]
 
 
+# a band's 135 degree list full at its carry
+# Eleven conductors 6 pixels across at 135 degrees, cut square to the lines, stand on rows 14 to 19, so three lines
+# of each edge lie in the band from line 1 and three in the band from line 17. Three lines of a 6-pixel conductor
+# do not face each other, six do, so each width is measured only in the second band, between the entries carried
+# from the first and the second band's own. A chamfered pad to their right adds the 23rd edge of strip 2's 135
+# degree list. Its chamfer lies inside the strip's diagonal window and its top and bottom edges beyond the 0 degree
+# window, which the conductors' ends fill to 22 entries in the second band, one below a drop.
+FULL_DIAGONAL_STRIP = 2
+FULL_DIAGONAL_COUNT = 11
+FULL_DIAGONAL_FIRST = 60.0                  # the first conductor's left edge on the top row, in the strip
+FULL_DIAGONAL_PITCH = 40.0
+FULL_DIAGONAL_WIDTH = 6.0
+FULL_DIAGONAL_ROWS = (13.5, 19.5)
+FULL_DIAGONAL_CHAMFER = 541.0               # the pad's chamfer on the top row, past the 0 degree window
+FULL_DIAGONAL_PAD_RIGHT = 700.0
+FULL_DIAGONAL_ENTRIES = 23
+FULL_DIAGONAL_LINES = 36
+FULL_DIAGONAL_BAND = 17
+
+
+def full_diagonal_lefts():
+    """The conductors' left edges on the top row."""
+    return [STRIP_PIXELS * FULL_DIAGONAL_STRIP + FULL_DIAGONAL_FIRST + FULL_DIAGONAL_PITCH * index
+            for index in range(FULL_DIAGONAL_COUNT)]
+
+
+def carry_sizes(run, class_code):
+    """(band, strip, entries) of every carry of one diagonal class, as the model's sweep writes them."""
+    sizes = []
+    write_carry = sweep.carry_diagonal
+
+    def counted(sorted_list, band, strip, result):
+        if sorted_list.class_code == class_code:
+            sizes.append((band.index, strip, len(sorted_list.entries)))
+        write_carry(sorted_list, band, strip, result)
+
+    sweep.carry_diagonal = counted
+    try:
+        sweep_bands(run.bands)
+    finally:
+        sweep.carry_diagonal = write_carry
+    return sizes
+
+
+@case(exact=True)
+def full_diagonal_carry():
+    """A frame of 36 lines against a width rule of 8 pixels for the diagonal classes. Eleven conductors 6 pixels
+    across at 135 degrees on rows 14 to 19, their left edges 40 pixels apart on the top row from x 1084, and a pad
+    from x 1565 to 1724 on the same rows whose left side is chamfered at 135 degrees. The boundary of the bands
+    from lines 1 and 17 cuts each conductor in half, so its width is measured only across it. Strip 2's 135 degree
+    list holds 23 entries when it writes its carry slots."""
+    top, bottom = FULL_DIAGONAL_ROWS
+    height = bottom - top
+    shapes = [diagonal_conductor(left + top, -1, FULL_DIAGONAL_WIDTH, top, bottom) for left in full_diagonal_lefts()]
+    chamfer = STRIP_PIXELS * FULL_DIAGONAL_STRIP + FULL_DIAGONAL_CHAMFER
+    pad_right = STRIP_PIXELS * FULL_DIAGONAL_STRIP + FULL_DIAGONAL_PAD_RIGHT
+    shapes.append(Polygon([(chamfer, top), (pad_right, top), (pad_right, bottom), (chamfer - height, bottom)]))
+    items = configure(threshold=MIDDLE_THRESHOLD, origin=0, rules=[(0, True, WIDTH, CLASSES_123, 128)])
+    items += frame_items(shapes, FULL_DIAGONAL_LINES)
+    return items
+
+
+@expectation("full_diagonal_carry")
+def full_diagonal_carry_windows(run):
+    first = band_of(run, 0, FULL_DIAGONAL_BAND - 1)
+    second = band_of(run, 0, FULL_DIAGONAL_BAND)
+    assert second == first + 1 and run.bands[second].base_line == FULL_DIAGONAL_BAND
+    full = [(band, strip) for band, strip, entries in carry_sizes(run, 3) if entries == FULL_DIAGONAL_ENTRIES]
+    assert full == [(first, FULL_DIAGONAL_STRIP)], "135 degree lists of %d entries at a carry: %s" % (
+        FULL_DIAGONAL_ENTRIES, full)
+    slots = [slot for slot in run.sweeps[first].diagonal_carry_out[FULL_DIAGONAL_STRIP] if slot.class_code == 3]
+    assert len(slots) == FULL_DIAGONAL_ENTRIES, "strip %d carries %d entries" % (FULL_DIAGONAL_STRIP, len(slots))
+
+    # the second band's widths come from the carried entries alone
+    carried = dict(run.sweeps[first].diagonal_carry_out)
+    carried[FULL_DIAGONAL_STRIP] = [slot for slot in carried[FULL_DIAGONAL_STRIP] if slot.class_code != 3]
+    alone = sweep_band(run.bands[second], run.sweeps[first].carry_out, DEFAULT_LIST_ENTRIES, carried)
+    widths = [measurement for measurement in run.sweeps[second].measurements
+              if measurement.class_code == 3 and measurement.kind == WIDTH]
+    assert len(widths) == FULL_DIAGONAL_COUNT and not any(
+        measurement.class_code == 3 and measurement.kind == WIDTH for measurement in alone.measurements), \
+        "widths %d with the carry, %d without" % (len(widths), len(alone.measurements))
+    CASE_FACTS["full_diagonal_carry"] = [("carry_strip", FULL_DIAGONAL_STRIP), ("carry_entries", len(slots))]
+
+    # reported on the first band's last line, one for each conductor
+    lefts = full_diagonal_lefts()
+    value = round(16 * FULL_DIAGONAL_WIDTH)
+    return [Window("widths", WIDTH, 0, (FULL_DIAGONAL_BAND - 1, FULL_DIAGONAL_BAND - 1),
+                   (int(lefts[0]) - 16, int(lefts[-1]) + 16), (value - 16, value + 16),
+                   FULL_DIAGONAL_COUNT, FULL_DIAGONAL_COUNT)]
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
@@ -1436,7 +1529,8 @@ CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dens
               "review_edges", "review_chamfer", "review_chamfer_band", "review_lingering", "review_partial",
               "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
               "continued_diagonal", "short_line_token", "short_line_identity", "short_line_frame_end",
-              "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry"]
+              "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry",
+              "full_diagonal_carry"]
 
 
 # SWEEP TIME
