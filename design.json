@@ -67,7 +67,7 @@
       "+test=dense,review_pads,review_conductors,short_line_burst",
       "+test=overflow,review_partial,review_diagonal_bus,continued_diagonal,full_horizontal_carry",
       "+test=burst,review_lingering,short_line_token,short_line_identity,short_line_frame_end",
-      "+test=backpressure,diagonal_pairs_once",
+      "+test=backpressure,diagonal_pairs_once,full_diagonal_carry",
       "+test=stall_frame,review_stall",
       "+test=resets_pixel",
       "+test=resets_report",
