@@ -132,8 +132,8 @@ Scan
   in place of the synchronized resets, so the tester controls reset directly.
 * ``scan_en`` may change at a tester clock edge, within the quarter-period input budget, into capture and back. The
   shift mode's timing checks its tree to every scan flop and clock gate at both corners, setup and hold.
-* Chains 0 to 7 hold 1,443 to 1,457 flops each, the 68 spare flops among them, and chain 8 holds 153 (run
-  release-1.4). Chains never mix the two clocks, so the chip can
+* Chains 0 to 7 hold 1,435 to 1,449 flops each, the 68 spare flops among them, and chain 8 holds 153 (run
+  release-1.5-whole). Chains never mix the two clocks, so the chip can
   concatenate them per clock without lockup latches inside the block. A concatenation across clocks needs its own
   lockup latch.
 

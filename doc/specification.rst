@@ -694,7 +694,8 @@ Starting utilization is the standard-cell area of the scan netlist on the floorp
 spare cells and their tie cells included, plus the macros, over the core. The outline was fixed at RTL freeze, where 52% at 1.6:1 with 1.21 mm2 of cells and
 0.997 mm2 of macros gave a core of 2,605.92 x 1,629.18 um, and the die is 10 um larger on each side (2,626.08 x
 1,651.86 um). Later RTL fits into it. The diagonal pairing brought the cells to 1.39 mm2 (56.3%), and the group clock
-gates and the narrower diagonal lists brought them back to 1.23 mm2, so the core starts at 52.4%.
+gates and the narrower diagonal lists brought them back to 1.23 mm2. The mends of release 1.5 add about 5,000 um2,
+which synthesis at its most effort for area takes back to 1.22 mm2, so the core starts at 52.45% with the spare cells.
 
 ::
 
@@ -822,9 +823,8 @@ two nets, one for those held high and one for those held low, so that the router
 stage takes these nets out again, with their wires.
 
 The count is set by the area. At a pitch of 380 um the core takes 34 groups: 68 flops, 374 gates and 136 tie
-cells in 9,500 um2, which add 0.22 points to the starting utilization. With the area recovered in release 1.4 the core
-starts at 52.40% with them, which leaves about 4,000 um2 below 52.5% for a synthesis draw. A pitch of 330 um would
-give 39 groups at 52.43%, and 400 um 31 groups.
+cells in 9,500 um2, which add 0.22 points to the starting utilization, 52.45% with them (Floorplan). That leaves
+about 2,000 um2 below 52.5%. A pitch of 400 um would give 31 groups and take 0.02 points off.
 
 Power
 -----

@@ -762,3 +762,53 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0 (base, ECO, metal)
      -
      - release_1_4
+   * - synthesis-area
+     - 3f5fb4f to bc75199
+     - synthesis and scan swap of the mended RTL, at four synthesis settings; the most effort for area kept
+     - 0.01 (estimate)
+     -
+     -
+     -
+     -
+     - 1,051,144 (52.45% starting utilization)
+     - release_1_5
+   * - scan-enable
+     - 98d85de, flow branch
+     - sign-off ``slack`` and ``electrical`` with ``scan_en`` free in ``shift``, on a routed base and ECO of release 1.4's RTL
+     - +24.59 (``scan_en`` paths)
+     - 0.000
+     - +0.154 (``scan_en`` paths, fast, ECO)
+     -
+     -
+     -
+     - release_1_5
+   * - release-1.5-first
+     - a8ecfe3
+     - ``make -k -j2 signoff --record`` from a clean checkout: stopped at the routed clock check (bank 2, +0.053 ns) and in the metal script
+     - 0.377 (flow)
+     - 0.000
+     - 0.095 (fast, flow)
+     - 0
+     - 0
+     - 1,491,275
+     - release_1_5
+   * - sweep-time-1.5
+     - bc75199
+     - ``make sweep-time`` on the base RTL and on the patched RTL: every band of the twelve cases met its bound
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_5
+   * - release-1.5-whole
+     - a1efaa1, 8311350
+     - ``make -k -j2 signoff --record`` from a clean checkout: base and ECO SIGNOFF PASS; the metal level again at 8311350: SIGNOFF PASS
+     - 0.632 (ECO 0.631)
+     - 0.000
+     - 0.101 (fast); ECO 0.081 (fast, 60 ps)
+     - 0
+     - 0
+     - 1,494,735 (ECO 1,494,866)
+     - release_1_5

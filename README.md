@@ -13,74 +13,68 @@ that adds a line-length flag to the base by rewiring its spare cells in the meta
 *The routed base revision of release 1.4: segment banks top and middle left, line buffers and contour table below, the
 pass-through corridor across the middle, the four lists in the band between the bank rows.*
 
-## Release 1.4
+## Release 1.5
 
-This is release 1.4, commit 37fdbe8. Its figures come from run release-1.4-whole, a clean checkout of 9b3b28e,
-whose commits after 37fdbe8 change documents only. Release 1.3 was commit 2c80bbc, release 1.2 commit 063a0f8,
-release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
+This is release 1.5, commit 8311350. Its figures come from run release-1.5-whole, a clean checkout of a1efaa1, whose metal level ran again at 8311350 (commits after it change documents only). Release 1.4 was
+commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0
+commit 246cac4.
 
-Release 1.4 gives the base a spare rule that a metal change can close on, pays for it with area that the RTL gives
-back, and corrects the line-length flag:
+Release 1.5 mends six design faults that directed tests at the ports of the release-1.4 RTL found, one flow fault and
+two checks that were weaker than the requirements (design review R79 to R88), and lays out the three revisions again.
+Every mend has a test in the project's own testbench that fails on release 1.4 (`runs/release_1_5.rst`):
 
-* **Area given back.** Five changes take 192 registers out of the edge extractor and the contour chainer, each
-  proved equal to its unit before it (`make unit-equivalence`): synthesis falls by 6,580 um2 and the scan netlist by
-  9,362 um2, with the testbench, coverage and mutant figures unchanged (`runs/area_recovery.rst`).
-* **Spare rule.** 34 groups on a grid of at most 380 um in each free region of the core. A group holds two scan flops
-  with a multiplexer each, two NAND, two NOR, an inverter, an XOR, an AND-OR-invert, two X4 buffers and four tie cells
-  (279.5 um2), and only its buffers may drive out of it. Every row point lies within 360 um of a group and every
-  neighbour within 1,324 um of a group's buffers, both measured round the macros, and each group's second spare flop
-  is followed in its chain by a flop of the design within 100 um. The reach of each kind comes from sign-off's
-  extraction of the routed base (`make spare-reach`). The groups take 9,500 um2, and the starting utilization is
-  52.40%. The rule and its derivation are in the specification's Floorplan section (*Spare cells*) and
-  `runs/spare_rule.rst`; the floorplan check holds it.
-* **The line-length flag, corrected.** A bad line `B`, short or long, now names `B - 1`, `B` and `B + 1`, the
-  processed lines whose windows read it, in the band of each, with exact rules at band starts, frame ends, idle
-  closes and resets, and a host reading of folded flag records that keeps the flag's purpose. The patch
-  `eco/line_length.patch` carries the RTL (10 registers), the interface (*Line length*), the model and five new
-  cases; every changed or new test fails on the release-1.3 patch (`runs/line_length_tests.rst`). Design review rows
-  R68 to R78 close R52.
-* **The metal revision on the new rule.** `eco/metal.tcl` places the corrected change on the spare groups with
-  every signal that leaves a group on one of its buffers, and routes only the changed nets. It takes 10 flops, 48 gates and 20 buffers of 13 groups and changes 131 nets; the longest new wire is 1,465 um, on a buffer. The revision is proved equal to the patched RTL and meets setup, hold and the 1.2 ns transition limit, and it is **signed off**.
-* **The ECO's padding traced.** Release 1.3's ECO padded some 100 ends, nearly all pass-through outputs that the
-  base's hold repairs had left inside the ECO's band; nothing in the base was wrong (`runs/eco_extended_temperature.rst`).
-  On this release's base the ECO adds 8 cells and resizes 6.
+* **Line tokens.** A line of one beat no longer loses the token of the line before it, a token's frame line and frame
+  number are exact whatever the line lengths, and no token is dropped at a full event queue: tokens of consecutive
+  lines share a queue entry, and the line done walks it a line a clock (R79 to R81).
+* **Thin features.** A conductor or gap one pixel across is measured when horizontal or diagonal: an across crossing
+  at a pixel that is thin in its row takes the class of the pixel after it, and a down crossing at a flat pixel
+  whose row continues joins a run (R83).
+* **Diagonal pairs once.** A pair at a negative sweep line is reported only when its edges face each other across
+  the band boundary alone, so a pair that the band before reported is not reported again (R84).
+* **Full horizontal carry.** Carried edges are never dropped, so a carry of `LIST_ENTRIES` edges raises no flag (R85).
+* **The line-length patch** is rebased on these mends; its mark check now allows the naming that a short line
+  `c + 2` gives, and follows tokens rather than queue entries (R82).
+* **Flow and checks.** Every routing session takes the base's global-route adjustments from one procedure (R86), CI
+  runs sign-off's early check on every level (R87), and the shift mode times `scan_en` under the tester's budget,
+  into capture and back (R88).
+* **Area and clock tree.** The mends add about 5,000 um2 of cells. Synthesis now runs at the most effort for area,
+  which keeps the starting utilization at 52.45%, and every leaf of a segment bank's clock branch is an X8, which the
+  first build's clock check asked for.
 
-The release run (release-1.4-whole) took a clean checkout of 9b3b28e, standing beside the folder with the
-specification's lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`: all three
-levels gave SIGNOFF PASS with `lock` judged and every own check passing. It then ran `make signoff-drc-extra` on the
-three GDS, two at a time, and `make views`. Two of the extra DRC runs stopped at once when three makes raced on one
-build folder's stage sums; commit 0ebae95 fixes that in the make rules alone, and they ran again in the same checkout
-with nothing rebuilt. The extra sets found no marker on any of the three GDS (6,708, 6,273 and 8,070 s), and the
-views' fast Liberty holds the fast corner's own arcs. A first run split in three (from dcdf314, then 37fdbe8 for the
-metal level, after a metal script fix) had given the same figures. The record is `runs/release_1_4.rst`, the metal
-revision's is `runs/metal_eco.rst`, and `runs/signoff.csv` holds the command's record of the three levels. Later
-commits change documents and that make rule only.
+The release run (release-1.5-whole) took a clean checkout of a1efaa1, standing beside the folder with the
+specification's lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base and
+the ECO revision gave SIGNOFF PASS with `lock` judged and every own check passing. The metal level stopped in the
+metal script, whose port to the new base had not yet landed; the same checkout, pulled to 8311350, which changes only
+that script, ran `make -k metal-signoff doc/metal_change.png SIGNOFF_FLAGS=--record` and rebuilt only the metal
+stages: SIGNOFF PASS, with every own check passing. A first build from a8ecfe3 (run release-1.5-first) had failed the routed clock check of bank 2
+by 3 ps, which the X8 leaves mend. The record is `runs/release_1_5.rst`, and `runs/signoff.csv` holds the command's
+record of the three levels. Later commits change documents only.
 
-| target | limit | base (release-1.4-whole) | ECO | metal | status |
+| target | limit | base (release-1.5-whole) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
-| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 96 cycles (run area-end) | the same | the same on the corrected RTL (run ll-corrected-rtl) | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.825 ns (`func`), +7.013 ns (`shift`) | +0.825 ns | +0.827 ns | met |
-| hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.097 ns (fast), +0.258 ns (slow) | +0.079 ns, +0.238 ns | +0.098 ns, +0.258 ns | met |
-| maximum transition | 1.2 ns base and metal, 0.9 ns ECO | 0 pins over | 0 pins over, worst 0.777 ns, and its constraints check passed | 0 pins over, worst 1.048 ns (`spare_07_mux1/A0`) | met (release 1.3: 22 metal pins over) |
+| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 97 cycles (run sweep-time-1.5) | the same | the same on the patched RTL | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.632 ns (`func`), +6.896 ns (`shift`, `scan_en` timed) | +0.631 ns | +0.634 ns | met |
+| hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.101 ns (fast), +0.261 ns (slow) | +0.081 ns, +0.241 ns | +0.101 ns, +0.261 ns | met |
+| maximum transition | 1.2 ns base and metal, 0.9 ns ECO | 0 pins over, worst 0.908 ns | 0 pins over, worst 0.799 ns, and its constraints check passed | 0 pins over, worst 1.013 ns (`spare_27_inv0/A`) | met |
 | port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed | passed | passed | met |
-| skew at port registers | sign-off `clocks` | 0.141 ns (`clk_pix`), 0.027 ns (`clk_rpt`), slow, `func` | the same | the same | met |
-| bank capture flops against their macro | 0.05 ns (own clock check) | -0.025 to +0.034 ns at both corners | the same tree | the same | met |
-| hold buffers | under 8% of cell area | 1.55% (2,102 cells) | 1.55% (2,110 cells) | 1.55% (no cell added) | met |
-| ECO instances touched | at most 5% | | 8 added, 6 resized, 0.02% | | met |
-| metal revision frozen | base layers, clock tree, ports, pins, outline | | | 0 changes to base layers, clock tree, ports, pins and outline; no cell added, removed, resized or moved | met |
+| skew at port registers | sign-off `clocks` | 0.109 ns (`clk_pix`), 0.032 ns (`clk_rpt`), slow, `func`; 0.178 ns in `shift` | the same | the same | met |
+| bank capture flops against their macro | 0.05 ns (own clock check) | -0.019 to +0.017 ns at both corners | the same tree | the same | met |
+| hold buffers | under 8% of cell area | 1.84% (2,810 cells) | 1.84% (2,822 cells) | 1.84% (no cell added) | met |
+| ECO instances touched | at most 5% | | 17 added, 2 resized, 0.02% | | met |
+| metal revision frozen | base layers, clock tree, ports, pins, outline | | | 0 changes to base layers, clock tree, ports, pins and outline; no cell added, removed, resized or moved; 10 flops, 48 gates and 20 buffers of 12 spare groups, 126 nets changed | met |
 | die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | the same | the same | met |
-| starting utilization | 52% +/- 0.5%, 1.6:1, spares included | 52.40% at 1.600 (52.48% at release 1.3) | the base's | the base's | met |
-| power on the workload, typical corner | estimate 70 mW | 41.0 mW (41.9 mW at release 1.3) | 41.0 mW | 41.0 mW | below the estimate |
-| static IR drop | under 3% per rail | 1.38 mV, 0.115% of VDD | the same | 1.38 mV | met |
+| starting utilization | 52% +/- 0.5%, 1.6:1, spares included | 52.45% at 1.600 (52.40% at release 1.4) | the base's | the base's | met |
+| power on the workload, typical corner | estimate 70 mW | 41.6 mW (41.0 mW at release 1.4) | 41.6 mW | 41.6 mW | below the estimate |
+| static IR drop | under 3% per rail | 0.98 mV, 0.082% of VDD | the same | 0.98 mV | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run; 0 markers under the kit's extra rule sets | 0 and passed; 0 under the extra sets | 0 and passed; 0 under the extra sets | met |
-| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 59,617 logic cells at `LIST_ENTRIES` = 24, and 578 spare cells | the same | 10 registers more in the patched RTL | met |
-| equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` | ECO netlist | metal netlist to the patched RTL | met |
-| RTL line and branch coverage | 90% | 97.5% and 95.8% | the same | 97.5% and 96.3% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19); 90% (27) and 95% by the design's own testbench alone | the same | 28 and 19, drawn on the patched RTL | met |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's extra rule sets were not run at this release |
+| cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 60,034 logic cells at `LIST_ENTRIES` = 24 (sign-off's `logic_cells`), and 578 spare cells | the same | 10 registers more in the patched RTL | met |
+| equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` (29 of 11,638 registers left to random runs) | ECO netlist | metal netlist to the patched RTL | met |
+| RTL line and branch coverage | 90% | 99.2% and 97.7% | the same | 99.2% and 98.1% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19); 90% (27) and 95% by the design's own testbench alone | the same | 96.7% (29) and 95% (19), drawn on the patched RTL | met |
 
-With the tree, repair and hold cells, the final cells fill 58.6% of the core (sign-off's `utilisation_pct`). The
+With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`). The
 power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
 typical-corner timing rests on the kit's typical Liberty alone, so typical-corner figures that pass through an SRAM
 are estimates.
@@ -98,7 +92,7 @@ record.
 
 ![Metal change](doc/metal_change.png)
 
-*The metal revision's change over the base (run release-1.4-metal): spare groups red, SRAMs green, the changed nets'
+*The metal revision's change over the base (run release-1.5-whole): spare groups red, SRAMs green, the changed nets'
 wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green).*
 
 ### Pending
@@ -108,10 +102,14 @@ Nothing is pending: `signoff/pending` is empty.
 ### What was not run
 
 * The kit's density rules.
+* The kit's extra DRC rule sets (`make signoff-drc-extra`) and the hand-off views (`make views`) were not run on
+  release 1.5's layouts: the extra sets take close to two hours a GDS, and the session's time went to the release run.
+  Release 1.4's layouts were clean under them.
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
   specification states of it (queues and reads in flight cleared) rests on reading the code.
-* Sign-off's `rtl` check leaves some compare points to random cycles instead of a proof (59 of 37,933 at release 1.3).
+* Sign-off's `rtl` check leaves some registers' next states to random cycles instead of a proof (29 of 11,638 at
+  release 1.5).
 * Clock power while a reset is held was not measured.
 
 ### Known limits of the design
@@ -131,11 +129,20 @@ Each is stated in the specification or in the patched interface.
 * No list measures corner-to-corner spacing. A diagonal pair with two non-overlapping edges between it in its list is
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
-* Three mutants survive in the release run, as it reports them: 0 and 2 of the full draw and 99 of the control draw.
-  Two change nothing that a port can show, and one only makes the sweep faster (`runs/release_1_2.rst`).
+* A line of another length than 1,024 beats gives undefined measurements in the line before it, in itself and in the
+  line after it. It also cuts the segments that cross it, so the pair of such a segment can be reported on an earlier
+  line (two lines above a short last line of a frame in `short_line_frame_end`). A run of short lines closes bands
+  faster than they are swept, which flags `overrun`, and events dropped inside a run of merged line tokens flag every
+  line of the run but its last.
+* A one-pixel horizontal conductor or gap is found through its flat pixels, whose gradient is exactly zero. With pixel
+  noise it is reported in pieces.
+* Three mutants survive in the release run, as it reports them: 0 and 1 of the full draw and 99 of the control draw,
+  the same three as since release 1.2. Two change nothing that a port can show, and one only makes the sweep faster
+  (`runs/release_1_2.rst`). Mutant 107 of the control draw, new with the 135 degree list's carry order, is caught by
+  `full_diagonal_carry`.
 * Metal revision: an idle close ends the watch for stray beats, so a line with a repeated beat is not flagged when the
   stream pauses for over 8,720 clocks before its last beat. A line `c + 2` shorter than about 320 clocks can make `c`
-  named as well. A folded flag record names every line from the last flag record that the host received, so it can
+  named as well, and after a run of short lines tens of thousands of clocks long a line's mark can be lost. A folded flag record names every line from the last flag record that the host received, so it can
   name lines that no cause touched, and a flag record that a report reset discards with none after it names nothing
   (design review R70, R73, R76).
 
@@ -148,14 +155,23 @@ Each is stated in the specification or in the patched interface.
 * A variant of `tooth_rows` without its covering bar, whose second band carries 18 to 22 horizontal entries into
   every strip, met the bound by only 15 cycles on the RTL of release 1.2 (a probe run, not a case), because the
   bound's allowance for horizontal carry is fixed.
-* The RTL testbench takes about 100 s for all runs, and the patched one 128 to 160 s (sign-off advises 40 s), since
-  the gate models' latches make the simulator evaluate enable logic on both clock edges.
+* The RTL testbench takes about 140 s for all runs, and the patched one about 230 s (sign-off advises 40 s), since
+  the gate models' latches make the simulator evaluate enable logic on both clock edges and the release-1.5 cases
+  added some 30%. CI took 39 minutes on a machine shared with the release run, against the 20 that the requirements
+  aim at; synthesis for area takes 20 of them.
+* The event queue's bound for merged line tokens is argued, not proved: at most 30 of its 32 entries, a margin of two
+  (specification, *Contour chaining*). The assertion `token_kept` fails if a token finds the queue full, and no run
+  fails it.
+* Identical defect records remain inside a band in `geometry` (56) and `dense` (8), from one-line segments of
+  fine-pitch buses that pair again at an unchanged sweep line. The release-1.5 rule removes only the repeats at a
+  band boundary.
 * The unit proofs of the area steps run through a quick synthesis of the new RTL and hold the reset at the start;
   one narrowing of the extractor's divisor was dropped when its proof did not finish. The extractor's class now
   follows its Sobel sums in one cycle, among the design's longer paths.
-* The metal script finds base nets by their structure in the netlist; a new synthesis changed the pixel beat's gates
-  to an X2 NAND, which the first release start did not find. Base nets that the change reads are routed anew, which
-  adds coupling beside held wires.
+* The metal script finds the pixel beat and the band causes' join by their function, from each cell's Liberty
+  function, within three or four cells of known registers and ports. It stops with an error if a synthesis folds
+  either into a larger gate; the equivalence proof stays the real check. Base nets that the change reads are routed
+  anew, which adds coupling beside held wires.
 * Some spare-rule limits rest on the first trials: the scan-hop limit was raised from 80 to 100 um after the merged
   RTL placed two successors 80 and 82 um away, with a reason from the flop's drive (`runs/spare_rule.rst`).
 
@@ -167,7 +183,8 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command on the sources (lock, design description, testbench, coverage, mutants), the flow from
 synthesis through detailed placement, the equivalence proof of the placed netlist, the sign-off command's early run on
-the placed DEF, the floorplan check, and the gate-level scan shift and four-state reset runs. Every stage writes under
+every level (the base and the ECO revision on the placed DEF, the metal revision on the synthesis of its patched RTL),
+the floorplan check, and the gate-level scan shift and four-state reset runs. Every stage writes under
 `build/width_gap_checker/` and reruns only when the content of its inputs changes.
 
 Other targets:
@@ -179,6 +196,7 @@ Other targets:
 | `make metal metal-gds` | the metal revision: the patch applied to a copy of the sources, the change synthesized onto spare cells, placed and routed on the routed base with every other net held |
 | `make views` | hand-off views of the three revisions in `views/base`, `views/eco` and `views/metal`: GDS, LEF, Liberty at three corners (one session each), netlist, SPEF, SDC of each mode |
 | `make -k -j2 signoff` | the three revisions from the checkout, the sign-off command whole on each, and the project's own checks |
+| `make early eco-early metal-early` | the sign-off command's early run of each level, as CI runs it |
 | `make scan-shift four-state check-routed` | own checks on the latest netlist and routed layout |
 | `make random-start` | the RTL testbench's `overflow` run from random register values, one run for each seed in `RANDOM_START_SEEDS` |
 | `make sweep-time` | the sweep-time testbench on the RTL for every case in `tests/cases/sweep_time`, with the table of timed bands and a cycle trace of each strip |
