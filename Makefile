@@ -14,6 +14,9 @@ PARAMETERS = $(if $(LIST_ENTRIES),LIST_ENTRIES=$(LIST_ENTRIES))
 # platform's copy of the single-port SRAM limits A_DOUT to 6.4e-14 pF, which no load meets.
 PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+ifeq ($(wildcard $(KIT)/sg13g2_stdcell),)
+$(error the IHP SG13G2 kit is not under PDK_ROOT ($(KIT)): set PDK_ROOT)
+endif
 MACROS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 platform_lef = $(firstword $(wildcard $(PLATFORM_DIR)/lef/$(notdir $(1))) $(1))
 TECH_LEF = $(call platform_lef,$(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef)
