@@ -10,12 +10,12 @@ that adds a line-length flag to the base by rewiring its spare cells in the meta
 
 ![Routed layout](doc/layout.png)
 
-*The routed base revision of release 1.4: segment banks top and middle left, line buffers and contour table below, the
+*The routed base revision of release 1.5 (run release-1.5-whole): segment banks top and middle left, line buffers and contour table below, the
 pass-through corridor across the middle, the four lists in the band between the bank rows.*
 
 ## Release 1.5
 
-This is release 1.5, commit 8311350. Its figures come from run release-1.5-whole, a clean checkout of a1efaa1, whose metal level ran again at 8311350 (commits after it change documents only). Release 1.4 was
+This is release 1.5, commit 8311350. Its figures come from run release-1.5-whole, a clean checkout of a1efaa1, whose metal level ran again at 8311350 (later commits change only documents and a check that the kit is under `PDK_ROOT`). Release 1.4 was
 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0
 commit 246cac4.
 
@@ -46,9 +46,9 @@ specification's lock, with an empty build folder, and ran `make -k -j2 signoff S
 the ECO revision gave SIGNOFF PASS with `lock` judged and every own check passing. The metal level stopped in the
 metal script, whose port to the new base had not yet landed; the same checkout, pulled to 8311350, which changes only
 that script, ran `make -k metal-signoff doc/metal_change.png SIGNOFF_FLAGS=--record` and rebuilt only the metal
-stages: SIGNOFF PASS, with every own check passing. A first build from a8ecfe3 (run release-1.5-first) had failed the routed clock check of bank 2
+stages: SIGNOFF PASS, with every own check passing. A second clean checkout, of 59ed720 (run release-1.5-final), ran `make -k -j2 signoff SIGNOFF_FLAGS=--record` in 43 minutes on an idle machine: SIGNOFF PASS at all three levels, with the same figures as the table below to the picosecond, so the whole release rebuilds from the committed files in one run. `make views` on that build wrote the hand-off views of the three revisions, each corner's Liberty in a session of its own. A first build from a8ecfe3 (run release-1.5-first) had failed the routed clock check of bank 2
 by 3 ps, which the X8 leaves mend. The record is `runs/release_1_5.rst`, and `runs/signoff.csv` holds the command's
-record of the three levels. Later commits change documents only.
+record of the three levels. Later commits change only documents and a check that the kit is under `PDK_ROOT`.
 
 | target | limit | base (release-1.5-whole) | ECO | metal | status |
 |---|---|---|---|---|---|
@@ -102,9 +102,9 @@ Nothing is pending: `signoff/pending` is empty.
 ### What was not run
 
 * The kit's density rules.
-* The kit's extra DRC rule sets (`make signoff-drc-extra`) and the hand-off views (`make views`) were not run on
-  release 1.5's layouts: the extra sets take close to two hours a GDS, and the session's time went to the release run.
-  Release 1.4's layouts were clean under them.
+* The kit's extra DRC rule sets (`make signoff-drc-extra`) have no result on release 1.5's layouts: runs of the three
+  GDS of release-1.5-final were started but had not ended when these figures were recorded (they take close to two
+  hours a GDS). Release 1.4's layouts were clean under them.
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
   specification states of it (queues and reads in flight cleared) rests on reading the code.
