@@ -814,7 +814,7 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - release_1_5
    * - release-1.5-final
      - 59ed720
-     - ``make -k -j2 signoff --record`` from a clean checkout, 43 minutes: SIGNOFF PASS at all three levels, figures equal to release-1.5-whole; then ``make views``: views of the three revisions written
+     - ``make -k -j2 signoff --record`` from a clean checkout, 43 minutes: SIGNOFF PASS at all three levels, figures equal to release-1.5-whole; then ``make views``: views of the three revisions written; ``make signoff-drc-extra`` on the three GDS: drc passed on each
      - 0.632 (ECO 0.631)
      - 0.000
      - 0.101 (fast); ECO 0.081 (fast, 60 ps)

@@ -68,7 +68,7 @@ record of the three levels. Later commits change only documents and a check that
 | power on the workload, typical corner | estimate 70 mW | 41.6 mW (41.0 mW at release 1.4) | 41.6 mW | 41.6 mW | below the estimate |
 | static IR drop | under 3% per rail | 0.98 mV, 0.082% of VDD | the same | 0.98 mV | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's extra rule sets were not run at this release |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's main and extra rule sets alone passed on all three GDS of release-1.5-final (`make signoff-drc-extra`, 51 minutes each) |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 60,034 logic cells at `LIST_ENTRIES` = 24 (sign-off's `logic_cells`), and 578 spare cells | the same | 10 registers more in the patched RTL | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` (29 of 11,638 registers left to random runs) | ECO netlist | metal netlist to the patched RTL | met |
 | RTL line and branch coverage | 90% | 99.2% and 97.7% | the same | 99.2% and 98.1% | met |
@@ -102,9 +102,7 @@ Nothing is pending: `signoff/pending` is empty.
 ### What was not run
 
 * The kit's density rules.
-* The kit's extra DRC rule sets (`make signoff-drc-extra`) have no result on release 1.5's layouts: runs of the three
-  GDS of release-1.5-final were started but had not ended when these figures were recorded (they take close to two
-  hours a GDS). Release 1.4's layouts were clean under them.
+
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
   specification states of it (queues and reads in flight cleared) rests on reading the code.
