@@ -204,7 +204,7 @@ Other targets:
 | `make unit-equivalence UNIT=NAME BASELINE=COMMIT` | proves a unit of the RTL equal to the same unit at an earlier commit, SRAM pins compared as ports |
 
 The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
-release of over 10,000 cells, because on this die they take close to two hours; `make signoff-drc-extra` runs them
+release of over 10,000 cells, because on this die they take close to an hour a GDS (51 minutes in run release-1.5-final); `make signoff-drc-extra` runs them
 apart.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed in `tools/README.rst`
