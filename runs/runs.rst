@@ -822,3 +822,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,494,735 (ECO 1,494,866)
      - release_1_5
+   * - ci-1.5
+     - 5be92f8
+     - ``.ci/run`` with an empty HOME on a clean clone: passed in 8 minutes on an idle machine
+     -
+     -
+     -
+     -
+     -
+     -
+     -

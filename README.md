@@ -155,8 +155,8 @@ Each is stated in the specification or in the patched interface.
   bound's allowance for horizontal carry is fixed.
 * The RTL testbench takes about 140 s for all runs, and the patched one about 230 s (sign-off advises 40 s), since
   the gate models' latches make the simulator evaluate enable logic on both clock edges and the release-1.5 cases
-  added some 30%. CI took 39 minutes on a machine shared with the release run, against the 20 that the requirements
-  aim at; synthesis for area takes 20 of them.
+  added some 30%. CI (`.ci/run` with an empty HOME, on a clean clone of 5be92f8) took 8 minutes on an idle machine and
+  39 minutes on one shared with a release run, against the 20 that the requirements aim at.
 * The event queue's bound for merged line tokens is argued, not proved: at most 30 of its 32 entries, a margin of two
   (specification, *Contour chaining*). The assertion `token_kept` fails if a token finds the queue full, and no run
   fails it.
