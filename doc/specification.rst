@@ -60,8 +60,7 @@ and, with ``ax = |gx|`` and ``ay = |gy|``, its class is
 * else 3 (135 degrees) if ``gx`` and ``gy`` are both non-negative or both negative,
 * else 1 (45 degrees).
 
-The limits 2/5 stand for tan 22.5 degrees (0.414) and keep the classifier free of multipliers. A pixel is flat when
-both limits hold, which happens only at ``gx = gy = 0``.
+The limits 2/5 stand for tan 22.5 degrees (0.414) and keep the classifier free of multipliers.
 
 A horizontal crossing ``H(x)`` lies between ``centre[x]`` and ``centre[x+1]`` (``x`` from 0 to 4,094) when exactly one of
 them is copper. A vertical crossing ``V(x)`` lies between ``centre[x]`` and ``bottom[x]`` on the same condition. The
@@ -75,9 +74,10 @@ follows:
 
 * ``H(x)`` takes the class of ``x + 1`` when ``x`` is thin, and the class of ``x`` otherwise. The two edges of a thin
   diagonal then take the classes of the pixels on either side of the ridge, which mirror each other.
-* ``V(x)`` is horizontal when ``x`` has class 0, or when ``x`` is flat and ``s(x - 1) = s(x) = s(x + 1)``, as below a
-  line or gap one pixel high. The flat ridge pixel of a thin diagonal has its row neighbours on the other side, so its
-  ``V(x)`` is not horizontal.
+* ``V(x)`` is horizontal when ``x`` has class 0, or when ``s(x - 1) = s(x) = s(x + 1)`` and ``top[x]`` and
+  ``bottom[x]`` are on the same side of ``T``, as below a line or gap one pixel high. That test reads the threshold
+  alone, so it holds under pixel noise, where the gradient of such a pixel is noise. The ridge pixel of a thin
+  diagonal has its row neighbours on the other side, so its ``V(x)`` is not horizontal.
 
 The crossings then become events, at most one for each pixel.
 
@@ -128,14 +128,14 @@ The key of a point in class ``k`` at ``x16`` and band line ``b`` is
 The diagonal keys are the perpendicular offset, since ``181/256`` is ``1/sqrt(2)`` within 0.02%. They fit 16 bits
 (at most 46,504), and ``y`` counts from the band's first line, so they never wrap. A segment's key is its first point's key.
 
-The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. Line tokens go through
-the same queue, so that each line's events stay between its own token and the next. An event takes an entry only while
-the queue holds fewer than 20 entries and at most one token waits behind the head. Otherwise it is dropped and flags the
-line (cause ``events``). The queue never stalls the input. Its closing scan and flushes take one clock for each contour
-they close. The queue sustains 1,090 events a line on average over a band, which is one conductor every 7.5 pixels. At a
-band's end the flush closes every open contour ahead of the next line's events. About 240 open contours, as 300 edges a
-line give, hold those events back long enough for the queue to fill, so some are dropped and flag the new band's line 0
-(cause ``events``).
+The chainer takes one event a clock through a 32-entry queue that accepts two events a clock. Line tokens go through the
+same queue, so that each line's events stay between its own token and the next. An event takes an entry only while the
+queue holds fewer than 20 entries and at most one line waits behind the head, counting every line of a merged token
+entry (below). Otherwise it is dropped and flags the line (cause ``events``). The queue never stalls the input. Its
+closing scan and flushes take one clock for each contour they close. The queue sustains 1,090 events a line on average
+over a band, which is one conductor every 7.5 pixels. At a band's end the flush closes every open contour ahead of the
+next line's events. About 240 open contours, as 300 edges a line give, hold those events back long enough for the queue
+to fill, so some are dropped and flag the new band's line 0 (cause ``events``).
 
 The extractor sends the token of centre line ``c`` with the start of line ``c + 1``, however short that line is, and
 lines of one beat bring a token every clock. A token is never dropped:
@@ -145,13 +145,15 @@ lines of one beat bring a token every clock. A token is never dropped:
   The head entry and the first token after an idle close are never extended.
 * The chainer's line-done step steps through the lines of an entry. With no contour open and no event in its pipeline
   the scans would close nothing, so the line done leaves at once, with its band close, one line a clock.
-* An entry is therefore needed only by a token that follows an event, an idle close or the start of a frame. When the
-  last event is taken the queue holds at most 20 entries. Behind them come at most one token that follows events and
-  one entry for each frame that starts while the chainer works through what is queued. That work is at most
-  ``2 x 20`` clocks for events, 4 x 12 for the steps of tokens with contours open and 256 for contours that the
-  events or earlier lines left open, some 350 clocks. A frame has at least 48 lines of at least one clock, so at most
-  9 frames start in that time, and the queue holds at most 30 entries. The chainer then takes lines at least as fast
-  as they come, and takes events again only when at most one token waits.
+* An entry is therefore needed only by a token that follows an event, an idle close or the start of a frame. When an
+  event is taken the queue holds at most 20 entries and at most two lines, the head's and the one whose events
+  arrive. Behind them come at most one token that follows events and one entry for each frame that starts while the
+  chainer works through what is queued. That work is at most ``2 x 20`` clocks for events, 4 x 12 for the steps of
+  tokens with contours open and 256 for contours that the events or earlier lines left open, some 350 clocks. Every
+  line that arrives later adds one clock of work and arrives at least a clock after the last, so the work queued
+  never grows past that figure until the chainer is back within a line of the stream, whatever the line lengths. A
+  frame has at least 48 lines of at least one clock, so at most 9 frames start in that time, and the queue holds at
+  most 30 entries. A line done therefore comes at most some 350 clocks after the token of the next line.
 
 The segment store takes a line done and a band close in any clock, together or apart. Such bursts close bands faster
 than they can be swept, and each band whose sweep is cut short is flagged (cause ``overrun``).

@@ -39,8 +39,8 @@ def event_pixel(word):
 
 # WINDOW ARITHMETIC
 
-def sobel_tests(top, centre, bottom):
-    """Class code per pixel and whether both class tests hold, with the edge columns repeated."""
+def sobel_class(top, centre, bottom):
+    """Class code per pixel, with the edge columns repeated."""
     top = np.pad(np.asarray(top, dtype=np.int32), 1, mode="edge")
     centre = np.pad(np.asarray(centre, dtype=np.int32), 1, mode="edge")
     bottom = np.pad(np.asarray(bottom, dtype=np.int32), 1, mode="edge")
@@ -51,26 +51,21 @@ def sobel_tests(top, centre, bottom):
     upright = 5 * ay <= 2 * ax
     level = 5 * ax <= 2 * ay
     same_sign = (gx >= 0) == (gy >= 0)
-    class_code = np.where(upright, 2, np.where(level, 0, np.where(same_sign, 3, 1))).astype(np.int32)
-    return class_code, upright & level
-
-
-def sobel_class(top, centre, bottom):
-    """Class code per pixel, with the edge columns repeated."""
-    return sobel_tests(top, centre, bottom)[0]
+    return np.where(upright, 2, np.where(level, 0, np.where(same_sign, 3, 1))).astype(np.int32)
 
 
 def crossing_classes(top, centre, bottom, threshold):
     """Class of each horizontal crossing H(x), and whether a vertical crossing V(x) may join a run."""
-    class_code, flat = sobel_tests(top, centre, bottom)
+    class_code = sobel_class(top, centre, bottom)
     copper = np.pad(np.asarray(centre, dtype=np.int32) >= threshold, 1, mode="edge")
     left_differs = copper[:-2] != copper[1:-1]
     right_differs = copper[2:] != copper[1:-1]
     thin = left_differs & right_differs
+    between_rows = (np.asarray(top, dtype=np.int32) >= threshold) == (np.asarray(bottom, dtype=np.int32) >= threshold)
 
     horizontal_class = class_code.copy()
     horizontal_class[:-1] = np.where(thin[:-1], class_code[1:], class_code[:-1])
-    joins_run = (class_code == 0) | (flat & ~left_differs & ~right_differs)
+    joins_run = (class_code == 0) | (between_rows & ~left_differs & ~right_differs)
     return horizontal_class, joins_run
 
 

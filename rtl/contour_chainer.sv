@@ -36,8 +36,9 @@ module contour_chainer (
   // its other lines were lost, [26] its first line is line 1, [23:16] frame, [15:0] last line.
   localparam int ENTRY_BITS = 31;
 
-  // Events take entries only while the queue holds fewer than this, and at most one token waits
-  // behind the head.
+  // Events take entries only while the queue holds fewer than this, and at most one line waits
+  // behind the head. A merged entry counts every line that it stands for, so the chainer never
+  // takes events while it lags the stream by more than a line.
   localparam logic [5:0] EVENT_LIMIT = 6'd20;
 
   // Pipeline operations
@@ -50,7 +51,7 @@ module contour_chainer (
 
   // QUEUE INPUT
   logic [5:0]                       queue_count;
-  logic [5:0]                       token_count;       // tokens and idle closes in the queue
+  logic [11:0]                      lines_queued;      // lines of the queued tokens and idle closes
   logic [1:0]                       event_taken;
   logic                             event_room;
   logic                             event_lost;
@@ -66,14 +67,13 @@ module contour_chainer (
   logic                             token_lost;
   logic                             token_merge;
   logic                             token_entry;
-  logic                             token_popped;
   logic                             tail_open;         // the last entry is a token that the next may extend
   logic                             tail_lost;
   logic                             tail_lost_inside;
   logic                             tail_restart;
   logic                             after_close;       // no line token since reset or the last idle close
 
-  assign event_room = token_count <= {5'd0, head_valid & head_data[30]} + 6'd1;
+  assign event_room = lines_queued <= {11'd0, head_valid & head_data[30]} + 12'd1;
   assign event_taken[0] = event_valid[0] & event_room & (queue_count <= EVENT_LIMIT - 6'd1);
   assign event_taken[1] = event_valid[1] & event_valid[0] & event_room & (queue_count <= EVENT_LIMIT - 6'd2);
   assign event_lost = (event_valid[0] & ~event_taken[0]) | (event_valid[1] & ~event_taken[1]);
@@ -121,14 +121,14 @@ module contour_chainer (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      token_count <= 6'd0;
+      lines_queued <= 12'd0;
       tail_open <= 1'b0;
       tail_lost <= 1'b0;
       tail_lost_inside <= 1'b0;
       tail_restart <= 1'b0;
       after_close <= 1'b1;
     end else begin
-      token_count <= token_count + {5'd0, queue_write[0] & token_valid} - {5'd0, token_popped};
+      lines_queued <= lines_queued + {11'd0, token_valid & (queue_write[0] | queue_replace)} - {11'd0, token_finish};
       if (token_merge) begin
         tail_lost_inside <= tail_lost_inside | token_lost;
       end else if (token_valid) begin
@@ -303,8 +303,6 @@ module contour_chainer (
       queue_pop = 1'b1;
     end
   end
-
-  assign token_popped = token_finish & head_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -297,6 +297,7 @@ module edge_extractor (
   logic [3:0]  down_copper;
   logic [3:0]  down_polarity;
   logic [3:0]  left_differs;
+  logic [3:0]  between_rows;
   logic [3:0]  row_mark;
   logic [9:0]  magnitude_x [4];
   logic [9:0]  magnitude_y [4];
@@ -350,6 +351,7 @@ module edge_extractor (
       down_copper[u] = (middle_centre[u] >= unit_threshold[u]) ^ (middle_bottom[u] >= unit_threshold[u]);
       down_polarity[u] = middle_bottom[u] >= unit_threshold[u];
       left_differs[u] = (left_centre[u] >= unit_threshold[u]) ^ (middle_centre[u] >= unit_threshold[u]);
+      between_rows[u] = (middle_top[u] >= unit_threshold[u]) == (middle_bottom[u] >= unit_threshold[u]);
     end
   end
 
@@ -357,8 +359,9 @@ module edge_extractor (
   // Only the class of each pixel and its row mark go on, so both are found ahead of the gradient
   // stage register. With a horizontal crossing the mark says that the pixel is thin (both row
   // neighbours differ from it). Without one it says that the pixel matches both row neighbours
-  // and meets the 0 degree test, which with class 2 means both tests and gx = gy = 0 (flat). The
-  // mark takes one gate after the comparisons, as the class does.
+  // and that the pixels above and below it agree, which with a vertical crossing makes it a pixel
+  // of a line or gap one pixel high. The thresholds hold that test under pixel noise, where the
+  // gradient of such a pixel is noise alone.
   always_comb begin
     for (int u = 0; u < 4; u++) begin
       magnitude_x[u] = gradient_x[u][10] ? 10'(-gradient_x[u]) : gradient_x[u][9:0];
@@ -375,7 +378,7 @@ module edge_extractor (
       end else begin
         pixel_class[u] = 2'd1;
       end
-      row_mark[u] = across_copper[u] ? left_differs[u] : ~left_differs[u] & level[u];
+      row_mark[u] = across_copper[u] ? left_differs[u] : ~left_differs[u] & between_rows[u];
     end
   end
 
@@ -478,12 +481,10 @@ module edge_extractor (
   logic [7:0]  class_down [4];
   logic [3:0]  joins_run;
 
-  // A vertical crossing joins a run at class 0, or at a flat pixel that matches its row neighbours,
-  // as below a line or gap one pixel high.
+  // A vertical crossing joins a run at class 0, or below a line or gap one pixel high.
   always_comb begin
     for (int u = 0; u < 4; u++) begin
-      joins_run[u] = gradient_down[u] & ((gradient_class[u] == 2'd0)
-                                         | ((gradient_class[u] == 2'd2) & gradient_mark[u] & ~gradient_across[u]));
+      joins_run[u] = gradient_down[u] & ((gradient_class[u] == 2'd0) | (gradient_mark[u] & ~gradient_across[u]));
     end
   end
 
