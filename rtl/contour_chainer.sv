@@ -67,6 +67,7 @@ module contour_chainer (
   logic                             token_lost;
   logic                             token_merge;
   logic                             token_entry;
+  logic                             token_finish;      // the head token's line is done
   logic                             tail_open;         // the last entry is a token that the next may extend
   logic                             tail_lost;
   logic                             tail_lost_inside;
@@ -218,7 +219,6 @@ module contour_chainer (
   logic                             band_end;
   logic                             frame_end;
   logic                             flush_needed;
-  logic                             token_finish;
   logic                             line_done_now;
   logic                             line_done_quick;
 
