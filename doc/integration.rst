@@ -171,5 +171,5 @@ Each is stated in the specification.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
 
 The sweep-time bound of the specification's *Throughput* section is checked on twelve cases built to load the sweep.
-Every band of them meets it, the closest by 96 cycles, on the RTL of the base and ECO revisions (run area-end) and on
-the metal revision's (run ll-corrected-rtl).
+Every band of them meets it on the RTL of all three revisions. The least slack and the run that measured it are given
+with the release figures.

@@ -123,10 +123,10 @@ A line is exactly 1,024 beats. Its first beat has ``pix_tuser[1]`` set, and the 
 ``pix_tuser[0]``. A beat with ``pix_tuser[0]`` and without ``pix_tuser[1]`` is not allowed. A beat with
 ``pix_tuser[2]`` set is a configuration word, never a pixel beat, and may come anywhere.
 Beats after the 1,024th of a line, and pixel beats before the first start of line, are discarded. A line of another
-length gives undefined measurements in the line before it, in itself and in the line after it. It still counts as a
-line of its frame and of its band, so every other line keeps its place. Lines may follow back to back. Many short
-lines in a row can close bands faster than they are swept, and such bands are flagged (``overrun``). A frame must have
-at least 48 lines.
+length gives undefined measurements in the line before it, in itself and in the line after it. It also ends the segments
+that cross it, so their pairs can come on the line two before it. It still counts as a line of its frame and of its
+band, so every other line keeps its place. Lines may follow back to back. Many short lines in a row can close bands
+faster than they are swept, and such bands are flagged (``overrun``). A frame must have at least 48 lines.
 
 Configuration words
 -------------------
