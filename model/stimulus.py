@@ -12,6 +12,7 @@ WORD_IDLE = 0x4
 WORD_BLANK = 0x5
 WORD_MARK = 0x6
 WORD_STALL = 0x7
+WORD_REPEAT = 0x8
 
 
 # PROGRAM ITEMS
@@ -47,6 +48,29 @@ class Mark:
         self.number = number
 
 
+class Repeat:
+    """The same line sent count times, none of them a start of frame."""
+
+    def __init__(self, line, count):
+        assert isinstance(line, Line) and not line.start_of_frame
+        assert 0 < count < (1 << 24)
+        self.line = line
+        self.count = count
+
+    def lines(self):
+        return [Line(self.line.pixels, beats=self.line.beats) for _ in range(self.count)]
+
+
+def expand_repeats(items):
+    expanded = []
+    for item in items:
+        if isinstance(item, Repeat):
+            expanded.extend(item.lines())
+        else:
+            expanded.append(item)
+    return expanded
+
+
 class Stall:
     """rpt_tready held low for a number of clk_pix cycles, beside the pixel stream."""
 
@@ -73,14 +97,22 @@ def line_runs(pixels):
     return [(int(pixels[start]), int(end - start)) for start, end in zip(starts, ends)]
 
 
+def line_words(line):
+    short = line.beats if line.beats < LINE_BEATS else 0
+    words = [(WORD_LINE << 28) | (int(line.start_of_frame) << 27) | short]
+    for value, length in line_runs(line.pixels[:4 * line.beats]):
+        words.append((WORD_RUN << 28) | (value << 12) | (length - 1))
+    return words
+
+
 def program_words(items):
     words = []
     for item in items:
         if isinstance(item, Line):
-            short = item.beats if item.beats < LINE_BEATS else 0
-            words.append((WORD_LINE << 28) | (int(item.start_of_frame) << 27) | short)
-            for value, length in line_runs(item.pixels[:4 * item.beats]):
-                words.append((WORD_RUN << 28) | (value << 12) | (length - 1))
+            words.extend(line_words(item))
+        elif isinstance(item, Repeat):
+            words.append((WORD_REPEAT << 28) | item.count)
+            words.extend(line_words(item.line))
         elif isinstance(item, Config):
             words.append(WORD_CONFIG << 28)
             words.append(item.word)
@@ -127,13 +159,20 @@ def read_program(path):
     items = []
     index = 0
     previous = None
+    copies = 1
     while index < len(words):
         word = words[index]
         index += 1
         kind = word >> 28
         if kind == WORD_END:
             break
-        if kind == WORD_LINE:
+        if kind == WORD_REPEAT:
+            copies = word & 0xFFFFFF
+            if copies == 0 or word & 0x0F000000:
+                raise ValueError("malformed repeat word %08x" % word)
+            if index >= len(words) or words[index] >> 28 != WORD_LINE or words[index] & (1 << 27):
+                raise ValueError("repeat word %08x is not followed by a line without start of frame" % word)
+        elif kind == WORD_LINE:
             beats = (word & 0x7FF) or LINE_BEATS
             pixels = short_line_pixels(np.zeros(LINE_PIXELS, dtype=np.uint8), beats, previous)
             filled = 0
@@ -147,8 +186,11 @@ def read_program(path):
                 filled += length
             if filled != 4 * beats:
                 raise ValueError("run crosses the end of a line")
-            items.append(Line(pixels, bool(word & (1 << 27)), beats))
-            previous = pixels
+            for _ in range(copies):
+                pixels = short_line_pixels(pixels, beats, previous)
+                items.append(Line(pixels, bool(word & (1 << 27)), beats))
+                previous = pixels
+            copies = 1
         elif kind == WORD_CONFIG:
             items.append(Config(words[index]))
             index += 1

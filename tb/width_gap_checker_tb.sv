@@ -217,6 +217,13 @@ module width_gap_checker_tb;
   band_t flag_masks [$];
   bit unique_defects = 1'b0;
 
+  // First lines of the case's bands, by frame line and frame as in a flag
+  // record, when every flag record must name one of them, and the frames
+  // that must each have a flag record (-1 for none).
+  bit band_bases [bit [23:0]];
+  int flagged_first = -1;
+  int flagged_last = -1;
+
   // Sweep time bounds. Without back-pressure, the records of a band (count
   // records from position first of the expected list) must all have left
   // within bound cycles of the start of the given line, by which the band
@@ -256,6 +263,9 @@ module width_gap_checker_tb;
     unflagged_bands.delete();
     flag_masks.delete();
     sweeps.delete();
+    band_bases.delete();
+    flagged_first = -1;
+    flagged_last = -1;
     handle = $fopen(path, "r");
     if (handle == 0) begin
       return;
@@ -282,6 +292,11 @@ module width_gap_checker_tb;
       end else if ($sscanf(line, "%s %d %d %d", key, band.frame, band.first_line, band.last_line) == 4 &&
                    key == "flag_lines") begin
         flag_masks.push_back(band);
+      end else if ($sscanf(line, "%s %d %d", key, band.frame, band.first_line) == 3 && key == "band_base") begin
+        band_bases[{16'(band.first_line), 8'(band.frame)}] = 1'b1;
+      end else if ($sscanf(line, "%s %d %d", key, band.frame, band.last_line) == 3 && key == "flagged_frames") begin
+        flagged_first = band.frame;
+        flagged_last = band.last_line;
       end else if ($sscanf(line, "%s %d", key, value) == 2) begin
         if (key == "exact") begin
           case_exact = (value != 0);
@@ -300,10 +315,27 @@ module width_gap_checker_tb;
     return (word[10:0] == 0) ? BEATS_PER_LINE : int'(word[10:0]);
   endfunction
 
+  // A repeat word sends the line item after it count times, none of them a
+  // start of frame.
+  function automatic string repeat_problem(int pc);
+    logic [31:0] word;
+    logic [31:0] line;
+    word = stim_words[pc];
+    line = (pc + 1 < STIM_WORDS) ? stim_words[pc + 1] : 'x;
+    if (word[27:24] != 0 || word[23:0] == 0) begin
+      return $sformatf("malformed repeat word %h", word);
+    end
+    if ($isunknown(line) || line[31:28] != 4'h1 || line[27]) begin
+      return $sformatf("repeat word %h is followed by %h, not a line without start of frame", word, line);
+    end
+    return "";
+  endfunction
+
   // Walks the program once to check its structure and to size the watchdog.
   function automatic bit scan_program();
     int pc = 0;
     int blank = DEFAULT_BLANK;
+    int copies = 1;
     logic [31:0] word;
     program_cycles = 0;
     program_lines = 0;
@@ -342,8 +374,9 @@ module width_gap_checker_tb;
             fail("case", $sformatf("%s.stim.hex word %0d: a run crosses the line end", case_name, pc - 1));
             return 1'b0;
           end
-          program_lines++;
-          program_cycles += longint'(beats + blank);
+          program_lines += copies;
+          program_cycles += longint'(copies) * longint'(beats + blank);
+          copies = 1;
         end
         4'h3: begin
           pc++;
@@ -353,6 +386,13 @@ module width_gap_checker_tb;
         4'h5: blank = int'(word[15:0]);
         4'h6: ;
         4'h7: ;
+        4'h8: begin
+          if (repeat_problem(pc - 1) != "") begin
+            fail("case", $sformatf("%s.stim.hex word %0d: %s", case_name, pc - 1, repeat_problem(pc - 1)));
+            return 1'b0;
+          end
+          copies = int'(word[23:0]);
+        end
         default: begin
           fail("case", $sformatf("%s.stim.hex word %0d: unknown code %h", case_name, pc - 1, word));
           return 1'b0;
@@ -501,6 +541,8 @@ module width_gap_checker_tb;
   bit defects_seen [bit [63:0]];
   longint arrival_cycles [bit [63:0]];              // pixel cycle of each record's first arrival
   bit report_waited = 1'b0;                         // a presented record was held back
+  bit frame_flagged [256];                          // a flag record names a band of the frame
+  int last_flag_frame = -1;
 
   function automatic void reset_scoreboard();
     records_received = 0;
@@ -526,6 +568,10 @@ module width_gap_checker_tb;
     defects_seen.delete();
     arrival_cycles.delete();
     report_waited = 1'b0;
+    foreach (frame_flagged[i]) begin
+      frame_flagged[i] = 1'b0;
+    end
+    last_flag_frame = -1;
     foreach (windows[i]) begin
       windows[i].count = 0;
     end
@@ -774,6 +820,34 @@ module width_gap_checker_tb;
     end
   endfunction
 
+  // A folded flag record stands for the frames since the flag record before it.
+  function automatic void note_flagged_frames(logic [63:0] record);
+    int frame;
+    frame = int'(record[15:8]);
+    if (record[61] && last_flag_frame >= 0) begin
+      for (int step = 1; step < frame_step(last_flag_frame, frame); step++) begin
+        frame_flagged[(last_flag_frame + step) & 255] = 1'b1;
+      end
+    end
+    frame_flagged[frame] = 1'b1;
+    last_flag_frame = frame;
+  endfunction
+
+  function automatic void check_flagged_frames();
+    int missing;
+    if (flagged_first < 0) begin
+      return;
+    end
+    missing = 0;
+    for (int frame = flagged_first; frame <= flagged_last; frame++) begin
+      if (!frame_flagged[frame & 255]) begin
+        missing++;
+        fail("geometry", $sformatf("no flag record for a band of frame %0d", frame));
+      end
+    end
+    note($sformatf("frames %0d to %0d: %0d without a flag record", flagged_first, flagged_last, missing));
+  endfunction
+
   function automatic void receive_control(logic [63:0] record);
     if (stable_strips != 0 && record[63:62] == FLAG) begin
       check_stable_strips(record);
@@ -803,6 +877,10 @@ module width_gap_checker_tb;
                                      describe(record)));
         end
       end
+      if (band_bases.size() > 0 && !band_bases.exists(record[31:8])) begin
+        fail("geometry", $sformatf("flag record names no band's first line: %s", describe(record)));
+      end
+      note_flagged_frames(record);
       flags_received.push_back(record);
       causes_seen |= record[61:56];
       if (record[56 + CAUSE_OVERRUN]) begin
@@ -1009,6 +1087,7 @@ module width_gap_checker_tb;
     int missing;
     int shown;
     check_windows();
+    check_flagged_frames();
     check_sweep_times();
     if (!compare_exact) begin
       check_clean_bands();
@@ -1336,11 +1415,14 @@ module width_gap_checker_tb;
   task automatic run_program();
     logic [31:0] word;
     int blank;
+    int copies;
+    int line_counter;
     bit done;
     bit accepted;
     driver_busy = 1'b1;
     program_counter = 0;
     blank = DEFAULT_BLANK;
+    copies = 1;
     done = 1'b0;
     while (!done && !driver_abort) begin
       word = stim_words[program_counter];
@@ -1349,7 +1431,12 @@ module width_gap_checker_tb;
         4'h0: done = 1'b1;
         4'h1: begin
           line_period = line_beats(word) + blank;
-          send_line(word[27], line_beats(word), blank);
+          line_counter = program_counter;
+          for (int i = 0; i < copies && !driver_abort; i++) begin
+            program_counter = line_counter;
+            send_line(word[27], line_beats(word), blank);
+          end
+          copies = 1;
         end
         4'h3: begin
           drive_beat(stim_words[program_counter], 3'b100, 1'b1, accepted);
@@ -1367,6 +1454,13 @@ module width_gap_checker_tb;
         4'h7: begin
           report_hold_until = pix_cycle + longint'(word[23:0]);
           note($sformatf("rpt_tready low for %0d pixel cycles", word[23:0]));
+        end
+        4'h8: begin
+          if (repeat_problem(program_counter - 1) != "") begin
+            fail("case", $sformatf("program word %0d: %s", program_counter - 1, repeat_problem(program_counter - 1)));
+            done = 1'b1;
+          end
+          copies = int'(word[23:0]);
         end
         default: begin
           fail("case", $sformatf("program word %0d cannot be sent: %h", program_counter - 1, word));
