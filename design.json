@@ -71,7 +71,8 @@
       "+test=stall_frame,review_stall",
       "+test=resets_pixel",
       "+test=resets_report",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=short_line_backlog"
     ]
   },
   "spec": "doc/specification.rst",

@@ -11,8 +11,8 @@ from reference import ModelRun
 import sweep
 from sweep import DEFAULT_LIST_ENTRIES, sweep_band, sweep_bands
 from shapes import Disc, Polygon, Rectangle, render, trace
-from stimulus import (DEFAULT_BLANK, LINE_BEATS, Blank, Config, Idle, Line, Mark, Stall, short_line_pixels,
-                      write_program)
+from stimulus import (DEFAULT_BLANK, LINE_BEATS, LINE_PIXELS, Blank, Config, Idle, Line, Mark, Repeat, Stall,
+                      expand_repeats, short_line_pixels, write_program)
 
 CASE_DIRECTORY = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
 
@@ -1514,6 +1514,117 @@ def full_diagonal_carry_windows(run):
                    FULL_DIAGONAL_COUNT, FULL_DIAGONAL_COUNT)]
 
 
+# a long run of short lines, back to back
+# Every line of one or two beats brings its token on the next clock, so the chainer must keep up with a token a
+# clock for as long as the stream lasts. All measurements are undefined, and the bands close faster than they can
+# be swept, so only the band of each flag record and the records of each frame are judged.
+BACKLOG_LONG_FRAMES = 2
+BACKLOG_LONG_LINES = 50000
+BACKLOG_PERIOD = 107                        # every 107th line of a long frame has two beats
+BACKLOG_SHORT_FRAMES = 120
+BACKLOG_SHORT_LINES = 48
+BACKLOG_CHECKED_FRAME = 41
+BACKLOG_RULES = [(0, True, WIDTH, ALL_CLASSES, 24), (1, True, GAP, ALL_CLASSES, 24)]
+
+
+def backlog_pixels():
+    pixels = np.full(LINE_PIXELS, BOARD_DARK, dtype=np.uint8)
+    pixels[1:3] = BOARD_COPPER
+    return pixels
+
+
+def repeated_frame(pixels, beats):
+    """A frame with the given beats on each line, where runs of equal lines share one repeat item."""
+    items = [Line(pixels, start_of_frame=True, beats=beats[0])]
+    line = 1
+    while line < len(beats):
+        count = 1
+        while line + count < len(beats) and beats[line + count] == beats[line]:
+            count += 1
+        if count == 1:
+            items.append(Line(pixels, beats=beats[line]))
+        else:
+            items.append(Repeat(Line(pixels, beats=beats[line]), count))
+        line += count
+    return items
+
+
+@case(exact=False)
+def short_line_backlog():
+    """Two frames of 50,000 lines, then 120 frames of 48 lines, all back to back. Every line has one beat with
+    pixels 40, 210, 210 and 40, except every 107th line of a long frame, lines 106, 213 and so on, which has a
+    second beat of dark pixels. Every flag record must name a band's first line, and every frame must have a flag
+    record and a summary."""
+    pixels = backlog_pixels()
+    items = configure(rules=BACKLOG_RULES)
+    items.append(Blank(0))
+    for _ in range(BACKLOG_LONG_FRAMES):
+        beats = [2 if line % BACKLOG_PERIOD == BACKLOG_PERIOD - 1 else 1 for line in range(BACKLOG_LONG_LINES)]
+        items += repeated_frame(pixels, beats)
+    for _ in range(BACKLOG_SHORT_FRAMES):
+        items += repeated_frame(pixels, [1] * BACKLOG_SHORT_LINES)
+    items.append(Blank(DEFAULT_BLANK))
+    return items
+
+
+class BandBases:
+    """Every flag record names the first line of one of the case's bands, by frame and frame line."""
+
+    label = "band_bases"
+
+    def __init__(self, bases):
+        self.bases = sorted(set(bases))
+
+    def problem(self, records):
+        known = set(self.bases)
+        for record in records:
+            if record >> 62 == 1 and ((record >> 8 & 0xFF), (record >> 16 & 0xFFFF)) not in known:
+                return "band_bases: flag record %016x names no band's first line" % record
+        return None
+
+    def info_line(self):
+        return "\n".join("band_base %d %d" % base for base in self.bases)
+
+
+class FlaggedFrames:
+    """Every frame from first to last has a flag record for a band whose line 0 lies in it. A folded flag record
+    stands for the frames since the flag record before it."""
+
+    def __init__(self, first, last):
+        self.label = "flagged_frames_%d_%d" % (first, last)
+        self.first = first
+        self.last = last
+
+    def problem(self, records):
+        flagged = set()
+        previous = None
+        for record in records:
+            if record >> 62 != 1:
+                continue
+            frame = record >> 8 & 0xFF
+            if record >> 61 & 1 and previous is not None:
+                flagged.update(range(previous + 1, frame))
+            flagged.add(frame)
+            previous = frame
+        missing = [frame for frame in range(self.first, self.last + 1) if frame not in flagged]
+        if missing:
+            return "%s: %d frames without a flag record, from frame %d" % (self.label, len(missing), missing[0])
+        return None
+
+    def info_line(self):
+        return "flagged_frames %d %d" % (self.first, self.last)
+
+
+# The model leaves out overrun, which flags these bands, so it raises no flag record and misses every frame.
+@expectation("short_line_backlog", known_miss=True)
+def short_line_backlog_windows(run):
+    last = BACKLOG_SHORT_LINES - 2
+    assert_bands(run, BACKLOG_CHECKED_FRAME, [(1, 2)] + band_ends(3, last))
+    bases = [band.position(0) for band in run.bands if band.lines]
+    frames = BACKLOG_LONG_FRAMES + BACKLOG_SHORT_FRAMES
+    return [BandBases(bases), FlaggedFrames(0, frames - 1)]
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
@@ -1530,7 +1641,7 @@ CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dens
               "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
               "continued_diagonal", "short_line_token", "short_line_identity", "short_line_frame_end",
               "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry",
-              "full_diagonal_carry"]
+              "full_diagonal_carry", "short_line_backlog"]
 
 
 # SWEEP TIME
@@ -1590,7 +1701,8 @@ def exactness_problems(run, exact):
 
 
 def write_case(name, items, exact, description, directory):
-    items = held_lines(items)
+    program = items
+    items = held_lines(expand_repeats(program))
     run = ModelRun(items)
     records = run.records()
     # The band's segment limit falls as LIST_ENTRIES grows, so a size at which a band fills is not compared.
@@ -1614,7 +1726,7 @@ def write_case(name, items, exact, description, directory):
         print("%s: known miss, %s" % (name, miss))
 
     stem = os.path.join(directory, name)
-    write_program(stem + ".stim.hex", items, " ".join(description.split()).split(". "))
+    write_program(stem + ".stim.hex", program, " ".join(description.split()).split(". "))
     with open(stem + ".expect.hex", "w") as handle:
         handle.write("// generated by model/generate_cases.py\n")
         for line in run.record_lines():
@@ -1646,8 +1758,9 @@ def write_case(name, items, exact, description, directory):
         if exact:
             for line, cycles, first, count in sweep_bounds(run):
                 handle.write("sweep %d %d %d %d\n" % (line, cycles, first, count))
-        # an inexact review case names its bands, so that the bench compares those that nothing flags
-        if not exact and name in WINDOWS:
+        # An inexact review case names its bands, so that the bench compares those that nothing flags. A model
+        # that misses the case's geometry is no reference for them.
+        if not exact and name in WINDOWS and name not in KNOWN_MISSES:
             for band in run.bands:
                 if band.lines and not band.change_valid and not reads_open_lines(name, band):
                     frame, first = band.position(0)
