@@ -72,7 +72,7 @@
       "+test=resets_pixel",
       "+test=resets_report",
       "+test=test_mode",
-      "+test=short_line_backlog"
+      "+test=short_line_backlog,noisy_slivers"
     ]
   },
   "spec": "doc/specification.rst",

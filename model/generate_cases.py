@@ -1625,6 +1625,65 @@ def short_line_backlog_windows(run):
     return [BandBases(bases), FlaggedFrames(0, frames - 1)]
 
 
+# one-pixel slivers under pixel noise
+# Each pixel gets its own offset of up to 3 grey levels, which keeps every pixel on its side of the threshold and
+# moves only the fractions. A row one pixel high must still give one run on each side and one record.
+SLIVER_LINES = 64
+SLIVER_ROWS = (10, 26, 42)
+SLIVER_LENGTH = 12
+SLIVER_BAR_ROWS = 6
+SLIVER_NOISE = 3
+SLIVER_SEED = 20
+SLIVER_VALUES = (15, 17)
+
+
+def sliver_columns(row_index, strip):
+    first = STRIP_PIXELS * strip + 100 + 21 * strip + 63 * row_index
+    return first, first + SLIVER_LENGTH - 1
+
+
+@case(exact=False)
+def noisy_slivers():
+    """A frame of 64 lines against width and gap rules of 64, every pixel offset by a seeded noise of -3 to +3
+    grey levels. On each of rows 10, 26 and 42, a sliver 12 pixels long in every strip, 100 to 373 pixels into it:
+    a copper row alone in the even strips, and a dark row between copper bars on the six rows above and below in
+    the odd strips. Each sliver must give one record of about one pixel, and no band may be flagged."""
+    shapes = []
+    for index, row in enumerate(SLIVER_ROWS):
+        for strip in range(STRIPS):
+            first, last = sliver_columns(index, strip)
+            if strip % 2 == 0:
+                shapes.append(Rectangle(first - 0.5, row - 0.5, last + 0.5, row + 0.5))
+            else:
+                shapes.append(Rectangle(first - 0.5, row - SLIVER_BAR_ROWS - 0.5, last + 0.5, row - 0.5))
+                shapes.append(Rectangle(first - 0.5, row + 0.5, last + 0.5, row + SLIVER_BAR_ROWS + 0.5))
+    pixels = render(shapes, SLIVER_LINES, background=BOARD_DARK, copper=BOARD_COPPER).astype(int)
+    noise = np.random.default_rng(SLIVER_SEED).integers(-SLIVER_NOISE, SLIVER_NOISE + 1, size=pixels.shape)
+    pixels = np.clip(pixels + noise, 0, 255).astype(np.uint8)
+    items = configure(rules=THIN_RULES)
+    items += [Line(pixels[line], start_of_frame=(line == 0)) for line in range(SLIVER_LINES)]
+    return items
+
+
+# The model breaks the noisy rows into pieces as the design does, so it misses these windows.
+@expectation("noisy_slivers", known_miss=True)
+def noisy_slivers_windows(run):
+    ends = band_ends(1, SLIVER_LINES - 2)
+    assert_bands(run, 0, ends)
+    windows = []
+    for index, row in enumerate(SLIVER_ROWS):
+        for strip in range(STRIPS):
+            first, last = sliver_columns(index, strip)
+            kind = WIDTH if strip % 2 == 0 else GAP
+            label = "%s_%d_%d" % ("conductor" if kind == WIDTH else "gap", row, strip)
+            windows.append(Window(label, kind, 0, (row - 1, row), (first - 1, last), SLIVER_VALUES, 1, 1))
+            windows.append(Window(label + "_around", kind, 0, (row - 2, row + 2), (first - 16, last + 16),
+                                  (0, 1023), 1, 1))
+    windows += [Unflagged(0, first) for first, last in ends]
+    windows.append(Once())
+    return windows
+
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
@@ -1641,7 +1700,7 @@ CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dens
               "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
               "continued_diagonal", "short_line_token", "short_line_identity", "short_line_frame_end",
               "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry",
-              "full_diagonal_carry", "short_line_backlog"]
+              "full_diagonal_carry", "short_line_backlog", "noisy_slivers"]
 
 
 # SWEEP TIME
