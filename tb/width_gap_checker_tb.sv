@@ -386,7 +386,7 @@ module width_gap_checker_tb;
         4'h5: blank = int'(word[15:0]);
         4'h6: ;
         4'h7: ;
-        4'h8: begin
+        4'h9: begin
           if (repeat_problem(pc - 1) != "") begin
             fail("case", $sformatf("%s.stim.hex word %0d: %s", case_name, pc - 1, repeat_problem(pc - 1)));
             return 1'b0;
@@ -1455,7 +1455,7 @@ module width_gap_checker_tb;
           report_hold_until = pix_cycle + longint'(word[23:0]);
           note($sformatf("rpt_tready low for %0d pixel cycles", word[23:0]));
         end
-        4'h8: begin
+        4'h9: begin
           if (repeat_problem(program_counter - 1) != "") begin
             fail("case", $sformatf("program word %0d: %s", program_counter - 1, repeat_problem(program_counter - 1)));
             done = 1'b1;
