@@ -63,16 +63,15 @@
       "+test=workload",
       "+test=geometry,review_edges,review_frames",
       "+test=frames,frame_numbers",
-      "+test=config,review_chamfer,review_chamfer_band,thin_features,thin_diagonals",
+      "+test=config,review_chamfer,review_chamfer_band,thin_features,thin_diagonals,noisy_slivers",
       "+test=dense,review_pads,review_conductors,short_line_burst",
       "+test=overflow,review_partial,review_diagonal_bus,continued_diagonal,full_horizontal_carry",
       "+test=burst,review_lingering,short_line_token,short_line_identity,short_line_frame_end",
       "+test=backpressure,diagonal_pairs_once,full_diagonal_carry",
-      "+test=stall_frame,review_stall",
+      "+test=stall_frame,review_stall,short_line_backlog",
       "+test=resets_pixel",
       "+test=resets_report",
-      "+test=test_mode",
-      "+test=short_line_backlog,noisy_slivers"
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1665,8 +1665,7 @@ def noisy_slivers():
     return items
 
 
-# The model breaks the noisy rows into pieces as the design does, so it misses these windows.
-@expectation("noisy_slivers", known_miss=True)
+@expectation("noisy_slivers")
 def noisy_slivers_windows(run):
     ends = band_ends(1, SLIVER_LINES - 2)
     assert_bands(run, 0, ends)
