@@ -18,7 +18,8 @@ showed. Rows R68 to R78 come from a review of the corrected line-length change b
 interface and specification text, its RTL and the cases that its tests ran on the release-1.3 patch and on that RTL.
 R52 is closed by the same tests. Rows R79 to R88 come from directed tests at the ports of the release-1.4 RTL, the
 base's and the patched, at 24 and 40 list entries, and from a reading of its flow and CI against the requirements.
-Each row names the test or run that covers it.
+Rows R89 and R90 come from directed tests at the ports of the release-1.5 RTL, with long runs of short lines and with
+pixel noise. Each row names the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -655,3 +656,21 @@ Each row names the test or run that covers it.
      - The shift mode leaves ``scan_en`` free under the tester's budget of a quarter period, and the flow repairs
        its hold at the launching edge.
      - sign-off ``slack`` in the shift mode of all three levels
+   * - R89
+     - The chainer took events whenever one token entry waited behind the head. A merged entry stands for every line
+       that arrived while it was last, so during a long run of one- and two-beat lines every group of events taken
+       added drain, scan and line-done clocks that the stream never gave back. The lag grew until the entries of
+       48-line frames filled the queue, tokens were dropped, frames went without records and later bands took wrong
+       base lines. In the metal revision the late line dones read the length count after it had moved on.
+     - high
+     - The chainer counts the lines of its queued tokens, merged ones included, and takes events only while at most
+       one line waits behind the head, so the work queued never exceeds the bound of the specification.
+     - bench ``short_line_backlog``; patched bench ``length_long_run``; ``token_kept`` and ``length_mark_kept`` in
+       every run
+   * - R90
+     - A conductor or gap one pixel high lost pieces of its lower edge under pixel noise. Its down crossing joined a
+       run only at class 0 or at an exactly flat pixel, and on a one-pixel ridge or valley the gradient is noise.
+     - high
+     - A down crossing also joins a run where the row continues on both sides and the pixels above and below are on
+       the same side of the threshold.
+     - bench ``noisy_slivers``
