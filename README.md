@@ -128,27 +128,26 @@ Each is stated in the specification or in the patched interface.
   made only when one of them retires.
 * A frame of more than 4,096 lines is tested in the model only, since it takes 4.5 million cycles.
 * A line of another length than 1,024 beats gives undefined measurements in the line before it, in itself and in the
-  line after it. It also cuts the segments that cross it, so the pair of such a segment can be reported on an earlier
-  line (two lines above a short last line of a frame in `short_line_frame_end`). A run of short lines closes bands
+  line after it. It also ends the segments that cross it, so their pairs can be reported on the line two before it
+  (two lines above a short last line of a frame in `short_line_frame_end`). A run of short lines closes bands
   faster than they are swept, which flags `overrun`, and events dropped inside a run of merged line tokens flag every
-  line of the run but its last.
-* A one-pixel horizontal conductor or gap is found through its flat pixels, whose gradient is exactly zero. With pixel
-  noise it is reported in pieces.
+  line of the run but its last. The chainer takes events only while at most one line waits behind the one it works
+  on, so after a long run of short lines it drops and flags events until longer lines let it catch up.
 * Three mutants survive in the release run, as it reports them: 0 and 1 of the full draw and 99 of the control draw,
   the same three as since release 1.2. Two change nothing that a port can show, and one only makes the sweep faster
   (`runs/release_1_2.rst`). Mutant 107 of the control draw, new with the 135 degree list's carry order, is caught by
   `full_diagonal_carry`.
 * Metal revision: an idle close ends the watch for stray beats, so a line with a repeated beat is not flagged when the
   stream pauses for over 8,720 clocks before its last beat. A line `c + 2` shorter than about 320 clocks can make `c`
-  named as well, and after a run of short lines tens of thousands of clocks long a line's mark can be lost. A folded flag record names every line from the last flag record that the host received, so it can
+  named as well. A folded flag record names every line from the last flag record that the host received, so it can
   name lines that no cause touched, and a flag record that a report reset discards with none after it names nothing
   (design review R70, R73, R76).
 
 ### Weaknesses found by probes and reviews
 
 * A restart of the reads still costs five cycles that the sweep estimate `S` does not count, so a loaded strip takes
-  up to twice its term, and the bound holds on the margin that the other strips leave. `fine_pitch_strips` passes by
-  96 cycles. An input with two strips loaded by the 90 degree list and a diagonal bus at one strip boundary, which
+  up to twice its term, and the bound holds on the margin that the other strips leave, least in `fine_pitch_strips`
+  (the table above). An input with two strips loaded by the 90 degree list and a diagonal bus at one strip boundary, which
   would leave less, could not be built without an `events` flag (design review R35).
 * A variant of `tooth_rows` without its covering bar, whose second band carries 18 to 22 horizontal entries into
   every strip, met the bound by only 15 cycles on the RTL of release 1.2 (a probe run, not a case), because the
@@ -157,9 +156,9 @@ Each is stated in the specification or in the patched interface.
   the gate models' latches make the simulator evaluate enable logic on both clock edges and the release-1.5 cases
   added some 30%. CI (`.ci/run` with an empty HOME, on a clean clone of 5be92f8) took 8 minutes on an idle machine and
   39 minutes on one shared with a release run, against the 20 that the requirements aim at.
-* The event queue's bound for merged line tokens is argued, not proved: at most 30 of its 32 entries, a margin of two
-  (specification, *Contour chaining*). The assertion `token_kept` fails if a token finds the queue full, and no run
-  fails it.
+* The event queue's bound is argued in the specification (*Contour chaining*), not proved formally: at most 30 of its
+  32 entries, a margin of two. The assertion `token_kept` fails if a token finds the queue full, and no run fails it,
+  `short_line_backlog`'s 106,000 lines of one and two beats and 120 frames of 48 one-beat lines among them.
 * Identical defect records remain inside a band in `geometry` (56) and `dense` (8), from one-line segments of
   fine-pitch buses that pair again at an unchanged sweep line. The release-1.5 rule removes only the repeats at a
   band boundary.
