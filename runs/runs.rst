@@ -832,3 +832,33 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      -
+   * - faults-1.5
+     - 0e2527a RTL, f2e453c bench and cases
+     - the new cases on the release-1.5 RTL, each in its bench run: ``short_line_backlog`` (241 errors, ``token_kept`` 9 times), ``noisy_slivers`` (100 errors), patched ``length_long_run`` (``length_mark_kept`` 424 times); all pass on the mended RTL
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
+   * - synthesis-tries
+     - 076e963, c0e3acb
+     - synthesis and floorplan of the mended RTL: four seeds 2,056,095 um2 with macros, starting utilization 52.64% (floorplan check failed); eight seeds 2,048,576 um2, 52.47%
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
+   * - sweep-time-1.6
+     - 076e963
+     - ``make sweep-time`` on the mended RTL: 12 cases pass, least slack 97 cycles (``fine_pitch_strips``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
