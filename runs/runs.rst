@@ -854,7 +854,7 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - release_1_6
    * - sweep-time-1.6
      - 076e963
-     - ``make sweep-time`` on the mended RTL: 12 cases pass, least slack 97 cycles (``fine_pitch_strips``)
+     - ``make sweep-time`` on the mended RTL and on the patched RTL: 12 cases pass on each, least slack 97 cycles (``fine_pitch_strips``)
      -
      -
      -

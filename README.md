@@ -13,47 +13,39 @@ that adds a line-length flag to the base by rewiring its spare cells in the meta
 *The routed base revision of release 1.5 (run release-1.5-whole): segment banks top and middle left, line buffers and contour table below, the
 pass-through corridor across the middle, the four lists in the band between the bank rows.*
 
-## Release 1.5
+## Release 1.6
 
-This is release 1.5, commit 8311350. Its figures come from run release-1.5-whole, a clean checkout of a1efaa1, whose metal level ran again at 8311350 (later commits change only documents and a check that the kit is under `PDK_ROOT`). Release 1.4 was
-commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0
-commit 246cac4.
+This is release 1.6, commit RELEASE_COMMIT. Its figures come from run release-1.6, a clean checkout of RELEASE_COMMIT that
+rebuilt every level with `make -k -j2 signoff SIGNOFF_FLAGS=--record` (later commits change only documents and the
+run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
+commit 063a0f8, release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
 
-Release 1.5 mends six design faults that directed tests at the ports of the release-1.4 RTL found, one flow fault and
-two checks that were weaker than the requirements (design review R79 to R88), and lays out the three revisions again.
-Every mend has a test in the project's own testbench that fails on release 1.4 (`runs/release_1_5.rst`):
+Release 1.6 mends two design faults that directed tests at the ports of the release-1.5 RTL found (design review R89
+and R90), in the base RTL, the line-length patch, the model and the specification, and lays out the three revisions
+again. Each mend has a case in the project's own testbench that fails on release 1.5 (`runs/release_1_6.rst`):
 
-* **Line tokens.** A line of one beat no longer loses the token of the line before it, a token's frame line and frame
-  number are exact whatever the line lengths, and no token is dropped at a full event queue: tokens of consecutive
-  lines share a queue entry, and the line done walks it a line a clock (R79 to R81).
-* **Thin features.** A conductor or gap one pixel across is measured when horizontal or diagonal: an across crossing
-  at a pixel that is thin in its row takes the class of the pixel after it, and a down crossing at a flat pixel
-  whose row continues joins a run (R83).
-* **Diagonal pairs once.** A pair at a negative sweep line is reported only when its edges face each other across
-  the band boundary alone, so a pair that the band before reported is not reported again (R84).
-* **Full horizontal carry.** Carried edges are never dropped, so a carry of `LIST_ENTRIES` edges raises no flag (R85).
-* **The line-length patch** is rebased on these mends; its mark check now allows the naming that a short line
-  `c + 2` gives, and follows tokens rather than queue entries (R82).
-* **Flow and checks.** Every routing session takes the base's global-route adjustments from one procedure (R86), CI
-  runs sign-off's early check on every level (R87), and the shift mode times `scan_en` under the tester's budget,
-  into capture and back (R88).
-* **Area and clock tree.** The mends add about 5,000 um2 of cells. Synthesis now runs at the most effort for area,
-  which keeps the starting utilization at 52.45%, and every leaf of a segment bank's clock branch is an X8, which the
-  first build's clock check asked for.
+* **Long runs of short lines.** The chainer counts the lines of its queued line tokens, merged entries included, and
+  takes events only while at most one line waits behind the one it works on. The work that it holds then stays
+  within the specification's bound whatever the line lengths, so no token is dropped, every frame sends its flag
+  records and summary with the right base lines, and the metal revision loses no length mark (`short_line_backlog`,
+  patched `length_long_run`).
+* **One-pixel rows under noise.** A down crossing joins a run where its row continues on both sides and the pixels
+  above and below it are on the same side of the threshold. That test holds under pixel noise, so each such conductor
+  or gap gives one record (`noisy_slivers`).
+* **Synthesis** keeps the best of eight seeds. Four left the starting utilization at 52.64% for some 740 um2 of new
+  logic, and eight give 52.47%.
+* **Metal script.** The search for the pixel beat reaches six cells past the port, past the pair of inverters that
+  repair put behind its buffer, and a weak spare driver whose whole wire lies within its drive length no longer takes
+  a buffer of its group, which leaves that buffer free to tap a weak base net nearby.
+* **Documents.** The interface states that a bad line ends the segments that cross it, and the sweep-time slack is
+  given once, in the table below.
 
-The release run (release-1.5-whole) took a clean checkout of a1efaa1, standing beside the folder with the
-specification's lock, with an empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base and
-the ECO revision gave SIGNOFF PASS with `lock` judged and every own check passing. The metal level stopped in the
-metal script, whose port to the new base had not yet landed; the same checkout, pulled to 8311350, which changes only
-that script, ran `make -k metal-signoff doc/metal_change.png SIGNOFF_FLAGS=--record` and rebuilt only the metal
-stages: SIGNOFF PASS, with every own check passing. A second clean checkout, of 59ed720 (run release-1.5-final), ran `make -k -j2 signoff SIGNOFF_FLAGS=--record` in 43 minutes on an idle machine: SIGNOFF PASS at all three levels, with the same figures as the table below to the picosecond, so the whole release rebuilds from the committed files in one run. `make views` on that build wrote the hand-off views of the three revisions, each corner's Liberty in a session of its own. A first build from a8ecfe3 (run release-1.5-first) had failed the routed clock check of bank 2
-by 3 ps, which the X8 leaves mend. The record is `runs/release_1_5.rst`, and `runs/signoff.csv` holds the command's
-record of the three levels. Later commits change only documents and a check that the kit is under `PDK_ROOT`.
+RELEASE_RUN_PARAGRAPH
 
 | target | limit | base (release-1.5-whole) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
-| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 97 cycles (run sweep-time-1.5) | the same | the same on the patched RTL | met |
+| sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 97 cycles (run sweep-time-1.6) | the same | the same on the patched RTL | met |
 | setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.632 ns (`func`), +6.896 ns (`shift`, `scan_en` timed) | +0.631 ns | +0.634 ns | met |
 | hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.101 ns (fast), +0.261 ns (slow) | +0.081 ns, +0.241 ns | +0.101 ns, +0.261 ns | met |
 | maximum transition | 1.2 ns base and metal, 0.9 ns ECO | 0 pins over, worst 0.908 ns | 0 pins over, worst 0.799 ns, and its constraints check passed | 0 pins over, worst 1.013 ns (`spare_27_inv0/A`) | met |
