@@ -71,3 +71,67 @@ um2 of new logic by the units' own synthesis, and the floorplan check failed (ru
 
 The synthesis draws its cells in an order that moves the result by more than the floorplan's margin. Eight seeds at
 the same four threads gave 2,048,576 um2 (52.47%, clock met by the estimate) in about the same time, and stand.
+
+Metal script
+------------
+
+The first build of the metal level on the new base stopped in the metal script (``no net carries the pixel beat of
+pix_tvalid, pix_tuser[2] and the pixel reset``): repair had put an inverter pair behind the port's input buffer, so
+the beat's NOR lay five cells after ``pix_tvalid``, one past the search (commit cec42a5 searches six). The next build
+routed, and sign-off's ``electrical`` check failed on one base net:
+
+.. code-block:: text
+
+    fail slew/func/slow_1p08V_125C: 4 pins over; worst spare_31_drive1/A 1.555 ns (at most 1.2), rebuffer11448/A 1.549 ns
+
+``beat_start_of_frame`` comes from an X1 flop that already drives an X16 inverter, and its branch budget was 440 um.
+Every buffer of the two spare groups beside it (117 and 265 um away) had gone to signals leaving those groups, so the
+nearest free buffer tapped it from 823 um. Commit eab62be leaves a weak spare driver without a group buffer where its
+whole wire lies within its own drive length. The tap then lies 149 um from the net, the least excess of the eight
+placement seeds fell from 2,565 to 577 um, and ``electrical`` passed with 19 of 19 items on that layout.
+
+Release run
+-----------
+
+Run release-1.6 took a clean checkout of cec42a5, beside the folder with the specification's lock, with an empty build
+folder, and ran ``make -k -j2 signoff SIGNOFF_FLAGS=--record``. The base level passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS width_gap_checker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its own checks passed: floorplan (52.47%), hold buffers (1.92%), and the routed clock check at both corners (bank
+flops -0.012 to +0.030 ns from their macro). Its metal level ran the script of cec42a5 and was stopped, since that
+layout was known to fail ``electrical``. A clean checkout of eab62be, whose base inputs are those of cec42a5, took the
+base stages of that build as hard links and ran ``make -k metal-signoff doc/metal_change.png
+SIGNOFF_FLAGS=--record`` (run release-1.6-metal).
+
+The ECO level's sign-off in run release-1.6 and the metal level's in run release-1.6-metal had not finished when this
+record was written. Every check that they had reported by then passed, and neither had reported DRC. The base
+level's figures, in ns unless stated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.5
+     - base, release 1.6
+   * - setup slack, slow
+     - +0.632 (``shift`` +6.896)
+     - +0.816 (``shift`` +6.989)
+   * - hold slack, fast / slow
+     - +0.101 / +0.261
+     - +0.096 / +0.263
+   * - worst transition
+     - 0.908
+     - 0.956
+   * - power, mW; IR drop, mV
+     - 41.6; 0.98
+     - 41.4; 1.15
+   * - coverage lines / branches; mutants all / control
+     - 99.2 / 97.7; 28 / 19
+     - 99.2 / 97.8; 28 / 19
+
+The ECO script added 21 cells and resized 1 (22 of 92,926 instances, 0.02%). The metal change routes 129 nets. CI
+(``.ci/run``, empty home folder, clean clone of eab62be) passed in 47 minutes while the release runs shared the
+machine; its mutant step alone took 32 minutes.

@@ -862,3 +862,33 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - release_1_6
+   * - release-1.6
+     - cec42a5
+     - ``make -k -j2 signoff --record`` from a clean checkout: base SIGNOFF PASS (29 passed); ECO sign-off not finished at the record's commit, every reported check passing; metal level stopped (layout of the old metal script)
+     - 0.816
+     - 0.000
+     - 0.096 (fast)
+     - 0
+     - 0
+     - 1,496,294
+     - release_1_6
+   * - release-1.6-metal
+     - eab62be
+     - ``make -k metal-signoff --record`` on the base stages of release-1.6: not finished at the record's commit, every reported check passing (electrical 19 of 19)
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
+   * - ci-1.6
+     - eab62be
+     - ``.ci/run`` with an empty HOME on a clean clone: passed in 47 minutes on a shared machine
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
