@@ -92,7 +92,7 @@ record.
 
 ![Metal change](doc/metal_change.png)
 
-*The metal revision's change over the base (run release-1.6): spare groups red, SRAMs green, the changed nets'
+*The metal revision's change over the base of release 1.5 (run release-1.5-whole; run release-1.6-metal, which draws that of release 1.6, had not finished): spare groups red, SRAMs green, the changed nets'
 wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green).*
 
 ### Pending
