@@ -106,8 +106,15 @@ layout was known to fail ``electrical``. A clean checkout of eab62be, whose base
 base stages of that build as hard links and ran ``make -k metal-signoff doc/metal_change.png
 SIGNOFF_FLAGS=--record`` (run release-1.6-metal).
 
-The ECO level's sign-off in run release-1.6 and the metal level's in run release-1.6-metal had not finished when this
-record was written. Every check that they had reported by then passed, and neither had reported DRC. The base
+The ECO level passed in run release-1.6:
+
+.. code-block:: text
+
+    SIGNOFF PASS width_gap_checker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its setup slack is +0.816 ns, hold +0.076 ns (fast, 60 ps) and +0.243 ns (slow), worst transition 0.800 ns against
+0.9, hold buffers 1.93%. The metal level's sign-off in run release-1.6-metal had not finished when this record was
+written. Every check that it had reported by then passed, and it had not reported DRC. The base
 level's figures, in ns unless stated:
 
 .. list-table::

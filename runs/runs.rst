@@ -864,10 +864,10 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - release_1_6
    * - release-1.6
      - cec42a5
-     - ``make -k -j2 signoff --record`` from a clean checkout: base SIGNOFF PASS (29 passed); ECO sign-off not finished at the record's commit, every reported check passing; metal level stopped (layout of the old metal script)
-     - 0.816
+     - ``make -k -j2 signoff --record`` from a clean checkout: base SIGNOFF PASS (29 passed), ECO SIGNOFF PASS (30 passed); metal level stopped (layout of the old metal script)
+     - 0.816 (ECO 0.816)
      - 0.000
-     - 0.096 (fast)
+     - 0.096 (fast); ECO 0.076 (fast, 60 ps)
      - 0
      - 0
      - 1,496,294
