@@ -15,9 +15,9 @@ pass-through corridor across the middle, the four lists in the band between the 
 
 ## Release 1.6
 
-This is release 1.6, commit cec42a5. Its figures come from run release-1.6, a clean checkout of cec42a5 that
-rebuilt every level with `make -k -j2 signoff SIGNOFF_FLAGS=--record` (later commits change only documents and the
-run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
+This is release 1.6: commit cec42a5 for the base and the ECO revision, and eab62be, which changes only the metal
+script and documents, for the metal revision. Its figures come from runs release-1.6 and release-1.6-metal (later
+commits change only documents and the run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
 
 Release 1.6 mends two design faults that directed tests at the ports of the release-1.5 RTL found (design review R89
