@@ -38,16 +38,16 @@ width_gap_checker_metal,bench_cycles,196294
 width_gap_checker_metal,bench_line_rate_khz,110.1
 width_gap_checker_metal,bench_traffic_end_ns,1.63591e+06
 width_gap_checker_metal,bench_traffic_start_ns,187.5
-width_gap_checker_metal,cell_area_um2,1.49474e+06
+width_gap_checker_metal,cell_area_um2,1.49629e+06
 width_gap_checker_metal,core_area_um2,4.24551e+06
 width_gap_checker_metal,die_area_um2,4.33792e+06
 width_gap_checker_metal,excepted_endpoints,296
 width_gap_checker_metal,exceptions,19
-width_gap_checker_metal,hold_slack_ns,0.100526
+width_gap_checker_metal,hold_slack_ns,0.096147
 width_gap_checker_metal,max_delays_ns,8.333
 width_gap_checker_metal,period_ns,8.333
-width_gap_checker_metal,power_mw,41.5682
-width_gap_checker_metal,setup_slack_ns,0.634264
-width_gap_checker_metal,synth_cells,62812
-width_gap_checker_metal,timed_endpoints,65507
-width_gap_checker_metal,wire_length_um,5.53854e+06
+width_gap_checker_metal,power_mw,41.3643
+width_gap_checker_metal,setup_slack_ns,0.63383
+width_gap_checker_metal,synth_cells,62871
+width_gap_checker_metal,timed_endpoints,65549
+width_gap_checker_metal,wire_length_um,5.52692e+06

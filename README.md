@@ -45,34 +45,33 @@ folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base level gav
 judged and every own check passing. Its metal level ran the metal script of cec42a5, whose layout fails the transition
 limit on one base net, and was stopped. A clean checkout of eab62be, which changes only that script and documents,
 took the base stages of that build and ran `make -k metal-signoff` (run release-1.6-metal). The ECO level gave SIGNOFF
-PASS (30 passed) in run release-1.6. **At this commit the metal level's sign-off run had not finished:** every check
-that it had reported passed (slack, electrical, frozen, equivalence, coverage and more), and it had not yet reported
-DRC, so the metal level is not signed off here. The record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the
-command's record of the base and ECO levels.
+PASS (30 passed) in run release-1.6. The metal level gave SIGNOFF PASS (30 passed) in run
+release-1.6-metal, with its own checks passing (equivalence, scan shift, four-state, hold buffers, clock tree). The
+record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's record of the three levels.
 
 | target | limit | base (release-1.6) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
 | sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 97 cycles (run sweep-time-1.6) | the same | the same on the patched RTL | met |
-| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.816 ns (`func`), +6.989 ns (`shift`, `scan_en` timed) | +0.816 ns | passed (release-1.6-metal, figure not read before this commit) | met |
-| hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.096 ns (fast), +0.263 ns (slow) | +0.076 ns, +0.243 ns | passed (release-1.6-metal, figure not read before this commit) | met |
-| maximum transition | 1.2 ns base and metal, 0.9 ns ECO | 0 pins over, worst 0.956 ns | 0 pins over, worst 0.800 ns | passed (release-1.6-metal, figure not read before this commit) | met |
+| setup slack, slow corner, 5% OCV, 250 ps | at least 0 | +0.816 ns (`func`), +6.989 ns (`shift`, `scan_en` timed) | +0.816 ns | +0.634 ns | met |
+| hold slack, 40 ps (base, metal), 60 ps (ECO), all corners | at least 0 | +0.096 ns (fast), +0.263 ns (slow) | +0.076 ns, +0.243 ns | +0.096 ns, +0.263 ns | met |
+| maximum transition | 1.2 ns base and metal, 0.9 ns ECO | 0 pins over, worst 0.956 ns | 0 pins over, worst 0.800 ns | 0 pins over, worst 1.103 ns (`spare_19_drive0/A`) | met |
 | port budgets (pixel 3.3, pass-through 4.2, defect 4.0 ns) | in the constraints | sign-off `sdc` and `constrained` passed | passed | passed | met |
 | skew at port registers | sign-off `clocks` | 0.139 ns (`clk_pix`), 0.026 ns (`clk_rpt`), slow, `func`; 0.176 ns in `shift` | the same tree | the same tree | met |
 | bank capture flops against their macro | 0.05 ns (own clock check) | -0.012 to +0.030 ns at both corners | the same tree | the same | met |
 | hold buffers | under 8% of cell area | 1.92% (2,915 cells) | 1.93% (2,934 cells) | 1.92% (no cell added) | met |
 | ECO instances touched | at most 5% | | 21 added, 1 resized, 0.02% | | met |
-| metal revision frozen | base layers, clock tree, ports, pins, outline | | | sign-off `frozen` passed (release-1.6-metal); 129 changed nets | met |
+| metal revision frozen | base layers, clock tree, ports, pins, outline | | | sign-off `frozen` passed; no cell added, removed, resized or moved; 129 nets changed | met |
 | die area, at the outline fixed at RTL freeze | at most 4,338,000 um2 | 4,337,917 um2 (2,626.08 x 1,651.86 um) | the same | the same | met |
 | starting utilization | 52% +/- 0.5%, 1.6:1, spares included | 52.47% at 1.600 (52.45% at release 1.5) | the base's | the base's | met |
-| power on the workload, typical corner | estimate 70 mW | 41.4 mW (41.6 mW at release 1.5) | 41.4 mW | passed | below the estimate |
-| static IR drop | under 3% per rail | 1.15 mV, 0.095% of VDD | the same | not reported before this commit | met |
+| power on the workload, typical corner | estimate 70 mW | 41.4 mW (41.6 mW at release 1.5) | 41.4 mW | 41.4 mW | below the estimate |
+| static IR drop | under 3% per rail | 1.15 mV, 0.095% of VDD | the same | 1.16 mV | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | not reported before this commit | met; the kit's extra rule sets were not run on the layouts of release 1.6 |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's extra rule sets were not run on the layouts of release 1.6 |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 60,057 logic cells at `LIST_ENTRIES` = 24 (sign-off's `logic_cells`), and 578 spare cells | the same | 10 registers more in the patched RTL | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` (25 of 11,644 registers left to random runs) | ECO netlist | metal netlist to the patched RTL | met |
-| RTL line and branch coverage | 90% | 99.2% and 97.8% | the same | passed (release-1.6-metal) | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | the same | not reported before this commit | met |
+| RTL line and branch coverage | 90% | 99.2% and 97.8% | the same | 99.2% and 98.2% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | the same | 93.3% (28) and 95% (19), drawn on the patched RTL | met |
 
 With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`). The
 power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
@@ -92,13 +91,12 @@ record.
 
 ![Metal change](doc/metal_change.png)
 
-*The metal revision's change over the base of release 1.5 (run release-1.5-whole; run release-1.6-metal, which draws that of release 1.6, had not finished): spare groups red, SRAMs green, the changed nets'
+*The metal revision's change over the base (run release-1.6-metal): spare groups red, SRAMs green, the changed nets'
 wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green).*
 
 ### Pending
 
-`signoff/pending` is empty. Open at this commit: the metal level of release 1.6 is not signed off, since its sign-off
-run (release-1.6-metal) had not finished, and the rows of the table above that it had not reported stay open.
+Nothing is pending: `signoff/pending` is empty.
 
 ### What was not run
 
