@@ -113,8 +113,15 @@ The ECO level passed in run release-1.6:
     SIGNOFF PASS width_gap_checker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
 
 Its setup slack is +0.816 ns, hold +0.076 ns (fast, 60 ps) and +0.243 ns (slow), worst transition 0.800 ns against
-0.9, hold buffers 1.93%. The metal level's sign-off in run release-1.6-metal had not finished when this record was
-written. Every check that it had reported by then passed, and it had not reported DRC. The base
+0.9, hold buffers 1.93%. The metal level passed in run release-1.6-metal, with setup +0.634 ns, hold +0.096 ns
+(fast), worst transition 1.103 ns (``spare_19_drive0/A``), and its equivalence, scan shift, four-state, hold-buffer and
+clock checks passing:
+
+.. code-block:: text
+
+    SIGNOFF PASS width_gap_checker_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The base
 level's figures, in ns unless stated:
 
 .. list-table::

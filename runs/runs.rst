@@ -874,7 +874,7 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - release_1_6
    * - release-1.6-metal
      - eab62be
-     - ``make -k metal-signoff --record`` on the base stages of release-1.6: not finished at the record's commit, every reported check passing (electrical 19 of 19)
+     - ``make -k metal-signoff --record`` on the base stages of release-1.6: SIGNOFF PASS (30 passed), own checks passing
      -
      -
      -
