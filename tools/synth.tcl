@@ -27,12 +27,10 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 # found by their gated clock pin, since before synthesis every register's ref_name is 'register'.
 set_dont_touch [get_cells -of_objects [get_pins */GCLK]]
 
-# The most effort, built for area, with eight seeds. High effort for the balanced goal had taken
-# 13,900 um2 off the gated design against the default (run synthesis-effort), and the most effort
-# for area 2,370 um2 more (run synthesis-area). The area of one build hangs on the order in which
-# gates are met by more than the floorplan's margin: on the RTL of release 1.6, four seeds gave a
-# starting utilization of 52.64%, over the floorplan's 52.5%, for 740 um2 of new logic, and eight
-# give 52.46% with the clock still met by the estimate (run synthesis-tries).
+# The most effort, built for area, keeping the best of eight seeds. The effort and the goal are
+# chosen by runs synthesis-effort and synthesis-area. The area of one build hangs on the order in
+# which gates are met by more than the floorplan's margin, so more seeds are tried; run
+# synthesis-tries gives the starting utilization of four and of eight seeds.
 synthesize -effort max -goal area -tries 8
 report_results
 report_checks -path_count 5
