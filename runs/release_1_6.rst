@@ -90,8 +90,8 @@ nearest free buffer tapped it from 823 um. Commit eab62be leaves a weak spare dr
 whole wire lies within its own drive length. The tap then lies 149 um from the net, the least excess of the eight
 placement seeds fell from 2,565 to 577 um, and ``electrical`` passed with 19 of 19 items on that layout.
 
-Release run
------------
+First release runs
+------------------
 
 Run release-1.6 took a clean checkout of cec42a5, beside the folder with the specification's lock, with an empty build
 folder, and ran ``make -k -j2 signoff SIGNOFF_FLAGS=--record``. The base level passed:
@@ -121,31 +121,83 @@ clock checks passing:
 
     SIGNOFF PASS width_gap_checker_metal: 30 passed; not applicable: rebuilt, levels, faults, record
 
-The base
-level's figures, in ns unless stated:
+No run of one checkout then gave SIGNOFF PASS at every level, so the release was run again whole (below). CI
+(``.ci/run``, empty home folder, clean clone of eab62be) passed in 47 minutes while these runs shared the machine; its
+mutant step alone took 32 minutes.
+
+Release run
+-----------
+
+Commit 3519925 changes, after eab62be, only documents, the run record, a comment of the synthesis script and a
+comment of the line-length patch's case generator. Run release-1.6-final took a clean checkout of 3519925, beside
+the folder with the specification's lock, with an empty build folder, and ran ``make -k -j2 signoff
+SIGNOFF_FLAGS=--record``. It rebuilt every level from synthesis to GDS, the ECO and the metal change included, and
+took 115 minutes with make's exit status 0. Every level passed:
+
+.. code-block:: text
+
+    SIGNOFF PASS width_gap_checker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS width_gap_checker_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS width_gap_checker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks passed in the same run:
+
+.. code-block:: text
+
+    PASS utilization: 52.47% (cells 1230642 um2, macros 996881 um2, core 2605.9 x 1629.2 um), target 52%
+    PASS hold_buffers: 2915 hold cells, 28744 of 1496294 um2 of cell area, 1.92% (limit 8%)       base, metal
+    PASS hold_buffers: 2934 hold cells, 28882 of 1496454 um2 of cell area, 1.93% (limit 8%)       ECO
+    PASS bank2/slow: macro clock at 2.366 ns, 63 capture flops -0.012 to +0.009 ns from it (limit 0.05)
+    CLOCK TREE CHECK PASSED                                   base, ECO, metal; slow and fast
+    ECO CONSTRAINTS CHECK PASSED
+    SCAN SHIFT PASSED: 11709 flops on 9 chains               base, ECO, metal
+    FOUR-STATE RESET PASSED                                  base, ECO, metal
+    eco: 21 cells added, 1 resized; 22 of 92926 instances touched, 0.02% (limit 5%)
+    metal_picture: 129 changed nets, 34 spare groups, 7 macros
+
+The equivalence proof of the metal netlist to the patched RTL ended ``EQUIVALENT``. The command's record of the
+three levels, ``runs/signoff.csv``, came out byte for byte as runs release-1.6 and release-1.6-metal had written
+it, and the DEF of each level equals that of those runs (the GDS files differ only in their time stamps). The
+pictures ``doc/layout.png`` and ``doc/metal_change.png`` come from this run.
+
+Figures of the three levels, in ns unless stated, from the command's reports of this run:
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - release 1.5
-     - base, release 1.6
-   * - setup slack, slow
-     - +0.632 (``shift`` +6.896)
-     - +0.816 (``shift`` +6.989)
+     - base
+     - ECO
+     - metal
+   * - setup slack, slow (``shift``)
+     - +0.816 (+6.989)
+     - +0.816 (+6.989)
+     - +0.634 (+6.989)
    * - hold slack, fast / slow
-     - +0.101 / +0.261
      - +0.096 / +0.263
-   * - worst transition
-     - 0.908
-     - 0.956
+     - +0.076 / +0.243 (60 ps)
+     - +0.096 / +0.263
+   * - worst transition, slow
+     - 0.956 (limit 1.2)
+     - 0.800 (limit 0.9)
+     - 1.103, ``spare_19_drive0/A`` (limit 1.2)
+   * - final utilization, %
+     - 58.72
+     - 58.73
+     - 58.72
    * - power, mW; IR drop, mV
-     - 41.6; 0.98
      - 41.4; 1.15
-   * - coverage lines / branches; mutants all / control
-     - 99.2 / 97.7; 28 / 19
-     - 99.2 / 97.8; 28 / 19
+     - 41.4; 1.15
+     - 41.4; 1.16
+   * - coverage lines / branches, %
+     - 99.2 / 97.8
+     - 99.2 / 97.8
+     - 99.2 / 98.2
+   * - mutants caught, all / control
+     - 28 / 19
+     - 28 / 19
+     - 28 / 19
 
-The ECO script added 21 cells and resized 1 (22 of 92,926 instances, 0.02%). The metal change routes 129 nets. CI
-(``.ci/run``, empty home folder, clean clone of eab62be) passed in 47 minutes while the release runs shared the
-machine; its mutant step alone took 32 minutes.
+Against release 1.5 (run release-1.5-final), the base's setup slack rose from +0.632 to +0.816 ns (``shift`` from
++6.896), hold moved from +0.101 / +0.261 to +0.096 / +0.263 ns, the worst transition from 0.908 to 0.956 ns, power
+from 41.6 to 41.4 mW and IR drop from 0.98 to 1.15 mV; branch coverage rose from 97.7 to 97.8%.

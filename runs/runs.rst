@@ -892,3 +892,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - release_1_6
+   * - release-1.6-final
+     - 3519925
+     - ``make -k -j2 signoff --record`` from a clean checkout, 115 minutes: SIGNOFF PASS at all three levels, own checks passing; layouts equal to release-1.6 and release-1.6-metal
+     - 0.816 (ECO 0.816, metal 0.634)
+     - 0.000
+     - 0.096 (fast); ECO 0.076 (fast, 60 ps); metal 0.096
+     - 0
+     - 0
+     - 1,496,294 (ECO 1,496,454)
+     - release_1_6

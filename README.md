@@ -10,14 +10,13 @@ that adds a line-length flag to the base by rewiring its spare cells in the meta
 
 ![Routed layout](doc/layout.png)
 
-*The routed base revision of release 1.6 (run release-1.6): segment banks top and middle left, line buffers and contour table below, the
+*The routed base revision of release 1.6 (run release-1.6-final): segment banks top and middle left, line buffers and contour table below, the
 pass-through corridor across the middle, the four lists in the band between the bank rows.*
 
 ## Release 1.6
 
-This is release 1.6: commit cec42a5 for the base and the ECO revision, and eab62be, which changes only the metal
-script and documents, for the metal revision. Its figures come from runs release-1.6 and release-1.6-metal (later
-commits change only documents and the run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
+This is release 1.6, commit 3519925. Its figures come from run release-1.6-final (later commits change only
+documents and the run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
 
 Release 1.6 mends two design faults that directed tests at the ports of the release-1.5 RTL found (design review R89
@@ -32,24 +31,22 @@ again. Each mend has a case in the project's own testbench that fails on release
 * **One-pixel rows under noise.** A down crossing joins a run where its row continues on both sides and the pixels
   above and below it are on the same side of the threshold. That test holds under pixel noise, so each such conductor
   or gap gives one record (`noisy_slivers`).
-* **Synthesis** keeps the best of eight seeds. Four left the starting utilization at 52.64% for some 740 um2 of new
-  logic, and eight give 52.47%.
+* **Synthesis** keeps the best of eight seeds, which holds the starting utilization within the floorplan's margin
+  (run synthesis-tries).
 * **Metal script.** The search for the pixel beat reaches six cells past the port, past the pair of inverters that
   repair put behind its buffer, and a weak spare driver whose whole wire lies within its drive length no longer takes
   a buffer of its group, which leaves that buffer free to tap a weak base net nearby.
 * **Documents.** The interface states that a bad line ends the segments that cross it, and the sweep-time slack is
   given once, in the table below.
 
-Run release-1.6 took a clean checkout of cec42a5, beside the folder with the specification's lock, with an empty build
-folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. The base level gave SIGNOFF PASS (29 passed) with `lock`
-judged and every own check passing. Its metal level ran the metal script of cec42a5, whose layout fails the transition
-limit on one base net, and was stopped. A clean checkout of eab62be, which changes only that script and documents,
-took the base stages of that build and ran `make -k metal-signoff` (run release-1.6-metal). The ECO level gave SIGNOFF
-PASS (30 passed) in run release-1.6. The metal level gave SIGNOFF PASS (30 passed) in run
-release-1.6-metal, with its own checks passing (equivalence, scan shift, four-state, hold buffers, clock tree). The
-record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's record of the three levels.
+Run release-1.6-final took a clean checkout of 3519925, beside the folder with the specification's lock, with an
+empty build folder, and ran `make -k -j2 signoff SIGNOFF_FLAGS=--record`. It rebuilt every level to GDS, the ECO and
+the metal change included, and gave SIGNOFF PASS at all three: the base (29 passed), the ECO revision (30) and the
+metal revision (30). The project's own checks passed in the same run: floorplan, hold buffers, clock tree, ECO
+constraints, scan shift and four-state reset on each netlist, and the metal netlist's equivalence to the patched RTL.
+The record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's record of the three levels.
 
-| target | limit | base (release-1.6) | ECO | metal | status |
+| target | limit | base (run release-1.6-final) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
 | sweep time of a band, no back-pressure | `1.25 S + 450` cycles (Throughput section) | every band of the twelve sweep-time cases, least slack 97 cycles (run sweep-time-1.6) | the same | the same on the patched RTL | met |
@@ -91,7 +88,7 @@ record.
 
 ![Metal change](doc/metal_change.png)
 
-*The metal revision's change over the base (run release-1.6-metal): spare groups red, SRAMs green, the changed nets'
+*The metal revision's change over the base (run release-1.6-final): spare groups red, SRAMs green, the changed nets'
 wires by layer (Metal2 blue, Metal3 yellow, Metal4 magenta, Metal5 green).*
 
 ### Pending
