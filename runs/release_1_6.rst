@@ -201,3 +201,6 @@ Figures of the three levels, in ns unless stated, from the command's reports of 
 Against release 1.5 (run release-1.5-final), the base's setup slack rose from +0.632 to +0.816 ns (``shift`` from
 +6.896), hold moved from +0.101 / +0.261 to +0.096 / +0.263 ns, the worst transition from 0.908 to 0.956 ns, power
 from 41.6 to 41.4 mW and IR drop from 0.98 to 1.15 mV; branch coverage rose from 97.7 to 97.8%.
+
+CI (``.ci/run``, empty home folder, clean clone of 3519925, run ci-1.6-final) passed in 31 minutes while three runs
+of the kit's extra DRC rule sets shared the machine; its mutant step took 16 minutes.

@@ -902,3 +902,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      - 1,496,294 (ECO 1,496,454)
      - release_1_6
+   * - ci-1.6-final
+     - 3519925
+     - ``.ci/run`` with an empty HOME on a clean clone: passed in 31 minutes beside three DRC runs; mutants 16 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6

@@ -150,7 +150,7 @@ Each is stated in the specification or in the patched interface.
   bound's allowance for horizontal carry is fixed.
 * The RTL testbench takes about 115 s for all runs in sign-off on an idle machine, and the patched one about 290 s on
   a loaded one (sign-off advises 40 s), since the gate models' latches make the simulator evaluate enable logic on
-  both clock edges, and the long short-line cases of releases 1.5 and 1.6 add to it. CI (`.ci/run` with an empty HOME, on a clean clone of eab62be) passed in 47 minutes on a machine shared with the release runs, against the 20 that the requirements aim at; mutants alone took 32 minutes.
+  both clock edges, and the long short-line cases of releases 1.5 and 1.6 add to it. CI (`.ci/run` with an empty HOME, on a clean clone of 3519925) passed in 31 minutes on a machine shared with three DRC runs (run ci-1.6-final), against the 20 that the requirements aim at; mutants alone took 16 minutes.
 * In the four-state simulator, `short_line_backlog` run alone from reset reads line-buffer words that no line has
   written, and the unknown pixels reach the event valid and the chainer's queue count. Its bench run puts it after
   other cases, which leave defined pixels behind. A failed assertion fails a run through the simulator's exit status,
