@@ -204,3 +204,18 @@ from 41.6 to 41.4 mW and IR drop from 0.98 to 1.15 mV; branch coverage rose from
 
 CI (``.ci/run``, empty home folder, clean clone of 3519925, run ci-1.6-final) passed in 31 minutes while three runs
 of the kit's extra DRC rule sets shared the machine; its mutant step took 16 minutes.
+
+Extra DRC rule sets
+-------------------
+
+On the three GDS of run release-1.6-final, ``make signoff-drc-extra`` (base, ``DRC_LAYOUT=eco/eco``,
+``DRC_LAYOUT=metal/metal``), run side by side while CI shared the machine, took about 127 minutes each (run
+drc-extra-1.6). Each passed, with the SRAMs as black boxes and density not checked, in 7,663 s (base), 7,579 s (ECO)
+and 7,657 s (metal). The base printed:
+
+.. code-block:: text
+
+    PASS  drc          3 of 3 items passed, 7663 s
+        gds/wires 0 shapes of the database are missing from the GDS
+        gds/cells 0 cells differ between the GDS and the database
+        deck ran 862 KLayout rules; markers in .../drc-extra-final/drc

@@ -912,3 +912,13 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      -
      -
      - release_1_6
+   * - drc-extra-1.6
+     - 3519925
+     - ``make signoff-drc-extra`` on the three GDS of release-1.6-final, side by side: drc passed on each (862 rules, about 127 minutes each)
+     -
+     -
+     -
+     -
+     - 0
+     -
+     - release_1_6

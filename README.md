@@ -64,7 +64,7 @@ The record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's
 | power on the workload, typical corner | estimate 70 mW | 41.4 mW (41.6 mW at release 1.5) | 41.4 mW | 41.4 mW | below the estimate |
 | static IR drop | under 3% per rail | 1.15 mV, 0.095% of VDD | the same | 1.16 mV | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 routed, pins on Metal2 to Metal5 | the same | the same | met |
-| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's extra rule sets were not run on the layouts of release 1.6 |
+| DRC and LVS | clean, no waiver | 0 markers and LVS passed in the whole run | 0 and passed | 0 and passed | met; the kit's main and extra rule sets also passed on the three GDS of the release run (run drc-extra-1.6) |
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 60,057 logic cells at `LIST_ENTRIES` = 24 (sign-off's `logic_cells`), and 578 spare cells | the same | 10 registers more in the patched RTL | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` (25 of 11,644 registers left to random runs) | ECO netlist | metal netlist to the patched RTL | met |
 | RTL line and branch coverage | 90% | 99.2% and 97.8% | the same | 99.2% and 98.2% | met |
@@ -97,8 +97,7 @@ Nothing is pending: `signoff/pending` is empty.
 
 ### What was not run
 
-* The kit's density rules, and its extra DRC rule sets on the layouts of release 1.6 (they passed on all three
-  layouts of release 1.5, run release-1.5-final).
+* The kit's density rules.
 * The SRAM macros are black boxes to DRC and LVS.
 * No run reaches the sweep's overrun abort, whose branches are in the coverage report's unreached list. What the
   specification states of it (queues and reads in flight cleared) rests on reading the code.
@@ -202,7 +201,7 @@ Other targets:
 | `make unit-equivalence UNIT=NAME BASELINE=COMMIT` | proves a unit of the RTL equal to the same unit at an earlier commit, SRAM pins compared as ports |
 
 The whole runs leave out the kit's extra DRC rule sets (`extra_rules = false`), as the sign-off command does at a
-release of over 10,000 cells, because on this die they take close to an hour a GDS (51 minutes in run release-1.5-final); `make signoff-drc-extra` runs them
+release of over 10,000 cells, because on this die they take one to two hours a GDS (about 127 minutes each, three side by side, in run drc-extra-1.6); `make signoff-drc-extra` runs them
 apart.
 
 The project needs the machine's `signoff` command, which is its sign-off, and the tools listed in `tools/README.rst`
