@@ -211,7 +211,7 @@ Extra DRC rule sets
 On the three GDS of run release-1.6-final, ``make signoff-drc-extra`` (base, ``DRC_LAYOUT=eco/eco``,
 ``DRC_LAYOUT=metal/metal``), run side by side while CI shared the machine, took about 127 minutes each (run
 drc-extra-1.6). Each passed, with the SRAMs as black boxes and density not checked, in 7,663 s (base), 7,579 s (ECO)
-and 7,657 s (metal). The base printed:
+and 7,657 s (metal). The base's report holds these items:
 
 .. code-block:: text
 
