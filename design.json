@@ -61,7 +61,7 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=geometry,review_edges,review_frames",
+      "+test=geometry,review_edges,review_frames,swath_edge_steps",
       "+test=frames,frame_numbers",
       "+test=config,review_chamfer,review_chamfer_band,thin_features,thin_diagonals,noisy_slivers",
       "+test=dense,review_pads,review_conductors,short_line_burst",

@@ -1683,6 +1683,75 @@ def noisy_slivers_windows(run):
     return windows
 
 
+
+# steps at the swath edges
+# Where the window's missing column repeats the edge pixel, the class of pixel 0 and of pixel 4095 reads that pixel
+# three times. A conductor or gap whose edge lies between pixels 0 and 1 and reaches part of the way into pixel 0 on a
+# few lines has a class at pixel 0 near the limit of 2/5 on the lines next to each step, and so has the edge column at
+# pixel 4095 beside a gap one pixel wide, whose crossing takes that column's class. A window that took the column of
+# pixel 1 or 4094 in any row instead would class those crossings otherwise and move or split the records.
+EDGE_STEP_LINES = 64
+EDGE_STEPS = [(0.2, 6, 10), (0.3, 22, 26), (0.4, 38, 42), (0.3, 53, 57)]     # depth into pixel 0, first, last line
+EDGE_COLUMN_SHORT = 0.3
+EDGE_COLUMN_LINES = [(5, 12), (20, 30), (40, 58)]
+EDGE_STEP_WIDTH = 6.0
+EDGE_STEP_VALUES = (88, 104)
+EDGE_GAP_VALUES = (16, 24)
+
+
+def stepped_column(x0, x1, steps, cut_low):
+    """Copper from x0 to x1 on every line, cut by each step's depth on its lines from x0 or, without cut_low, x1."""
+    shapes = []
+    top = -8.0
+    for depth, first, last in steps:
+        shapes.append(Rectangle(x0, top, x1, first - 0.5))
+        if cut_low:
+            shapes.append(Rectangle(x0 + depth, first - 0.5, x1, last + 0.5))
+        else:
+            shapes.append(Rectangle(x0, first - 0.5, x1 - depth, last + 0.5))
+        top = last + 0.5
+    shapes.append(Rectangle(x0, top, x1, 200.0))
+    return shapes
+
+
+@case(exact=True)
+def swath_edge_steps():
+    """Two frames of 64 lines against the standard rules. In the first, a conductor 6 pixels wide whose left edge
+    lies between pixels 0 and 1 and reaches 0.2, 0.3, 0.4 and 0.3 pixels into pixel 0 on lines 6 to 10, 22 to 26, 38
+    to 42 and 53 to 57, and at the right swath edge a gap one pixel wide on pixel 4094 beside a copper column on
+    pixel 4095 that is 0.3 pixels short of the edge pixel on lines 5 to 12, 20 to 30 and 40 to 58. In the second, a
+    gap 6 pixels wide beside copper on pixel 0 that leaves the same parts of pixel 0 dark on the same lines. The
+    classes at pixels 0 and 4095 read the repeated edge column, and the records must be the model's."""
+    first = [Rectangle(0.5, -8.0, 0.5 + EDGE_STEP_WIDTH, 200.0)]
+    first += [Rectangle(0.5 - depth, line - 0.5, 0.5, last + 0.5) for depth, line, last in EDGE_STEPS]
+    first.append(Rectangle(4080.5, -8.0, 4093.5, 200.0))
+    first += stepped_column(4094.5, 4096.0, [(EDGE_COLUMN_SHORT, line, last) for line, last in EDGE_COLUMN_LINES],
+                            True)
+    second = stepped_column(-1.0, 0.5, EDGE_STEPS, False)
+    second.append(Rectangle(0.5 + EDGE_STEP_WIDTH, -8.0, 20.5, 200.0))
+    items = configure(threshold=128, origin=0, rules=STANDARD_RULES)
+    items += frame_items(first, EDGE_STEP_LINES)
+    items += frame_items(second, EDGE_STEP_LINES)
+    return items
+
+
+@expectation("swath_edge_steps")
+def swath_edge_steps_windows(run):
+    # the first frame's last band takes the second frame's first two lines
+    ends = [band_ends(1, EDGE_STEP_LINES - 2), [(1, 2)] + band_ends(3, EDGE_STEP_LINES - 2)]
+    for frame in range(2):
+        assert_bands(run, frame, ends[frame])
+    windows = []
+    for first, last in ends[0]:
+        windows.append(Window("conductor_%d" % first, WIDTH, 0, (first, last), (0, 1), EDGE_STEP_VALUES, 1, 3))
+        windows.append(Window("edge_gap_%d" % first, GAP, 0, (first, last), (4093, 4094), EDGE_GAP_VALUES,
+                              last - first + 1, last - first + 1))
+    for first, last in ends[1]:
+        windows.append(Window("gap_%d" % first, GAP, 1, (first, last), (0, 1), EDGE_STEP_VALUES, 1, 3))
+    windows += [Unflagged(frame, first) for frame in range(2) for first, last in ends[frame]]
+    windows.append(Once())
+    return windows
+
 # Strips that the dense pattern's lost events cannot reach, so their flags match the model's.
 PATTERN_LAST_X = PATTERN_FIRST_X + PATTERN_PITCH * PATTERN_COUNT
 CASE_FACTS = {
@@ -1699,7 +1768,8 @@ CASE_ORDER = ["workload", "geometry", "frames", "frame_numbers", "config", "dens
               "review_diagonal_bus", "review_pads", "review_conductors", "review_frames", "review_stall",
               "continued_diagonal", "short_line_token", "short_line_identity", "short_line_frame_end",
               "short_line_burst", "thin_features", "thin_diagonals", "diagonal_pairs_once", "full_horizontal_carry",
-              "full_diagonal_carry", "short_line_backlog", "noisy_slivers"]
+              "full_diagonal_carry", "short_line_backlog", "noisy_slivers",
+              "swath_edge_steps"]
 
 
 # SWEEP TIME
