@@ -219,3 +219,108 @@ and 7,657 s (metal). The base's report holds these items:
         gds/wires 0 shapes of the database are missing from the GDS
         gds/cells 0 cells differ between the GDS and the database
         deck ran 862 KLayout rules; markers in .../drc-extra-final/drc
+
+Swath edge columns
+------------------
+
+At the swath edges the extractor's window repeats the edge pixel for its missing column (specification, *Edge
+extraction*). In the RTL a line's first group takes the left column of pixel 0 from pixel 0 itself in each of the
+window's three rows, and the flush slot the right column of pixel 4095 from pixel 4095. On commit e60606c every CI
+test passed with the bottom row of pixel 0's left column taken from pixel 1 instead:
+
+.. code-block:: text
+
+    rtl/edge_extractor.sv, line 333
+        left_bottom[3] = push_first ? new_bottom[1] : history_bottom[3];
+
+No case had an edge between pixels 0 and 1 whose class turns on that row. The model with the same column taken
+from the neighbouring pixel in one row of its Sobel sums gives the records of the true model in all 30 cases for the
+bottom and top rows at pixel 0 and for every row at pixel 4095; only the centre row at pixel 0 changes records there,
+in ``geometry``.
+
+The exact case ``swath_edge_steps`` (commit 1690a8b) draws two frames of 64 lines against the standard rules. In the
+first, a conductor 6 pixels wide has its left edge between pixels 0 and 1 and reaches 0.2, 0.3, 0.4 and 0.3 pixels
+into pixel 0 on four groups of lines, and at the right edge a gap one pixel wide on pixel 4094 lies beside a copper
+column on pixel 4095 that is 0.3 pixels short of the edge on three groups of lines. In the second, a gap 6 pixels
+wide lies beside copper on pixel 0 that leaves the same parts of pixel 0 dark. On the lines next to each step the
+class at the edge pixel lies near the 2/5 limit, so a window that takes the neighbouring column in any row classes
+the crossing otherwise and moves or splits a record. The case's 77 records and 13 windows come from the model. It
+runs in the bench's ``geometry`` run.
+
+Run edge-column-faults took the RTL of 1690a8b and six copies of it, each with one line of the window's edge columns
+changed, and ran the RTL testbench on ``swath_edge_steps`` and ``geometry`` through ``make known-misses
+KNOWN_MISSES="swath_edge_steps geometry" RTL_FILES=...`` with the copy's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - line of ``rtl/edge_extractor.sv``
+     - ``swath_edge_steps``
+     - ``geometry``
+   * - none
+     - BENCH PASS
+     - BENCH PASS
+   * - 333: ``left_bottom[3] = push_first ? new_bottom[1] : history_bottom[3];``
+     - BENCH FAIL 28 errors
+     - BENCH PASS
+   * - 331: ``left_top[3] = push_first ? new_top[1] : history_top[3];``
+     - BENCH FAIL 8 errors
+     - BENCH PASS
+   * - 332: ``left_centre[3] = push_first ? new_centre[1] : history_centre[3];``
+     - BENCH FAIL 6 errors
+     - BENCH PASS
+   * - 326: ``right_top[2] = flush_due ? history_top[2] : new_top[0];``
+     - BENCH FAIL 12 errors
+     - BENCH PASS
+   * - 327: ``right_centre[2] = flush_due ? history_centre[2] : new_centre[0];``
+     - BENCH FAIL 24 errors
+     - BENCH PASS
+   * - 328: ``right_bottom[2] = flush_due ? history_bottom[2] : new_bottom[0];``
+     - BENCH FAIL 12 errors
+     - BENCH PASS
+
+With line 333 changed, the records of the conductor at pixel 0 come at other lines and with other widths, as the
+eight errors that the bench prints show (``defect record not expected (or repeated): ... frame 0 line 4 x 0 value 95
+rule 0 width class 2``). The bench counts 27 record misses and a drain time-out: 65 of the 75 expected defect records
+came, among 81. On the patched RTL of the line-length change the case passes, and with line 333 changed it fails with 28 errors in
+the same way. The other five faults were run against these two cases only, not against the whole bench.
+
+Sign-off with the new case
+--------------------------
+
+Run signoff-1.6-edges took a clean checkout of 1690a8b, beside the folder with the specification's lock, with an
+empty build folder, and ran ``make -k -j2 signoff SIGNOFF_FLAGS=--record``. It rebuilt every level to GDS in 53
+minutes, with make's exit status 0:
+
+.. code-block:: text
+
+    SIGNOFF PASS width_gap_checker: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS width_gap_checker_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    SIGNOFF PASS width_gap_checker_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The project's own checks gave the lines of run release-1.6-final: floorplan 52.47%, hold buffers 1.92% (base, metal)
+and 1.93% (ECO), the clock tree at both corners, ECO constraints, scan shift of 11,709 flops on 9 chains and
+four-state reset on all three netlists, 21 ECO cells added and 1 resized, and the metal netlist ``EQUIVALENT`` to
+the patched RTL. ``runs/signoff.csv`` came out byte for byte as committed, and ``doc/layout.png`` made again from
+this run's routed base is pixel for pixel the committed one (its file differs in its metadata alone, and was not
+committed); ``doc/metal_change.png`` came out byte for byte. The setup, hold, transition, utilization, power, IR and
+coverage figures of the table above are those of this run too. What differs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release-1.6-final
+     - signoff-1.6-edges
+   * - metal mutants caught, all
+     - 93.3% (28 of 30)
+     - 96.7% (29 of 30): mutant 0 (``set_origin`` never reset) set aside by rule and redrawn as mutant 32, caught
+   * - RTL testbench, all runs: base / ECO / metal
+     - about 115 s / - / about 290 s
+     - 70 s / 68 s / 161 s
+
+The base and ECO draws of this run still count mutant 0 a survivor. Why the metal draw set it aside in this run
+and not in release-1.6-final was not looked into; the command printed its version as ``signoff 1.6d`` in this run,
+and the earlier run's version was not recorded. The machine was shared with CI
+(``.ci/run``, empty home folder, clean clone of 1690a8b, run ci-1.6-edges), which passed in 10.5 minutes, its
+mutant step in 446 s.

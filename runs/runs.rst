@@ -922,3 +922,33 @@ One row per run that decided something. Slack is at the slow corner (setup) and 
      - 0
      -
      - release_1_6
+   * - edge-column-faults
+     - 1690a8b
+     - RTL testbench on ``swath_edge_steps`` and ``geometry``, the RTL and six copies each with one edge-column line changed: the case passes on the RTL and fails on each copy, ``geometry`` passes on all
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6
+   * - signoff-1.6-edges
+     - 1690a8b
+     - ``make -k -j2 signoff --record`` from a clean checkout, 53 minutes: SIGNOFF PASS at all three levels, own checks passing; ``runs/signoff.csv`` as committed
+     - 0.816 (ECO 0.816, metal 0.634)
+     - 0.000
+     - 0.096 (fast); ECO 0.076 (fast, 60 ps); metal 0.096
+     - 0
+     - 0
+     - 1,496,294 (ECO 1,496,454)
+     - release_1_6
+   * - ci-1.6-edges
+     - 1690a8b
+     - ``.ci/run`` with an empty HOME on a clean clone: passed in 10.5 minutes beside signoff-1.6-edges; mutants 446 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - release_1_6

@@ -15,8 +15,9 @@ pass-through corridor across the middle, the four lists in the band between the 
 
 ## Release 1.6
 
-This is release 1.6, commit 3519925. Its figures come from run release-1.6-final (later commits change only
-documents and the run record). Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
+This is release 1.6, commit 3519925. Its figures come from run release-1.6-final. Commit 1690a8b adds one case to
+the testbench and changes no RTL or layout input (below); later commits change only documents and the run record.
+Release 1.5 was commit 8311350, release 1.4 commit 37fdbe8, release 1.3 commit 2c80bbc, release 1.2
 commit 063a0f8, release 1.1 commit daf4b96 and release 1.0 commit 246cac4.
 
 Release 1.6 mends two design faults that directed tests at the ports of the release-1.5 RTL found (design review R89
@@ -46,6 +47,14 @@ metal revision (30). The project's own checks passed in the same run: floorplan,
 constraints, scan shift and four-state reset on each netlist, and the metal netlist's equivalence to the patched RTL.
 The record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's record of the three levels.
 
+**Swath edges.** The case `swath_edge_steps` (commit 1690a8b) puts edges between pixels 0 and 1, and beside pixel
+4095, whose class turns on the column that the window repeats at a swath edge. The RTL passes it, and each of six
+copies of the RTL with one line of those edge columns changed fails it (run edge-column-faults). Run
+signoff-1.6-edges, the same command on a clean checkout of 1690a8b, gave SIGNOFF PASS at all three levels (29, 30
+and 30 passed) with every own check passing, and wrote `runs/signoff.csv` byte for byte as before; the routed base's
+picture is pixel for pixel the same. Its figures are those of the table but for the metal level's mutants (29 of 30,
+see the table) and the bench times (below).
+
 | target | limit | base (run release-1.6-final) | ECO | metal | status |
 |---|---|---|---|---|---|
 | line rate, sustained | at least 110 kHz | 110.1 kHz on the workload run | the same | 110.1 kHz, patched bench | met |
@@ -68,7 +77,7 @@ The record is `runs/release_1_6.rst`, and `runs/signoff.csv` holds the command's
 | cell count | a ceiling of 62,000, twice the requirements' estimate (sign-off's size check allows 93,000) | 60,057 logic cells at `LIST_ENTRIES` = 24 (sign-off's `logic_cells`), and 578 spare cells | the same | 10 registers more in the patched RTL | met |
 | equivalence to the RTL | proved | final netlist; sign-off `equiv` and `rtl` (25 of 11,644 registers left to random runs) | ECO netlist | metal netlist to the patched RTL | met |
 | RTL line and branch coverage | 90% | 99.2% and 97.8% | the same | 99.2% and 98.2% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | the same | 93.3% (28) and 95% (19), drawn on the patched RTL | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 93.3% (28) and 95% (19) | the same | 93.3% (28) and 95% (19), drawn on the patched RTL; 96.7% (29) in run signoff-1.6-edges, whose draw set mutant 0 aside by rule and redrew it | met |
 
 With the tree, repair and hold cells, the final cells fill 58.7% of the core (sign-off's `utilisation_pct`). The
 power and IR figures rest on a run without cell delays and on ideal sources at the TopMetal2 pins. The SRAMs'
@@ -147,9 +156,11 @@ Each is stated in the specification or in the patched interface.
 * A variant of `tooth_rows` without its covering bar, whose second band carries 18 to 22 horizontal entries into
   every strip, met the bound by only 15 cycles on the RTL of release 1.2 (a probe run, not a case), because the
   bound's allowance for horizontal carry is fixed.
-* The RTL testbench takes about 115 s for all runs in sign-off on an idle machine, and the patched one about 290 s on
-  a loaded one (sign-off advises 40 s), since the gate models' latches make the simulator evaluate enable logic on
-  both clock edges, and the long short-line cases of releases 1.5 and 1.6 add to it. CI (`.ci/run` with an empty HOME, on a clean clone of 3519925) passed in 31 minutes on a machine shared with three DRC runs (run ci-1.6-final), against the 20 that the requirements aim at; mutants alone took 16 minutes.
+* The RTL testbench takes 70 s for all runs in sign-off, and the patched one 161 s (run signoff-1.6-edges; sign-off
+  advises 40 s), since the gate models' latches make the simulator evaluate enable logic on both clock edges, and the
+  long short-line cases of releases 1.5 and 1.6 add to it. Earlier runs took about 115 s and 290 s. CI (`.ci/run` with an empty HOME, on a clean clone of 1690a8b) passed in 10.5 minutes while the sign-off run
+  shared the machine (run ci-1.6-edges), within the 20 that the requirements aim at, its mutants in 7.4 minutes; on
+  a clean clone of 3519925 beside three DRC runs it took 31 minutes (run ci-1.6-final). The time depends on the load.
 * In the four-state simulator, `short_line_backlog` run alone from reset reads line-buffer words that no line has
   written, and the unknown pixels reach the event valid and the chainer's queue count. Its bench run puts it after
   other cases, which leave defined pixels behind. A failed assertion fails a run through the simulator's exit status,
