@@ -225,8 +225,9 @@ Swath edge columns
 
 At the swath edges the extractor's window repeats the edge pixel for its missing column (specification, *Edge
 extraction*). In the RTL a line's first group takes the left column of pixel 0 from pixel 0 itself in each of the
-window's three rows, and the flush slot the right column of pixel 4095 from pixel 4095. On commit e60606c every CI
-test passed with the bottom row of pixel 0's left column taken from pixel 1 instead:
+window's three rows, and the flush slot the right column of pixel 4095 from pixel 4095. A run of CI on a clean
+checkout of e60606c, outside this record, passed every test with the bottom row of pixel 0's left column taken from
+pixel 1 instead (here that copy was run on two cases alone, below):
 
 .. code-block:: text
 
